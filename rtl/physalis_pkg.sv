@@ -1,0 +1,56 @@
+// =============================================================================
+// physalis_pkg.sv
+// Shared widths, word types and constants
+// =============================================================================
+
+package physalis_pkg;
+
+  // Staging FIFO depth and transmit answer latency
+  localparam int STAGING_DEPTH     = 8;
+  localparam int TXQ_ANSWER_CYCLES = 7;
+
+  // Staging and stream word
+  localparam int WORD_WIDTH = 72;
+  localparam int DATA_WIDTH = 64;
+
+  localparam logic [3:0] TYPE_NONE      = 4'd0;
+  localparam logic [3:0] TYPE_FRAME     = 4'd1;
+  localparam logic [3:0] TYPE_FRAME_ONE = 4'd2;
+  localparam logic [3:0] TYPE_SOF       = 4'd3;
+  localparam logic [3:0] TYPE_EOF       = 4'd4;
+  localparam logic [3:0] TYPE_PRIM_FLOW = 4'd5;
+  localparam logic [3:0] TYPE_PRIM      = 4'd6;
+  localparam logic [3:0] TYPE_EVENT     = 4'd7;
+
+  // EOF status bits on receive
+  localparam int EOF_CRC_ERROR    = 0;
+  localparam int EOF_CODE_ERROR   = 1;
+  localparam int EOF_ABORTED      = 2;
+  localparam int EOF_LENGTH_ERROR = 3;
+
+  // Receive events
+  localparam logic [3:0] EVENT_LINK_UP    = 4'd1;
+  localparam logic [3:0] EVENT_LINK_DOWN  = 4'd2;
+  localparam logic [3:0] EVENT_SYNC_LOST  = 4'd3;
+  localparam logic [3:0] EVENT_SYNC_FOUND = 4'd4;
+
+  // Line rates
+  localparam logic [1:0] RATE_1G5 = 2'd0;
+  localparam logic [1:0] RATE_3G  = 2'd1;
+  localparam logic [1:0] RATE_6G  = 2'd2;
+  localparam logic [1:0] RATE_12G = 2'd3;
+
+  // Longest frame payload, CRC excluded
+  localparam int MAX_FRAME_DWORDS = 263;
+
+  // Register ring
+  localparam int RING_SEL_WIDTH  = 4;
+  localparam int RING_ADDR_WIDTH = 12;
+  localparam int RING_DATA_WIDTH = 32;
+
+  // First characters of primitives, decoded
+  localparam logic [7:0] CHAR_K28_3 = 8'h7C;
+  localparam logic [7:0] CHAR_K28_5 = 8'hBC;
+  localparam logic [7:0] CHAR_K28_6 = 8'hDC;
+
+endpackage
