@@ -1,0 +1,199 @@
+// =============================================================================
+// physalis_staging_tx.sv
+// Transmit staging FIFO, credit return and frame requests
+// =============================================================================
+
+module physalis_staging_tx
+  import physalis_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Partition ports
+  input  logic [WORD_WIDTH-1:0] txq_data,
+  input  logic                  txq_valid,
+  output logic                  txq_credit,
+  output logic                  txq_start,
+
+  // Link state from the sequencer
+  input  logic                  link_open,
+
+  // Transmit path
+  input  logic                  start_request,
+  output logic [WORD_WIDTH-1:0] word_data,
+  output logic                  word_valid,
+  input  logic                  word_take,
+
+  // Transmit word dropped while the link is down
+  output logic                  dropped
+);
+
+  // The head register is one of the STAGING_DEPTH entries
+  localparam int ARRAY_DEPTH   = STAGING_DEPTH - 1;
+  localparam int COUNT_WIDTH   = $clog2(STAGING_DEPTH + 1);
+  localparam int POINTER_WIDTH = $clog2(ARRAY_DEPTH);
+  localparam int PENDING_WIDTH = $clog2(2 * STAGING_DEPTH + 2);
+  localparam int ANSWER_WIDTH  = $clog2(TXQ_ANSWER_CYCLES + 1);
+
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(ARRAY_DEPTH - 1);
+
+  // ---------------------------------------------------------------------------
+  // Input flops
+  // ---------------------------------------------------------------------------
+
+  logic                  in_valid;
+  logic [WORD_WIDTH-1:0] in_data;
+  logic [3:0]            in_type;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= txq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= txq_data;
+  end
+
+  assign in_type = in_data[71:68];
+
+  // ---------------------------------------------------------------------------
+  // Frame tracking
+  // ---------------------------------------------------------------------------
+
+  logic in_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_open) begin
+      in_frame <= 1'b0;
+    end else if (in_valid && in_type == TYPE_SOF) begin
+      in_frame <= 1'b1;
+    end else if (in_valid && in_type == TYPE_EOF) begin
+      in_frame <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head register and array
+  // ---------------------------------------------------------------------------
+
+  logic [WORD_WIDTH-1:0]    entries [ARRAY_DEPTH];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   fill;
+  logic                     array_empty;
+  logic                     take;
+  logic                     head_free;
+  logic                     pop;
+  logic                     load_input;
+  logic                     push;
+
+  assign array_empty = fill == '0;
+  assign take        = word_valid & word_take;
+  assign head_free   = ~word_valid | take;
+  assign pop         = link_open & head_free & ~array_empty;
+  assign load_input  = link_open & head_free & array_empty & in_valid;
+  assign push        = link_open & in_valid & ~load_input;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_open) begin
+      word_valid <= 1'b0;
+    end else if (head_free) begin
+      word_valid <= pop | load_input;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      word_data <= entries[read_pointer];
+    end else if (load_input) begin
+      word_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_open) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      fill          <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + POINTER_WIDTH'(1);
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + POINTER_WIDTH'(1);
+      end
+      if (push && !pop) begin
+        fill <= fill + COUNT_WIDTH'(1);
+      end else if (pop && !push) begin
+        fill <= fill - COUNT_WIDTH'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= in_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Credit return
+  // ---------------------------------------------------------------------------
+
+  // On link loss every held entry and every arriving word is freed at once,
+  // so the pulses are counted and returned one a cycle.
+  logic [PENDING_WIDTH-1:0] freed;
+  logic [PENDING_WIDTH-1:0] pending;
+  logic                     credit_next;
+
+  assign dropped = in_valid & ~link_open;
+
+  always_comb begin
+    if (link_open) begin
+      freed = PENDING_WIDTH'(take);
+    end else begin
+      freed = PENDING_WIDTH'(fill) + PENDING_WIDTH'(word_valid) + PENDING_WIDTH'(in_valid);
+    end
+  end
+
+  assign credit_next = (pending != '0) | (freed != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending    <= '0;
+      txq_credit <= 1'b0;
+    end else begin
+      pending    <= pending + freed - PENDING_WIDTH'(credit_next);
+      txq_credit <= credit_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame and primitive requests
+  // ---------------------------------------------------------------------------
+
+  // One request at a time: the next waits until the answer cycle has passed
+  logic [ANSWER_WIDTH-1:0] answer_countdown;
+  logic                    start_next;
+
+  assign start_next = start_request & link_open & ~in_frame & ~in_valid & ~word_valid
+                    & array_empty & (answer_countdown == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txq_start        <= 1'b0;
+      answer_countdown <= '0;
+    end else begin
+      txq_start <= start_next;
+      if (start_next) begin
+        answer_countdown <= ANSWER_WIDTH'(TXQ_ANSWER_CYCLES);
+      end else if (answer_countdown != '0) begin
+        answer_countdown <= answer_countdown - ANSWER_WIDTH'(1);
+      end
+    end
+  end
+
+endmodule
