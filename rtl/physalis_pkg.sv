@@ -6,7 +6,7 @@
 package physalis_pkg;
 
   // Staging FIFO depth and transmit answer latency
-  localparam int STAGING_DEPTH     = 8;
+  localparam int STAGING_DEPTH     = 16;
   localparam int TXQ_ANSWER_CYCLES = 7;
 
   // Staging and stream word
@@ -52,5 +52,23 @@ package physalis_pkg;
   localparam logic [7:0] CHAR_K28_3 = 8'h7C;
   localparam logic [7:0] CHAR_K28_5 = 8'hBC;
   localparam logic [7:0] CHAR_K28_6 = 8'hDC;
+
+  // Primitive dwords in wire order, first character in [7:0]. These
+  // encodings are not checked against the primitive table of the standard.
+  localparam logic [31:0] PRIMITIVE_ALIGN_0         = 32'h7B4A_4ABC;
+  localparam logic [31:0] PRIMITIVE_ALIGN_1         = 32'h0707_07BC;
+  localparam logic [31:0] PRIMITIVE_ALIGN_2         = 32'h6161_61BC;
+  localparam logic [31:0] PRIMITIVE_ALIGN_3         = 32'h7B7B_7BBC;
+  localparam logic [31:0] PRIMITIVE_SOF             = 32'h9BF0_18BC;
+  localparam logic [31:0] PRIMITIVE_SOAF            = 32'h811E_18BC;
+  localparam logic [31:0] PRIMITIVE_EOF             = 32'hF0F0_18BC;
+  localparam logic [31:0] PRIMITIVE_EOAF            = 32'h9F67_18BC;
+  localparam logic [31:0] PRIMITIVE_RRDY_NORMAL     = 32'hF018_81BC;
+  localparam logic [31:0] PRIMITIVE_ACK             = 32'h8181_81BC;
+  localparam logic [31:0] PRIMITIVE_NAK_CRC_ERROR   = 32'hE49B_81BC;
+  localparam logic [31:0] PRIMITIVE_CREDIT_BLOCKED  = 32'h6767_81BC;
+
+  // First two characters of every NOTIFY
+  localparam logic [15:0] PRIMITIVE_NOTIFY_LEAD     = 16'h7FBC;
 
 endpackage

@@ -144,7 +144,7 @@ module physalis_phy
   logic [23:0] snlt;
   logic [23:0] sync_timeout;
   logic [9:0]  count_increment;
-  logic [7:0]  event_set;
+  logic [8:0]  event_set;
 
   logic        link_up;
   logic [1:0]  line_rate;
@@ -356,7 +356,8 @@ module physalis_phy
   // Transmit path and staging
   // ---------------------------------------------------------------------------
 
-  logic [WORD_WIDTH-1:0] staging_word;
+  logic [3:0]            staging_type;
+  logic [DATA_WIDTH-1:0] staging_data;
   logic                  staging_valid;
   logic                  staging_take;
   logic                  start_request;
@@ -372,7 +373,8 @@ module physalis_phy
     .txq_start     (txq_start),
     .link_open     (link_up),
     .start_request (start_request),
-    .word_data     (staging_word),
+    .word_type     (staging_type),
+    .word_data     (staging_data),
     .word_valid    (staging_valid),
     .word_take     (staging_take),
     .dropped       (staging_dropped)
@@ -389,7 +391,8 @@ module physalis_phy
     .send_oob        (send_oob),
     .oob_burst       (oob_burst),
     .line_rate       (line_rate),
-    .staging_word    (staging_word),
+    .staging_type    (staging_type),
+    .staging_data    (staging_data),
     .staging_valid   (staging_valid),
     .staging_take    (staging_take),
     .start_request   (start_request),
@@ -424,5 +427,6 @@ module physalis_phy
   assign event_set[5] = negotiation_failed_seen;
   assign event_set[6] = hotplug_timeout_seen;
   assign event_set[7] = staging_overflow;
+  assign event_set[8] = elastic_overflow_event;
 
 endmodule

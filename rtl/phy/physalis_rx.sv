@@ -47,8 +47,7 @@ module physalis_rx
   // Primitives
   // ---------------------------------------------------------------------------
 
-  // Dwords in wire order, first character in [7:0], from the primitive
-  // encoding table of the SAS standard
+  // Primitives matched character by character
   localparam int PRIMITIVES = 12;
 
   localparam int ALIGN_0        = 0;
@@ -66,23 +65,20 @@ module physalis_rx
 
   function automatic logic [31:0] primitive_value(input int index);
     case (index)
-      ALIGN_0:        return 32'h7B4A_4ABC;   // K28.5 D10.2 D10.2 D27.3
-      ALIGN_1:        return 32'h0707_07BC;   // K28.5 D07.0 D07.0 D07.0
-      ALIGN_2:        return 32'h6161_61BC;   // K28.5 D01.3 D01.3 D01.3
-      ALIGN_3:        return 32'h7B7B_7BBC;   // K28.5 D27.3 D27.3 D27.3
-      SOF:            return 32'h9BF0_18BC;   // K28.5 D24.0 D16.7 D27.4
-      SOAF:           return 32'h811E_18BC;   // K28.5 D24.0 D30.0 D01.4
-      EOF:            return 32'hF0F0_18BC;   // K28.5 D24.0 D16.7 D16.7
-      EOAF:           return 32'h9F67_18BC;   // K28.5 D24.0 D07.3 D31.4
-      RRDY:           return 32'hF018_81BC;   // RRDY (NORMAL), K28.5 D01.4 D24.0 D16.7
-      ACK:            return 32'h8181_81BC;   // K28.5 D01.4 D01.4 D01.4
-      NAK:            return 32'hE49B_81BC;   // NAK (CRC ERROR), K28.5 D01.4 D27.4 D04.7
-      default:        return 32'h6767_81BC;   // CREDIT_BLOCKED, K28.5 D01.4 D07.3 D07.3
+      ALIGN_0: return PRIMITIVE_ALIGN_0;
+      ALIGN_1: return PRIMITIVE_ALIGN_1;
+      ALIGN_2: return PRIMITIVE_ALIGN_2;
+      ALIGN_3: return PRIMITIVE_ALIGN_3;
+      SOF:     return PRIMITIVE_SOF;
+      SOAF:    return PRIMITIVE_SOAF;
+      EOF:     return PRIMITIVE_EOF;
+      EOAF:    return PRIMITIVE_EOAF;
+      RRDY:    return PRIMITIVE_RRDY_NORMAL;
+      ACK:     return PRIMITIVE_ACK;
+      NAK:     return PRIMITIVE_NAK_CRC_ERROR;
+      default: return PRIMITIVE_CREDIT_BLOCKED;
     endcase
   endfunction
-
-  // Every NOTIFY starts with K28.5 D31.3
-  localparam logic [7:0] D31_3 = 8'h7F;
 
   // CRC field of a good frame seen through physalis_crc32, the residue
   // C704DD7Bh complemented and sent first byte first
@@ -257,11 +253,11 @@ module physalis_rx
         lead_k        <= decoded_k;
         prefix_good   <= ~decoded_violation;
         prefix_match  <= character_match & {PRIMITIVES{character_good}};
-        notify_prefix <= character_good & (decoded_data == CHAR_K28_5);
+        notify_prefix <= character_good & (decoded_data == PRIMITIVE_NOTIFY_LEAD[7:0]);
       end else begin
         prefix_good   <= prefix_good & character_good;
         prefix_match  <= prefix_match & character_match & {PRIMITIVES{character_good}};
-        notify_prefix <= notify_prefix & character_good & ((slot != 2'd1) | (decoded_data == D31_3));
+        notify_prefix <= notify_prefix & character_good & ((slot != 2'd1) | (decoded_data == PRIMITIVE_NOTIFY_LEAD[15:8]));
       end
     end
   end

@@ -9,8 +9,10 @@ module physalis_staging_tx
   input  logic                  clk,
   input  logic                  rst_n,
 
-  // Partition ports
+  // Partition ports. The info field is zero on transmit.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [WORD_WIDTH-1:0] txq_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  txq_valid,
   output logic                  txq_credit,
   output logic                  txq_start,
@@ -20,7 +22,8 @@ module physalis_staging_tx
 
   // Transmit path
   input  logic                  start_request,
-  output logic [WORD_WIDTH-1:0] word_data,
+  output logic [3:0]            word_type,
+  output logic [DATA_WIDTH-1:0] word_data,
   output logic                  word_valid,
   input  logic                  word_take,
 
@@ -30,10 +33,11 @@ module physalis_staging_tx
 
   // The head register is one of the STAGING_DEPTH entries
   localparam int ARRAY_DEPTH   = STAGING_DEPTH - 1;
+  localparam int ENTRY_WIDTH   = 4 + DATA_WIDTH;
   localparam int COUNT_WIDTH   = $clog2(STAGING_DEPTH + 1);
   localparam int POINTER_WIDTH = $clog2(ARRAY_DEPTH);
   localparam int PENDING_WIDTH = $clog2(2 * STAGING_DEPTH + 2);
-  localparam int ANSWER_WIDTH  = $clog2(TXQ_ANSWER_CYCLES + 1);
+  localparam int FLIGHT_WIDTH  = $clog2(TXQ_ANSWER_CYCLES + 1);
 
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(ARRAY_DEPTH - 1);
 
@@ -41,9 +45,9 @@ module physalis_staging_tx
   // Input flops
   // ---------------------------------------------------------------------------
 
-  logic                  in_valid;
-  logic [WORD_WIDTH-1:0] in_data;
-  logic [3:0]            in_type;
+  logic                   in_valid;
+  logic [ENTRY_WIDTH-1:0] in_data;
+  logic [3:0]             in_type;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,10 +58,10 @@ module physalis_staging_tx
   end
 
   always_ff @(posedge clk) begin
-    in_data <= txq_data;
+    in_data <= {txq_data[71:68], txq_data[DATA_WIDTH-1:0]};
   end
 
-  assign in_type = in_data[71:68];
+  assign in_type = in_data[ENTRY_WIDTH-1 -: 4];
 
   // ---------------------------------------------------------------------------
   // Frame tracking
@@ -79,7 +83,7 @@ module physalis_staging_tx
   // Head register and array
   // ---------------------------------------------------------------------------
 
-  logic [WORD_WIDTH-1:0]    entries [ARRAY_DEPTH];
+  logic [ENTRY_WIDTH-1:0]   entries [ARRAY_DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   fill;
@@ -107,9 +111,9 @@ module physalis_staging_tx
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      word_data <= entries[read_pointer];
+      {word_type, word_data} <= entries[read_pointer];
     end else if (load_input) begin
-      word_data <= in_data;
+      {word_type, word_data} <= in_data;
     end
   end
 
@@ -175,25 +179,48 @@ module physalis_staging_tx
   // Frame and primitive requests
   // ---------------------------------------------------------------------------
 
-  // One request at a time: the next waits until the answer cycle has passed
-  logic [ANSWER_WIDTH-1:0] answer_countdown;
-  logic                    start_next;
+  // A request goes out in every dword slot outside a frame while staging
+  // has room for the answers of all requests in flight, this one included.
+  // Requests stop when an SOF reaches the input flop and start again after
+  // its EOF. An answer still in flight then joins the queue as a new item.
+  logic [TXQ_ANSWER_CYCLES-1:0] answer_due;
+  logic [FLIGHT_WIDTH-1:0]      in_flight;
+  logic [COUNT_WIDTH:0]         committed;
+  logic                         room;
+  logic                         frame_arriving;
+  logic                         start_next;
 
-  assign start_next = start_request & link_open & ~in_frame & ~in_valid & ~word_valid
-                    & array_empty & (answer_countdown == '0);
+  assign committed      = (COUNT_WIDTH + 1)'(fill) + (COUNT_WIDTH + 1)'(word_valid) + (COUNT_WIDTH + 1)'(in_valid)
+                        + (COUNT_WIDTH + 1)'(in_flight);
+  assign room           = committed < (COUNT_WIDTH + 1)'(STAGING_DEPTH);
+  assign frame_arriving = in_valid & (in_type == TYPE_SOF);
+  assign start_next     = start_request & link_open & ~in_frame & ~frame_arriving & room;
 
+  // answer_due[0] is high one cycle before an answer reaches the input flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      txq_start        <= 1'b0;
-      answer_countdown <= '0;
+      txq_start  <= 1'b0;
+      answer_due <= '0;
+      in_flight  <= '0;
     end else begin
-      txq_start <= start_next;
-      if (start_next) begin
-        answer_countdown <= ANSWER_WIDTH'(TXQ_ANSWER_CYCLES);
-      end else if (answer_countdown != '0) begin
-        answer_countdown <= answer_countdown - ANSWER_WIDTH'(1);
-      end
+      txq_start  <= start_next;
+      answer_due <= {start_next, answer_due[TXQ_ANSWER_CYCLES-1:1]};
+      in_flight  <= in_flight + FLIGHT_WIDTH'(start_next) - FLIGHT_WIDTH'(answer_due[0]);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  word_type_sent: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !in_valid || (in_type != TYPE_NONE)
+  );
+
+  push_into_free_entry: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !push || pop || (fill < COUNT_WIDTH'(ARRAY_DEPTH))
+  );
 
 endmodule

@@ -22,7 +22,8 @@ module physalis_tx
   input  logic [1:0]            line_rate,        // RATE_*, taken at the 32-cycle cadence boundary
 
   // Transmit staging FIFO head, taken in the same cycle by staging_take
-  input  logic [WORD_WIDTH-1:0] staging_word,
+  input  logic [3:0]            staging_type,
+  input  logic [DATA_WIDTH-1:0] staging_data,
   input  logic                  staging_valid,
   output logic                  staging_take,
 
@@ -128,7 +129,8 @@ module physalis_tx
     .send_align0     (send_align0),
     .send_oob        (send_oob),
     .oob_burst       (oob_burst),
-    .staging_word    (staging_word),
+    .staging_type    (staging_type),
+    .staging_data    (staging_data),
     .staging_valid   (staging_valid),
     .staging_take    (staging_take),
     .start_request   (start_request),
@@ -256,18 +258,14 @@ module physalis_tx
       tx_valid <= 1'b0;
       tx_idle  <= 1'b1;
       tx_rate  <= RATE_1G5;
+      tx_data  <= '0;
     end else begin
       tx_valid <= code_valid;
       if (code_valid) begin
         tx_idle <= code_idle[1];
         tx_rate <= code_rate[3:2];
+        tx_data <= code;
       end
-    end
-  end
-
-  always_ff @(posedge launch_clk) begin
-    if (code_valid) begin
-      tx_data <= code;
     end
   end
 

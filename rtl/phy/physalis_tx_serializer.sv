@@ -23,7 +23,8 @@ module physalis_tx_serializer
   input  logic                  oob_burst,
 
   // Staging FIFO head
-  input  logic [WORD_WIDTH-1:0] staging_word,
+  input  logic [3:0]            staging_type,
+  input  logic [DATA_WIDTH-1:0] staging_data,
   input  logic                  staging_valid,
   output logic                  staging_take,
   output logic                  start_request,
@@ -45,12 +46,6 @@ module physalis_tx_serializer
   // Constants
   // ---------------------------------------------------------------------------
 
-  // K28.5 with D10.2 D10.2 D27.3, D07.0, D01.3 and D27.3
-  localparam logic [31:0] ALIGN_0 = 32'h7B4A_4ABC;
-  localparam logic [31:0] ALIGN_1 = 32'h0707_07BC;
-  localparam logic [31:0] ALIGN_2 = 32'h6161_61BC;
-  localparam logic [31:0] ALIGN_3 = 32'h7B7B_7BBC;
-
   // One ALIGN dword in every 128 on a link that is up
   localparam int SLOT_WIDTH = 7;
 
@@ -65,7 +60,6 @@ module physalis_tx_serializer
   logic                  second_pending;
   logic [31:0]           second_dword;
 
-  logic [3:0]            head_type;
   logic                  align_slot;
   logic [31:0]           align_dword;
 
@@ -83,20 +77,19 @@ module physalis_tx_serializer
   logic                  next_crc_done;
   logic                  next_second_pending;
 
-  assign head_type  = staging_word[71:68];
   assign align_slot = slot_index == '0;
 
   always_comb begin
     case (align_rotation)
-      2'd0:    align_dword = ALIGN_0;
-      2'd1:    align_dword = ALIGN_1;
-      2'd2:    align_dword = ALIGN_2;
-      default: align_dword = ALIGN_3;
+      2'd0:    align_dword = PRIMITIVE_ALIGN_0;
+      2'd1:    align_dword = PRIMITIVE_ALIGN_1;
+      2'd2:    align_dword = PRIMITIVE_ALIGN_2;
+      default: align_dword = PRIMITIVE_ALIGN_3;
     endcase
   end
 
   always_comb begin
-    next_dword          = ALIGN_0;
+    next_dword          = PRIMITIVE_ALIGN_0;
     next_primitive      = 1'b1;
     next_idle           = 1'b0;
     next_init           = 1'b0;
@@ -129,7 +122,7 @@ module physalis_tx_serializer
         next_second_pending = 1'b0;
 
       // CRC ahead of EOF, filled in by the scrambler stage
-      end else if (staging_valid && head_type == TYPE_EOF && in_frame && !crc_done) begin
+      end else if (staging_valid && staging_type == TYPE_EOF && in_frame && !crc_done) begin
         next_dword      = '0;
         next_primitive  = 1'b0;
         next_scramble   = 1'b1;
@@ -139,8 +132,8 @@ module physalis_tx_serializer
       // Staging head
       end else if (staging_valid) begin
         next_take  = 1'b1;
-        next_dword = staging_word[31:0];
-        case (head_type)
+        next_dword = staging_data[31:0];
+        case (staging_type)
           TYPE_SOF: begin
             next_init     = 1'b1;
             next_in_frame = 1'b1;
@@ -184,9 +177,9 @@ module physalis_tx_serializer
       end
 
     end else if (send_align1) begin
-      next_dword = ALIGN_1;
+      next_dword = PRIMITIVE_ALIGN_1;
     end else if (send_align0) begin
-      next_dword = ALIGN_0;
+      next_dword = PRIMITIVE_ALIGN_0;
     end else begin
       next_idle = !(send_oob && oob_burst);
     end
@@ -220,7 +213,7 @@ module physalis_tx_serializer
 
   always_ff @(posedge clk) begin
     if (dword_load && next_take) begin
-      second_dword <= staging_word[63:32];
+      second_dword <= staging_data[63:32];
     end
   end
 

@@ -41,10 +41,9 @@ module physalis_rx_lane (
   localparam int ACKNOWLEDGE_INDEX = 2;
   localparam int RRDY_WIDTH        = 6;
 
-  // Flow-control primitives kept apart from the acknowledgement FIFO. Every
-  // other flow-control dword (ACK, NAK and reserved variants) is queued whole.
-  localparam logic [31:0] DWORD_RRDY           = 32'h9393_61BC;
-  localparam logic [31:0] DWORD_CREDIT_BLOCKED = 32'h6790_61BC;
+  // RRDY and CREDIT_BLOCKED are kept apart from the acknowledgement FIFO.
+  // Every other flow-control dword (ACK, NAK and reserved variants) is
+  // queued whole.
 
   // ---------------------------------------------------------------------------
   // Input register and classification
@@ -112,8 +111,8 @@ module physalis_rx_lane (
     end
   end
 
-  assign input_rrdy        = input_flow & (input_dword == DWORD_RRDY);
-  assign input_blocked     = input_flow & (input_dword == DWORD_CREDIT_BLOCKED);
+  assign input_rrdy        = input_flow & (input_dword == PRIMITIVE_RRDY_NORMAL);
+  assign input_blocked     = input_flow & (input_dword == PRIMITIVE_CREDIT_BLOCKED);
   assign input_acknowledge = input_flow & !input_rrdy & !input_blocked;
 
   // ---------------------------------------------------------------------------
@@ -454,9 +453,9 @@ module physalis_rx_lane (
 
   always_comb begin
     if (rrdy_eligible) begin
-      flow_dword = DWORD_RRDY;
+      flow_dword = PRIMITIVE_RRDY_NORMAL;
     end else if (blocked_eligible) begin
-      flow_dword = DWORD_CREDIT_BLOCKED;
+      flow_dword = PRIMITIVE_CREDIT_BLOCKED;
     end else begin
       flow_dword = acknowledge_dword[acknowledge_read[ACKNOWLEDGE_INDEX-1:0]];
     end

@@ -63,7 +63,10 @@ module physalis_top (
   output logic [3:0]  pe_tx_ready,
   input  logic [1:0]  pe_tx_lane,
   input  logic [3:0]  pe_tx_type,
+  // Info is zero on transmit
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  pe_tx_info,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -79,7 +82,10 @@ module physalis_top (
   input  logic        scan_clk,
   input  logic        scan_mode,
   input  logic        scan_en,
+  // Chains are stitched in the layout
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0]  scan_out
 );
 
@@ -189,14 +195,17 @@ module physalis_top (
   logic [3:0]       tx_dropped;
   logic [3:0]       tx_reserved;
 
-  // Ring hops: 0 leaves the top node, N + 1 leaves u_phyN
+  // Ring hops: 0 leaves the top node, N + 1 leaves u_phyN. The master
+  // takes only valid, cmd, error and data of the last hop.
   logic [4:0]       ring_valid;
   logic [4:0]       ring_cmd;
-  logic [4:0]       ring_write;
   logic [4:0]       ring_error;
+  logic [4:0][31:0] ring_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]       ring_write;
   logic [4:0][3:0]  ring_sel;
   logic [4:0][11:0] ring_addr;
-  logic [4:0][31:0] ring_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------------
   // Lane 0

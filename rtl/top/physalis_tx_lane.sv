@@ -41,6 +41,7 @@ module physalis_tx_lane (
   localparam int DESCRIPTOR_INDEX = 3;
   localparam int FLOW_DEPTH       = 4;
   localparam int FLOW_INDEX       = 2;
+  localparam int CREDIT_WIDTH     = $clog2(STAGING_DEPTH + 1);
 
   // Long enough to discard every word accepted before pe_tx_ready fell
   localparam logic [2:0] FLUSH_CYCLES = 3'd4;
@@ -83,7 +84,7 @@ module physalis_tx_lane (
   // Read side
   logic [8:0]                send_pointer;
   logic                      streaming;
-  logic [4:0]                credit;
+  logic [CREDIT_WIDTH-1:0]   credit;
   logic                      start_request;
   logic                      credit_return;
 
@@ -381,7 +382,7 @@ module physalis_tx_lane (
     choose_flow = 1'b0;
     choose_read = 1'b0;
     read_type   = TYPE_FRAME;
-    if (!flushing && (credit != 5'd0)) begin
+    if (!flushing && (credit != '0)) begin
       if (streaming) begin
         if (flow_available) begin
           choose_flow = 1'b1;
@@ -416,9 +417,9 @@ module physalis_tx_lane (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 5'(STAGING_DEPTH);
+      credit <= CREDIT_WIDTH'(STAGING_DEPTH);
     end else begin
-      credit <= credit - {4'd0, choose_flow || choose_read} + {4'd0, credit_return};
+      credit <= credit - CREDIT_WIDTH'(choose_flow || choose_read) + CREDIT_WIDTH'(credit_return);
     end
   end
 
