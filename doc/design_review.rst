@@ -1,0 +1,215 @@
+===========================
+Physalis-LL Design Review
+===========================
+
+1 Scope
+=======
+
+The implementation plan was reviewed before design work against the
+requirements alone. Each finding below was shown with a concrete failing case,
+and the plan was changed for every one. A second review of the plan added
+cases S1 to S6. Testbench runs are named by their ``+test=`` plusarg. A cover
+marked "planned" names a check that does not exist yet.
+
+2 Findings
+==========
+
+The findings of both reviews, their fixes and their covers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - R1
+     - At 12 Gb/s with a down-spread far end, ``rx_clk`` runs about 1,200 ppm
+       below ``core_clk``. A reader taking a character every cycle overtakes
+       the writer and re-reads stale entries.
+     - Serious
+     - The reader releases a dword only when all four characters are written
+       and holds the character valid low otherwise. Every receive unit honours
+       that valid at every rate.
+     - ``test=ppm``: 12 Gb/s, two lanes 2,500 ppm fast and two slow, sustained
+       frames
+   * - R2
+     - Below 12 Gb/s characters leave the buffer every 2nd, 4th or 8th cycle,
+       so a received primitive took 15, 21 and 33 cycles to the pins.
+     - Serious
+     - The same dword-at-once read keeps the path at 12 cycles at every rate.
+     - ``test=rates``: latency of every received primitive at each rate,
+       fails above 14
+   * - R3
+     - A transmit read issued at any phase waited for the next dword boundary:
+       11 to 14 cycles at 12 Gb/s, up to 42 more at 1.5 Gb/s.
+     - Serious
+     - The partition asks with ``txq_start`` at a fixed cadence phase and the
+       top answers in exactly 7 cycles.
+     - ``test=rates``: every frame's read-to-pin time at each rate, fails
+       above 12
+   * - R4
+     - With PE writes first, a back-to-back burst of the next frame blocked
+       transmit reads for 124 cycles and the 8-entry staging FIFO ran dry
+       mid-frame.
+     - Serious
+     - The line side wins each SRAM port: writes in the receive buffer, reads
+       in the transmit buffer.
+     - ``test=overlap``: the next maximum frame written while one is sent,
+       no transmit underrun
+   * - R5
+     - With ``pe_rx_ready`` low for about 100 cycles another lane's staging
+       FIFO filled and lost a word. A lost RRDY leaks credit for good.
+     - Serious
+     - The top drains every staging FIFO every cycle. Frame words go to the
+       buffer, ordered items to a descriptor FIFO, flow-control primitives to
+       their own stores. The longest low time is stated (16 cycles) and a
+       word that finds its store full is counted.
+     - ``test=backpressure``: 16 cycles low during primitive bursts on all
+       lanes, then longer to check the counts
+   * - R6
+     - A toggle handshake in the ring master: ``ring_rst_n`` alone ran a
+       phantom command, ``core_rst_n`` alone repeated the last one.
+     - Serious
+     - Four-phase level handshake, holding registers without reset, ready low
+       until the acknowledge is idle, each reset synchronized into the other
+       side, an error response for a command cut off by core reset.
+     - ``test=resets``: each reset alone during a command, and a command in
+       the first cycle after it
+   * - R7
+     - ``rx_rst_n`` reset the Gray write pointer from 111 to 000 in one edge,
+       and the reader saw a false fill and re-read a stale RRDY.
+     - Serious
+     - The pointers reset only with ``core_rst_n``. A lane reset stops writes
+       and the reader loads the synchronized write pointer.
+     - ``test=resets``: each lane reset alone in mid-traffic, and the
+       elastic buffer's assertions that a synchronized pointer moves at most
+       one Gray step
+   * - R8
+     - The partition could close its lane trees at 70 ps skew, which alone
+       breaks the 60 ps receive spread and transmit window.
+     - Serious
+     - Capture flops and launch flops each form a skew group of 10 ps. The
+       partition's 40 ps share is split 10 clock, 20 data, 10 clock-to-Q.
+     - Per-lane report of receive spread and transmit skew at SS and FF
+       (planned script)
+   * - R9
+     - With 320 ps capture-clock insertion, hold at SS was -29 to -43 ps on
+       every receive bit.
+     - Serious
+     - Capture flops clocked about 150 ps from the pin, which samples near the
+       window's centre.
+     - Sign-off port timing at SS and FF, and the per-lane report
+   * - R10
+     - A transmit clock gate below the partition's core tree gave at least
+       650 ps insertion and 100 ps skew to the launch flops.
+     - Serious
+     - The gate sits at the partition's ``core_clk`` root and the launch
+       flops are balanced with the other core flops.
+     - Flat skew and insertion script for every tree (planned)
+   * - R11
+     - A staging depth chosen by cell count alone could be 4 where a wait
+       overruns it, or 16 where none needs it.
+     - Serious
+     - The Specification, section 3.2, derives a floor of 4 from the credit
+       round trip and the longest read wait. The depth is 16, the accepted
+       value nearest the cell estimate after the first synthesis.
+     - ``test=overlap`` and ``test=backpressure`` at the chosen depth
+   * - R12
+     - Timed from an ideal clock at the pin, the 330 ps protocol-engine
+       outputs had -200 to -260 ps slack after 550 ps of insertion.
+     - Serious
+     - None in the structure. The budgets count from the mean clock arrival at
+       the port registers, which stay within 30 ps of each other.
+     - Sign-off timing of the port budgets at SS and FF
+   * - R13
+     - West and east partition pins on M5, which is vertical and cannot cross
+       a vertical edge.
+     - Minor
+     - Pins on M4 there.
+     - ``scripts/check_floorplan.tcl`` (``make check``): pin sides and layers
+   * - R14
+     - Chains stitched by location stepped from a core flop to a late lane
+       flop, about -60 ps hold in mode ``shift``.
+     - Minor
+     - Chains ordered by clock tree, ``scan_en`` left free in the flow SDC so
+       shift hold is repaired.
+     - Sign-off hold in mode ``shift`` and the scan shift simulation
+   * - R15
+     - The elastic buffer was sized for 2,400 ppm, without the 100 ppm of
+       ``core_clk``.
+     - Minor
+     - Depth and threshold derived at 2,500 ppm.
+     - ``test=ppm`` at 2,500 ppm fast
+   * - R16
+     - The 64-bit SRAM words had no room for the odd-dword flag, EOF status
+       and ordered primitives.
+     - Minor
+     - A descriptor FIFO in flops beside each buffer, counted in the top's
+       estimate.
+     - ``test=rates`` (263-dword frames) and ``test=line_errors`` (each
+       fault kind in a frame)
+   * - R17
+     - Through the SRAM, an EOF reached the pins at cycle 14 at best.
+     - Minor
+     - With the buffer empty and the stream ready, words and ordered
+       primitives bypass the SRAM.
+     - ``test=rates``, latency of every received primitive, EOF included
+   * - S1
+     - At 1.5 Gb/s an OPEN_ACCEPT in the ordered path and an RRDY in the
+       bypass both wait a dword, and the RRDY goes out first. The peer ignores
+       it and the connection stalls until the credit timeout. The same holds
+       on receive with ``pe_rx_ready`` low.
+     - Serious
+     - Flow-control primitives pass frame data only, never an earlier ordered
+       primitive, in both directions. Earlier RRDYs go before CREDIT_BLOCKED.
+     - ``test=ordering``: OPEN_ACCEPT then RRDY at 1.5 Gb/s on transmit, and
+       on receive with ``pe_rx_ready`` low
+   * - S2
+     - Credit of one maximum frame beyond what was passed on forces the second
+       RRDY to wait for all of frame 1, which leaves about 50 ns for the link
+       round trip, less than a 6 m cable.
+     - Serious
+     - Outstanding credit is limited by the 256-word buffer, each credit
+       counted as a maximum frame of 132 words. The second RRDY may go after
+       8 words of frame 1.
+     - ``test=workload`` with the engine model keeping the credit rule. A peer
+       with 60 ns of link delay is planned
+   * - S3
+     - After link loss mid-frame the tail of the old frame stayed queued and
+       went out first on the new link, ahead of the engine's IDENTIFY frame.
+     - Serious
+     - A per-lane flush on link loss of buffer, descriptors, staging and
+       queued primitives, ``pe_tx_ready[N]`` low meanwhile, the EVENT reported,
+       and the next word must start a new frame or be a primitive.
+     - ``test=ordering``: link lost in mid-frame on lane 2 with the next frame
+       half written
+   * - S4
+     - The top's IR analysis counted the SRAMs but no current for the four
+       hardened partitions, so both levels could pass while the real drop
+       over the partitions broke 2%.
+     - Serious
+     - Each partition's own measured power from its sign-off workload is a
+       load on its supply pins in the top analysis, and the bump pitch
+       is derived from the total.
+     - Top-level sign-off check ``ir``, with the partitions' power from their
+       own runs
+   * - S5
+     - A reset synchronizer's asynchronous clear reached the D logic of running
+       handshake flops. At one edge the request flop cleared while the error
+       flop did not, so no error response was ever sent.
+     - Serious
+     - Two plain flops follow each reset synchronizer, so every synchronous
+       reset flop sees the assertion on the same edge.
+     - ``test=resets`` with a command in flight at each reset, and the
+       sign-off clock-domain crossing check
+   * - S6
+     - The plan both required and forbade a response to a command cut off by
+       ``core_rst_n``, and called the handshake both toggle and four-phase.
+     - Serious
+     - ``core_rst_n`` alone gives exactly one error response to an accepted,
+       unanswered command, ``ring_rst_n`` alone gives none. The handshake is
+       four-phase level only.
+     - ``test=resets``: response count after each reset alone

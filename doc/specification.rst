@@ -1,0 +1,851 @@
+=========================
+Physalis-LL Specification
+=========================
+
+1 Design
+========
+
+Physalis-LL is the link-layer port slice for four SAS-3 phys of a storage
+controller. The controller uses four slices for its sixteen phys. The slice is
+implemented in ASAP7 with a 1.2 GHz core clock, one tenth of the 12 Gb/s line
+rate, so each lane moves one character per core cycle in each direction.
+
+The top level ``physalis_top`` holds four instances of the hardened partition
+``physalis_phy`` (``u_phy0`` to ``u_phy3``), eight single-port SRAMs of 256
+words by 64 bits, the stream interface to the protocol engine and the master
+of the register ring. Each partition serves one SERDES lane over a 10-bit
+source-synchronous interface and contains the OOB logic, the phy reset and
+speed negotiation sequencer, the receive and transmit paths and the staging
+FIFOs to the top. The top holds a receive and a transmit frame buffer for each
+lane.
+
+The main figures of the slice are listed below. Cell counts are those of
+synthesis and are replaced by the placed counts of the first complete layout.
+
+==================================================  ==========================================
+Item                                                Value
+==================================================  ==========================================
+Line rates                                          1.5, 3, 6 and 12 Gb/s
+Core clock                                          1.2 GHz, 833.3 ps (833 ps in the SDC)
+Characters per core cycle, each lane and direction  1 at 12 Gb/s, 1 in 2, 4 or 8 cycles below
+Sustained frame payload, lowest lane and direction  at least 900 permille of a byte per cycle
+Received primitive to ``pe_rx_*`` pins              at most 14 core cycles
+Transmit frame-buffer read to ``tx_dataN`` pins     at most 12 core cycles
+Partition size                                      22,443 cells at synthesis (planned 24,000)
+Top logic outside the partitions                    21,259 cells at synthesis (planned 14,000)
+Placed cells in total                               about 111,000 (planned 110,000)
+SRAMs                                               8 x ``fakeram_256x64``, single port
+Sign-off corners                                    SS 0.63 V 100 C with OCV, hold also at FF
+Static IR drop                                      2% per rail, shared between the levels
+==================================================  ==========================================
+
+The ports, word formats, protocols and registers are specified in the
+Physalis-LL Interface Specification. Obligations of the chip and of the
+attached units are collected in the Physalis-LL Integration Notes.
+
+2 Operation
+===========
+
+2.1 Line rate and character cadence
+-----------------------------------
+
+At 12 Gb/s a lane carries one character in every core cycle. At 6, 3 and 1.5
+Gb/s a character occupies every 2nd, 4th or 8th cycle, and the transmit side
+marks those cycles with ``tx_validN``. The transmit cadence is a free-running
+32-cycle count, so the dword boundaries of all four rates line up, and a new
+rate takes effect only where the count wraps. On receive the PHY marks each
+character with ``rx_validN``.
+
+2.2 Receive path
+----------------
+
+The characters of lane N are captured on ``rx_clkN`` and written into the
+elastic buffer. Its write side tracks the dword position from K28.5, tags each
+dword start and drops whole ALIGN dwords while the buffer fill is above the
+drop threshold (section 3.1). The read side, on ``core_clk``, releases a dword
+only when all four of its characters have been written, and then reads them on
+four consecutive cycles at every rate. In the other cycles the character valid
+is low, and every receive unit honours that valid, 12 Gb/s included, because
+the buffer can run dry when ``rx_clkN`` is slower than ``core_clk``.
+
+The characters are then decoded with running-disparity and code-violation
+checks. Dword synchronization, primitive decode, descrambling and the CRC
+check follow. Dword sync is acquired after three valid dwords led by K28.5
+with no invalid dword between them. Once in sync, each invalid dword adds one
+to an error count, each two valid dwords in a row take one off, and the fourth
+outstanding error loses sync, which also closes an open frame as aborted.
+ALIGN and NOTIFY dwords are removed. Idle dwords, which are data dwords
+outside a frame, are not passed on. Every other primitive and every frame is
+packed into 72-bit staging words of the types given in the Interface
+Specification, section 4. The last data dword before EOF is the CRC. It is
+checked and stripped, and the result is reported in the status of the EOF
+word. Primitives are classified by the table of section 2.6.
+
+Receive words are sent to the top only after the partition has reported link
+up. The top drains every lane's staging FIFO in every cycle, whatever
+``pe_rx_ready`` does. Frame words go to the lane's receive frame buffer,
+ordered items (SOF, EOF, PRIM and EVENT words) to its descriptor FIFO, and
+flow-control primitives to their own stores (section 3.5). When the buffer and
+the descriptor FIFO are empty and the stream has room, words pass the SRAM
+through a bypass register, so that received primitives, EOF included, meet the
+14-cycle budget. Receive frames are forwarded cut-through, with their status
+in the EOF word. The stream merges the four lanes by round robin with
+primitives first.
+
+2.3 Transmit path
+-----------------
+
+The protocol engine writes a lane's frames and PRIM words into its transmit
+frame buffer and its PRIM_FLOW words into a small FIFO beside it. A frame is
+sent only once it is complete in the buffer. The partition asks for the next item with
+``txq_start`` at a fixed phase of its dword cadence, once in every dword
+outside a frame while its staging FIFO has room, and the top answers each
+request after exactly 7 cycles with the SOF word of a complete frame, with one
+primitive word, or with nothing. The rest of a frame follows under staging
+credit, one SRAM read in every other cycle at most.
+
+The transmit path chooses one dword at each dword boundary, in this order of
+priority:
+
+1. An ALIGN in one dword slot of every 128, rotating through ALIGN(0),
+   ALIGN(1), ALIGN(2) and ALIGN(3), for clock skew management.
+2. The second dword of a two-dword frame word.
+3. The CRC, ahead of the EOF that waits at the staging head.
+4. The word at the staging head.
+5. Inside a frame with nothing staged, an ALIGN as filler. This is counted as
+   a transmit underrun.
+6. Otherwise an idle dword.
+
+Data dwords, the CRC and idle dwords are scrambled, primitives are not. The
+characters are then 8b/10b encoded and launched on the lane's transmit clock.
+Before the link is up the same path sends the ALIGN(0) and ALIGN(1) dwords of
+speed negotiation, the ALIGN(0) bursts of the OOB signals, or electrical idle
+(``tx_idleN`` high).
+
+2.4 Character and dword conventions
+-----------------------------------
+
+A 10-bit code carries bit a in bit 0, and bit 0 is the first bit on the wire.
+A stream dword carries its first character on the wire in bits 7:0. The CRC
+and the scrambler follow the SAS dword convention, in which bits 31:24 are the
+first character on the wire:
+
+* The CRC-32 uses the polynomial 04C11DB7h, is preset to FFFFFFFFh, takes the
+  characters in wire order, each most significant bit first, and is sent
+  inverted, its bits 31:24 first. Over a frame and its CRC the register ends
+  at C704DD7Bh.
+* The scrambler uses x^16 + x^15 + x^13 + x^4 + 1, is preset to FFFFh at each
+  SOF and steps once per data dword. The first pattern after SOF is C2D2768Dh,
+  and its bits 31:24 are XORed into the first character of the dword. Idle
+  dwords advance the same register, which is not preset between frames.
+
+The byte order of the CRC and scrambler against the SAS-3 standard is an open
+point (section 14).
+
+2.5 Top level
+-------------
+
+Each lane has a receive and a transmit frame buffer, one ``fakeram_256x64``
+each behind the wrapper ``physalis_sram_256x64``. 256 words of 64 bits hold
+one maximum frame of 1,052 bytes (132 data words, 134 with SOF and EOF in the
+transmit buffer) and the start of the next. The single port is shared between
+writes and reads, and the line side always wins: writes in the receive buffer,
+reads in the transmit buffer. The protocol engine's side waits, through
+``pe_tx_ready[N]`` or by leaving words in the receive buffer. Beside each
+buffer a descriptor FIFO in flip-flops keeps what the 64-bit words cannot hold
+(section 3.5). The ring master converts ``ring_cmd_*`` to ``core_clk`` and
+drives the ring through the top node and ``u_phy0`` to ``u_phy3`` in that
+order.
+
+2.6 Primitives
+--------------
+
+The primitives that the design generates or classifies are listed below with
+their characters in wire order. Only ALIGN(0) has been compared with a
+published encoding, the SATA ALIGN primitive, which it equals. The others are
+taken from the SAS primitive tables as recalled and must be checked against
+the SAS-3 standard before tape-out (section 14). The classification is a table
+of constants in the design, so a correction changes constants only.
+
+=====================  =======================  =========  ===================================
+Primitive              Characters               Dword      Receive handling
+=====================  =======================  =========  ===================================
+ALIGN(0)               K28.5 D10.2 D10.2 D27.3  7B4A4ABCh  dropped, reported to the sequencer
+ALIGN(1)               K28.5 D7.0 D7.0 D7.0     070707BCh  dropped, reported to the sequencer
+ALIGN(2)               K28.5 D1.3 D1.3 D1.3     616161BCh  dropped
+ALIGN(3)               K28.5 D27.3 D27.3 D27.3  7B7B7BBCh  dropped
+NOTIFY(ENABLE SPINUP)  K28.5 D31.3 D31.3 D31.3  7F7F7FBCh  dropped, as every K28.5 D31.3 dword
+SOF                    K28.5 D24.0 D16.7 D27.4  9BF018BCh  opens a frame, type SOF
+EOF                    K28.5 D24.0 D16.7 D16.7  F0F018BCh  closes a frame, type EOF
+SOAF                   K28.5 D24.0 D30.0 D1.4   811E18BCh  opens an address frame, type SOF
+EOAF                   K28.5 D24.0 D7.3 D31.4   9F6718BCh  closes an address frame, type EOF
+RRDY(NORMAL)           K28.5 D1.4 D24.0 D16.7   F01881BCh  type PRIM_FLOW
+ACK                    K28.5 D1.4 D1.4 D1.4     818181BCh  type PRIM_FLOW
+NAK(CRC ERROR)         K28.5 D1.4 D27.4 D4.7    E49B81BCh  type PRIM_FLOW
+CREDIT_BLOCKED         K28.5 D1.4 D7.3 D7.3     676781BCh  type PRIM_FLOW
+OPEN_ACCEPT            K28.5 D16.7 D16.7 D16.7  F0F0F0BCh  type PRIM
+DONE(NORMAL)           K28.5 D1.4 D4.7 D4.7     E4E481BCh  type PRIM
+CLOSE(NORMAL)          K28.5 D2.0 D7.3 D16.7    F06702BCh  type PRIM
+BREAK                  K28.5 D2.0 D24.0 D7.3    671802BCh  type PRIM
+HARD_RESET             K28.5 D2.0 D2.0 D2.0     020202BCh  type PRIM
+=====================  =======================  =========  ===================================
+
+Any other dword whose first character is K28.5, K28.3 or K28.6 and whose other
+three are data characters is passed as type PRIM. A dword with a control
+character in another position is an invalid dword and counts as a code
+violation. Inside a frame only ALIGN, NOTIFY and the flow-control primitives
+may appear. Any other primitive, SOF and SOAF included, closes the open frame
+as aborted before it is passed on. The design transmits no NOTIFY.
+
+3 Sizes and margins
+===================
+
+3.1 Elastic buffer
+------------------
+
+The buffer holds whole dwords of four 10-bit characters, and its fill and drop
+decisions count dwords. It is sized at 12 Gb/s, where a dword arrives in every
+4 ``rx_clkN`` cycles and leaves in 4 consecutive ``core_clk`` cycles.
+``rx_clkN`` may be up to 2,500 ppm faster than ``core_clk`` (+2,300 ppm of
+spread-spectrum excursion and 100 ppm at each end), so the writer gains
+
+    4 characters x 2,500 ppm = 0.01 character a dword.
+
+The design relies on the attached phy sending at least two deletable
+primitives (ALIGN or NOTIFY) in every 256 dwords, as SAS clock skew management
+does with spread-spectrum. Between two chances to drop one the fill then grows
+by at most 256 x 0.01 = 2.56 characters, less than one dword. This design
+transmits one ALIGN in every 128 dwords. A slower ``rx_clkN`` only empties the
+buffer, and the reader then waits (section 2.2), so no insertion is needed.
+
+The terms below set the drop threshold and the depth.
+
+=======================================  ======  ====================================================
+Term                                     Dwords  Reason
+=======================================  ======  ====================================================
+Fill seen by the writer at equal clocks  3 to 4  11 to 13 ``rx_clkN`` cycles from a write to its read
+                                                 pointer coming back: write pointer synchronizer 3 to
+                                                 4, read of 4 characters, read pointer synchronizer 3
+                                                 to 4, fill register 1
+Drop threshold                           4       an ALIGN is dropped while the fill is above 4
+Growth between two drop chances          < 1     2.56 characters over 256 dwords
+Peak fill                                6       threshold + 1, and the dword being written
+Depth                                    8       2 entries spare
+=======================================  ======  ====================================================
+
+The threshold sits above the fill at equal clocks, so that at nominal
+frequencies ALIGNs are kept and drops begin only when the writer is fast.
+Because the writer sees an old read pointer, its fill is never lower than the
+true fill and the drop errs on the safe side. The 2 spare entries (8
+characters) cover 800 dwords at 2,500 ppm without a deletable primitive. A
+dword that finds the buffer full is lost and counted. At 6, 3 and 1.5 Gb/s the
+reader is faster than the writer and the same sizes hold.
+
+3.2 Staging FIFOs
+-----------------
+
+``STAGING_DEPTH`` must cover the credit round trip and the transmit buffer's
+longest read wait at the fastest consumption of the lane.
+
+On receive, a word sent in cycle 0 is in the partition's output flop in cycle
+1 and in the top's input flop in cycle 2. Because the top takes every word at
+once, that flop drives ``rxq_credit``, the partition's input flop holds the
+credit in cycle 3, and its count allows a send in cycle 4. The round trip is
+therefore 4 cycles. A lane produces at most one word per dword (4 cycles at 12
+Gb/s), except that a FRAME_ONE and its EOF, and an event, can follow in the
+next cycles, so at most 3 words are in flight in any 4 cycles. The receive
+floor is 3 entries.
+
+On transmit, an entry freed in cycle 0 is returned by the ``txq_credit`` flop
+in cycle 1, reaches the top's credit flop in cycle 2 and its credit count in
+cycle 3, when the top decides the next read. The decision flop holds it in
+cycle 4 and the SRAM is read at the end of that cycle. The word then passes
+the SRAM output, the capture, spine and output flops of the top and the
+partition's input flop, where it arrives in cycle 9. The line side wins the
+SRAM port, so a read never waits for a write. A flow-control primitive chosen
+ahead of a frame word uses a staging entry of its own, so it does not lengthen
+the refill. A primitive word drains in one dword (4 cycles at 12 Gb/s), so the
+FIFO must hold
+
+    1 + ceil(9 / 4) = 4 entries.
+
+The floor is 4 entries, the lowest accepted value. Within that floor and the
+accepted 4 to 16, ``STAGING_DEPTH`` is set after synthesis to bring the
+partition nearest its 24,000-cell estimate. The first synthesis at 8 entries
+gave 16,107 cells, so the depth is 16, in ``physalis_pkg``, which leaves a
+margin of 12 entries on transmit and 13 on receive.
+
+3.3 Receive credit rule
+-----------------------
+
+The receive frame buffer holds 256 words of 8 bytes (2,048 bytes). A frame of
+n payload dwords occupies ceil(n/2) words, so a maximum frame of 1,052 bytes
+(263 dwords) occupies 132 words. The protocol engine grants receive credit by
+sending RRDY and must keep, for each lane:
+
+    132 x C - P <= 256
+
+where C is the number of RRDYs granted whose frames have not yet been passed
+on at ``pe_rx`` up to their EOF word, and P is the number of words of those
+frames already passed on. Each credit is counted as a maximum frame whatever
+the frame's real length, and a frame's credit is released when its EOF word
+moves on ``pe_rx``.
+
+With one credit outstanding and nothing passed on, 2 x 132 = 264 exceeds 256,
+so the second RRDY may be sent once the first 8 words (64 bytes) of frame 1
+have been passed on. Two frames can then be in flight back to back. At the 900
+permille target a maximum frame takes 1,168 cycles on the line, and the second
+RRDY can leave about 110 cycles after frame 1 starts (16 dwords, the 14-cycle
+receive latency, the engine and the 12-cycle transmit latency), which leaves
+about 1,050 cycles (875 ns) for the link round trip before frame 2 must start.
+A stricter rule of one maximum frame beyond what has been passed on would
+leave about 50 ns, less than the round trip of a 6 m cable.
+
+The rule guarantees that frame words never find the buffer full, however long
+``pe_rx_ready`` stays low.
+
+3.4 Longest pe_rx_ready low time
+--------------------------------
+
+While ``pe_rx_ready`` is low the top keeps taking every word. Frame words are
+bounded by the credit rule. The other words of a lane wait in the stores of
+section 3.5, and the smallest of them sets the limit: a PRIM word is stored
+only while fewer than 4 entries of the lane's descriptor FIFO are in use. A
+lane delivers at most one primitive word per dword, 4 cycles at 12 Gb/s, so
+from an empty FIFO, which the high time below restores,
+
+    4 entries x 4 cycles = 16 cycles
+
+pass before a PRIM can find no room. Each lane's spine register and the
+merge's own registers hold a few more words, which are kept as margin.
+``pe_rx_ready`` may therefore stay low for at most 16 consecutive core cycles
+(13.3 ns).
+
+After a low period up to about 5 words per lane and 3 in the merge wait, some
+23 words in all. With frame traffic, which brings at most one word in two
+cycles for the four lanes together, they drain at half a word per cycle, so
+``pe_rx_ready`` must then stay high for at least 48 cycles before it falls
+again. Primitive-only traffic on all four lanes at 12 Gb/s fills the stream
+with no room to drain. A word that finds its store full is dropped and counted
+in the lane's RX_DROPPED register.
+
+3.5 Frame buffers and their stores
+----------------------------------
+
+The receive buffer holds frame words only. Each ordered item (SOF, EOF with
+its status, PRIM, EVENT) goes to the lane's receive descriptor FIFO of 8
+entries with the buffer position it follows and the odd-dword flag of the
+frame before it, and leaves when the read pointer reaches that position. The
+credit rule allows at most two frames of a lane at one time, four entries for
+their SOF and EOF, and a PRIM is stored only while fewer than 4 entries are in
+use, so frame delimiters always find room. Flow-control primitives are kept
+apart: RRDYs as a count of up to 63, CREDIT_BLOCKED as a flag, and ACK and NAK
+in a FIFO of 4 entries, in order. The protocol engine may therefore keep at
+most 4 frames unacknowledged on a lane.
+
+The transmit buffer holds a frame's SOF, data and EOF words, 134 words for a
+maximum frame, and each PRIM in one word. Its descriptor FIFO of 8 entries
+keeps each complete frame's end address and odd-dword flag, or one PRIM.
+PRIM_FLOW words wait in a FIFO of 4 entries. An intake of 2 words per lane
+takes the protocol engine's words, and ``pe_tx_ready[N]`` is high while that
+intake has room. It falls when the buffer, the descriptor FIFO or the
+flow-control FIFO is full, and while the lane flushes (section 6.2).
+
+3.6 Latency
+-----------
+
+The two fixed latencies are budgeted by stage below, without contention. Cycle
+0 is the cycle in which the first character leaves the elastic buffer, or in
+which the transmit frame buffer is read. The figures hold at every rate,
+because a received dword leaves the buffer in four consecutive cycles and a
+transmit read is paced to the lane's cadence.
+
+======================================  ===========================================  ========
+Path                                    Stages, one cycle each unless noted          Cycles
+======================================  ===========================================  ========
+Received primitive to ``pe_rx_*`` pins  rest of dword 3, decode, classification,     12 of 14
+                                        word register, staging merge, partition
+                                        output, top input, spine, stream merge,
+                                        output register
+Transmit buffer read to ``tx_dataN``    SRAM, capture, spine, top output, partition  11 of 12
+                                        input, staging head, serializer, scrambler,
+                                        encode 2, launch
+======================================  ===========================================  ========
+
+The transmit figure is fixed by ``TXQ_ANSWER_CYCLES`` = 7: the answer to a
+``txq_start`` pulse is in the partition's input flop 7 cycles after the pulse,
+at the last cycle of the dword in front of it.
+
+3.7 Throughput
+--------------
+
+A maximum frame occupies 266 dwords on the line (SOF, 263 payload dwords, CRC
+and EOF) plus about 2 ALIGN dwords, 1,072 cycles at 12 Gb/s, against 1,168
+cycles allowed at 900 permille. The 96 spare cycles cover the gap of the
+``txq_start`` handshake between frames and the flow-control primitives that
+the protocol engine interleaves.
+
+4 Out-of-band signals
+=====================
+
+4.1 Transmit
+------------
+
+An OOB signal is six bursts of ALIGN(0) at 1.5 Gb/s separated by five idles
+and followed by one negation time (idle). The lengths come from the UNH-IOL
+SAS Phy Layer OOB Test Suite v3.04, Clause 5, in OOB intervals (OOBI) of 666.6
+ps. One OOBI is exactly 0.8 core cycle, so every length is a whole number of
+cycles and of 1.5 Gb/s dwords (32 cycles).
+
+=======  ==================  ======================  ======================
+Signal   Burst               Idle                    Negation
+=======  ==================  ======================  ======================
+COMWAKE  160 OOBI, 128 cyc.  160 OOBI, 128 cyc.      280 OOBI, 224 cyc.
+COMINIT  160 OOBI, 128 cyc.  480 OOBI, 384 cyc.      800 OOBI, 640 cyc.
+COMSAS   160 OOBI, 128 cyc.  1,440 OOBI, 1,152 cyc.  2,400 OOBI, 1,920 cyc.
+=======  ==================  ======================  ======================
+
+A burst of 128 cycles is 16 characters, four ALIGN(0) dwords. ``tx_idleN`` is
+high during idle and negation.
+
+4.2 Detection
+-------------
+
+``rx_squelchN`` passes a three-flop synchronizer into ``core_clk``, and the
+lengths of its low (burst) and high (idle) intervals are counted in core
+cycles. Sampling and synchronization make the count of an interval of D ns lie
+between floor(D/T) - 1 and ceil(D/T) + 1, with T = 0.8333 ns. The windows
+below accept every count of the shall-detect range and no count of the
+shall-not-detect range. The burst, COMWAKE, COMINIT and negation figures are
+the test suite's, Clause 5. The COMSAS idle range (911.7 to 1,008 ns) and the
+shall-not-detect bounds below the windows (55, 175 and 525 ns) are the SAS
+standard's receiver tables, cited in that clause, and are an open point
+(section 14).
+
+=======  ==================  ========================  ================  =========================
+Signal   Idle, shall detect  Idle window, core cycles  Shall not detect  Negation
+=======  ==================  ========================  ================  =========================
+COMWAKE  101.3 to 112 ns     120 to 136                below 55 ns       over 175 ns, 209 cyc.
+COMINIT  304 to 336 ns       363 to 405                below 175 ns      over 525 ns, 629 cyc.
+COMSAS   911.7 to 1,008 ns   1,093 to 1,211            below 525 ns      over 1,575 ns, 1,889 cyc.
+=======  ==================  ========================  ================  =========================
+
+A burst qualifies when it lasts at least 119 cycles (over 100 ns). A signal is
+detected when four consecutive idles in its window each follow a qualified
+burst, which is five bursts, and completed when a later idle reaches its
+negation count. Three bursts are never detected. The transmit lengths of
+section 4.1 fall inside these windows, so a lane looped back to itself detects
+its own signals. A COMWAKE is detected and reported but starts nothing, since
+the sequencer has no SATA states.
+
+5 Phy reset and speed negotiation
+=================================
+
+5.1 Sequence
+------------
+
+The sequencer follows the SAS phy (SP) state machine, and its state number is
+shown in the lane's STATUS register. After ``core_rst_n`` the state is 31
+(disabled) until CONTROL enables the link.
+
+=====  ==========================  ============================================
+State  Name                        Action in this design
+=====  ==========================  ============================================
+0      SP0:OOB_COMINIT             sends COMINIT
+1      SP1:OOB_AwaitCOMX           hot-plug timer, to SP4 on COMINIT or COMSAS
+2      SP2:OOB_NoCOMSASTimeout     hot-plug timer, to SP4 on COMINIT
+3      SP3:OOB_AwaitCOMINIT_Sent   COMINIT seen while sending, to SP4 when sent
+4      SP4:OOB_COMSAS              sends COMSAS
+5      SP5:OOB_AwaitCOMSAS_Sent    COMSAS seen while sending
+6      SP6:OOB_AwaitNoCOMSAS       waits for COMSAS completed, then SNW-1
+7      SP7:OOB_AwaitCOMSAS         COMSAS detect timer, to SP2 on expiry
+8      SP8:SAS_Start               RCDT of electrical idle at the window's rate
+9      SP9:SAS_WindowNotSupported  electrical idle for SNTT, then fail
+10     SP10:SAS_AwaitALIGN         sends ALIGN(0), SNLT and SNTT running
+11     SP11:SAS_AwaitALIGN1        sends ALIGN(1) after ALIGN(0) received
+12     SP12:SAS_AwaitSNW           ALIGN(1) received, waits for SNTT
+13     SP13:SAS_Pass               window passed
+14     SP14:SAS_Fail               window failed
+15     SP15:SAS_PHY_Ready          link up, frames and primitives pass
+31     disabled                    electrical idle, link enable low
+=====  ==========================  ============================================
+
+Speed negotiation runs SNW-1 at 1.5 Gb/s, SNW-2 at 3 Gb/s, SNW-3 at 1.5 Gb/s
+and a final window, each through SP8 to SP14, and STATUS shows the window
+beside the state. SNW-3 carries one capability bit. From SNLT expiry to SNTT
+expiry in SP12 the lane sends ALIGN(1) if CONTROL allows 12 Gb/s and ALIGN(0)
+otherwise, and the last ALIGN received in that time gives the attached phy's
+choice. If SNW-3 passed, the final window runs at 12 Gb/s when both phys chose
+it and at 6 Gb/s otherwise. If SNW-3 failed, it runs at 3 Gb/s if SNW-2
+passed, else at 1.5 Gb/s if SNW-1 passed, else the sequence restarts at SP0. A
+failed final window is retried one rate lower, from 6 Gb/s straight to 1.5
+Gb/s when SNW-2 failed, and after 1.5 Gb/s the sequence restarts at SP0.
+COMINIT detected in SP8 to SP15, a CONTROL restart, or the dword sync timeout
+in SP15 returns to SP0. In SP15 the timeout runs while dword sync is lost or
+squelch is high, because a PHY that stops strobing characters leaves the
+receive path in sync.
+
+5.2 Timers
+----------
+
+The timers are ring registers counted in core cycles. Their reset values are
+the standard figures at 833.3 ps a cycle. The testbench programs short values.
+
+==================  =====================  ===========  ===========  ====
+Timer               Standard figure        Core cycles  States       Bits
+==================  =====================  ===========  ===========  ====
+Hot-plug timeout    500 ms                 600,000,000  SP1, SP2     30
+COMSAS detect       13.65 us, 20,480 OOBI  16,384       SP7          20
+RCDT                750,000 OOBI           600,000      SP8          24
+SNTT                163,840 OOBI           131,072      SP9 to SP12  24
+SNLT                153,600 OOBI           122,880      SP10, SP11   24
+Dword sync timeout  1 ms                   1,200,000    SP15         24
+==================  =====================  ===========  ===========  ====
+
+The hot-plug, COMSAS detect, RCDT and SNTT figures are those of the test
+suite, Clause 5. SNLT is the SAS standard's figure and the dword sync timeout
+is this design's choice. A timer loaded with N expires N + 3 cycles after its
+start.
+
+5.3 What the sequencer leaves out
+---------------------------------
+
+The sequencer is a subset of the SAS-3 phy layer:
+
+* No SATA states (SP16 and up). COMWAKE is neither sent nor acted on.
+* No power management states (partial, slumber).
+* SNW-3 reduces the phy capabilities to the one bit of section 5.1. Start bit,
+  SSC, logical link rate and training bits are not exchanged, and the SNW-3
+  windows of the two phys must be within SNTT - SNLT of each other for the bit
+  to be seen.
+* The final window is a plain ALIGN(0) and ALIGN(1) window at the chosen rate,
+  without TRAIN, TRAIN_DONE or transmitter training. 12 Gb/s is therefore
+  reached only with a PHY that needs no link training from this block.
+* The SP_DWS dword synchronization handshake is replaced by the dword sync
+  timeout of section 5.2. Dword sync regained before expiry keeps the link.
+* HARD_RESET is passed to the protocol engine as a primitive and not decoded.
+  The engine restarts the lane through CONTROL.
+
+6 Ordering and link loss
+========================
+
+6.1 Ordering
+------------
+
+Flow-control primitives (RRDY, ACK, NAK, CREDIT_BLOCKED) may pass frame data,
+because the protocol engine's credit and ACK timers depend on their latency.
+They never pass an earlier primitive of the same lane that is kept in order
+(type PRIM). Frames, PRIM words and EVENT words keep their wire order among
+themselves. Words of different lanes have no order. In detail:
+
+* Transmit. A PRIM_FLOW word may pass data words and whole frames that wait in
+  the transmit buffer, and may go out between two data words of a frame. One
+  written after a PRIM waits until that PRIM has been sent. PRIM_FLOW words
+  keep their order among themselves.
+* Receive. A flow-control primitive may pass frame words in the receive
+  buffer. One that arrives while ordered items (SOF, EOF, PRIM, EVENT) wait in
+  the descriptor FIFO is held until they have been delivered, and may also
+  wait for ordered items that arrive while it is held. Of the stored
+  flow-control primitives, RRDYs go first, then CREDIT_BLOCKED, then ACK and
+  NAK in their order, so earlier RRDYs always precede a CREDIT_BLOCKED.
+
+For example, an OPEN_ACCEPT followed by an RRDY reaches the wire, and the
+``pe_rx`` stream, in that order, even at 1.5 Gb/s where both wait a whole
+dword, so a connection never starts with credit that the peer has not seen.
+
+6.2 Link loss
+-------------
+
+When the sequencer leaves SP15, the partition sends an EVENT word "link down",
+drops every transmit staging word until the link is up again and returns its
+credit, and empties its transmit staging FIFO, returning the credit of each
+entry. A receive frame still open at that moment gets no EOF word, and the
+EVENT ends it. A lost cable usually costs dword sync first, which closes the
+frame with an aborted EOF. On that EVENT the top flushes the lane's transmit
+frame buffer, transmit descriptor FIFO and flow-control FIFO, holds
+``pe_tx_ready[N]`` low until the flush is done, and forwards the EVENT to the
+protocol engine. The engine's next word for that lane must start a new frame
+(SOF) or be a primitive. A FRAME, FRAME_ONE or EOF word in that place is
+dropped and counted in the lane's TX_DROPPED register. Words written after the
+flush wait in the buffer until the link is up again. The other lanes are not
+affected.
+
+7 Resets
+========
+
+Each clock domain has its own active-low reset port, asserted asynchronously
+and released through a reset synchronizer in that domain (three flops in
+``core_clk`` and ``rx_clkN``, two in ``ring_clk``). Two further plain flops
+follow each synchronizer, so that every synchronous-reset flop of the domain
+sees the assertion on the same edge. In mode ``shift`` the synchronizer
+outputs are held inactive. Each clock must run while its reset is asserted.
+
+The effect of each reset asserted alone is listed below.
+
+==============  =============================================================================
+Reset           Effect when asserted alone
+==============  =============================================================================
+``core_rst_n``  The core and transmit domains of both levels return to reset: sequencer
+                disabled, staging and frame buffers empty, registers at reset values,
+                ``pe_rx_valid`` and ``pe_tx_ready`` low, ``ring_cmd_ready`` low. Through a
+                separate synchronizer in each ``rx_clkN`` domain it also resets the elastic
+                buffer's write pointer. A ring command accepted and not answered gets exactly
+                one response, with ``ring_rsp_error`` set.
+``ring_rst_n``  The ``ring_clk`` side of the ring master returns to reset. A command in
+                flight completes inside the core and its response is dropped. No response is
+                given for it.
+``rx_rst_nN``   Lane N stops writing its elastic buffer and resets its write-side dword
+                tracker. The Gray write pointer keeps its value. The core side flushes by
+                stepping its read pointer up to the synchronized write pointer, one entry a
+                cycle, loses dword sync and reports it, and STATUS shows the receive domain
+                in reset. An open receive frame is closed as aborted. Transmit and the other
+                lanes go on.
+==============  =============================================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``pe_tx_ready`` and ``ring_cmd_ready`` are low, and ``pe_rx_valid``,
+``ring_rsp_valid`` and ``rxq_valid`` are low, until the domain's synchronized
+reset has been released. After release the ready outputs rise within a few
+cycles, and a transfer offered from the first cycle after release waits for
+them and then completes normally. During ``rx_rst_nN`` the lane's receive pins
+are ignored.
+
+The elastic buffer pointers reset only with ``core_rst_n``, so a synchronized
+pointer never moves by more than one Gray step in a cycle. The ring master
+uses a four-phase level handshake between ``ring_clk`` and ``core_clk``. Its
+command holding registers have no reset, and ``ring_cmd_ready`` stays low
+after either reset until the synchronized acknowledge reads 0. Each side's
+reset also reaches the other side's handshake flops through a reset
+synchronizer and the two assertion flops, so no handshake flop sees a reset
+edge that is asynchronous to its clock. A reset of one side alone therefore
+never starts or repeats a command, and answers it only as stated above.
+
+8 Clocks
+========
+
+8.1 Clock domains
+-----------------
+
+The clocks are listed below by their SDC names.
+
+====================  ====================================  ======  ====================================
+Clock                 Source                                Period  Domain
+====================  ====================================  ======  ====================================
+``core_clk``          port ``core_clk``, north edge         833 ps  core logic of the top and partitions
+``rx_clk0`` to ``3``  port ``rx_clkN``, south edge          831 ps  elastic buffer write side of lane N
+``tx_clk0`` to ``3``  generated on output port ``tx_clkN``  833 ps  transmit launch flops of lane N
+``ring_clk``          port ``ring_clk``, north edge         5 ns    outside side of the ring master
+``scan_clk``          port ``scan_clk``, north edge         10 ns   every flop in mode ``shift``
+====================  ====================================  ======  ====================================
+
+The ``rx_clkN`` period is shortened by the worst excursion of 2,400 ppm
+(+2,300 ppm spread and 100 ppm tolerance), so the recovered clock is never
+faster than its constraint. ``rx_clkN``, ``ring_clk`` and ``core_clk`` are
+asynchronous to each other, and ``tx_clkN`` is synchronous to ``core_clk``.
+Each clock root has a test clock mux that selects ``scan_clk`` when
+``scan_mode`` is 1: at the top for ``core_clk`` and ``ring_clk``, in each
+partition for ``core_clk`` and ``rx_clk``. The transmit clock comes from the
+partition's muxed core clock through the lane's transmit clock gate.
+
+The clock-domain crossings are the elastic buffers (Gray pointers through
+three-flop synchronizers, the entries qualified by them), the squelch inputs
+(three-flop synchronizers into ``core_clk``), the ring master (four-phase
+level handshake, with held data, between ``ring_clk`` and ``core_clk``) and
+reset and status flags. Synchronizers into ``core_clk`` and ``rx_clkN`` have
+three stages and into ``ring_clk`` two.
+
+8.2 Clock trees
+---------------
+
+Insertion and skew are measured from the block pin. The split between the
+levels below is the figure that each level closes to.
+
+============  =========  ==========================================  ======  ==============================
+Tree          Insertion  Split                                       Skew    Split
+============  =========  ==========================================  ======  ==============================
+``core_clk``  600 ps     top to partition pin 300, partition 250,    100 ps  top 45, partition 40, spare 15
+                         spare 50
+``rx_clkN``   350 ps     top route 30, partition 290, capture flops  80 ps   partition 70, capture flops 10
+                         about 150 ps from the pin
+``tx_clkN``   350 ps     inside the partition, from the transmit     80 ps   partition 70, launch flops and
+                         clock gate                                          forwarded clock 10
+============  =========  ==========================================  ======  ==============================
+
+The top's own flops are balanced to the partitions' flops, not to their clock
+pins. SRAM clock pins are taken off the macro tree and hung on the register
+tree. The transmit clock gate sits at the partition's ``core_clk`` root and
+the launch flops are balanced with the other core flops, so they stay inside
+the ``core_clk`` limits.
+
+The eleven receive capture flops of a lane (ten data and ``rx_valid``) form
+one skew group, fed by one clock buffer beside the pins, about 150 ps from the
+pin, so that the data window is sampled near its centre. The transmit launch
+flops and the forwarded clock form another, and ``tx_clk`` leaves from the
+same leaf buffer through a copy of the data output path (a delay matched to
+clock-to-Q and the same output buffer). Both groups sit within a few microns
+of their pins.
+
+8.3 Lane windows
+----------------
+
+The receive data is valid from 300 ps before to 300 ps after the ``rx_clkN``
+rising edge at the top pin, and the arrival spread across a lane's capture
+flops is at most 60 ps. Each transmit output lies within 60 ps either side of
+``tx_clkN`` at the top pin, and the PHY captures on the falling edge. Both 60
+ps windows are split as below.
+
+===========================================  ==  ========================================
+Share                                        ps  Covers
+===========================================  ==  ========================================
+Top route, pin to partition pin              20  wire and any buffer between the two pins
+Partition, clock                             10  skew within the capture or launch group
+Partition, data path                         20  pin to flop, or flop to pin, spread
+Partition, clock-to-Q against matched delay  10  rising and falling edges included
+Total                                        60
+===========================================  ==  ========================================
+
+At the partition pins the receive window is therefore 280 ps either side of
+the edge, and each transmit output must lie within 40 ps of ``tx_clk``.
+
+8.4 Port budgets
+----------------
+
+Every partition port except clocks, resets, squelch and scan is registered on
+both sides of the boundary. The partition keeps 35% of the period on its side
+of each flop-to-flop path across the boundary, 291.6 ps, counted from the mean
+clock arrival at its port registers. The other 65% (541 ps) belongs to the
+top's route and the far register, or to the neighbouring partition's 35% and a
+30% (250 ps) channel route for the ring ports. The protocol-engine ports have
+330 ps input and output delay on ``core_clk`` and the ring ports 2.5 ns on
+``ring_clk``, counted from the mean clock arrival at the port registers, which
+stay within 30 ps of each other.
+
+9 Floorplan
+===========
+
+The plan sized the partition from its cell estimate:
+
+    24,000 cells x 0.14 um2 = 3,360 um2 of cells, at 58% = 5,790 um2,
+    with a height of 1.5 times the width = 62 x 93 um.
+
+Synthesis with ``STAGING_DEPTH`` at 16 gave 22,443 cells and 2,939 um2 at SS.
+With the 4,223 scan flops counted at their larger size (+0.073 um2 each) the
+cells take 3,247 um2, and 58% of that asks for a core of 5,598 um2. The core
+is 1,116 sites by 344 rows (60.26 x 92.88 um) inside an outline of 62.21 x
+95.04 um, 1.53 times taller than wide. The width is a multiple of 0.432 um,
+the pitch at which the M3 and M5 tracks repeat, and the height a multiple of
+2.16 um, the pitch of rows and M4 tracks together.
+
+The four partitions stand in a row along the south edge, 6.05 um apart (limit
+10 um) and 4.32 um inside the die edge, so each lane's pins lie straight below
+its partition. Above each partition its two SRAMs stand side by side,
+mirrored so that their pin edges (M4, all on one side) face a 28 um channel
+between them. The channel carries the lane's spine, the SRAM wrappers, the
+buffer control and the hold buffers that the SRAM pins need. The pair is
+2 x 16.72 + 28 = 61.44 um wide, inside the partition's width. The ring
+master, stream merge and port registers sit in a band along the north edge,
+centred on ``core_clk``.
+
+The top outline follows from the row of partitions and the column above it:
+
+    width  4.32 + 4 x 62.21 + 3 x 6.05 + 4.32 = 275.62 um
+    height 4.32 + 95.04 + 6.48 + 42 + 2 (halo) + 16.48 (band) + 4.32 = 170.64 um
+
+The top's own cells (3,406 um2 with scan flops at synthesis) fill about a third
+of the rows left by the macros. The outlines and layers of both levels are
+listed below.
+
+==================  =====================  =========================  ===================================
+Level or block      Outline                Signal layers              Power
+==================  =====================  =========================  ===================================
+``physalis_phy``    62.21 x 95.04 um, 58%  M1 to M5, pins N/S on M5,  rails M1, straps M2 to M5,
+                                           W/E on M4                  supply pins on M5
+``physalis_top``    275.62 x 170.64 um     M1 to M7                   straps up to M7, mesh on M8 and M9,
+                                                                      fed by a bump array on M9
+``fakeram_256x64``  16.72 x 42.0 um        pins on M4, one edge       3 mW counted for each
+==================  =====================  =========================  ===================================
+
+10 Power
+========
+
+The block has one supply, VDD and VSS. The static drop of 2% per rail (14 mV
+at 0.7 V) is shared as 1.5% (10.5 mV) at the top and 0.5% (3.5 mV) in the
+partition, because the drops of the levels add. 3 mW is counted for each SRAM.
+
+In the top analysis each partition is a hardened macro. Its own power,
+measured at its own sign-off with the sustained workload, is a load on its M5
+supply pins, so the top's mesh carries the partitions' current as well as its
+own. The top configuration must not replace that load by a lower figure.
+
+The top is fed at a bump array on M9, which sign-off reads as the supply
+sources. VDD and VSS bumps each lie on a 40 um square pitch, offset from each
+other by 20 um in both directions. The pitch is derived from an estimate of
+the current:
+
+* Power: 4 partitions x 15 mW + 10 mW top logic + 8 x 3 mW SRAMs = 94 mW,
+  134 mA at 0.7 V (estimate). Over a partition, the densest region, this is
+  15 mW / 0.7 V / (62.2 x 95.0 um) = 3.6 uA/um2, against 2.9 uA/um2 on
+  average over the 275.6 x 170.6 um die.
+* Mesh: M8 and M9 straps of 2 um every 8 um, 25% density for each net, sheet
+  resistance taken as 0.4 ohm/sq (the M7 figure of the kit's RC table, since
+  none is given for M8 and M9). A strap fed at both ends every p um with a uniform load drops
+  J x 4 x 0.4 ohm x p^2 / 8, and the two layers share the current, so the
+  drop is about 3.6e-7 V x p^2 with p in um.
+* With half of the top's 10.5 mV allowed for the mesh, p may be up to 120 um.
+  The pitch is 40 um, which puts at least two bumps of each net over every
+  partition and gives a mesh drop of about 0.6 mV, a margin of about 9 for
+  the estimates above.
+
+11 Test
+=======
+
+The design is full-scan with ten chains: two in each partition and two at the
+top (``scan_out`` bits 0 and 1 for the top, 2 + 2N and 3 + 2N for partition
+N). Flops are replaced by scan flops and stitched by location by the project's
+own scripts, each chain ordered by clock tree. The flow SDC leaves ``scan_en``
+free, so that shift paths get hold repair. Clock gates use ICGx cells with
+their test enable on ``scan_en``. In mode ``shift``, ``scan_mode`` and
+``scan_en`` are 1, every flop is clocked by ``scan_clk``, and synchronizer
+outputs and resets are held inactive. Synchronizer flops are the only non-scan
+flops.
+
+12 Cell mix
+===========
+
+SLVT cells stay under 32% of the cells at each level.
+
+13 Verification
+===============
+
+The reference model in ``model/`` (Python 3, standard library only) gives the
+8b/10b tables, the CRC, the scrambler, the primitive table, the OOB windows
+and the lane's frame and stream behaviour. ``python3 model/check_model.py``
+runs its self-checks, and ``python3 model/generate_cases.py`` writes the
+test-vector files in ``tests/cases/`` that the testbench reads. The testbench
+checks the design against this specification and the model. Each reset is
+tested alone, in mid-traffic, followed by an access in the first cycle after
+release.
+
+14 Open points and estimates
+============================
+
+The points below are not settled by a document available to the project:
+
+* The primitive encodings of section 2.6, except ALIGN(0), have not been
+  checked against the SAS-3 standard.
+* The byte order in which the CRC and the scrambler pattern meet the
+  characters (section 2.4) follows the SAS dword convention as understood
+  here. A standard that applied them in SATA order (pattern bits 7:0 to the
+  first character) would change the model and two RTL modules.
+* The COMSAS idle window and the lower shall-not-detect bounds of section 4.2
+  come from the SAS standard's receiver tables and have not been checked
+  against their text. SNLT (153,600 OOBI) likewise.
+* The deletable primitive rate of the attached phy (two in every 256 dwords)
+  that section 3.1 relies on should be confirmed against the SAS-3 clock skew
+  management rules.
+
+The figures below rest on estimates: the cell counts of section 9, which come
+from synthesis and not yet from a placed design, the power and bump pitch of
+section 10, and the SRAM power, which comes from an abstract model rather than
+a characterized memory. The throughput of section 3.7 and the link round trip
+of section 3.3 are arithmetic, not yet measured by the workload run.
