@@ -63,11 +63,15 @@ module physalis_top_registers (
     end
   end
 
+  // The command fields are held ring_clk data: load them only with the
+  // synchronized launch, so the crossing stays qualified
   always_ff @(posedge clk) begin
-    entry_write   <= launch_write;
-    entry_select  <= launch_select;
-    entry_address <= launch_address;
-    entry_data    <= launch_data;
+    if (launch_valid) begin
+      entry_write   <= launch_write;
+      entry_select  <= launch_select;
+      entry_address <= launch_address;
+      entry_data    <= launch_data;
+    end
   end
 
   // ---------------------------------------------------------------------------

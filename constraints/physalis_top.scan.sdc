@@ -1,0 +1,28 @@
+# =============================================================================
+# physalis_top.scan.sdc
+# Top scan clock and scan port budgets
+# =============================================================================
+
+# Needs physalis_top.common.sdc first, and any case analysis ahead of it.
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 25 [get_clocks scan_clk]
+set_clock_uncertainty -hold   8 [get_clocks scan_clk]
+
+# -----------------------------------------------------------------------------
+# Scan ports
+# -----------------------------------------------------------------------------
+
+# The tester takes 65% of the period and the block keeps 35%, counted from
+# the mean arrival at the chain ends.
+set scan_mean [at_mean_arrival scan_clk]
+set_input_delay  {*}$scan_mean -min    0 $scan_inputs
+set_input_delay  {*}$scan_mean -max 6500 $scan_inputs
+set_output_delay {*}$scan_mean -min    0 $scan_outputs
+set_output_delay {*}$scan_mean -max 6500 $scan_outputs

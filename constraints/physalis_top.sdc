@@ -1,0 +1,35 @@
+# =============================================================================
+# physalis_top.sdc
+# Top constraints for the implementation flow
+# =============================================================================
+
+# Both modes at once. scan_mode and scan_en stay free, so that every flop
+# sees core_clk or ring_clk and scan_clk through its test clock mux, and the
+# shift paths along the chains get hold repair. Sign-off times each mode on
+# its own, with both held by case analysis.
+
+set constraints [file dirname [info script]]
+
+source [file join $constraints physalis_top.common.sdc]
+source [file join $constraints physalis_top.mission.sdc]
+source [file join $constraints physalis_top.scan.sdc]
+
+# -----------------------------------------------------------------------------
+# Test clock muxes
+# -----------------------------------------------------------------------------
+
+# scan_clk and the functional clocks meet only at the test clock muxes, whose
+# select is static, so no path runs between them. A timing view has no
+# tx_clk, hence -quiet.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks -quiet {core_clk ring_clk rx_clk* tx_clk*}]
+
+# -----------------------------------------------------------------------------
+# Scan controls
+# -----------------------------------------------------------------------------
+
+# scan_mode selects the test clock muxes and scan_en is the test enable of
+# the clock gates, so both are timed from the scan_clk edge itself. A
+# reference pin behind a mux or gate would make the timer's search from
+# them loop.
+set_input_delay -clock scan_clk -min    0 [get_ports {scan_mode scan_en}]
+set_input_delay -clock scan_clk -max 6500 [get_ports {scan_mode scan_en}]
