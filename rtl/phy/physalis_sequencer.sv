@@ -547,7 +547,8 @@ module physalis_sequencer
     end else begin
       link_up     <= state == SP15_SAS_PHY_READY;
       send_align1 <= state == SP11_SAS_AWAIT_ALIGN1
-                  || (state == SP12_SAS_AWAIT_SNW && !(capability_phase && !own_12g));
+                  || (state == SP12_SAS_AWAIT_SNW && !(capability_phase && !own_12g))
+                  || (state == SP13_SAS_PASS && window == WINDOW_FINAL);
       send_align0 <= state == SP10_SAS_AWAIT_ALIGN
                   || (state == SP12_SAS_AWAIT_SNW && capability_phase && !own_12g);
       send_oob    <= state <= SP7_OOB_AWAIT_COMSAS;

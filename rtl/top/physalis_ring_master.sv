@@ -266,7 +266,7 @@ module physalis_ring_master (
   );
 
   always_ff @(posedge response_clock) begin
-    response_data  <= return_data_q;
+    response_data  <= return_command_q ? '0 : return_data_q;
     response_error <= return_error_q || return_command_q;
   end
 

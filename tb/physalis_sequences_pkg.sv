@@ -1,0 +1,1499 @@
+// =============================================================================
+// physalis_sequences_pkg.sv
+// Test sequences of the top-level testbench
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+package physalis_sequences_pkg;
+
+  import physalis_pkg::*;
+  import physalis_bench_pkg::*;
+
+  // Register addresses
+  localparam int TOP                 = 0;
+  localparam int REG_CONTROL         = 'h000;
+  localparam int REG_STATUS          = 'h001;
+  localparam int REG_EVENTS          = 'h002;
+  localparam int REG_CODE_ERRORS     = 'h004;
+  localparam int REG_DISPARITY       = 'h005;
+  localparam int REG_CRC_ERRORS      = 'h006;
+  localparam int REG_SYNC_LOSSES     = 'h007;
+  localparam int REG_ALIGNS          = 'h008;
+  localparam int REG_EB_OVERFLOWS    = 'h009;
+  localparam int REG_LINK_LOSSES     = 'h00A;
+  localparam int REG_RXQ_DROPS       = 'h00B;
+  localparam int REG_TXQ_DROPS       = 'h00C;
+  localparam int REG_TX_UNDERRUNS    = 'h00D;
+  localparam int REG_HOTPLUG         = 'h010;
+  localparam int REG_COMSAS          = 'h011;
+  localparam int REG_RCDT            = 'h012;
+  localparam int REG_SNTT            = 'h013;
+  localparam int REG_SNLT            = 'h014;
+  localparam int REG_SYNC_TIMEOUT    = 'h015;
+
+  localparam int REG_IDENTIFICATION  = 'h000;
+  localparam int REG_FLUSH_STATUS    = 'h001;
+  localparam int REG_RX_DROPPED      = 'h010;
+  localparam int REG_RESERVED_DROPPED = 'h011;
+  localparam int REG_TX_DROPPED      = 'h012;
+  localparam int REG_FLUSH_COUNT     = 'h013;
+
+  // Short timers, in core cycles
+  localparam int SHORT_HOTPLUG = 24000;
+  localparam int SHORT_COMSAS  = 16384;
+  localparam int SHORT_RCDT    = 200;
+  localparam int SHORT_SNTT    = 1200;
+  localparam int SHORT_SNLT    = 1000;
+  localparam int SHORT_SYNC    = 6000;
+
+  class physalis_sequences;
+
+    virtual physalis_bench_if vif;
+
+    function new(virtual physalis_bench_if bench);
+      vif = bench;
+    endfunction
+
+    // Offers one command and returns once the ring has taken it
+    task automatic ring_issue(bit write, logic [15:0] address, logic [31:0] value);
+      @(negedge vif.ring_clk);
+      vif.ring_cmd_valid = 1'b1;
+      vif.ring_cmd_write = write;
+      vif.ring_cmd_addr  = address;
+      vif.ring_cmd_wdata = value;
+      do begin
+        @(posedge vif.ring_clk);
+      end while (!vif.ring_cmd_ready);
+      ring_outstanding++;
+      @(negedge vif.ring_clk);
+      vif.ring_cmd_valid = 1'b0;
+    endtask
+
+    // One command at a time, whichever sequence asks. Returns with
+    // timed_out set when no response comes.
+    bit ring_busy = 0;
+
+    task automatic ring_access(bit write, logic [15:0] address, logic [31:0] value,
+                               output logic [31:0] data, output bit error, output bit timed_out);
+      int responses_before;
+      while (ring_busy) @(posedge vif.ring_clk);
+      ring_busy = 1'b1;
+      responses_before = ring_responses;
+      ring_issue(write, address, value);
+      timed_out = 1'b1;
+      for (int i = 0; i < 400; i++) begin
+        @(posedge vif.ring_clk);
+        if (ring_responses != responses_before) begin
+          timed_out = 1'b0;
+          break;
+        end
+      end
+      data  = ring_last_rdata;
+      error = ring_last_error;
+      ring_busy = 1'b0;
+    endtask
+
+    task automatic ring_write(int instance_select, int address, logic [31:0] value);
+      logic [31:0] data;
+      bit error;
+      bit timed_out;
+      ring_access(1'b1, 16'((instance_select << 12) | address), value, data, error, timed_out);
+      check(!timed_out && !error, $sformatf("ring write %0d:%03h: timed out %0d, error %0d",
+                                            instance_select, address, timed_out, error));
+      check(timed_out || data == value, $sformatf("ring write %0d:%03h: response data %08h, written %08h",
+                                                  instance_select, address, data, value));
+      ring_checked++;
+    endtask
+
+    task automatic ring_read(int instance_select, int address, output logic [31:0] data);
+      bit error;
+      bit timed_out;
+      ring_access(1'b0, 16'((instance_select << 12) | address), 32'h0, data, error, timed_out);
+      check(!timed_out && !error, $sformatf("ring read %0d:%03h: timed out %0d, error %0d",
+                                            instance_select, address, timed_out, error));
+      ring_checked++;
+    endtask
+
+    // ===========================================================================
+    // Traffic
+    // ===========================================================================
+
+    function automatic line_dword_t line_prim(logic [31:0] value, int tag);
+      line_dword_t entry;
+      entry.data        = value;
+      entry.is_prim     = 1'b1;
+      entry.start_frame = is_frame_start(value);
+      entry.fault_char  = -1;
+      entry.fault_kind  = FAULT_NONE;
+      entry.tag         = tag;
+      entry.raw         = 1'b0;
+      entry.raw_codes   = '0;
+      return entry;
+    endfunction
+
+    function automatic line_dword_t line_data(logic [31:0] value);
+      line_dword_t entry;
+      entry.data        = value;
+      entry.is_prim     = 1'b0;
+      entry.start_frame = 1'b0;
+      entry.fault_char  = -1;
+      entry.fault_kind  = FAULT_NONE;
+      entry.tag         = 0;
+      entry.raw         = 1'b0;
+      entry.raw_codes   = '0;
+      return entry;
+    endfunction
+
+    function automatic expect_word_t expect_word(logic [3:0] kind, logic [3:0] info, logic [63:0] data, int tag);
+      expect_word_t entry;
+      entry.word         = {kind, info, data};
+      entry.data_unknown = 1'b0;
+      entry.tag          = tag;
+      entry.order        = rx_sequence++;
+      entry.required     = 1'b0;
+      return entry;
+    endfunction
+
+    // Frame from the peer into the design. A fault_kind other than none puts
+    // a bad character into payload dword fault_dword.
+    task automatic peer_frame(int lane, int length, int fault_dword = -1, int fault_kind = FAULT_NONE,
+                              bit crc_bad = 1'b0, bit address_frame = 1'b0);
+      logic [31:0]  payload [$];
+      logic [31:0]  crc = CRC_INIT;
+      line_dword_t  entry;
+      int           sof_tag = next_tag++;
+      int           eof_tag = next_tag++;
+      logic [3:0]   status = 4'h0;
+      expect_word_t word;
+
+      for (int i = 0; i < length; i++) begin
+        payload.push_back($urandom);
+        crc = crc_dword(crc, payload[i]);
+      end
+      if (crc_bad) status[EOF_CRC_ERROR] = 1'b1;
+      if (fault_kind != FAULT_NONE) begin
+        status[EOF_CODE_ERROR] = 1'b1;
+        status[EOF_CRC_ERROR]  = 1'b1;
+      end
+
+      peer_line_q[lane].push_back(line_prim(address_frame ? PRIM_SOAF : PRIM_SOF, sof_tag));
+      for (int i = 0; i < length; i++) begin
+        entry = line_data(payload[i]);
+        if (i == fault_dword) begin
+          entry.fault_char = int'($urandom_range(1, 3));
+          entry.fault_kind = fault_kind;
+        end
+        peer_line_q[lane].push_back(entry);
+      end
+      peer_line_q[lane].push_back(line_data(crc_final(crc) ^ (crc_bad ? 32'h0000_0100 : 32'h0)));
+      peer_line_q[lane].push_back(line_prim(address_frame ? PRIM_EOAF : PRIM_EOF, eof_tag));
+
+      rx_ordered_q[lane].push_back(expect_word(TYPE_SOF, 4'h0, {32'h0, address_frame ? PRIM_SOAF : PRIM_SOF}, sof_tag));
+      for (int i = 0; i + 1 < length; i += 2) begin
+        word = expect_word(TYPE_FRAME, 4'h0, {payload[i + 1], payload[i]}, 0);
+        word.data_unknown = (fault_dword == i || fault_dword == i + 1);
+        rx_ordered_q[lane].push_back(word);
+      end
+      if (length % 2 == 1) begin
+        word = expect_word(TYPE_FRAME_ONE, 4'h0, {32'h0, payload[length - 1]}, 0);
+        word.data_unknown = (fault_dword == length - 1);
+        rx_ordered_q[lane].push_back(word);
+      end
+      rx_ordered_q[lane].push_back(expect_word(TYPE_EOF, status, {32'h0, address_frame ? PRIM_EOAF : PRIM_EOF}, eof_tag));
+    endtask
+
+    task automatic peer_prim(int lane, logic [31:0] value);
+      int tag = next_tag++;
+      peer_line_q[lane].push_back(line_prim(value, tag));
+      if (is_flow_prim(value)) begin
+        rx_flow_q[lane].push_back(expect_word(TYPE_PRIM_FLOW, 4'h0, {32'h0, value}, tag));
+      end else begin
+        rx_ordered_q[lane].push_back(expect_word(TYPE_PRIM, 4'h0, {32'h0, value}, tag));
+      end
+    endtask
+
+    task automatic expect_event(int lane, logic [3:0] event_code, logic [63:0] data = 64'h0);
+      expect_word_t word = expect_word(TYPE_EVENT, event_code, data, 0);
+      word.required = 1'b1;
+      rx_ordered_q[lane].push_back(word);
+    endtask
+
+    // Frame from the engine to a lane
+    task automatic engine_frame(int lane, int length, logic [31:0] flow_inside = 32'h0, bit address_frame = 1'b0);
+      engine_word_t entry;
+      logic [31:0]  payload [$];
+      for (int i = 0; i < length; i++) begin
+        payload.push_back($urandom);
+      end
+      entry = '{word: {TYPE_SOF, 4'h0, 32'h0, address_frame ? PRIM_SOAF : PRIM_SOF}, last: 1'b0, is_frame: 1'b1};
+      engine_tx_q[lane].push_back(entry);
+      for (int i = 0; i + 1 < length; i += 2) begin
+        entry = '{word: {TYPE_FRAME, 4'h0, payload[i + 1], payload[i]}, last: 1'b0, is_frame: 1'b1};
+        engine_tx_q[lane].push_back(entry);
+        if (flow_inside != 32'h0 && i == 2) begin
+          engine_prim(lane, flow_inside);
+        end
+      end
+      if (length % 2 == 1) begin
+        entry = '{word: {TYPE_FRAME_ONE, 4'h0, 32'h0, payload[length - 1]}, last: 1'b0, is_frame: 1'b1};
+        engine_tx_q[lane].push_back(entry);
+      end
+      entry = '{word: {TYPE_EOF, 4'h0, 32'h0, address_frame ? PRIM_EOAF : PRIM_EOF}, last: 1'b1, is_frame: 1'b1};
+      engine_tx_q[lane].push_back(entry);
+    endtask
+
+    task automatic engine_prim(int lane, logic [31:0] value);
+      engine_word_t entry;
+      entry = '{word: {is_flow_prim(value) ? TYPE_PRIM_FLOW : TYPE_PRIM, 4'h0, 32'h0, value},
+                last: 1'b1, is_frame: 1'b0};
+      engine_tx_q[lane].push_back(entry);
+    endtask
+
+    // A flow-control primitive written ahead of the lane's waiting words
+    task automatic engine_flow_urgent(int lane, logic [31:0] value);
+      engine_word_t entry;
+      entry = '{word: {TYPE_PRIM_FLOW, 4'h0, 32'h0, value}, last: 1'b1, is_frame: 1'b0};
+      engine_flow_q[lane].push_back(entry);
+    endtask
+
+    function automatic bit lane_quiet(int lane);
+      return peer_line_q[lane].size() == 0 && engine_tx_q[lane].size() == 0 && engine_flow_q[lane].size() == 0 &&
+             tx_wire_expect[lane].size() == 0 &&
+             rx_ordered_q[lane].size() == 0 && rx_flow_q[lane].size() == 0 &&
+             tx_ordered_q[lane].size() == 0 && tx_flow_q[lane].size() == 0;
+    endfunction
+
+    // Waits until every lane has delivered what it was given
+    task automatic wait_quiet(real timeout_ns, string what, int mask = 4'b1111);
+      realtime deadline = $realtime + timeout_ns;
+      bit      quiet = 1'b0;
+      while (!quiet && $realtime < deadline) begin
+        #(20.0);
+        quiet = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (mask[lane]) quiet &= lane_quiet(lane);
+        end
+      end
+      if (!quiet) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (mask[lane] && !lane_quiet(lane)) begin
+            fail_check($sformatf("%s: lane %0d left line %0d, engine %0d, receive %0d+%0d, transmit %0d+%0d",
+                                 what, lane, peer_line_q[lane].size(), engine_tx_q[lane].size(),
+                                 rx_ordered_q[lane].size(), rx_flow_q[lane].size(),
+                                 tx_ordered_q[lane].size(), tx_flow_q[lane].size()));
+          end
+        end
+      end else begin
+        pass_check();
+      end
+    endtask
+
+    // ===========================================================================
+    // Registers
+    // ===========================================================================
+
+    int dut_max_rate [LANES] = '{default: 0};
+
+    function automatic int lane_select(int lane);
+      return lane + 1;
+    endfunction
+
+    task automatic program_timers(int lane);
+      ring_write(lane_select(lane), REG_HOTPLUG, SHORT_HOTPLUG);
+      ring_write(lane_select(lane), REG_COMSAS, SHORT_COMSAS);
+      ring_write(lane_select(lane), REG_RCDT, SHORT_RCDT);
+      // Idle starts and ends on the 32-cycle transmit cadence, so RCDT
+      // shows at the pins up to one cadence shorter
+      negotiation_idle_min = SHORT_RCDT - 32;
+      ring_write(lane_select(lane), REG_SNTT, SHORT_SNTT);
+      ring_write(lane_select(lane), REG_SNLT, SHORT_SNLT);
+      ring_write(lane_select(lane), REG_SYNC_TIMEOUT, SHORT_SYNC);
+    endtask
+
+    task automatic enable_lane(int lane);
+      ring_write(lane_select(lane), REG_CONTROL, 32'h9 | (dut_max_rate[lane] << 1));
+    endtask
+
+    task automatic expect_status(int lane, bit link_up, int rate);
+      logic [31:0] status;
+      ring_read(lane_select(lane), REG_STATUS, status);
+      check(status[0] == link_up && (!link_up || int'(status[2:1]) == rate),
+            $sformatf("lane %0d STATUS %08h, expected link %0d at rate %0d", lane, status, link_up, rate));
+    endtask
+
+    task automatic expect_register(int instance_select, int address, logic [31:0] expected, logic [31:0] mask = '1);
+      logic [31:0] value;
+      ring_read(instance_select, address, value);
+      check((value & mask) == (expected & mask),
+            $sformatf("register %0d:%03h reads %08h, expected %08h", instance_select, address, value, expected));
+    endtask
+
+    // Brings the lanes in the mask up from reset: timers, link enable, OOB and
+    // speed negotiation, and the link-up EVENT at the negotiated rate
+    task automatic bring_up(int mask, real timeout_us = 120.0);
+      realtime deadline;
+      bit      done;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!mask[lane]) continue;
+        program_timers(lane);
+        peer_link_up[lane] = 1'b0;
+        expect_event(lane, EVENT_LINK_UP, 64'(min_rate(lane)));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!mask[lane]) continue;
+        peer_initiate[lane] = 1'b1;
+        peer_start[lane]    = 1'b1;
+        enable_lane(lane);
+      end
+      deadline = $realtime + timeout_us * 1000.0;
+      done = 1'b0;
+      while (!done && $realtime < deadline) begin
+        #(100.0);
+        done = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (mask[lane] && (!peer_link_up[lane] || rx_ordered_q[lane].size() > 0)) done = 1'b0;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!mask[lane]) continue;
+        check(peer_link_up[lane] && rx_ordered_q[lane].size() == 0,
+              $sformatf("lane %0d: no link after %.0f us (peer %0d, link-up EVENT %s)", lane, timeout_us,
+                        peer_link_up[lane], rx_ordered_q[lane].size() > 0 ? "missing" : "seen"));
+        check(negotiated_rate[lane] == min_rate(lane),
+              $sformatf("lane %0d: negotiated rate %0d, expected %0d", lane, negotiated_rate[lane], min_rate(lane)));
+        expect_status(lane, 1'b1, min_rate(lane));
+        set_latency_limits(lane, min_rate(lane));
+        $display("%t lane %0d link up at rate %0d", $realtime, lane, negotiated_rate[lane]);
+      end
+    endtask
+
+    function automatic int min_rate(int lane);
+      return dut_max_rate[lane] < peer_max_rate[lane] ? dut_max_rate[lane] : peer_max_rate[lane];
+    endfunction
+
+    // ===========================================================================
+    // Reset
+    // ===========================================================================
+
+    task automatic release_resets();
+      #(20.0);
+      vif.core_rst_n = 1'b1;
+      vif.ring_rst_n = 1'b1;
+      vif.rx_rst_n   = '1;
+      repeat (10) @(posedge vif.core_clk);
+      pins_valid = 1'b1;
+    endtask
+
+    // ===========================================================================
+    // Checks and waits
+    // ===========================================================================
+
+    // Reads a lane counter and checks its value, then that the read cleared it
+    task automatic expect_counter(int instance_select, int address, int expected, string name);
+      logic [31:0] value;
+      ring_read(instance_select, address, value);
+      check(int'(value) == expected, $sformatf("%s of instance %0d reads %0d, expected %0d",
+                                              name, instance_select, value, expected));
+      ring_read(instance_select, address, value);
+      check(value == 0, $sformatf("%s of instance %0d reads %0d after a read", name, instance_select, value));
+    endtask
+
+    task automatic clear_counters(int lane);
+      logic [31:0] value;
+      for (int address = REG_CODE_ERRORS; address <= REG_TX_UNDERRUNS; address++) begin
+        ring_read(lane_select(lane), address, value);
+      end
+      ring_write(lane_select(lane), REG_EVENTS, 32'hFF);
+    endtask
+
+    // Peer sends a burst of junk characters: every character a code violation
+    task automatic peer_junk(int lane, int dwords);
+      line_dword_t entry;
+      for (int i = 0; i < dwords; i++) begin
+        entry = line_data(32'h0);
+        entry.fault_char = 0;
+        entry.fault_kind = FAULT_CODE;
+        peer_line_q[lane].push_back(entry);
+        entry.fault_char = 2;
+        peer_line_q[lane].push_back(entry);
+      end
+    endtask
+
+    task automatic peer_aligns(int lane, int count);
+      for (int i = 0; i < count; i++) begin
+        peer_line_q[lane].push_back(line_prim(PRIM_ALIGN0, 0));
+      end
+    endtask
+
+    task automatic wait_lane_sent(int lane, real timeout_ns);
+      realtime deadline = $realtime + timeout_ns;
+      while (peer_line_q[lane].size() > 0 && $realtime < deadline) #(10.0);
+    endtask
+
+    task automatic wait_cycles(int cycles);
+      repeat (cycles) @(posedge vif.core_clk);
+    endtask
+
+    // Sends an OOB signal from the peer and waits until it has been sent
+    task automatic peer_oob(int lane, real burst_ns, real idle_ns, int bursts, real final_ns);
+      oob_request_burst_ns[lane] = burst_ns;
+      oob_request_idle_ns[lane]  = idle_ns;
+      oob_request_bursts[lane]   = bursts;
+      oob_request_final_ns[lane] = final_ns;
+      oob_request[lane]          = 1'b1;
+      wait (!oob_request[lane]);
+    endtask
+
+    // True when the design transmitted the OOB signal since the last call
+    function automatic bit dut_sent(int lane, int kind);
+      bit found = 1'b0;
+      while (oob_detected[lane].size() > 0) begin
+        if (oob_detected[lane].pop_front() == kind) found = 1'b1;
+        void'(oob_detected_ns[lane].pop_front());
+      end
+      return found;
+    endfunction
+
+    task automatic expect_events(int lane, logic [31:0] mask, logic [31:0] expected, string what);
+      logic [31:0] value;
+      ring_read(lane_select(lane), REG_EVENTS, value);
+      check((value & mask) == (expected & mask),
+            $sformatf("lane %0d %s: EVENTS %08h, expected %08h under mask %08h", lane, what, value, expected, mask));
+      ring_write(lane_select(lane), REG_EVENTS, value);
+    endtask
+
+    task automatic expect_state(int lane, int state, string what);
+      logic [31:0] status;
+      ring_read(lane_select(lane), REG_STATUS, status);
+      check(int'(status[8:4]) == state, $sformatf("lane %0d %s: state %0d, expected %0d", lane, what, status[8:4], state));
+    endtask
+
+    // Every queue of the lane forgotten, as after a reset of the datapath
+    task automatic forget_lane(int lane);
+      peer_line_q[lane].delete();
+      engine_tx_q[lane].delete();
+      rx_ordered_q[lane].delete();
+      rx_flow_q[lane].delete();
+      tx_ordered_q[lane].delete();
+      tx_flow_q[lane].delete();
+    endtask
+
+    // Pin-level latency bounds, in core cycles, for a lane whose characters
+    // take d cycles each (d = 1, 2, 4 or 8).
+    //
+    // Receive: the first character of a primitive is at the pin at rx edge t0.
+    // Its dword is complete 3d rx cycles later, one more cycle puts the last
+    // character into the elastic buffer and one more into the Gray write
+    // pointer (3d + 2 rx cycles). The pointer then passes three synchronizer
+    // flops in core_clk, up to one further cycle for the phase of the two
+    // clocks, and the read side releases the dword in the cycle after (5).
+    // From that cycle the primitive must be on pe_rx within 14 cycles, and the
+    // bench samples it at the edge that ends its first cycle there (1). With
+    // the clocks within 2,500 ppm this gives 3d + 22 cycles. The budget holds
+    // without contention, so 6 cycles are added for the stream merge: up to
+    // three words of the other lanes served first by the round robin, and up
+    // to three frame words of the same lane that an ordered item follows.
+    function automatic real receive_bound(int rate);
+      int d = strobe_cycles(rate);
+      return real'(3 * d + 22 + 6);
+    endfunction
+
+    // Under the sustained load of all four lanes an ordered item also waits
+    // for its lane's frame words still in the receive buffer, each served in
+    // turn with three other lanes (2 x 4), and takes the buffer's read path
+    // instead of the bypass register (1), so 9 more cycles are allowed.
+    function automatic real receive_bound_loaded(int rate);
+      return receive_bound(rate) + 9.0;
+    endfunction
+
+    // Transmit: a word taken on pe_tx at cycle w reaches the top's input flop
+    // and is stored in the lane's buffer or queues within 3 cycles, where the
+    // decision flop can see it (4). The partition asks with txq_start once per
+    // dword of its cadence while idle, so the request that picks the word up
+    // follows within one dword (4d); an ALIGN slot can hold the answer one
+    // more dword (4d). From the decision flop (cycle k + 2) the buffer read is
+    // cycle 0 one cycle later, and the first character must be at tx_data
+    // within 12 cycles more (13), sampled on the falling edge (1). This gives
+    // 18 + 8d cycles for a word written to an idle lane, or counted from the
+    // end of the item in front of it.
+    function automatic real transmit_bound(int rate);
+      int d = strobe_cycles(rate);
+      return real'(18 + 8 * d);
+    endfunction
+
+    // A flow-control primitive sent between the words of a frame also waits
+    // for the frame words already in the partition's staging FIFO:
+    // STAGING_DEPTH words of two dwords, 8d cycles each.
+    function automatic real transmit_bound_in_frame(int rate);
+      int d = strobe_cycles(rate);
+      return transmit_bound(rate) + real'(STAGING_DEPTH * 8 * d);
+    endfunction
+
+    function automatic int strobe_cycles(int rate);
+      return 1 << (3 - rate);
+    endfunction
+
+    task automatic set_latency_limits(int lane, int rate);
+      receive_latency_limit[lane]           = receive_bound(rate);
+      transmit_latency_limit[lane]          = transmit_bound(rate);
+      transmit_latency_limit_in_frame[lane] = transmit_bound_in_frame(rate);
+    endtask
+
+    task automatic no_latency_limits();
+      for (int lane = 0; lane < LANES; lane++) begin
+        receive_latency_limit[lane]           = 1.0e9;
+        transmit_latency_limit[lane]          = 1.0e9;
+        transmit_latency_limit_in_frame[lane] = 1.0e9;
+      end
+    endtask
+
+    // ===========================================================================
+    // Tests
+    // ===========================================================================
+
+    // Mixed traffic on one lane in both directions
+    task automatic lane_traffic(int lane, int frames, int longest);
+      for (int i = 0; i < frames; i++) begin
+        int length = (i == 0) ? longest : int'($urandom_range(1, 24));
+        peer_frame(lane, length, -1, FAULT_NONE, 1'b0, i == 1);
+        peer_prim(lane, PRIM_RRDY);
+        peer_prim(lane, (i % 2) ? PRIM_OPEN_ACCEPT : PRIM_CLOSE);
+        peer_prim(lane, PRIM_ACK);
+        peer_prim(lane, PRIM_NAK);
+        peer_prim(lane, PRIM_CREDIT_BLOCKED);
+        engine_frame(lane, (i == 1) ? longest : int'($urandom_range(1, 24)), (i == 2) ? PRIM_RRDY : 32'h0, i == 0);
+        engine_prim(lane, PRIM_DONE);
+        engine_prim(lane, PRIM_RRDY);
+        engine_prim(lane, PRIM_ACK);
+        engine_prim(lane, PRIM_CREDIT_BLOCKED);
+      end
+    endtask
+
+    // Replays the model's link sequence on a lane and expects the model's
+    // stream words on pe_rx
+
+    task automatic model_replay(int lane);
+      line_dword_t entry;
+      int          words = 0;
+      for (int i = 0; i + 3 < 1024 && model_wire[i] != 10'h0; i += 4) begin
+        entry = line_data(32'h0);
+        entry.raw       = 1'b1;
+        entry.raw_codes = {model_wire[i + 3], model_wire[i + 2], model_wire[i + 1], model_wire[i]};
+        peer_line_q[lane].push_back(entry);
+      end
+      for (int i = 0; i < 64; i++) begin
+        if (model_stream[i][71:68] == TYPE_NONE) break;
+        if (model_stream[i][71:68] == TYPE_PRIM_FLOW) begin
+          rx_flow_q[lane].push_back(expect_word(model_stream[i][71:68], model_stream[i][67:64], model_stream[i][63:0], 0));
+        end else begin
+          rx_ordered_q[lane].push_back(expect_word(model_stream[i][71:68], model_stream[i][67:64], model_stream[i][63:0], 0));
+        end
+        words++;
+      end
+      check(words > 8, "model link sequence unreadable");
+    endtask
+
+    // Writes the model's transmit words to a lane and expects the model's
+    // wire dwords at the pins
+    task automatic model_transmit(int lane);
+      engine_word_t entry;
+      int           dwords = 0;
+      for (int i = 0; i < 64 && model_transmit_words[i][71:68] != TYPE_NONE; i++) begin
+        logic [3:0] kind = model_transmit_words[i][71:68];
+        entry = '{word: model_transmit_words[i],
+                  last: kind == TYPE_EOF || kind == TYPE_PRIM || kind == TYPE_PRIM_FLOW,
+                  is_frame: kind == TYPE_SOF || kind == TYPE_FRAME || kind == TYPE_FRAME_ONE || kind == TYPE_EOF};
+        engine_tx_q[lane].push_back(entry);
+      end
+      for (int i = 0; i < 128 && model_transmit_wire[i] != '0; i++) begin
+        if (model_transmit_wire[i][32] && is_flow_prim(model_transmit_wire[i][31:0])) continue;
+        tx_wire_expect[lane].push_back(model_transmit_wire[i]);
+        dwords++;
+      end
+      check(dwords > 10, "model transmit sequence unreadable");
+    endtask
+
+    // Every rate: negotiation to 1.5, 3, 6 and 12 Gb/s, then frames and
+    // primitives both ways at each, with the latency bounds of each rate
+    task automatic test_rates();
+      release_resets();
+      dut_max_rate  = '{3, 1, 3, 3};
+      peer_max_rate = '{0, 3, 2, 3};
+      bring_up(4'b1111);
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+      for (int lane = 0; lane < LANES; lane++) begin
+        model_replay(lane);
+        model_transmit(lane);
+        lane_traffic(lane, 3, (lane == 0) ? 24 : 263);
+      end
+      wait_quiet(60000.0, "rates");
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(lane_select(lane), REG_CODE_ERRORS, 0, "CODE_ERRORS");
+        expect_counter(lane_select(lane), REG_CRC_ERRORS, 0, "CRC_ERRORS");
+        expect_counter(lane_select(lane), REG_TX_UNDERRUNS, 0, "TX_UNDERRUNS");
+      end
+    endtask
+
+    // OOB signals at the edges of the detection windows, and too few or too
+    // short bursts. Lane 0 then comes up and carries traffic.
+    task automatic test_oob();
+      real t = core_period_ns;
+      release_resets();
+      for (int lane = 0; lane < LANES; lane++) begin
+        program_timers(lane);
+        dut_max_rate[lane] = 3;
+        enable_lane(lane);
+      end
+      fork
+        begin : lane_0
+          // COMINIT idles just outside the window, then just inside its low edge
+          peer_oob(0, 106.7, 300.0, 6, 533.3);
+          peer_oob(0, 106.7, 340.0, 6, 533.3);
+          #(1500.0);
+          check(!dut_sent(0, OOB_COMSAS), "lane 0: COMSAS sent for a COMINIT idle outside the window");
+          expect_events(0, 32'h18, 32'h0, "COMINIT idles of 300 and 340 ns");
+          peer_oob(0, 106.7, 305.0, 6, 533.3);
+          #(6000.0);
+          check(dut_sent(0, OOB_COMSAS), "lane 0: no COMSAS for a COMINIT idle of 305 ns");
+          expect_events(0, 32'h08, 32'h08, "COMINIT idle of 305 ns");
+        end
+        begin : lane_1
+          // COMINIT at the high edge, COMSAS at both edges of its window
+          peer_oob(1, 106.7, 335.0, 6, 533.3);
+          #(6000.0);
+          check(dut_sent(1, OOB_COMSAS), "lane 1: no COMSAS for a COMINIT idle of 335 ns");
+          peer_oob(1, 106.7, 905.0, 6, 1600.0);
+          #(500.0);
+          expect_events(1, 32'h18, 32'h08, "COMSAS idle of 905 ns");
+          peer_oob(1, 106.7, 335.0, 6, 533.3);
+          #(6000.0);
+          void'(dut_sent(1, OOB_COMSAS));
+          peer_oob(1, 106.7, 1005.0, 6, 1600.0);
+          #(500.0);
+          expect_events(1, 32'h10, 32'h10, "COMSAS idle of 1005 ns");
+        end
+        begin : lane_2
+          // Four bursts are three idles, too few. Short bursts never qualify.
+          peer_oob(2, 106.7, 320.0, 4, 533.3);
+          peer_oob(2, 95.0, 320.0, 6, 533.3);
+          #(1500.0);
+          check(!dut_sent(2, OOB_COMSAS), "lane 2: COMSAS sent for four bursts or short bursts");
+          expect_events(2, 32'h08, 32'h0, "four bursts, 95 ns bursts");
+          peer_oob(2, 101.0, 320.0, 5, 533.3);
+          #(6000.0);
+          check(dut_sent(2, OOB_COMSAS), "lane 2: no COMSAS for five bursts of 101 ns");
+
+          // Then from the start, with traffic, once the COMSAS is complete
+          wait (oob_completed[2].size() > 0 && oob_completed[2][oob_completed[2].size() - 1] == OOB_COMSAS);
+          ring_write(lane_select(2), REG_CONTROL, 32'h0);
+          rx_ordered_q[2].delete();
+          bring_up(4'b0100);
+          lane_traffic(2, 2, 16);
+          wait_quiet(20000.0, "oob", 4'b0100);
+        end
+        begin : lane_3
+          // COMSAS just below its window, then the nominal one
+          peer_oob(3, 106.7, 320.0, 6, 533.3);
+          #(6000.0);
+          void'(dut_sent(3, OOB_COMSAS));
+          peer_oob(3, 106.7, 915.0, 6, 1600.0);
+          #(500.0);
+          expect_events(3, 32'h10, 32'h10, "COMSAS idle of 915 ns");
+        end
+      join
+
+    endtask
+
+    // Code violation, disparity error, CRC error, loss of dword sync and
+    // squelch glitches at 12 Gb/s, with the error counters
+    task automatic test_line_errors();
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+
+      // One fault of each kind in a frame, good frames around it
+      peer_frame(0, 20, 5, FAULT_CODE);
+      peer_frame(1, 20, 6, FAULT_DISPARITY);
+      peer_frame(2, 21, -1, FAULT_NONE, 1'b1);
+      for (int lane = 0; lane < 3; lane++) begin
+        peer_prim(lane, PRIM_RRDY);
+        peer_frame(lane, 9);
+      end
+
+      // Lane 1: a frame of 270 payload dwords. The first 263 pass and the
+      // rest are discarded, with the length error in the EOF status.
+      peer_frame(1, 270);
+      begin
+        expect_word_t last;
+        expect_word_t eof = rx_ordered_q[1].pop_back();
+        repeat (3) void'(rx_ordered_q[1].pop_back());
+        last = rx_ordered_q[1].pop_back();
+        last.word = {TYPE_FRAME_ONE, 4'h0, 32'h0, last.word[31:0]};
+        rx_ordered_q[1].push_back(last);
+        eof.word[67:64] = 4'b1000;
+        rx_ordered_q[1].push_back(eof);
+      end
+      peer_prim(1, PRIM_CLOSE);
+
+      // Lane 3: sync lost between frames, then inside a frame
+      peer_frame(3, 12);
+      peer_junk(3, 12);
+      expect_event(3, EVENT_SYNC_LOST);
+      peer_aligns(3, 8);
+      expect_event(3, EVENT_SYNC_FOUND);
+      peer_frame(3, 7);
+      wait_quiet(20000.0, "line errors, first part");
+
+      begin
+        line_dword_t entry;
+        peer_line_q[3].push_back(line_prim(PRIM_SOF, 0));
+        for (int i = 0; i < 6; i++) peer_line_q[3].push_back(line_data($urandom));
+        rx_ordered_q[3].push_back(expect_word(TYPE_SOF, 4'h0, {32'h0, PRIM_SOF}, 0));
+        entry = line_data(32'h0);
+        rx_lossy[3] = 1'b1;
+        // The six payload dwords, then junk dwords taken as payload until
+        // sync is declared lost, all with unknown data
+        for (int i = 0; i < 16; i++) begin
+          expect_word_t word = expect_word(TYPE_FRAME, 4'h0, 64'h0, 0);
+          word.data_unknown = 1'b1;
+          rx_ordered_q[3].push_back(word);
+        end
+        peer_junk(3, 12);
+        begin
+          expect_word_t word = expect_word(TYPE_EOF, 4'b0110, 64'h0, 0);
+          word.required = 1'b1;
+          rx_ordered_q[3].push_back(word);
+        end
+        expect_event(3, EVENT_SYNC_LOST);
+        peer_aligns(3, 8);
+        expect_event(3, EVENT_SYNC_FOUND);
+        wait_lane_sent(3, 5000.0);
+        wait_cycles(200);
+        rx_lossy[3] = 1'b0;
+        peer_frame(3, 5);
+        peer_prim(3, PRIM_OPEN_ACCEPT);
+      end
+
+      // Squelch glitches while frames pass: the link must not notice
+      for (int lane = 0; lane < LANES; lane++) begin
+        peer_frame(lane, 60);
+        peer_prim(lane, PRIM_DONE);
+        engine_frame(lane, 60);
+      end
+      #(100.0);
+      for (int lane = 0; lane < LANES; lane++) peer_squelch_force[lane] = 1'b1;
+      #(40.0);
+      for (int lane = 0; lane < LANES; lane++) peer_squelch_force[lane] = 1'b0;
+      #(60.0);
+      for (int lane = 0; lane < LANES; lane++) peer_squelch_force[lane] = 1'b1;
+      #(90.0);
+      for (int lane = 0; lane < LANES; lane++) peer_squelch_force[lane] = 1'b0;
+      wait_quiet(20000.0, "line errors");
+
+      expect_counter(lane_select(0), REG_CODE_ERRORS, 1, "CODE_ERRORS");
+      expect_counter(lane_select(0), REG_CRC_ERRORS, 1, "CRC_ERRORS");
+      expect_counter(lane_select(1), REG_DISPARITY, 1, "DISPARITY_ERRORS");
+      expect_counter(lane_select(1), REG_CRC_ERRORS, 1, "CRC_ERRORS");
+      expect_counter(lane_select(2), REG_CRC_ERRORS, 1, "CRC_ERRORS");
+      expect_counter(lane_select(2), REG_CODE_ERRORS, 0, "CODE_ERRORS");
+      expect_counter(lane_select(3), REG_SYNC_LOSSES, 2, "SYNC_LOSSES");
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(lane_select(lane), REG_LINK_LOSSES, 0, "LINK_LOSSES");
+        expect_status(lane, 1'b1, 3);
+      end
+    endtask
+
+    // vif.rx_clk 2,500 ppm fast on lanes 0 and 1 and slow on lanes 2 and 3, with
+    // sustained frames both ways and no error
+    task automatic test_ppm();
+      realtime stop;
+      release_resets();
+      peer_ppm      = '{2500.0, 2500.0, -2500.0, -2500.0};
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      no_latency_limits();
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+      stop = $realtime + 12000.0;
+      while ($realtime < stop) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (peer_line_q[lane].size() < 300) begin
+            peer_frame(lane, 263);
+            peer_prim(lane, PRIM_RRDY);
+            peer_prim(lane, PRIM_OPEN_ACCEPT);
+          end
+          if (engine_tx_q[lane].size() < 140) begin
+            engine_frame(lane, 263);
+            engine_prim(lane, PRIM_ACK);
+          end
+        end
+        #(200.0);
+      end
+      wait_quiet(20000.0, "ppm");
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [31:0] dropped;
+        ring_read(lane_select(lane), REG_ALIGNS, dropped);
+        if (lane < 2) check(dropped > 0, $sformatf("lane %0d: no ALIGN dropped with vif.rx_clk 2,500 ppm fast", lane));
+        else          check(dropped == 0, $sformatf("lane %0d: %0d ALIGNs dropped with vif.rx_clk slow", lane, dropped));
+        expect_counter(lane_select(lane), REG_EB_OVERFLOWS, 0, "ELASTIC_OVERFLOWS");
+        expect_counter(lane_select(lane), REG_CODE_ERRORS, 0, "CODE_ERRORS");
+        expect_counter(lane_select(lane), REG_SYNC_LOSSES, 0, "SYNC_LOSSES");
+        expect_counter(lane_select(lane), REG_CRC_ERRORS, 0, "CRC_ERRORS");
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resets
+    // ---------------------------------------------------------------------------
+
+    // Background traffic for the lanes in the mask, until stopped
+    bit traffic_on [LANES] = '{default: 0};
+
+    task automatic keep_traffic(int lane);
+      fork
+        begin
+          while (traffic_on[lane]) begin
+            if (peer_line_q[lane].size() < 40) begin
+              peer_frame(lane, int'($urandom_range(4, 40)));
+              peer_prim(lane, PRIM_RRDY);
+              peer_prim(lane, PRIM_OPEN_ACCEPT);
+            end
+            if (engine_tx_q[lane].size() < 20) begin
+              engine_frame(lane, int'($urandom_range(4, 40)));
+              engine_prim(lane, PRIM_RRDY);
+              engine_prim(lane, PRIM_OPEN_ACCEPT);
+            end
+            #(50.0);
+          end
+        end
+      join_none
+    endtask
+
+    // Reset of one lane's receive domain in the middle of a frame. Primitives
+    // sent before the reset are RRDY and OPEN_ACCEPT only, and those after it
+    // are others, so a stale or repeated word after the reset cannot match.
+    task automatic lane_reset(int lane);
+      logic [31:0] status;
+      logic [31:0] first [3];
+      logic [31:0] second [3];
+      realtime     deadline;
+      $display("%t receive reset of lane %0d", $realtime, lane);
+      traffic_on[lane] = 1'b0;
+      wait_quiet(8000.0, $sformatf("lane %0d before its reset", lane), 1 << lane);
+
+      // A long frame, cut by the reset: its EOF comes back aborted
+      peer_frame(lane, 263);
+      rx_lossy[lane]            = 1'b1;
+      rx_sync_events_free[lane] = 1'b1;
+      rx_sync_lost_seen[lane]   = 0;
+      rx_sync_found_seen[lane]  = 0;
+      begin
+        expect_word_t aborted = expect_word(TYPE_EOF, 4'b0100, 64'h0, 0);
+        aborted.required = 1'b1;
+        void'(rx_ordered_q[lane].pop_back());
+        rx_ordered_q[lane].push_back(aborted);
+      end
+      wait (peer_line_q[lane].size() < 150);
+      @(negedge vif.rx_clk[lane]);
+      vif.rx_rst_n[lane] = 1'b0;
+      peer_line_q[lane].delete();
+      ring_read(lane_select(lane), REG_STATUS, status);
+      check(status[9] == 1'b1, $sformatf("lane %0d: STATUS %08h does not show the receive reset", lane, status));
+      repeat (20) @(negedge vif.rx_clk[lane]);
+
+      // Primitives from the first cycle after the release, lost until dword
+      // sync is back, then others that must all arrive
+      first  = '{PRIM_DONE, PRIM_CLOSE, PRIM_BREAK};
+      second = '{PRIM_ACK, PRIM_NAK, PRIM_HARD_RESET};
+      vif.rx_rst_n[lane] = 1'b1;
+      for (int i = 0; i < 3; i++) peer_prim(lane, first[i]);
+      peer_aligns(lane, 6);
+      deadline = $realtime + 5000.0;
+      while ((rx_sync_found_seen[lane] == 0 || peer_line_q[lane].size() > 0) && $realtime < deadline) #(10.0);
+      wait_cycles(60);
+      check(rx_sync_lost_seen[lane] == 1 && rx_sync_found_seen[lane] == 1,
+            $sformatf("lane %0d: dword sync reported lost %0d and found %0d times around its reset", lane,
+                      rx_sync_lost_seen[lane], rx_sync_found_seen[lane]));
+      foreach (rx_ordered_q[lane][i]) begin
+        check(!rx_ordered_q[lane][i].required, $sformatf("lane %0d: word %018h missing after its reset", lane,
+                                                         rx_ordered_q[lane][i].word));
+      end
+      rx_ordered_q[lane].delete();
+      rx_flow_q[lane].delete();
+      rx_lossy[lane]            = 1'b0;
+      rx_sync_events_free[lane] = 1'b0;
+      for (int i = 0; i < 3; i++) peer_prim(lane, second[i]);
+      peer_frame(lane, 30);
+      wait_quiet(8000.0, $sformatf("lane %0d after its reset", lane), 1 << lane);
+      ring_read(lane_select(lane), REG_STATUS, status);
+      check(status[9] == 1'b0 && status[0] == 1'b1,
+            $sformatf("lane %0d: STATUS %08h after the receive reset", lane, status));
+      traffic_on[lane] = 1'b1;
+      keep_traffic(lane);
+    endtask
+
+    task automatic test_resets();
+      logic [31:0] value;
+      int          responses;
+      int          errors;
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      no_latency_limits();
+      for (int lane = 0; lane < LANES; lane++) begin
+        traffic_on[lane] = 1'b1;
+        keep_traffic(lane);
+      end
+      #(2000.0);
+
+      // Each lane's receive reset alone, the others carrying traffic
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_reset(lane);
+      end
+
+      // Ring reset alone with a write in flight: no response, the write done
+      $display("%t ring reset", $realtime);
+      responses = ring_responses;
+      ring_issue(1'b1, 16'((lane_select(2) << 12) | REG_SNLT), 32'd1777);
+      vif.ring_rst_n = 1'b0;
+      repeat (4) @(posedge vif.ring_clk);
+      @(negedge vif.ring_clk);
+      vif.ring_rst_n = 1'b1;
+      ring_outstanding = 0;
+      ring_read(lane_select(2), REG_SNLT, value);
+      check(ring_responses == responses + 1, $sformatf("%0d responses around a ring reset, expected 1",
+                                                       ring_responses - responses));
+      check(value == 1777, $sformatf("write in flight at a ring reset left SNLT at %0d", value));
+      ring_write(lane_select(2), REG_SNLT, SHORT_SNLT);
+      #(2000.0);
+
+      // Core reset alone with a read in flight: exactly one error response
+      $display("%t core reset", $realtime);
+      for (int lane = 0; lane < LANES; lane++) traffic_on[lane] = 1'b0;
+      responses = ring_responses;
+      errors    = ring_error_responses;
+      ring_issue(1'b0, 16'((lane_select(3) << 12) | REG_STATUS), 32'h0);
+      #(1.0);
+      vif.core_rst_n    = 1'b0;
+      rx_hold_check = 1'b0;
+      wait_cycles(4);
+      core_reset_watch = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        forget_lane(lane);
+        peer_link_up[lane] = 1'b0;
+      end
+      #(400.0);
+      check(ring_responses == responses + 1 && ring_error_responses == errors + 1,
+            $sformatf("core reset with a ring read in flight gave %0d responses, %0d with an error",
+                      ring_responses - responses, ring_error_responses - errors));
+      ring_outstanding = 0;
+
+      // Release, with a stream word and a ring command offered in the first
+      // cycle after it
+      @(negedge vif.core_clk);
+      vif.core_rst_n       = 1'b1;
+      core_reset_watch = 1'b0;
+      engine_offer_blind[0] = 1'b1;
+      engine_prim(0, PRIM_DONE);
+      fork
+        begin
+          repeat (3) begin
+            @(posedge vif.core_clk);
+            check(vif.pe_tx_ready == 4'b0, "vif.pe_tx_ready high before the core reset synchronizer released");
+          end
+        end
+        begin
+          ring_read(TOP, REG_IDENTIFICATION, value);
+          check(value == 32'h50484C01, $sformatf("IDENTIFICATION %08h after core reset", value));
+        end
+      join
+      rx_hold_check = 1'b1;
+      engine_offer_blind[0] = 1'b0;
+      expect_register(lane_select(1), REG_CONTROL, 32'h0000000E);
+      expect_register(lane_select(1), REG_SNLT, 122880);
+      bring_up(4'b1111);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_traffic(lane, 2, 40);
+      end
+      wait_quiet(20000.0, "after core reset");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Register ring
+    // ---------------------------------------------------------------------------
+
+    task automatic ring_expect_error(bit write, int instance_select, int address);
+      logic [31:0] data;
+      bit error;
+      bit timed_out;
+      string operation;
+      operation = write ? "write" : "read";
+      ring_access(write, 16'((instance_select << 12) | address), 32'hA5A5_5A5A, data, error, timed_out);
+      check(!timed_out && error && (write || data == 0),
+            $sformatf("ring %s of instance %0d, register %03h: timed out %0d, error %0d, data %08h, expected an error%s",
+                      operation, instance_select, address, timed_out, error, data, write ? "" : " and data 0"));
+      ring_checked++;
+    endtask
+
+    task automatic test_ring();
+      logic [31:0] value;
+      release_resets();
+
+      // Identification and reset values
+      expect_register(TOP, REG_IDENTIFICATION, 32'h50484C01);
+      expect_register(TOP, REG_FLUSH_STATUS, 32'h0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_register(lane_select(lane), REG_CONTROL, 32'h0000000E);
+        expect_register(lane_select(lane), REG_HOTPLUG, 600000000);
+        expect_register(lane_select(lane), REG_COMSAS, 16384);
+        expect_register(lane_select(lane), REG_RCDT, 600000);
+        expect_register(lane_select(lane), REG_SNTT, 131072);
+        expect_register(lane_select(lane), REG_SNLT, 122880);
+        expect_register(lane_select(lane), REG_SYNC_TIMEOUT, 1200000);
+        expect_register(lane_select(lane), REG_STATUS, 32'h0000_05F0, 32'h0000_07F1);
+        expect_register(lane_select(lane), REG_EVENTS, 32'h0);
+      end
+
+      // Write and read back, each lane its own value
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_write(lane_select(lane), REG_SNTT, 32'h00A5_0000 | lane);
+        ring_write(lane_select(lane), REG_HOTPLUG, 32'hFFFF_FFFF);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_register(lane_select(lane), REG_SNTT, 32'h00A5_0000 | lane);
+        expect_register(lane_select(lane), REG_HOTPLUG, 32'h3FFF_FFFF);
+      end
+
+      // Read-only registers ignore writes without an error
+      ring_write(lane_select(1), REG_STATUS, 32'hFFFF_FFFF);
+      ring_write(lane_select(1), REG_CODE_ERRORS, 32'h1234);
+      expect_register(lane_select(1), REG_CODE_ERRORS, 32'h0);
+      ring_write(TOP, REG_IDENTIFICATION, 32'h0);
+      expect_register(TOP, REG_IDENTIFICATION, 32'h50484C01);
+
+      // Unmapped addresses and instances
+      ring_expect_error(1'b0, lane_select(0), 'h003);
+      ring_expect_error(1'b1, lane_select(0), 'h003);
+      ring_expect_error(1'b0, lane_select(1), 'h00E);
+      ring_expect_error(1'b0, lane_select(2), 'h016);
+      ring_expect_error(1'b0, lane_select(3), 'hFFF);
+      ring_expect_error(1'b0, TOP, 'h002);
+      ring_expect_error(1'b0, TOP, 'h020);
+      ring_expect_error(1'b1, TOP, 'hFFF);
+      for (int select = 5; select < 16; select += 5) begin
+        ring_expect_error(1'b0, select, 'h000);
+        ring_expect_error(1'b1, select, 'h001);
+      end
+      ring_expect_error(1'b0, 15, 'h010);
+
+      // A lane in receive reset is served normally
+      vif.rx_rst_n[2] = 1'b0;
+      #(50.0);
+      ring_read(lane_select(2), REG_STATUS, value);
+      check(value[9] == 1'b1, $sformatf("lane 2 in receive reset: STATUS %08h", value));
+      ring_write(lane_select(2), REG_RCDT, 4321);
+      expect_register(lane_select(2), REG_RCDT, 4321);
+      vif.rx_rst_n[2] = 1'b1;
+      #(50.0);
+      ring_read(lane_select(2), REG_STATUS, value);
+      check(value[9] == 1'b0, $sformatf("lane 2 out of receive reset: STATUS %08h", value));
+
+      // A lane enabled with nobody attached: hot-plug timeout flag, cleared by
+      // writing 1, and the sequencer back in SP0 or SP1
+      ring_write(lane_select(3), REG_HOTPLUG, 600);
+      enable_lane(3);
+      #(5000.0);
+      ring_read(lane_select(3), REG_EVENTS, value);
+      check(value[6] == 1'b1, $sformatf("lane 3: EVENTS %08h without the hot-plug timeout", value));
+      ring_write(lane_select(3), REG_CONTROL, 32'h0);
+      #(100.0);
+      ring_write(lane_select(3), REG_EVENTS, 32'hFF);
+      expect_register(lane_select(3), REG_EVENTS, 32'h0);
+      expect_state(3, 31, "link disabled");
+      ring_write(lane_select(3), REG_CONTROL, 32'h10);
+      expect_register(lane_select(3), REG_CONTROL, 32'h0);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Receive back-pressure
+    // ---------------------------------------------------------------------------
+
+    task automatic prim_burst(int lane, int count);
+      logic [31:0] mix [6];
+      mix = '{PRIM_OPEN_ACCEPT, PRIM_ACK, PRIM_DONE, PRIM_RRDY, PRIM_CLOSE, PRIM_NAK};
+      for (int i = 0; i < count; i++) peer_prim(lane, mix[(i + lane) % 6]);
+    endtask
+
+    task automatic test_backpressure();
+      logic [31:0] value;
+      realtime     stop;
+      int          sent [LANES];
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      no_latency_limits();
+
+      // The longest low time the specification allows, with bursts of
+      // primitives and short frames on every lane: nothing may be lost
+      engine_ready_mode = 3;
+      engine_ready_low  = PE_RX_READY_LOW_MAX;
+      engine_ready_high = PE_RX_READY_HIGH_MIN;
+      stop = $realtime + 10000.0;
+      while ($realtime < stop) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (peer_line_q[lane].size() < 8) begin
+            prim_burst(lane, 4);
+            peer_frame(lane, int'($urandom_range(2, 12)));
+            for (int i = 0; i < 12; i++) peer_line_q[lane].push_back(line_data(32'h0));
+          end
+        end
+        #(20.0);
+      end
+      wait_quiet(10000.0, "ready low within the limit");
+      engine_ready_mode = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(TOP, REG_RX_DROPPED + 4 * lane, 0, $sformatf("RX_DROPPED%0d", lane));
+      end
+
+      // Far longer: the stores overflow. What arrives is counted by word,
+      // none may arrive more often than it was sent, and the words missing
+      // must equal the lane's RX_DROPPED count.
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_count_only[lane] = 1'b1;
+        rx_counted[lane].delete();
+        rx_ordered_q[lane].delete();
+        rx_flow_q[lane].delete();
+      end
+      @(negedge vif.core_clk);
+      engine_ready_mode = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        prim_burst(lane, 30);
+        sent[lane] = rx_ordered_q[lane].size() + rx_flow_q[lane].size();
+      end
+      wait_cycles(400);
+      engine_ready_mode = 0;
+      wait_cycles(400);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int arrived = 0;
+        int missing;
+        foreach (rx_counted[lane][word]) begin
+          int expected = 0;
+          foreach (rx_ordered_q[lane][i]) expected += int'(rx_ordered_q[lane][i].word == word);
+          foreach (rx_flow_q[lane][i]) expected += int'(rx_flow_q[lane][i].word == word);
+          check(rx_counted[lane][word] <= expected,
+                $sformatf("lane %0d: word %018h arrived %0d times, sent %0d", lane, word, rx_counted[lane][word], expected));
+          arrived += rx_counted[lane][word];
+        end
+        missing = sent[lane] - arrived;
+        ring_read(TOP, REG_RX_DROPPED + 4 * lane, value);
+        check(missing > 0 && int'(value) == missing,
+              $sformatf("lane %0d: RX_DROPPED %0d, words missing at pe_rx %0d", lane, value, missing));
+        rx_ordered_q[lane].delete();
+        rx_flow_q[lane].delete();
+        rx_count_only[lane] = 1'b0;
+      end
+
+      // Back to normal
+      for (int lane = 0; lane < LANES; lane++) lane_traffic(lane, 1, 20);
+      wait_quiet(10000.0, "after the overflow");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Next maximum frame written while one is sent
+    // ---------------------------------------------------------------------------
+
+    task automatic test_overlap();
+      realtime stop;
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      stop = $realtime + 14000.0;
+      while ($realtime < stop) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (engine_tx_q[lane].size() < 20) begin
+            engine_frame(lane, 263, (lane % 2) ? PRIM_RRDY : 32'h0);
+          end
+          if (peer_line_q[lane].size() < 20) begin
+            peer_frame(lane, int'($urandom_range(100, 263)));
+            peer_prim(lane, PRIM_ACK);
+          end
+        end
+        #(50.0);
+      end
+      wait_quiet(10000.0, "overlap");
+      for (int lane = 0; lane < LANES; lane++) begin
+        check(tx_frames_checked[lane] >= 10, $sformatf("lane %0d: only %0d maximum frames sent", lane, tx_frames_checked[lane]));
+        expect_counter(lane_select(lane), REG_TX_UNDERRUNS, 0, "TX_UNDERRUNS");
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Ordering and link loss
+    // ---------------------------------------------------------------------------
+
+    task automatic test_ordering();
+      logic [31:0] value;
+      int          dropped_words;
+      release_resets();
+      dut_max_rate  = '{0, 3, 1, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      no_latency_limits();
+
+      // Lane 0 at 1.5 Gb/s, transmit: OPEN_ACCEPT then RRDY a few cycles
+      // later, behind a frame; RRDYs before CREDIT_BLOCKED
+      engine_frame(0, 40);
+      engine_prim(0, PRIM_OPEN_ACCEPT);
+      engine_prim(0, PRIM_RRDY);
+      engine_prim(0, PRIM_RRDY);
+      engine_prim(0, PRIM_CREDIT_BLOCKED);
+      engine_prim(0, PRIM_DONE);
+      engine_prim(0, PRIM_ACK);
+      engine_frame(0, 3, PRIM_RRDY);
+      engine_prim(0, PRIM_CLOSE);
+
+      // Words of reserved types are dropped and counted
+      wait (engine_tx_q[0].size() == 0);
+      wait_cycles(2);
+      engine_drop_expected[0] = 1'b1;
+      begin
+        engine_word_t entry;
+        entry = '{word: {4'd9, 4'h0, 64'h1234}, last: 1'b1, is_frame: 1'b0};
+        engine_tx_q[0].push_back(entry);
+        entry = '{word: {TYPE_EVENT, 4'h1, 64'h3}, last: 1'b1, is_frame: 1'b0};
+        engine_tx_q[0].push_back(entry);
+      end
+      wait (engine_tx_q[0].size() == 0);
+      wait_cycles(2);
+      engine_drop_expected[0] = 1'b0;
+      engine_prim(0, PRIM_BREAK);
+
+      // RRDY then OPEN_ACCEPT, written while a frame is on the wire and
+      // another waits complete in the buffer: OPEN_ACCEPT must not pass it,
+      // at 1.5 Gb/s on lane 0 and at 12 Gb/s on lane 1
+      engine_frame(0, 30);
+      wait (tx_ordered_q[0].size() > 0 && tx_ordered_q[0][0].is_frame && engine_tx_q[0].size() == 0);
+      #(300.0);
+      engine_frame(0, 4);
+      engine_prim(0, PRIM_RRDY);
+      engine_prim(0, PRIM_OPEN_ACCEPT);
+      for (int i = 0; i < 4; i++) begin
+        engine_frame(1, 30);
+        wait (engine_tx_q[1].size() == 0);
+        #(30.0);
+        engine_frame(1, 6);
+        engine_prim(1, PRIM_RRDY);
+        engine_prim(1, PRIM_OPEN_ACCEPT);
+        wait (engine_tx_q[1].size() == 0);
+        #(200.0);
+      end
+
+      // Lane 1 at 12 Gb/s, receive: OPEN_ACCEPT and RRDY arrive while
+      // pe_rx_ready is low
+      engine_ready_mode = 3;
+      engine_ready_low  = PE_RX_READY_LOW_MAX;
+      engine_ready_high = PE_RX_READY_HIGH_MIN;
+      for (int i = 0; i < 12; i++) begin
+        peer_prim(1, PRIM_OPEN_ACCEPT);
+        peer_prim(1, PRIM_RRDY);
+        peer_prim(1, PRIM_RRDY);
+        peer_prim(1, PRIM_CREDIT_BLOCKED);
+        peer_prim(1, PRIM_RRDY);
+        peer_prim(1, PRIM_CLOSE);
+        peer_prim(1, PRIM_NAK);
+        peer_prim(1, PRIM_RRDY);
+        peer_prim(1, PRIM_DONE);
+        if (i % 3 == 0) peer_frame(1, 6);
+        for (int j = 0; j < 6; j++) peer_line_q[1].push_back(line_data(32'h0));
+      end
+      wait_quiet(40000.0, "ordering");
+      engine_ready_mode = 0;
+      expect_counter(TOP, REG_RESERVED_DROPPED, 2, "RESERVED_DROPPED0");
+
+      // Lanes 2 and 3 lose and regain their links side by side
+      fork
+        begin
+          // Lane 2 at 3 Gb/s: the link is lost in the middle of a transmit frame
+          // while the next frame is half written
+          engine_frame(2, 263);
+          begin
+            engine_word_t entry;
+            entry = '{word: {TYPE_SOF, 4'h0, 32'h0, PRIM_SOF}, last: 1'b0, is_frame: 1'b1};
+            engine_tx_q[2].push_back(entry);
+            for (int i = 0; i < 10; i++) begin
+              entry = '{word: {TYPE_FRAME, 4'h0, 64'(i)}, last: 1'b0, is_frame: 1'b1};
+              engine_tx_q[2].push_back(entry);
+            end
+          end
+          wait (tx_ordered_q[2].size() > 0);
+          #(1500.0);
+          tx_ordered_q[2].delete();
+
+          // The COMINIT bursts make the receive side gain and lose dword sync
+          // before the sequencer sees the COMINIT, a variable number of times
+          rx_lossy[2] = 1'b1;
+          for (int i = 0; i < 12; i++) begin
+            rx_ordered_q[2].push_back(expect_word(TYPE_EVENT, EVENT_SYNC_LOST, 64'h0, 0));
+            rx_ordered_q[2].push_back(expect_word(TYPE_EVENT, EVENT_SYNC_FOUND, 64'h0, 0));
+          end
+          expect_event(2, EVENT_LINK_DOWN);
+          peer_mode[2] = PEER_SILENT;
+          peer_link_up[2] = 1'b0;
+          peer_oob(2, 106.7, 320.0, 6, 533.3);
+          begin
+            realtime deadline = $realtime + 5000.0;
+            while (rx_ordered_q[2].size() > 0 && $realtime < deadline) #(10.0);
+          end
+          check(rx_ordered_q[2].size() == 0, "lane 2: no link-down EVENT after COMINIT in SP15");
+          rx_lossy[2] = 1'b0;
+          wait (vif.pe_tx_ready[2]);
+          engine_drop_expected[2] = 1'b1;
+          dropped_words = 0;
+          begin
+            engine_word_t entry;
+            for (int i = 0; i < 5; i++) begin
+              entry = '{word: {TYPE_FRAME, 4'h0, 64'(i)}, last: 1'b0, is_frame: 1'b1};
+              engine_tx_q[2].push_back(entry);
+              dropped_words++;
+            end
+            entry = '{word: {TYPE_EOF, 4'h0, 32'h0, PRIM_EOF}, last: 1'b1, is_frame: 1'b1};
+            engine_tx_q[2].push_back(entry);
+            dropped_words++;
+          end
+          wait (engine_tx_q[2].size() == 0);
+          wait_cycles(2);
+          engine_drop_expected[2] = 1'b0;
+          engine_frame(2, 17);
+          engine_prim(2, PRIM_OPEN_ACCEPT);
+          expect_event(2, EVENT_LINK_UP, 64'(1));
+          peer_start[2] = 1'b1;
+          wait_quiet(60000.0, "link loss", 4'b0100);
+          expect_counter(TOP, REG_TX_DROPPED + 8, dropped_words, "TX_DROPPED2");
+          expect_counter(TOP, REG_FLUSH_COUNT + 8, 1, "FLUSH_COUNT2");
+          expect_counter(lane_select(2), REG_LINK_LOSSES, 1, "LINK_LOSSES");
+        end
+        begin
+          // Lane 3: link enable written to 0 while up, then enabled again
+          lane_traffic(3, 1, 10);
+          wait_quiet(10000.0, "lane 3 before disable", 4'b1000);
+          expect_event(3, EVENT_LINK_DOWN);
+          ring_write(lane_select(3), REG_CONTROL, 32'h8);
+          peer_mode[3] = PEER_SILENT;
+          peer_link_up[3] = 1'b0;
+          wait_quiet(5000.0, "link disabled", 4'b1000);
+          expect_state(3, 31, "link enable written to 0");
+          check(vif.tx_idle[3] == 1'b1, "lane 3: no electrical idle with the link disabled");
+          bring_up(4'b1000);
+          lane_traffic(3, 1, 10);
+          wait_quiet(10000.0, "lane 3 enabled again", 4'b1000);
+        end
+      join
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Sustained workload
+    // ---------------------------------------------------------------------------
+
+    // Receive credit by the rule 132 x C - P <= 256
+    int credit_granted [LANES] = '{default: 0};
+    int credit_words_at_eof [LANES] = '{default: 0};
+
+    task automatic grant_credit(int lane);
+      int outstanding = credit_granted[lane] - rx_eofs_passed[lane];
+      int passed;
+      if (rx_eofs_passed[lane] != credit_words_at_eof[lane]) begin
+        credit_words_at_eof[lane] = rx_eofs_passed[lane];
+        frame_words_base[lane]    = rx_frame_words[lane];
+      end
+      passed = rx_frame_words[lane] - frame_words_base[lane];
+      if (132 * (outstanding + 1) - passed <= 256) begin
+        engine_flow_urgent(lane, PRIM_RRDY);
+        credit_granted[lane]++;
+      end
+    endtask
+
+    int frame_words_base [LANES] = '{default: 0};
+
+    task automatic test_workload();
+      realtime window_start;
+      realtime window_end;
+      longint  rx_start [LANES];
+      longint  tx_start [LANES];
+      real     permille;
+      real     lowest = 1.0e9;
+      int      acks [LANES];
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      
+      for (int lane = 0; lane < LANES; lane++) receive_latency_limit[lane] = receive_bound_loaded(3);
+      for (int lane = 0; lane < LANES; lane++) peer_credit[lane] = 0;
+
+      window_start = $realtime + 6000.0;
+      window_end   = window_start + 20000.0;
+      while ($realtime < window_end) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          grant_credit(lane);
+          if (peer_credit[lane] > 0 && peer_line_q[lane].size() < 40) begin
+            peer_credit[lane]--;
+            peer_frame(lane, 263);
+            peer_prim(lane, PRIM_ACK);
+          end
+          if (engine_tx_q[lane].size() < 140) begin
+            engine_frame(lane, 263);
+          end
+          if (rx_eofs_passed[lane] > acks[lane]) begin
+            engine_flow_urgent(lane, PRIM_ACK);
+            acks[lane]++;
+          end
+        end
+        if ($realtime >= window_start && rx_start[0] == 0) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            rx_start[lane] = rx_payload_bytes[lane] + 1;
+            tx_start[lane] = tx_payload_bytes[lane] + 1;
+          end
+        end
+        @(posedge vif.core_clk);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        real cycles = (window_end - window_start) / core_period_ns;
+        real rx = 1000.0 * real'(rx_payload_bytes[lane] - rx_start[lane] + 1) / cycles;
+        real tx = 1000.0 * real'(tx_payload_bytes[lane] - tx_start[lane] + 1) / cycles;
+        $display("lane %0d payload: receive %.1f, transmit %.1f permille", lane, rx, tx);
+        lowest = (rx < lowest) ? rx : lowest;
+        lowest = (tx < lowest) ? tx : lowest;
+      end
+      $display("FIGURE lane_payload_permille %0d", int'(lowest));
+      check(lowest >= 900.0, $sformatf("lowest lane payload %.1f permille, below 900", lowest));
+      for (int lane = 0; lane < LANES; lane++) begin
+        engine_tx_q[lane].delete();
+      end
+      wait_quiet(20000.0, "workload");
+    endtask
+
+    task automatic run_test(string name);
+      case (name)
+        "rates":       test_rates();
+        "oob":         test_oob();
+        "line_errors": test_line_errors();
+        "ppm":         test_ppm();
+        "resets":      test_resets();
+        "ring":        test_ring();
+        "backpressure": test_backpressure();
+        "overlap":     test_overlap();
+        "ordering":    test_ordering();
+        "workload":    test_workload();
+        default:       fail_check($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
