@@ -13,6 +13,15 @@ odb   = "build/physalis_phy/results/asap7/physalis_phy/base/6_final.odb"
 gds   = "build/physalis_phy/results/asap7/physalis_phy/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The top's frame buffers, needed only where the bench runs the whole top
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
