@@ -1,0 +1,89 @@
+# ==============================================================================
+# Makefile
+# Physalis-LL implementation flow
+# ==============================================================================
+
+LEVEL      ?= physalis_phy
+NUM_CORES  ?= 4
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+export FLOW_HOME
+
+STAGE    = $(PYTHON_EXE) flow/scripts/stage.py --cores $(NUM_CORES)
+ORFS     = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+           WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+RESULTS  = build/$(1)/results/asap7/$(1)/base
+
+.DEFAULT_GOAL := place
+
+.PHONY: synth floorplan place views cts route final
+.PHONY: check image report early ci-flow ci-check clean-level
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# The top reads the partition's placed views as a macro.
+ifeq ($(LEVEL),physalis_top)
+PARTITION = partition-views
+endif
+
+synth:
+	$(STAGE) $(LEVEL) synth
+
+floorplan place: $(PARTITION)
+	$(STAGE) $(LEVEL) $@
+
+views:
+	$(STAGE) $(LEVEL) views
+
+.PHONY: partition-views
+partition-views:
+	$(STAGE) physalis_phy views
+
+cts route final:
+	@echo "make $@: the $@ stage is not yet part of this flow" >&2
+	@exit 1
+
+# ------------------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------------------
+
+# These read the level's placed database as it stands
+check:
+	cd build/$(LEVEL) && $(call ORFS,$(LEVEL)) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Slow corner alone, as sign-off reads it
+report:
+	cd build/$(LEVEL) && $(call ORFS,$(LEVEL)) run CORNERS=slow \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# ORFS writes the DEF only when it is missing, whatever the database's age
+image:
+	rm -f $(call RESULTS,$(LEVEL))/3_place.odb.def
+	cd build/$(LEVEL) && $(call ORFS,$(LEVEL)) 3_place.odb.def
+	$(PYTHON_EXE) scripts/layout_image.py \
+	  $(call RESULTS,$(LEVEL))/3_place.odb.def build/$(LEVEL)/$(LEVEL)_place.png
+
+# Sign-off's constraint and tap checks on the placed database
+early:
+	signoff run signoff/$(LEVEL).toml --early build/$(LEVEL)/placed.odb
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The partition through global placement, held to its constraints and grid
+ci-flow:
+	$(STAGE) physalis_phy gplace
+	$(MAKE) --no-print-directory ci-check LEVEL=physalis_phy
+
+ci-check:
+	cd build/$(LEVEL) && $(call ORFS,$(LEVEL)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+
+clean-level:
+	rm -rf build/$(LEVEL)

@@ -1,0 +1,50 @@
+# ==============================================================================
+# config.mk
+# ORFS settings of the physalis_phy partition
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = physalis_phy
+export DESIGN_NICKNAME = physalis_phy
+
+include $(PROJECT_ROOT)/flow/platform.mk
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/physalis_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/phy/*.sv))
+
+# The flow SDC leaves scan_mode and scan_en free. FLOW_SDC_SOURCES lists the
+# files that it sources, so that a change there counts as a change of the SDC.
+export SDC_FILE         = $(PROJECT_ROOT)/flow/scripts/flow.sdc
+export FLOW_SDC         = $(PROJECT_ROOT)/constraints/physalis_phy.sdc
+export FLOW_SDC_SOURCES = $(sort $(wildcard $(PROJECT_ROOT)/constraints/physalis_phy.*.sdc))
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the synthesized cell area: 2,939 um2 at SS, with the scan
+# flops counted (4,223 swapped, +0.073 um2 each) 3,247 um2, which at 58%
+# asks for a core of 5,598 um2. The core is 1,116 sites by 344 rows
+# (60.26 x 92.88 um, 5,597 um2) and sits 18 sites and 4 rows inside an
+# outline of 62.21 x 95.04 um, 1.53 times taller than wide. The width is a
+# multiple of 0.432 um, the pitch at which M3 and M5 tracks repeat, and the
+# height of 2.16 um, the pitch of rows and M4 tracks together.
+export DIE_AREA  = 0 0 62.208 95.040
+export CORE_AREA = 0.972 1.080 61.236 93.960
+
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/physalis_phy/pins.tcl
+export PDN_TCL       = $(PROJECT_ROOT)/flow/physalis_phy/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.10
+
+export MAX_ROUTING_LAYER = M5

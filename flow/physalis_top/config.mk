@@ -1,0 +1,86 @@
+# ==============================================================================
+# config.mk
+# ORFS settings of the physalis_top level
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = physalis_top
+export DESIGN_NICKNAME = physalis_top
+
+include $(PROJECT_ROOT)/flow/platform.mk
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The partition comes from its own build, placed views at first
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/physalis_phy/views
+SRAM_VIEWS      = $(PLATFORM_DIR)
+
+export ADDITIONAL_LEFS      = $(SRAM_VIEWS)/lef/fakeram_256x64.lef \
+                              $(PARTITION_VIEWS)/physalis_phy.lef
+export ADDITIONAL_LIBS      = $(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib \
+                              $(PARTITION_VIEWS)/physalis_phy_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib \
+                              $(PARTITION_VIEWS)/physalis_phy_fast.lib
+export ADDITIONAL_TYPICAL_LIBS = $(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib \
+                                 $(PARTITION_VIEWS)/physalis_phy_typical.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The partition's RTL is read for its ports only
+export VERILOG_FILES    = $(PROJECT_ROOT)/rtl/physalis_pkg.sv \
+                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/phy/*.sv)) \
+                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES = physalis_phy
+
+export SDC_FILE         = $(PROJECT_ROOT)/flow/scripts/flow.sdc
+export FLOW_SDC         = $(PROJECT_ROOT)/constraints/physalis_top.sdc
+export FLOW_SDC_SOURCES = $(sort $(wildcard $(PROJECT_ROOT)/constraints/physalis_top.*.sdc))
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Four partitions in a row on the core's south edge, 4.32 um inside the die
+# and 6.05 um apart. Each lane's SRAM pair (61.44 um) fits above its
+# 62.21 um partition. Height: 4.32 + 95.04 partition + 6.48 + 42 SRAM +
+# 2 halo + 16.48 north band + 4.32. The top's own cells (3,406 um2 with
+# scan flops at synthesis) fill about a third of the rows left by the macros.
+export DIE_AREA  = 0 0 275.616 170.640
+export CORE_AREA = 4.320 4.320 271.296 166.320
+
+# Macros and pins are placed together, since each lane's pins follow its
+# partition's pins.
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/physalis_top/floorplan.tcl
+export PDN_TCL       = $(PROJECT_ROOT)/flow/physalis_top/pdn.tcl
+
+# Rows within 4.5 um of a macro are cut, which clears the channels between
+# partitions, between neighbouring lanes' SRAMs and beside the row's ends.
+# Shorter rows there would get no tap.
+export MACRO_ROWS_HALO_X = 4.5
+export MACRO_ROWS_HALO_Y = 2.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Lane pins join their partition's pins by a straight 4 um run, and the north
+# pins meet port registers. Port buffers would only add a stage, placed away
+# from the pin, between the partition's launch flop and the lane pin.
+export DONT_BUFFER_PORTS = 1
+
+export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/physalis_top/layer_rc.tcl

@@ -1,0 +1,219 @@
+#!/usr/bin/env python3
+# =============================================================================
+# stage.py
+# Run ORFS stages whose inputs changed in content
+# =============================================================================
+
+# ORFS decides by file dates, which a fresh checkout or a copied build breaks.
+# Each stage here gets a stamp: a hash over the values of the variables that
+# ORFS reads in that stage, the content of every project file that those
+# values name, and the stamp of the stage before. A stage runs again, from
+# the database of the stage before it, only when its stamp differs.
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import yaml
+
+ROOT = Path(__file__).resolve().parents[2]
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+
+# Stage, ORFS stage whose variables count, ORFS targets, result
+STAGES = [
+    ("synth", "synth",
+     ["do-yosys-canonicalize", "do-yosys"], "1_2_yosys.v"),
+    ("floorplan", "floorplan",
+     ["do-1_synth", "do-floorplan"], "2_floorplan.odb"),
+    ("gplace", "place",
+     ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
+     "3_3_place_gp.odb"),
+    ("place", "place",
+     ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place",
+      "do-3_place.sdc"], "3_place.odb"),
+    ("views", "generate_abstract", None, None),
+]
+
+# Scripts that a stage runs without ORFS naming them in a variable
+SCRIPTS = {"views": [ROOT / "flow" / "scripts" / "write_views.tcl"]}
+
+# Stable names in build/LEVEL for sign-off and the checks
+LINKS = {"synth": ("1_2_yosys.v", "synth.v"), "place": ("3_place.odb", "placed.odb")}
+
+# Settings that change how fast a stage runs, not what it makes
+IGNORED = {"NUM_CORES", "KEEP_VARS"}
+
+# Macro views that Yosys never reads, first needed when the netlist is linked
+LATE = {"ADDITIONAL_LEFS", "ADDITIONAL_SLOW_LIBS", "ADDITIONAL_FAST_LIBS",
+        "SLOW_LIB_FILES", "FAST_LIB_FILES"}
+
+# Libraries that only the typical view reads
+VIEWS_ONLY = {"TYPICAL_LIB_FILES", "ADDITIONAL_TYPICAL_LIBS"}
+
+
+def orfs_make(level, cores, overrides, targets, capture=False):
+    work = ROOT / "build" / level
+    work.mkdir(parents=True, exist_ok=True)
+    command = [
+        "make", "--no-print-directory", f"--file={FLOW_HOME}/Makefile",
+        f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk",
+        f"WORK_HOME={work}", "FLOW_VARIANT=base", f"NUM_CORES={cores}",
+    ] + overrides + targets
+    if capture:
+        return subprocess.run(command, cwd=work, check=True, text=True,
+                              stdout=subprocess.PIPE).stdout
+    return subprocess.run(command, cwd=work).returncode
+
+
+def variable_names(level):
+    with open(FLOW_HOME / "scripts" / "variables.yaml") as handle:
+        known = yaml.safe_load(handle)
+    stages = {name: (entry or {}).get("stages") for name, entry in known.items()}
+    pattern = re.compile(
+        r"^\s*(?:override\s+)?(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?+]?=",
+        re.M)
+    for config in (ROOT / "flow" / "platform.mk",
+                   ROOT / "flow" / level / "config.mk"):
+        for name in pattern.findall(config.read_text()):
+            stages.setdefault(name, None)
+    return {name: value for name, value in stages.items()
+            if name not in IGNORED}
+
+
+def variable_values(level, cores, overrides, names):
+    text = orfs_make(level, cores, overrides,
+                     [f"print-{name}" for name in sorted(names)], capture=True)
+    values = {}
+    for line in text.splitlines():
+        name, _, value = line.partition(": ")
+        if name in names:
+            values[name] = value.strip()
+    return values
+
+
+def file_digest(path, cache):
+    if path in cache:
+        return cache[path]
+    resolved = path.resolve()
+    if ROOT in resolved.parents:
+        digest = hashlib.sha256(resolved.read_bytes()).hexdigest()
+    else:
+        # Kit and tool files do not change under a checkout
+        status = resolved.stat()
+        digest = f"{status.st_size}:{int(status.st_mtime)}"
+    cache[path] = digest
+    return digest
+
+
+def stage_inputs(stage, orfs_stage, names, values, previous, cache):
+    inputs = {"stage": stage, "previous": previous}
+    for path in SCRIPTS.get(stage, []):
+        inputs[f"file {path}"] = file_digest(path, cache)
+    for name, stages in names.items():
+        if name not in values:
+            continue
+        if stages and "All stages" not in stages and orfs_stage not in stages:
+            continue
+        if name in LATE and orfs_stage == "synth":
+            continue
+        if name in VIEWS_ONLY and stage != "views":
+            continue
+        value = values[name]
+        inputs[f"var {name}"] = value
+        for token in value.split():
+            path = Path(token)
+            if path.is_absolute() and path.is_file():
+                inputs[f"file {token}"] = file_digest(path, cache)
+    return inputs
+
+
+def view_commands(level):
+    script = ROOT / "flow" / "scripts" / "write_views.tcl"
+    return [
+        ["run", f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM=views_{corner}",
+         f"CORNERS={corner}", f"VIEW_CORNER={corner}"]
+        for corner in ("slow", "fast", "typical")
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("stage", choices=[entry[0] for entry in STAGES])
+    parser.add_argument("--cores", type=int, default=4)
+    parser.add_argument("--force", choices=[entry[0] for entry in STAGES])
+    parser.add_argument("overrides", nargs="*", help="VAR=VALUE for ORFS")
+    arguments = parser.parse_args()
+
+    level = arguments.level
+    work = ROOT / "build" / level
+    results = work / "results" / "asap7" / level / "base"
+    stamps = work / "stamps"
+    stamps.mkdir(parents=True, exist_ok=True)
+
+    names = variable_names(level)
+    values = variable_values(level, arguments.cores, arguments.overrides, names)
+    cache = {}
+
+    previous = ""
+    forced = False
+    tainted = False
+    for stage, orfs_stage, targets, result in STAGES:
+        inputs = stage_inputs(stage, orfs_stage, names, values, previous, cache)
+        digest = hashlib.sha256(
+            json.dumps(inputs, sort_keys=True).encode()).hexdigest()
+        stamp = stamps / f"{stage}.json"
+        forced = forced or arguments.force == stage
+
+        recorded = json.loads(stamp.read_text()) if stamp.exists() else {}
+        output = results / result if result else work / "views"
+        current = (recorded.get("hash") == digest and output.exists()
+                   and not forced and not tainted)
+        if current:
+            print(f"[stage] {level} {stage}: up to date")
+        else:
+            changed = sorted(key for key in set(inputs) | set(recorded.get("inputs", {}))
+                             if inputs.get(key) != recorded.get("inputs", {}).get(key))
+            reason = "forced" if forced else ", ".join(changed[:8]) or "no stamp"
+            print(f"[stage] {level} {stage}: running ({reason})", flush=True)
+            stamp.unlink(missing_ok=True)
+            start = time.time()
+            commands = [targets] if targets else view_commands(level)
+            for command in commands:
+                if orfs_make(level, arguments.cores, arguments.overrides, command):
+                    print(f"[stage] {level} {stage}: FAILED", file=sys.stderr)
+                    return 1
+            elapsed = time.time() - start
+            # A file edited while the stage ran leaves this stage and every
+            # later one without a stamp, so that the next run takes them again.
+            after = stage_inputs(stage, orfs_stage, names, values, previous, {})
+            if after != inputs:
+                print(f"[stage] {level} {stage}: inputs changed during the run, "
+                      "later stages run unstamped", file=sys.stderr)
+                tainted = True
+            if not tainted:
+                stamp.write_text(json.dumps({"hash": digest, "inputs": inputs},
+                                            indent=1, sort_keys=True))
+            with open(stamps / "runtimes.log", "a") as log:
+                log.write(f"{time.strftime('%Y-%m-%d %H:%M:%S')} {stage} "
+                          f"{elapsed:.0f} s, {arguments.cores} threads\n")
+            print(f"[stage] {level} {stage}: done in {elapsed:.0f} s")
+        if stage in LINKS:
+            target, name = LINKS[stage]
+            link = work / name
+            link.unlink(missing_ok=True)
+            link.symlink_to(results / target)
+        previous = digest
+        if stage == arguments.stage:
+            return 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,59 @@
+# =============================================================================
+# write_views.tcl
+# Abstract LEF and one-corner Liberty of a level
+# =============================================================================
+
+# Run once per corner with CORNERS holding that corner alone. With several
+# corners loaded, every view gets the slow clock-to-output. The SDC is read
+# without its driving cells, which write_timing_model would otherwise add
+# to every arc.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set corner $::env(VIEW_CORNER)
+set stage  [expr { [info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place" }]
+set views  $::env(WORK_HOME)/views
+file mkdir $views
+
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+set ::env(SDC_NO_DRIVERS) 1
+read_sdc $::env(FLOW_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The view starts at the block's clock pins
+set_clock_latency -source 0 [all_clocks]
+
+set library $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $library
+
+# Before the tree is built each clock net is one unbuffered net from its
+# test clock mux to thousands of flops, and the model's clock tree paths come
+# out at 8 to 13 ns, while its setup and hold arcs are taken with ideal
+# clocks. Until the tree exists the clock tree paths are set to zero, to
+# match the arcs and the top's own ideal clocks.
+if { ![string match {[4-6]_*} $stage] } {
+  set handle [open $library]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set tree 0
+  set edited {}
+  foreach text $lines {
+    if { [regexp {timing_type : (min|max)_clock_tree_path} $text] } { set tree 1 }
+    if { [regexp {timing_type : (?!(min|max)_clock_tree_path)|^\s*pin\(} $text] } { set tree 0 }
+    if { $tree } {
+      regsub {values\("[^"]*"\)} $text {values("0")} text
+    }
+    lappend edited $text
+  }
+  set handle [open $library w]
+  puts -nonewline $handle [join $edited "\n"]
+  close $handle
+}
+
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
