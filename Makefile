@@ -19,7 +19,7 @@ RESULTS  = build/$(1)/results/asap7/$(1)/base
 .DEFAULT_GOAL := place
 
 .PHONY: synth floorplan place views cts route final
-.PHONY: check image report early ci-flow ci-check clean-level
+.PHONY: check image report early ci ci-function ci-implementation ci-flow ci-check clean-level
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -75,6 +75,27 @@ early:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
+
+# The README's test command. The function checks and the implementation
+# checks share no files, so they run side by side.
+CI_OUT = build/ci
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-implementation
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff run signoff/physalis_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/top_function
+	signoff run signoff/physalis_phy.toml --only lock,design,bench -j 6 --out $(CI_OUT)/phy_function
+
+ci-implementation:
+	$(MAKE) --no-print-directory ci-flow NUM_CORES=8
+	$(STAGE) physalis_phy place
+	$(MAKE) --no-print-directory check LEVEL=physalis_phy NUM_CORES=8
+	$(MAKE) --no-print-directory views LEVEL=physalis_phy NUM_CORES=8
+	signoff run signoff/physalis_phy.toml --early build/physalis_phy/placed.odb --out $(CI_OUT)/phy_early
+	$(MAKE) --no-print-directory synth LEVEL=physalis_top NUM_CORES=8
+	signoff run signoff/physalis_top.toml --early build/physalis_top/synth.v --out $(CI_OUT)/top_early
 
 # The partition through global placement, held to its constraints and grid
 ci-flow:

@@ -33,3 +33,9 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_c
 # them loop.
 set_input_delay -clock scan_clk -min    0 [get_ports {scan_mode scan_en}]
 set_input_delay -clock scan_clk -max 6500 [get_ports {scan_mode scan_en}]
+
+# scan_mode never changes while a clock runs and sign-off holds it by case
+# analysis in each mode. Left free here, it reaches the test clock muxes as
+# an inferred clock-gating check and the reset synchronizer outputs as data,
+# neither of which can switch in operation.
+set_false_path -from [get_ports scan_mode]

@@ -25,7 +25,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "physalis_phy"
 lef  = "build/physalis_phy/views/physalis_phy.lef"
 gds  = "build/physalis_phy/results/asap7/physalis_phy/base/6_final.gds"
-lib  = { slow = "build/physalis_phy/views/physalis_phy_slow.lib", fast = "build/physalis_phy/views/physalis_phy_fast.lib" }
+lib  = { slow = "build/physalis_phy/views/physalis_phy_slow.lib", typical = "build/physalis_phy/views/physalis_phy_typical.lib", fast = "build/physalis_phy/views/physalis_phy_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Modes

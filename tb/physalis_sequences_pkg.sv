@@ -804,10 +804,30 @@ package physalis_sequences_pkg;
         expect_counter(lane_select(lane), REG_LINK_LOSSES, 0, "LINK_LOSSES");
         expect_status(lane, 1'b1, 3);
       end
+
+      // A dword led by a control character other than K28.5, K28.3 or K28.6
+      // is no primitive: it is not passed on and counts as a code violation
+      begin
+        logic [7:0] lead [4];
+        logic [31:0] value;
+        lead = '{8'h5C, 8'hF7, 8'h1C, 8'hFB};
+        for (int lane = 0; lane < LANES; lane++) begin
+          ring_read(lane_select(lane), REG_CODE_ERRORS, value);
+          peer_prim(lane, PRIM_OPEN_ACCEPT);
+          peer_line_q[lane].push_back(line_prim({PRIM_CLOSE[31:8], lead[lane]}, 0));
+          peer_prim(lane, PRIM_DONE);
+          peer_frame(lane, 5);
+        end
+        wait_quiet(10000.0, "control character leading a dword");
+        for (int lane = 0; lane < LANES; lane++) begin
+          expect_counter(lane_select(lane), REG_CODE_ERRORS, 1, "CODE_ERRORS");
+          expect_counter(lane_select(lane), REG_SYNC_LOSSES, 0, "SYNC_LOSSES");
+        end
+      end
     endtask
 
-    // vif.rx_clk 2,500 ppm fast on lanes 0 and 1 and slow on lanes 2 and 3, with
-    // sustained frames both ways and no error
+    // vif.rx_clk 2,500 ppm fast on lanes 0 and 1 and slow on lanes 2 and 3,
+    // then the other way round, with sustained frames both ways and no error
     task automatic test_ppm();
       realtime stop;
       release_resets();
@@ -833,11 +853,46 @@ package physalis_sequences_pkg;
         #(200.0);
       end
       wait_quiet(20000.0, "ppm");
+      ppm_counters(1'b1);
+
+      // Then the other way round, with primitives that differ from an ALIGN
+      // only in their last character. They must pass the buffer while it
+      // drops ALIGNs.
+      peer_ppm = '{-2500.0, -2500.0, 2500.0, 2500.0};
+      stop = $realtime + 7000.0;
+      while ($realtime < stop) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (peer_line_q[lane].size() < 300) begin
+            peer_frame(lane, 263);
+            peer_prim(lane, PRIM_RRDY);
+            peer_prim(lane, {8'h4A, PRIM_ALIGN0[23:0]});
+            peer_prim(lane, {8'h4A, PRIM_ALIGN1[23:0]});
+            peer_prim(lane, {8'h4A, PRIM_ALIGN2[23:0]});
+            peer_prim(lane, {8'h4A, PRIM_ALIGN3[23:0]});
+          end
+          if (engine_tx_q[lane].size() < 140) begin
+            engine_frame(lane, 263);
+            engine_prim(lane, PRIM_ACK);
+          end
+        end
+        #(200.0);
+      end
+      wait_quiet(20000.0, "ppm reversed");
+      ppm_counters(1'b0);
+    endtask
+
+    // Counters after a ppm run: ALIGNs dropped only on the fast lanes. Every
+    // lane runs slow for a few ALIGN intervals first, so that no drop is
+    // still due when the counters are read.
+    task automatic ppm_counters(bit fast_first);
+      peer_ppm = '{default: -2500.0};
+      #(1000.0);
       for (int lane = 0; lane < LANES; lane++) begin
         logic [31:0] dropped;
+        bit          fast = (lane < 2) == fast_first;
         ring_read(lane_select(lane), REG_ALIGNS, dropped);
-        if (lane < 2) check(dropped > 0, $sformatf("lane %0d: no ALIGN dropped with vif.rx_clk 2,500 ppm fast", lane));
-        else          check(dropped == 0, $sformatf("lane %0d: %0d ALIGNs dropped with vif.rx_clk slow", lane, dropped));
+        if (fast) check(dropped > 0, $sformatf("lane %0d: no ALIGN dropped with vif.rx_clk 2,500 ppm fast", lane));
+        else      check(dropped == 0, $sformatf("lane %0d: %0d ALIGNs dropped with vif.rx_clk slow", lane, dropped));
         expect_counter(lane_select(lane), REG_EB_OVERFLOWS, 0, "ELASTIC_OVERFLOWS");
         expect_counter(lane_select(lane), REG_CODE_ERRORS, 0, "CODE_ERRORS");
         expect_counter(lane_select(lane), REG_SYNC_LOSSES, 0, "SYNC_LOSSES");
@@ -1102,18 +1157,32 @@ package physalis_sequences_pkg;
       ring_read(lane_select(2), REG_STATUS, value);
       check(value[9] == 1'b0, $sformatf("lane 2 out of receive reset: STATUS %08h", value));
 
-      // A lane enabled with nobody attached: hot-plug timeout flag, cleared by
+      // Lanes enabled with nobody attached: hot-plug timeout flag, cleared by
       // writing 1, and the sequencer back in SP0 or SP1
-      ring_write(lane_select(3), REG_HOTPLUG, 600);
-      enable_lane(3);
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_write(lane_select(lane), REG_HOTPLUG, 600);
+        enable_lane(lane);
+      end
       #(5000.0);
-      ring_read(lane_select(3), REG_EVENTS, value);
-      check(value[6] == 1'b1, $sformatf("lane 3: EVENTS %08h without the hot-plug timeout", value));
-      ring_write(lane_select(3), REG_CONTROL, 32'h0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_read(lane_select(lane), REG_EVENTS, value);
+        check(value[6] == 1'b1, $sformatf("lane %0d: EVENTS %08h without the hot-plug timeout", lane, value));
+        ring_write(lane_select(lane), REG_CONTROL, 32'h0);
+      end
       #(100.0);
-      ring_write(lane_select(3), REG_EVENTS, 32'hFF);
-      expect_register(lane_select(3), REG_EVENTS, 32'h0);
-      expect_state(3, 31, "link disabled");
+
+      // A write of ones to an unmapped alias of EVENTS, which differs from it
+      // in one address bit, is ignored with an error
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bit_index = 5; bit_index < 12; bit_index++) begin
+          ring_expect_error(1'b1, lane_select(lane), REG_EVENTS | (1 << bit_index));
+        end
+        ring_expect_error(1'b1, lane_select(lane), REG_EVENTS | 1);
+        expect_register(lane_select(lane), REG_EVENTS, 32'h40, 32'h40);
+        ring_write(lane_select(lane), REG_EVENTS, 32'hFF);
+        expect_register(lane_select(lane), REG_EVENTS, 32'h0);
+        expect_state(lane, 31, "link disabled");
+      end
       ring_write(lane_select(3), REG_CONTROL, 32'h10);
       expect_register(lane_select(3), REG_CONTROL, 32'h0);
     endtask
@@ -1155,6 +1224,24 @@ package physalis_sequences_pkg;
         #(20.0);
       end
       wait_quiet(10000.0, "ready low within the limit");
+
+      // Runs of flow-control primitives alone under the same ready pattern,
+      // so that new ones arrive while earlier ones wait in the stores as the
+      // stream drains them. The lane clocks are offset, so that arrivals
+      // sweep every phase of the stream's service.
+      peer_ppm = '{2500.0, -2500.0, 1200.0, -1200.0};
+      stop = $realtime + 6000.0;
+      while ($realtime < stop) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (peer_line_q[lane].size() < 4) begin
+            flow_burst(lane);
+            for (int i = 0; i < 8; i++) peer_line_q[lane].push_back(line_data(32'h0));
+          end
+        end
+        #(20.0);
+      end
+      wait_quiet(10000.0, "flow-control runs with ready low within the limit");
+      peer_ppm = '{default: 0.0};
       engine_ready_mode = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         expect_counter(TOP, REG_RX_DROPPED + 4 * lane, 0, $sformatf("RX_DROPPED%0d", lane));
@@ -1198,9 +1285,56 @@ package physalis_sequences_pkg;
         rx_count_only[lane] = 1'b0;
       end
 
+      // Ready held low again, with more PRIM words than their share of the
+      // descriptor FIFO and then a frame. The PRIM words beyond it are
+      // dropped, while SOF, the frame words and EOF find room.
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_count_only[lane] = 1'b1;
+        rx_counted[lane].delete();
+      end
+      @(negedge vif.core_clk);
+      engine_ready_mode = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < 10; i++) peer_prim(lane, (i % 2) ? PRIM_CLOSE : PRIM_DONE);
+        peer_frame(lane, 3);
+        sent[lane] = rx_ordered_q[lane].size();
+      end
+      wait_cycles(300);
+      engine_ready_mode = 0;
+      wait_cycles(300);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int arrived = 0;
+        foreach (rx_ordered_q[lane][i]) begin
+          logic [71:0] word = rx_ordered_q[lane][i].word;
+          int count = rx_counted[lane].exists(word) ? rx_counted[lane][word] : 0;
+          if (word[71:68] != TYPE_PRIM) begin
+            check(count == 1, $sformatf("lane %0d: frame word %018h arrived %0d times behind a run of PRIM words",
+                                        lane, word, count));
+          end
+        end
+        foreach (rx_counted[lane][word]) begin
+          int expected = 0;
+          foreach (rx_ordered_q[lane][i]) expected += int'(rx_ordered_q[lane][i].word == word);
+          check(rx_counted[lane][word] <= expected,
+                $sformatf("lane %0d: word %018h arrived %0d times, sent %0d", lane, word, rx_counted[lane][word], expected));
+          arrived += rx_counted[lane][word];
+        end
+        ring_read(TOP, REG_RX_DROPPED + 4 * lane, value);
+        check(sent[lane] - arrived > 0 && int'(value) == sent[lane] - arrived,
+              $sformatf("lane %0d: RX_DROPPED %0d, words missing at pe_rx %0d", lane, value, sent[lane] - arrived));
+        rx_ordered_q[lane].delete();
+        rx_count_only[lane] = 1'b0;
+      end
+
       // Back to normal
       for (int lane = 0; lane < LANES; lane++) lane_traffic(lane, 1, 20);
       wait_quiet(10000.0, "after the overflow");
+    endtask
+
+    task automatic flow_burst(int lane);
+      logic [31:0] mix [6];
+      mix = '{PRIM_RRDY, PRIM_ACK, PRIM_RRDY, PRIM_RRDY, PRIM_NAK, PRIM_RRDY};
+      for (int i = 0; i < 6; i++) peer_prim(lane, mix[i]);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1377,6 +1511,7 @@ package physalis_sequences_pkg;
           expect_counter(TOP, REG_TX_DROPPED + 8, dropped_words, "TX_DROPPED2");
           expect_counter(TOP, REG_FLUSH_COUNT + 8, 1, "FLUSH_COUNT2");
           expect_counter(lane_select(2), REG_LINK_LOSSES, 1, "LINK_LOSSES");
+          ordered_flow_mix(2);
         end
         begin
           // Lane 3: link enable written to 0 while up, then enabled again
@@ -1392,8 +1527,24 @@ package physalis_sequences_pkg;
           bring_up(4'b1000);
           lane_traffic(3, 1, 10);
           wait_quiet(10000.0, "lane 3 enabled again", 4'b1000);
+          ordered_flow_mix(3);
         end
       join
+    endtask
+
+    // A flow-control primitive written between two PRIM words, all three in
+    // a few cycles: it leaves right after the PRIM in front of it
+    task automatic ordered_flow_mix(int lane);
+      engine_prim(lane, PRIM_OPEN_ACCEPT);
+      engine_prim(lane, PRIM_RRDY);
+      engine_prim(lane, PRIM_CLOSE);
+      engine_prim(lane, PRIM_DONE);
+      wait_quiet(5000.0, $sformatf("lane %0d flow-control primitive between PRIM words", lane), 1 << lane);
+      engine_prim(lane, PRIM_BREAK);
+      engine_prim(lane, PRIM_ACK);
+      engine_prim(lane, PRIM_CREDIT_BLOCKED);
+      engine_prim(lane, PRIM_DONE);
+      wait_quiet(5000.0, $sformatf("lane %0d flow-control primitives between PRIM words", lane), 1 << lane);
     endtask
 
     // ---------------------------------------------------------------------------

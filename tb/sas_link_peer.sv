@@ -29,19 +29,11 @@ module sas_link_peer
   // Recovered clock
   // ===========================================================================
 
-  // Edges are placed on an accumulated real time base, so the ppm offset is
-  // exact on average although each edge is rounded to the picosecond.
   realtime clock_edge_ns = 0;
 
-  initial begin
-    rx_clk = 1'b0;
-    clock_edge_ns = 0.2 + 0.13 * LANE;
-    forever begin
-      clock_edge_ns += 0.5 * core_period_ns * (1.0 - peer_ppm[LANE] * 1.0e-6);
-      #(clock_edge_ns - $realtime);
-      rx_clk = ~rx_clk;
-    end
-  end
+  function automatic real half_period_ns();
+    return 0.5 * core_period_ns * (1.0 - peer_ppm[LANE] * 1.0e-6);
+  endfunction
 
   // ===========================================================================
   // Line transmitter
@@ -184,9 +176,22 @@ module sas_link_peer
     end
   endtask
 
-  // Characters leave at the falling edge, centred on the rising edge that
-  // captures them
-  always @(negedge rx_clk) begin
+  // Characters are chosen at the falling edge. The PHY guarantees each one
+  // only from 300 ps before to 300 ps after the rising edge that captures
+  // it, so in every third cycle the pins carry junk outside that window and
+  // a capture on the wrong edge takes junk.
+  localparam real WINDOW_NS = 0.3;
+
+  logic [31:0] junk_state = 32'h1234_5679 + LANE;
+
+  function automatic logic [31:0] next_junk();
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 17;
+    junk_state ^= junk_state << 5;
+    return junk_state;
+  endfunction
+
+  task automatic choose_character(output logic [9:0] data, output logic valid);
     logic [9:0] line;
     int         divider;
     if (peer_role[LANE] == ROLE_FOLLOWER) begin
@@ -207,13 +212,51 @@ module sas_link_peer
         line = line ^ {9'h0, noise_toggle};
         noise_toggle = !noise_toggle;
       end
-      rx_data  <= line;
-      rx_valid <= 1'b1;
+      data  = line;
+      valid = 1'b1;
     end else begin
-      rx_data  <= 10'($urandom);
-      rx_valid <= 1'b0;
+      data  = 10'($urandom);
+      valid = 1'b0;
     end
     slot = (slot + 1) % divider;
+  endtask
+
+  // Edges are placed on an accumulated real time base, so the ppm offset is
+  // exact on average although each edge is rounded to the picosecond.
+  initial begin : recovered_clock
+    logic [9:0]  data;
+    logic        valid;
+    logic [31:0] junk;
+    bit          narrow;
+    int          cycle;
+    rx_clk = 1'b0;
+    clock_edge_ns = 0.2 + 0.13 * LANE;
+    cycle = 0;
+    forever begin
+      narrow = cycle % 3 == 0;
+      clock_edge_ns += half_period_ns();
+      #(clock_edge_ns - $realtime);
+      rx_clk = 1'b1;
+      if (narrow) begin
+        #(WINDOW_NS);
+        junk     = next_junk();
+        rx_data  = junk[9:0];
+        rx_valid = junk[16];
+      end
+      clock_edge_ns += half_period_ns();
+      #(clock_edge_ns - $realtime);
+      rx_clk = 1'b0;
+      choose_character(data, valid);
+      if (narrow) begin
+        #(clock_edge_ns + half_period_ns() - WINDOW_NS - $realtime);
+        rx_data  = data;
+        rx_valid = valid;
+      end else begin
+        rx_data  <= data;
+        rx_valid <= valid;
+      end
+      cycle++;
+    end
   end
 
   // Squelch follows the mode, OOB bursts and glitch requests
@@ -557,6 +600,18 @@ module sas_link_peer
     item = tx_ordered_q[LANE].pop_front();
     check(item.prim == dword, $sformatf("lane %0d transmit: primitive %08h, expected %08h",
                                         LANE, dword, item.prim));
+
+    // A waiting flow-control primitive is released once the primitives
+    // written before it have been sent. Flow-control primitives share one
+    // release, so a later primitive may pass it only while a flow-control
+    // primitive written after that later one waits as well.
+    foreach (tx_flow_q[LANE][i]) begin
+      if (tx_flow_q[LANE][i].order < item.order && tx_flow_q[LANE][$].order < item.order) begin
+        fail_check($sformatf("lane %0d transmit: primitive %08h passed the earlier flow primitive %08h",
+                             LANE, dword, tx_flow_q[LANE][i].prim));
+        break;
+      end
+    end
 
     tx_prims_checked[LANE]++;
     transmit_latency(item, receive_first_ns);
