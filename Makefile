@@ -87,11 +87,14 @@ ci:
 ci-function:
 	signoff run signoff/physalis_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/top_function
 	signoff run signoff/physalis_phy.toml --only lock,design,bench -j 6 --out $(CI_OUT)/phy_function
+	$(MAKE) --no-print-directory reset-sim LEVEL=physalis_phy
+	$(MAKE) --no-print-directory reset-sim LEVEL=physalis_top
 
 ci-implementation:
 	$(MAKE) --no-print-directory ci-flow NUM_CORES=8
 	$(STAGE) physalis_phy place
 	$(MAKE) --no-print-directory check LEVEL=physalis_phy NUM_CORES=8
+	$(MAKE) --no-print-directory scan-shift LEVEL=physalis_phy
 	$(MAKE) --no-print-directory views LEVEL=physalis_phy NUM_CORES=8
 	signoff run signoff/physalis_phy.toml --early build/physalis_phy/placed.odb --out $(CI_OUT)/phy_early
 	$(MAKE) --no-print-directory synth LEVEL=physalis_top NUM_CORES=8
@@ -108,3 +111,9 @@ ci-check:
 
 clean-level:
 	rm -rf build/$(LEVEL)
+
+# ------------------------------------------------------------------------------
+# Reset and scan shift simulations
+# ------------------------------------------------------------------------------
+
+include scripts/checks.mk

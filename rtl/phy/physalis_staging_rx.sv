@@ -157,11 +157,23 @@ module physalis_staging_rx
     end
   end
 
+  // Type and info reset to NONE so that the top never sees an unknown word
+  // type, the payload needs no reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rxq_data[WORD_WIDTH-1:DATA_WIDTH] <= '0;
+    end else if (pop) begin
+      rxq_data[WORD_WIDTH-1:DATA_WIDTH] <= entries[read_pointer][WORD_WIDTH-1:DATA_WIDTH];
+    end else if (bypass) begin
+      rxq_data[WORD_WIDTH-1:DATA_WIDTH] <= merge_data[WORD_WIDTH-1:DATA_WIDTH];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      rxq_data <= entries[read_pointer];
+      rxq_data[DATA_WIDTH-1:0] <= entries[read_pointer][DATA_WIDTH-1:0];
     end else if (bypass) begin
-      rxq_data <= merge_data;
+      rxq_data[DATA_WIDTH-1:0] <= merge_data[DATA_WIDTH-1:0];
     end
   end
 

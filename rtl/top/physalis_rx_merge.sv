@@ -101,9 +101,23 @@ module physalis_rx_merge (
     .gated_clk   (merge_clock)
   );
 
+  logic [71:0] granted_word;
+
+  assign granted_word = spine_word[grant_lane];
+
+  // An idle merge register carries type NONE, so the stream's type and info
+  // are never unknown, valid or not
   always_ff @(posedge merge_clock) begin
-    merge_lane <= grant_lane;
-    merge_word <= spine_word[grant_lane];
+    if (!rst_n || request == 4'd0) begin
+      merge_word[71:64] <= '0;
+    end else begin
+      merge_word[71:64] <= granted_word[71:64];
+    end
+  end
+
+  always_ff @(posedge merge_clock) begin
+    merge_lane        <= grant_lane;
+    merge_word[63:0]  <= granted_word[63:0];
   end
 
   // ---------------------------------------------------------------------------
