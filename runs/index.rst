@@ -1,0 +1,42 @@
+================
+Physalis-LL Runs
+================
+
+1 Runs table
+============
+
+Each row is one implementation run of a level at the stage it reached. Slack
+is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps setup
+uncertainty, read by ``make report`` on ideal clocks. Hold is read before the
+clock tree and hold repair, so it only shows the state of the constraints.
+Routing overflow and DRC count are not available before routing (shown as
+``-``). Cell area excludes taps and fill.
+
+====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
+Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC    Area (um2)   Cells    Utilization
+====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
+01    physalis_phy  placement  -54.4        -270.8      3.5        -         -      2,245        15,036   41.1%
+02    physalis_phy  placement  -108.8       -315.8      12.0       -         -      2,302        15,301   57.3%
+03    physalis_phy  placement  -1,787.3     -3,738.0    -4,967.2   -         -      3,161        21,038   78.7%
+04    physalis_phy  placement  -1,606.2     -3,418.0    -4,893.5   -         -      3,173        21,264   56.7%
+05    physalis_top  placement  -8,110.3     -2,927,443  -8,370.7   -         -      3,686        22,140   23.1%
+06    physalis_top  placement  -1,611.1     -14,744.8   -4,902.4   -         -      3,563        21,623   25.5%
+07    physalis_top  placement  -1,622.6     -4,690.7    -4,889.1   -         -      3,615        21,432   25.9%
+08    physalis_phy  placement  -20.6        -201.3      11.8       -         -      3,171        21,238   56.7%
+09    physalis_top  placement  -31.7        -1,424.9    -5.2       -         -      3,616        21,446   25.9%
+====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
+
+The top's cells and area are its own logic, without the partitions and SRAMs.
+Its utilization counts cells over the rows left free by the partitions and
+SRAMs. The records below describe the runs that decided something.
+
+2 Records
+=========
+
+The records are kept beside this table:
+
+- ``run-01-partition-size.rst``: runs 01 to 03, partition size and staging depth
+- ``run-04-scan-mode-gating.rst``: run 04, scan_mode through the test clock muxes
+- ``run-05-partition-views.rst``: run 05, partition timing views before the clock tree
+- ``run-06-top-port-buffers.rst``: run 06, buffers on the top's lane pins
+- ``run-08-placed-baseline.rst``: runs 08 and 09, placed baseline of both levels
