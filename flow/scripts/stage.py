@@ -65,10 +65,15 @@ def orfs_make(level, cores, overrides, targets, capture=False):
         f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk",
         f"WORK_HOME={work}", "FLOW_VARIANT=base", f"NUM_CORES={cores}",
     ] + overrides + targets
+    # The do- targets of one stage must run in order. A parallel make above
+    # this script would hand ORFS its job server through MAKEFLAGS and start
+    # them side by side, so the ORFS make runs serially here.
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     if capture:
         return subprocess.run(command, cwd=work, check=True, text=True,
-                              stdout=subprocess.PIPE).stdout
-    return subprocess.run(command, cwd=work).returncode
+                              stdout=subprocess.PIPE, env=environment).stdout
+    return subprocess.run(command, cwd=work, env=environment).returncode
 
 
 def variable_names(level):
