@@ -423,7 +423,8 @@ Address  Name               Access  Reset        Fields
 002h     EVENTS             w1c     0            [0] link up, [1] link down, [2] dword sync lost, [3]
                                                  COMINIT detected, [4] COMSAS detected, [5] speed
                                                  negotiation failed, [6] hot-plug timeout, [7] receive
-                                                 staging overflow, [8] elastic buffer overflow
+                                                 staging overflow, [8] elastic buffer overflow, [9]
+                                                 COMWAKE detected
 004h     CODE_ERRORS        rc      0            [15:0] dwords with a code violation
 005h     DISPARITY_ERRORS   rc      0            [15:0] dwords with a disparity error
 006h     CRC_ERRORS         rc      0            [15:0] frames with a CRC error

@@ -71,15 +71,16 @@ the buffer can run dry when ``rx_clkN`` is slower than ``core_clk``.
 The characters are then decoded with running-disparity and code-violation
 checks. Dword synchronization, primitive decode, descrambling and the CRC
 check follow. Dword sync is acquired after three valid dwords led by K28.5
-with no invalid dword between them. Once in sync, each invalid dword adds one
-to an error count, each two valid dwords in a row take one off, and the fourth
-outstanding error loses sync, which also closes an open frame as aborted.
-ALIGN and NOTIFY dwords are removed. Idle dwords, which are data dwords
-outside a frame, are not passed on. Every other primitive and every frame is
-packed into 72-bit staging words of the types given in the Interface
-Specification, section 4. The last data dword before EOF is the CRC. It is
-checked and stripped, and the result is reported in the status of the EOF
-word. Primitives are classified by the table of section 2.6.
+with no invalid dword between them. A dword led by any control character other
+than K28.5, K28.3 or K28.6 is invalid and counts as a code violation. Once in
+sync, each invalid dword adds one to an error count, each two valid dwords in
+a row take one off, and the fourth outstanding error loses sync, which also
+closes an open frame as aborted. ALIGN and NOTIFY dwords are removed. Idle
+dwords, which are data dwords outside a frame, are not passed on. Every other
+primitive and every frame is packed into 72-bit staging words of the types
+given in the Interface Specification, section 4. The last data dword before
+EOF is the CRC. It is checked and stripped, and the result is reported in the
+status of the EOF word. Primitives are classified by the table of section 2.6.
 
 Receive words are sent to the top only after the partition has reported link
 up. The top drains every lane's staging FIFO in every cycle, whatever
@@ -435,8 +436,8 @@ detected when four consecutive idles in its window each follow a qualified
 burst, which is five bursts, and completed when a later idle reaches its
 negation count. Three bursts are never detected. The transmit lengths of
 section 4.1 fall inside these windows, so a lane looped back to itself detects
-its own signals. A COMWAKE is detected and reported but starts nothing, since
-the sequencer has no SATA states.
+its own signals. A COMWAKE is detected and reported in the lane's EVENTS
+register but starts nothing, since the sequencer has no SATA states.
 
 5 Phy reset and speed negotiation
 =================================
@@ -539,9 +540,11 @@ They never pass an earlier primitive of the same lane that is kept in order
 themselves. Words of different lanes have no order. In detail:
 
 * Transmit. A PRIM_FLOW word may pass data words and whole frames that wait in
-  the transmit buffer, and may go out between two data words of a frame. One
-  written after a PRIM waits until that PRIM has been sent. PRIM_FLOW words
-  keep their order among themselves.
+  the transmit buffer, and may go out between two data words of a frame. The
+  PRIM and PRIM_FLOW words of a lane leave in the order in which the protocol
+  engine wrote them. A PRIM_FLOW word written after a PRIM therefore waits
+  until that PRIM has been sent, and a PRIM never passes a PRIM_FLOW word
+  written before it.
 * Receive. A flow-control primitive may pass frame words in the receive
   buffer. One that arrives while ordered items (SOF, EOF, PRIM, EVENT) wait in
   the descriptor FIFO is held until they have been delivered, and may also

@@ -635,8 +635,8 @@ package physalis_sequences_pkg;
       end
     endtask
 
-    // OOB signals at the edges of the detection windows, and too few or too
-    // short bursts. Lane 0 then comes up and carries traffic.
+    // OOB signals at the edges of the detection windows, too few or too
+    // short bursts, and a COMWAKE. Lane 2 then comes up and carries traffic.
     task automatic test_oob();
       real t = core_period_ns;
       release_resets();
@@ -693,6 +693,21 @@ package physalis_sequences_pkg;
           wait_quiet(20000.0, "oob", 4'b0100);
         end
         begin : lane_3
+          logic [31:0] value;
+
+          // COMWAKE is reported in EVENTS bit 9 and starts nothing. Writing
+          // 0 to the bit keeps it, writing 1 clears it.
+          peer_oob(3, 106.7, 106.7, 6, 186.7);
+          #(500.0);
+          check(!dut_sent(3, OOB_COMSAS), "lane 3: COMSAS sent for a COMWAKE");
+          ring_read(lane_select(3), REG_EVENTS, value);
+          check(value[9] && !value[3] && !value[4],
+                $sformatf("lane 3 COMWAKE: EVENTS %08h, expected bit 9 alone of bits 9, 4 and 3", value));
+          ring_write(lane_select(3), REG_EVENTS, 32'h1FF);
+          expect_register(lane_select(3), REG_EVENTS, 32'h200, 32'h200);
+          ring_write(lane_select(3), REG_EVENTS, 32'h200);
+          expect_register(lane_select(3), REG_EVENTS, 32'h0, 32'h200);
+
           // COMSAS just below its window, then the nominal one
           peer_oob(3, 106.7, 320.0, 6, 533.3);
           #(6000.0);

@@ -601,12 +601,9 @@ module sas_link_peer
     check(item.prim == dword, $sformatf("lane %0d transmit: primitive %08h, expected %08h",
                                         LANE, dword, item.prim));
 
-    // A waiting flow-control primitive is released once the primitives
-    // written before it have been sent. Flow-control primitives share one
-    // release, so a later primitive may pass it only while a flow-control
-    // primitive written after that later one waits as well.
+    // No primitive passes a flow-control primitive written before it
     foreach (tx_flow_q[LANE][i]) begin
-      if (tx_flow_q[LANE][i].order < item.order && tx_flow_q[LANE][$].order < item.order) begin
+      if (tx_flow_q[LANE][i].order < item.order) begin
         fail_check($sformatf("lane %0d transmit: primitive %08h passed the earlier flow primitive %08h",
                              LANE, dword, tx_flow_q[LANE][i].prim));
         break;

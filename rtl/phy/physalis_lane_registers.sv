@@ -18,7 +18,7 @@
 //                                                    [2] dword sync lost, [3] COMINIT detected,
 //                                                    [4] COMSAS detected, [5] speed negotiation failed,
 //                                                    [6] hot-plug timeout, [7] receive staging overflow,
-//                                                    [8] elastic buffer overflow
+//                                                    [8] elastic buffer overflow, [9] COMWAKE detected
 //   0x004    CODE_ERRORS        rc      0            [15:0] dwords with a code violation
 //   0x005    DISPARITY_ERRORS   rc      0            [15:0] dwords with a disparity error
 //   0x006    CRC_ERRORS         rc      0            [15:0] frames with a CRC error
@@ -85,7 +85,7 @@ module physalis_lane_registers
 
   // Counter increments and event sets, one pulse each
   input  logic [9:0]                 count_increment,
-  input  logic [8:0]                 event_set
+  input  logic [9:0]                 event_set
 );
 
   // ---------------------------------------------------------------------------
@@ -112,7 +112,7 @@ module physalis_lane_registers
   localparam logic [23:0] RESET_SYNC_TIMEOUT    = 24'd1_200_000;
 
   localparam int COUNTERS      = 10;
-  localparam int EVENTS        = 9;
+  localparam int EVENTS        = 10;
   localparam int COUNTER_WIDTH = 16;
 
   // ---------------------------------------------------------------------------

@@ -144,7 +144,7 @@ module physalis_phy
   logic [23:0] snlt;
   logic [23:0] sync_timeout;
   logic [9:0]  count_increment;
-  logic [8:0]  event_set;
+  logic [9:0]  event_set;
 
   logic        link_up;
   logic [1:0]  line_rate;
@@ -191,6 +191,7 @@ module physalis_phy
   // ---------------------------------------------------------------------------
 
   logic cominit_detected;
+  logic comwake_detected;
   logic comsas_detected;
   logic comsas_completed;
   logic send_cominit;
@@ -199,9 +200,8 @@ module physalis_phy
   logic oob_busy;
   logic oob_done;
 
-  // SATA and COMINIT negation are not used by the SAS-only sequencer
+  // COMWAKE is only reported, and no negation but COMSAS's is used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic comwake_detected;
   logic cominit_completed;
   logic comwake_completed;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -428,5 +428,6 @@ module physalis_phy
   assign event_set[6] = hotplug_timeout_seen;
   assign event_set[7] = staging_overflow;
   assign event_set[8] = elastic_overflow_event;
+  assign event_set[9] = comwake_detected;
 
 endmodule

@@ -72,14 +72,13 @@ module physalis_tx_lane (
   logic [3:0]                primitive_pushed;
   logic [3:0]                primitive_sent;
 
-  // Flow-control primitives. Entries behind a queued ordered primitive are
-  // held until that primitive has been sent.
+  // Flow-control primitives. Each entry is tagged with the count of ordered
+  // primitives written before it and waits until that many have been sent.
   logic [FLOW_INDEX:0]       flow_write;
+  logic [FLOW_INDEX:0]       flow_choose;
   logic [FLOW_INDEX:0]       flow_read;
-  logic [FLOW_INDEX:0]       flow_release;
   wire [31:0] flow_dword [FLOW_DEPTH];
-  logic                      gate_held;
-  logic [3:0]                gate_tag;
+  wire [3:0]  flow_tag [FLOW_DEPTH];
 
   // Read side
   logic [8:0]                send_pointer;
@@ -158,7 +157,6 @@ module physalis_tx_lane (
   logic       absorb;
   logic       write_now;
   logic [8:0] write_address;
-  logic       flow_held;
 
   // Frame words outside a frame, and a primitive inside one, are dropped. An
   // SOF inside a frame abandons the unfinished frame and starts over.
@@ -173,7 +171,6 @@ module physalis_tx_lane (
   assign write_now  = store_word && !flushing;
 
   assign write_address = restart ? frame_start : write_pointer;
-  assign flow_held     = primitive_pushed != primitive_sent;
 
   assign buffer_enable     = decision_read || write_now;
   assign buffer_write      = write_now;
@@ -295,21 +292,19 @@ module physalis_tx_lane (
   // Flow-control FIFO
   // ---------------------------------------------------------------------------
 
-  logic [FLOW_INDEX:0] flow_eligible;
   logic                flow_available;
-  logic                gate_release;
+
+  // The next entry to choose is free to go once every ordered primitive
+  // written before it has been chosen. While an entry waits, no ordered
+  // primitive is chosen ahead of it, so its tag is never passed and the
+  // equality holds across the wrap of the 4-bit counts.
+  assign flow_available = (flow_choose != flow_write) && (flow_tag[flow_choose[FLOW_INDEX-1:0]] == primitive_sent);
 
   // Entries taken by the decision and fetch stages are popped at capture
-  assign flow_eligible  = flow_release - flow_read;
-  assign flow_available = flow_eligible > ({{FLOW_INDEX{1'b0}}, decision_flow} + {{FLOW_INDEX{1'b0}}, fetch_flow});
-  assign gate_release   = gate_held && (primitive_sent == gate_tag);
-
   always_ff @(posedge clk) begin
     if (!rst_n || flushing) begin
-      flow_write   <= '0;
-      flow_read    <= '0;
-      flow_release <= '0;
-      gate_held    <= 1'b0;
+      flow_write <= '0;
+      flow_read  <= '0;
     end else begin
       if (head_flow) begin
         flow_write <= flow_write + 1'b1;
@@ -317,22 +312,13 @@ module physalis_tx_lane (
       if (fetch_flow) begin
         flow_read <= flow_read + 1'b1;
       end
-      if (head_flow && !flow_held) begin
-        flow_release <= flow_write + 1'b1;
-      end else if (gate_release) begin
-        flow_release <= flow_write;
-      end
-      if (head_flow && flow_held) begin
-        gate_held <= 1'b1;
-      end else if (gate_release) begin
-        gate_held <= 1'b0;
-      end
     end
   end
 
   for (genvar entry = 0; entry < FLOW_DEPTH; entry++) begin : gen_flow
     logic        entry_clock;
     logic [31:0] entry_dword;
+    logic [3:0]  entry_tag;
 
     physalis_clock_gate u_clock_gate (
       .clk         (clk),
@@ -343,15 +329,11 @@ module physalis_tx_lane (
 
     always_ff @(posedge entry_clock) begin
       entry_dword <= intake_data[31:0];
+      entry_tag   <= primitive_pushed;
     end
 
     assign flow_dword[entry] = entry_dword;
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_flow && flow_held) begin
-      gate_tag <= primitive_pushed;
-    end
+    assign flow_tag[entry]   = entry_tag;
   end
 
   // ---------------------------------------------------------------------------
@@ -443,6 +425,14 @@ module physalis_tx_lane (
       if (read_type == TYPE_PRIM) begin
         primitive_sent <= primitive_sent + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flushing) begin
+      flow_choose <= '0;
+    end else if (choose_flow) begin
+      flow_choose <= flow_choose + 1'b1;
     end
   end
 
