@@ -710,6 +710,17 @@ Total                                        60
 At the partition pins the receive window is therefore 280 ps either side of
 the edge, and each transmit output must lie within 40 ps of ``tx_clk``.
 
+The transmit window is checked against the same ``tx_clkN`` edge that
+launched the data, by a multicycle of 0 for setup and -1 for hold on the
+transmit ports, with -60 ps maximum and +60 ps minimum output delay. These
+exceptions tighten the default check, which would allow the data a whole
+period. They are true because the launch flops and the forwarded clock leave
+the same gated clock on the same edge, and the PHY samples on the falling
+edge half a period later: data that lies within 60 ps of the rising edge at
+the pin gives the PHY 356 ps of setup and of hold at 833 ps. The bench checks
+the same relation at the pins, capturing every character on the falling edge
+of ``tx_clkN``.
+
 8.4 Port budgets
 ----------------
 

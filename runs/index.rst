@@ -24,6 +24,8 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 07    physalis_top  placement  -1,622.6     -4,690.7    -4,889.1   -         -      3,615        21,432   25.9%
 08    physalis_phy  placement  -20.6        -201.3      11.8       -         -      3,171        21,238   56.7%
 09    physalis_top  placement  -31.7        -1,424.9    -5.2       -         -      3,616        21,446   25.9%
+10    physalis_phy  placement  -19.0        -209.0      11.9       -         -      3,171        21,561   56.6%
+11    physalis_top  placement  -30.1        -1,455.9    -4.9       -         -      3,623        21,479   25.9%
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -39,4 +41,4 @@ The records are kept beside this table:
 - ``run-04-scan-mode-gating.rst``: run 04, scan_mode through the test clock muxes
 - ``run-05-partition-views.rst``: run 05, partition timing views before the clock tree
 - ``run-06-top-port-buffers.rst``: run 06, buffers on the top's lane pins
-- ``run-08-placed-baseline.rst``: runs 08 and 09, placed baseline of both levels
+- ``run-08-placed-baseline.rst``: runs 08 to 11, placed baseline of both levels

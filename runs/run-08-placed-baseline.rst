@@ -1,5 +1,5 @@
 =====================================================
-Runs 08 and 09: placed baseline of both levels
+Runs 08 to 11: placed baseline of both levels
 =====================================================
 
 Runs 08 and 09 are the placed databases that the current RTL, constraints
@@ -39,3 +39,21 @@ record.
 Not run at this stage: clock tree, hold repair, routing, and every sign-off
 check that needs them. At the top the placer packs the SRAM channels
 densely; congestion there is first judged at global routing.
+
+Runs 10 and 11 repeat runs 08 and 09 on the RTL that keeps transmit
+primitives in the order written, reports COMWAKE and resets the receive word
+types, with the partition's views written as timing views (no forwarded
+``tx_clk`` clock on the partition port, no driving cell).
+
+=========================  =========  =========  =========  =========
+Figure                     Run 08     Run 10     Run 09     Run 11
+=========================  =========  =========  =========  =========
+Level                      phy        phy        top        top
+WNS (ps)                   -20.6      -19.0      -31.7      -30.1
+TNS (ps)                   -201.3     -209.0     -1,424.9   -1,455.9
+Flop-to-flop WNS (ps)      112.1      103.8      55.9       100.9
+Cells                      21,238     21,561     21,446     21,479
+SLVT share of cells        6.0%       4.8%       10.2%      14.8%
+=========================  =========  =========  =========  =========
+
+The pictures beside this record are from runs 10 and 11.

@@ -5,8 +5,9 @@
 
 # Run once per corner with CORNERS holding that corner alone. With several
 # corners loaded, every view gets the slow clock-to-output. The SDC is read
-# without its driving cells, which write_timing_model would otherwise add
-# to every arc.
+# as a timing view: without its driving cells, which write_timing_model would
+# otherwise add to every arc, and without the forwarded tx_clk clock, whose
+# port would otherwise become a clock pin of the view related to itself.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -18,7 +19,7 @@ file mkdir $views
 
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-set ::env(SDC_NO_DRIVERS) 1
+set ::env(SDC_TIMING_VIEW) 1
 read_sdc $::env(FLOW_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
