@@ -98,7 +98,7 @@ The project needs these installed tools, which it does not build:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks and the implementation checks below |
+| `make ci` | the test command: bench, coverage and mutants at sign-off, the reset simulation, the partition through placement with its constraint, floorplan and scan checks and the scan shift, and sign-off's early checks of both levels (about 21 minutes from a clean checkout on 15 cores) |
 | `make synth LEVEL=physalis_phy` | synthesis of a level (`physalis_phy` or `physalis_top`) |
 | `make place LEVEL=...` | floorplan, power grid, scan swap and stitch, placement |
 | `make check LEVEL=...` | the placed design against the floorplan and scan targets |
