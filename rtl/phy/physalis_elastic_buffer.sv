@@ -364,24 +364,27 @@ module physalis_elastic_buffer (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The synchronized resets hold random values for two edges after power-up,
+  // so the asynchronous reset port also disables each assertion.
+
   gray_step_write_pointer: assert property (
-    @(posedge core_clk) disable iff (!rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
     $countones(write_pointer_gray_core ^ $past(write_pointer_gray_core)) <= 1
   );
 
   gray_step_read_pointer: assert property (
-    @(posedge rx_clk) disable iff (!rx_core_reset_n)
+    @(posedge rx_clk) disable iff (!core_rst_n || !rx_core_reset_n)
     $countones(read_pointer_gray_rx ^ $past(read_pointer_gray_rx)) <= 1
   );
 
   read_of_written_entry: assert property (
-    @(posedge core_clk) disable iff (!rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
     !(read_now && character_index == 2'd0)
       || (((write_pointer - read_pointer) != '0) && ((write_pointer - read_pointer) <= POINTER_WIDTH'(DEPTH)))
   );
 
   write_of_free_entry: assert property (
-    @(posedge rx_clk) disable iff (!rx_core_reset_n)
+    @(posedge rx_clk) disable iff (!core_rst_n || !rx_core_reset_n)
     !write_enable || ((write_pointer - read_pointer) < POINTER_WIDTH'(DEPTH))
   );
 

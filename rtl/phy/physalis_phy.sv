@@ -367,6 +367,7 @@ module physalis_phy
   physalis_staging_tx u_staging_tx (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .core_rst_n    (core_rst_n),
     .txq_data      (txq_data),
     .txq_valid     (txq_valid),
     .txq_credit    (txq_credit),

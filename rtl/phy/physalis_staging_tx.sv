@@ -8,6 +8,9 @@ module physalis_staging_tx
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  core_rst_n,     // asynchronous reset port, for assertions
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Partition ports. The info field is zero on transmit.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -216,13 +219,16 @@ module physalis_staging_tx
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // rst_n holds a random value for two edges after power-up, so the
+  // asynchronous reset port also disables each assertion.
+
   word_type_sent: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !rst_n)
     !in_valid || (in_type != TYPE_NONE)
   );
 
   push_into_free_entry: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !rst_n)
     !push || pop || (fill < COUNT_WIDTH'(ARRAY_DEPTH))
   );
 
