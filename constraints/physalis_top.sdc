@@ -31,8 +31,19 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_c
 # the clock gates, so both are timed from the scan_clk edge itself. A
 # reference pin behind a mux or gate would make the timer's search from
 # them loop.
-set_input_delay -clock scan_clk -min    0 [get_ports {scan_mode scan_en}]
 set_input_delay -clock scan_clk -max 6500 [get_ports {scan_mode scan_en}]
+
+# Counted from the clock's edge at the port, scan_en reached the scan
+# enables up to 568 ps before their clock: the worst of the 7,128 endpoints
+# that run 18's hold repair met, though sign-off holds scan_en constant in
+# both modes. Once the tree is built it counts, like the other
+# scan ports, from the mean arrival at the registers: the latest mean of the
+# session's corners, since no corner can be named here.
+set scan_enable_min 0
+foreach scene [sta::scenes] {
+  set scan_enable_min [expr { max($scan_enable_min, [mean_clock_arrival scan_clk $scene]) }]
+}
+set_input_delay -clock scan_clk -min $scan_enable_min [get_ports {scan_mode scan_en}]
 
 # scan_mode never changes while a clock runs and sign-off holds it by case
 # analysis in each mode. Left free here, it reaches the test clock muxes as
@@ -48,3 +59,20 @@ set_false_path -from [get_ports scan_mode]
 # and the D pins of their flops keep a hold check. That relation is added
 # here so that the flow's hold repair covers it too.
 set_input_delay {*}$scan_mean -min 0 -add_delay [concat $engine_in $ring_in]
+
+# The same for the functional outputs: in run 18 sign-off found 35 ring
+# outputs 27 ps short of hold in mode shift, a relation the flow had not seen.
+set_output_delay {*}$scan_mean -min 0 -add_delay [concat $engine_out $ring_out]
+
+# -----------------------------------------------------------------------------
+# SRAM hold margin
+# -----------------------------------------------------------------------------
+
+# The flow read one SRAM input about 10 ps better than sign-off did (run 18:
+# wd_in -0.24 ps at FF after the flow's 10 ps margin). The SRAM clock pins
+# get 10 ps more hold uncertainty here, for the flow's repair only. A pin's
+# uncertainty replaces its clock's, so setup keeps the clock's 25 ps.
+foreach sram [get_cells -quiet -filter "ref_name == fakeram_256x64" *] {
+  set_clock_uncertainty -hold  18 [get_pins [get_full_name $sram]/clk]
+  set_clock_uncertainty -setup 25 [get_pins [get_full_name $sram]/clk]
+}

@@ -72,10 +72,19 @@ export MACRO_ROWS_HALO_Y = 2.0
 
 export PLACE_DENSITY_LB_ADDON = 0.20
 
-# Lane pins join their partition's pins by a straight 4 um run, and the north
-# pins meet port registers. Port buffers would only add a stage, placed away
-# from the pin, between the partition's launch flop and the lane pin.
+# Scan chains as at every level, then a buffer at each of the top's own
+# ports that meets logic (port_buffers.tcl)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/physalis_top/place_post.tcl
+
+# Lane pins join their partition's pins by a straight 4 um run, with the
+# partition's own port buffers behind them. ORFS's port buffers would add a
+# stage, placed away from the pin, between the partition's launch flop and
+# the lane pin, so the flow's are off and port_buffers.tcl serves the rest.
 export DONT_BUFFER_PORTS = 1
+
+# Slew is repaired to 70% of Liberty's limit. In run 18 the flow's estimate
+# passed ring nets that sign-off read at up to 0.469 ns against 0.32.
+export SLEW_MARGIN = 30
 
 export MAX_ROUTING_LAYER = M7
 

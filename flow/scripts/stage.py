@@ -52,6 +52,8 @@ STAGES = [
 # every level or for one
 SCRIPTS = {
     "views": [ROOT / "flow" / "scripts" / "write_views.tcl"],
+    ("physalis_top", "gplace"): [ROOT / "flow" / "scripts" / "scan_stitch.tcl",
+                                 ROOT / "flow" / "physalis_top" / "port_buffers.tcl"],
     ("physalis_top", "cts"): [ROOT / "flow" / "physalis_top" / "cts_balance.tcl",
                               ROOT / "flow" / "scripts" / "cts_post.tcl"],
 }
