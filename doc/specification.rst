@@ -905,3 +905,17 @@ receive lane's flow-control FIFO (section 3.5), which keeps received
 primitives in wire order, and register widths and packed arrays in the
 partition, after sign-off's comparison of the routed netlist with the RTL
 found register bits that synthesis had merged or dropped.
+
+The changes since the freeze are listed in the table below, with the report
+or test that asked for each.
+
+============  ==========================================================  ==========================================
+Commit        Change                                                      Reason
+============  ==========================================================  ==========================================
+``f4fcdd3``   the receive staging FIFO reads its head entry through a     the four-state reset simulation in Icarus
+              named wire; the logic is unchanged                          did not compile the packed-array select
+``f5c9c29``   the elastic buffer's and the transmit staging FIFO's        sign-off's gate simulation of the top
+              assertions are also disabled while the asynchronous reset   (run 18) stopped at the first edge in every
+              port is low; the transmit staging FIFO gains that port as   run, judging state from before reset
+              an input for its assertions; the logic is unchanged
+============  ==========================================================  ==========================================
