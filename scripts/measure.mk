@@ -1,6 +1,6 @@
 # ==============================================================================
 # measure.mk
-# Flat timing, clock, lane, area and IR measurements
+# Flat timing, clock, lane, area, IR and port measurements
 # ==============================================================================
 
 # Included into the main Makefile or run alone with make -f scripts/measure.mk.
@@ -13,7 +13,8 @@ PYTHON_EXE      ?= python3
 MEASURE_DIR     ?= build/measure
 MEASURE_TIMEOUT ?= 3600
 
-.PHONY: measure measure-timing measure-clocks measure-lanes measure-area measure-ir measure-limits
+.PHONY: measure measure-timing measure-clocks measure-lanes measure-area measure-ir measure-ports \
+        measure-limits
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -237,9 +238,22 @@ measure-ir: measure-limits
 	  --output $(MEASURE_DIR)/ir_sum.txt
 
 # ------------------------------------------------------------------------------
+# Port buffers behind the top ports wired to partitions
+# ------------------------------------------------------------------------------
+
+# The partition's Liberty view hides its port buffers from the top's sign-off,
+# so both levels' netlists are read here and the buffer is found in the
+# partition.
+measure-ports:
+	@$(PYTHON_EXE) scripts/port_buffers/port_buffers.py \
+	  --top $(TOP_NETLIST) --top-module physalis_top \
+	  --partition $(PHY_NETLIST) --partition-module physalis_phy \
+	  --clock-inputs 'rx_clk*' --output $(MEASURE_DIR)/port_buffers.txt
+
+# ------------------------------------------------------------------------------
 # Everything
 # ------------------------------------------------------------------------------
 
-measure: measure-timing measure-clocks measure-lanes measure-area measure-ir
+measure: measure-timing measure-clocks measure-lanes measure-area measure-ir measure-ports
 
 .DEFAULT_GOAL := $(MEASURE_GOAL)
