@@ -54,6 +54,15 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pe_tx_info[0]", "pe_tx_info[1]", "pe_tx_info[2]", "pe_tx_info[3]"]
+reason = "the info field of the transmit stream, which the word format leaves unused on transmit and the interface requires at 0"
+
 # Ahead of the reset entry, so that it takes the partitions' pins first
 # -----------------------------------------------------------------------------
 # Crossings
@@ -92,13 +101,12 @@ to     = ["u_ring_master.u_sync_acknowledge.sync_stage*"]
 stages = 2
 reason = "ring master four-phase handshake, acknowledge level from core_clk into ring_clk"
 
-# Passes only once u_top_registers loads its entry_* registers on
-# launch_valid. While it loads them every cycle, the structure check fails
-# them (they are then of the scheme other).
+# u_top_registers loads its entry_* registers only on launch_valid, so the
+# crossing stays qualified.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_master.command_*", "u_ring_master.response_*"]
-reason = "ring master holding registers, without reset and stable while the request or acknowledge level that releases them is 1"
+from   = ["u_ring_master.command_*", "u_ring_master.launch_write", "u_ring_master.launch_data", "u_ring_master.response_*"]
+reason = "ring master holding registers, without reset and stable while the request or acknowledge level that releases them is 1; synthesis names the command's write flag and data registers after the launch outputs that they drive"
 
 # -----------------------------------------------------------------------------
 # Scan
