@@ -121,6 +121,13 @@ hold at the block pins. The route between the block pins and the PHY adds its
 own skew, which the PHY's margin must cover, so the eleven transmit nets of a
 lane, and its eleven receive nets, should be routed as matched groups.
 
+The lane pins and the partitions' scan pins run by a plain wire into a
+partition pin, and the buffer that each of them meets stands inside the
+partition, behind its own pin. The top's other ports meet a buffer of the
+top's beside the pin. ``make measure-ports`` shows both levels' netlists
+together; the top's sign-off, which sees the partition only through its
+timing view, counts the first kind as ports without a buffer.
+
 7 Views
 =======
 

@@ -20,26 +20,29 @@ MEASURE_TIMEOUT ?= 3600
 # Inputs
 # ------------------------------------------------------------------------------
 
-# The routed results of each level. MEASURE_STAGE names another stage of the
-# same ORFS run, and each path can be set on its own.
+# The routed results of each level: the netlists that sign-off writes from
+# the final databases and its parasitics for each corner, so that the flat
+# figures rest on the same extraction as sign-off's. The databases are the
+# flow's. MEASURE_STAGE names another stage of the same ORFS run for the
+# databases, and each path can be set on its own.
 MEASURE_STAGE ?= 6_final
 PHY_RESULTS   ?= build/physalis_phy/results/asap7/physalis_phy/base
 TOP_RESULTS   ?= build/physalis_top/results/asap7/physalis_top/base
-PHY_NETLIST   ?= $(PHY_RESULTS)/$(MEASURE_STAGE).v
-TOP_NETLIST   ?= $(TOP_RESULTS)/$(MEASURE_STAGE).v
+PHY_SIGNOFF_DIR ?= build/signoff/physalis_phy
+TOP_SIGNOFF_DIR ?= build/signoff/physalis_top
+PHY_NETLIST   ?= $(PHY_SIGNOFF_DIR)/layout/final.v
+TOP_NETLIST   ?= $(TOP_SIGNOFF_DIR)/layout/final.v
 PHY_ODB       ?= $(PHY_RESULTS)/$(MEASURE_STAGE).odb
 TOP_ODB       ?= $(TOP_RESULTS)/$(MEASURE_STAGE).odb
 
-# One SPEF for each corner, the flow's single extraction unless set
-PHY_SPEF      ?= $(PHY_RESULTS)/$(MEASURE_STAGE).spef
-TOP_SPEF      ?= $(TOP_RESULTS)/$(MEASURE_STAGE).spef
-PHY_SPEF_SS   ?= $(PHY_SPEF)
-PHY_SPEF_FF   ?= $(PHY_SPEF)
-TOP_SPEF_SS   ?= $(TOP_SPEF)
-TOP_SPEF_FF   ?= $(TOP_SPEF)
+# One SPEF for each corner
+PHY_SPEF_SS   ?= $(PHY_SIGNOFF_DIR)/parasitics/SS.spef
+PHY_SPEF_FF   ?= $(PHY_SIGNOFF_DIR)/parasitics/FF.spef
+TOP_SPEF_SS   ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
+TOP_SPEF_FF   ?= $(TOP_SIGNOFF_DIR)/parasitics/FF.spef
 
-PHY_SIGNOFF   ?= build/signoff/physalis_phy/report.json
-TOP_SIGNOFF   ?= build/signoff/physalis_top/report.json
+PHY_SIGNOFF   ?= $(PHY_SIGNOFF_DIR)/report.json
+TOP_SIGNOFF   ?= $(TOP_SIGNOFF_DIR)/report.json
 
 PARTITIONS    ?= u_phy0 u_phy1 u_phy2 u_phy3
 LANES         ?= 0 1 2 3

@@ -122,18 +122,66 @@ reason = "flops are swapped for scan flops after the floorplan and chained after
 # Power
 # -----------------------------------------------------------------------------
 
-# The bump array: VDD bumps at 20 + 40k um and VSS bumps at 40 + 40k um in
-# both directions, each on an M9 strap of its own net
+# The bump array, each bump a 16 um pad on an M9 strap of its own net. The
+# top's grid puts its 2 um M9 straps at 2 + 8k um (VSS) and 6 + 8k um (VDD)
+# from the die's left edge, so VDD bumps stand at x = 23 + 40k um and
+# y = 20 + 40k um, and VSS bumps at x = 43 + 40k um and y = 40 + 40k um.
+# Each pad meets the strap under its centre along its 16 um, taken as four
+# points 4 um apart; the straps at the pad's edges are not counted.
 [power]
 sources.VDD = [
-  ["M9", 20.0, 20.0], ["M9", 60.0, 20.0], ["M9", 100.0, 20.0], ["M9", 140.0, 20.0], ["M9", 180.0, 20.0], ["M9", 220.0, 20.0], ["M9", 260.0, 20.0],
-  ["M9", 20.0, 60.0], ["M9", 60.0, 60.0], ["M9", 100.0, 60.0], ["M9", 140.0, 60.0], ["M9", 180.0, 60.0], ["M9", 220.0, 60.0], ["M9", 260.0, 60.0],
-  ["M9", 20.0, 100.0], ["M9", 60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0], ["M9", 260.0, 100.0],
-  ["M9", 20.0, 140.0], ["M9", 60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0], ["M9", 260.0, 140.0],
+  ["M9", 23.0, 14.0], ["M9", 23.0, 18.0], ["M9", 23.0, 22.0], ["M9", 23.0, 26.0],
+  ["M9", 63.0, 14.0], ["M9", 63.0, 18.0], ["M9", 63.0, 22.0], ["M9", 63.0, 26.0],
+  ["M9", 103.0, 14.0], ["M9", 103.0, 18.0], ["M9", 103.0, 22.0], ["M9", 103.0, 26.0],
+  ["M9", 143.0, 14.0], ["M9", 143.0, 18.0], ["M9", 143.0, 22.0], ["M9", 143.0, 26.0],
+  ["M9", 183.0, 14.0], ["M9", 183.0, 18.0], ["M9", 183.0, 22.0], ["M9", 183.0, 26.0],
+  ["M9", 223.0, 14.0], ["M9", 223.0, 18.0], ["M9", 223.0, 22.0], ["M9", 223.0, 26.0],
+  ["M9", 263.0, 14.0], ["M9", 263.0, 18.0], ["M9", 263.0, 22.0], ["M9", 263.0, 26.0],
+  ["M9", 23.0, 54.0], ["M9", 23.0, 58.0], ["M9", 23.0, 62.0], ["M9", 23.0, 66.0],
+  ["M9", 63.0, 54.0], ["M9", 63.0, 58.0], ["M9", 63.0, 62.0], ["M9", 63.0, 66.0],
+  ["M9", 103.0, 54.0], ["M9", 103.0, 58.0], ["M9", 103.0, 62.0], ["M9", 103.0, 66.0],
+  ["M9", 143.0, 54.0], ["M9", 143.0, 58.0], ["M9", 143.0, 62.0], ["M9", 143.0, 66.0],
+  ["M9", 183.0, 54.0], ["M9", 183.0, 58.0], ["M9", 183.0, 62.0], ["M9", 183.0, 66.0],
+  ["M9", 223.0, 54.0], ["M9", 223.0, 58.0], ["M9", 223.0, 62.0], ["M9", 223.0, 66.0],
+  ["M9", 263.0, 54.0], ["M9", 263.0, 58.0], ["M9", 263.0, 62.0], ["M9", 263.0, 66.0],
+  ["M9", 23.0, 94.0], ["M9", 23.0, 98.0], ["M9", 23.0, 102.0], ["M9", 23.0, 106.0],
+  ["M9", 63.0, 94.0], ["M9", 63.0, 98.0], ["M9", 63.0, 102.0], ["M9", 63.0, 106.0],
+  ["M9", 103.0, 94.0], ["M9", 103.0, 98.0], ["M9", 103.0, 102.0], ["M9", 103.0, 106.0],
+  ["M9", 143.0, 94.0], ["M9", 143.0, 98.0], ["M9", 143.0, 102.0], ["M9", 143.0, 106.0],
+  ["M9", 183.0, 94.0], ["M9", 183.0, 98.0], ["M9", 183.0, 102.0], ["M9", 183.0, 106.0],
+  ["M9", 223.0, 94.0], ["M9", 223.0, 98.0], ["M9", 223.0, 102.0], ["M9", 223.0, 106.0],
+  ["M9", 263.0, 94.0], ["M9", 263.0, 98.0], ["M9", 263.0, 102.0], ["M9", 263.0, 106.0],
+  ["M9", 23.0, 134.0], ["M9", 23.0, 138.0], ["M9", 23.0, 142.0], ["M9", 23.0, 146.0],
+  ["M9", 63.0, 134.0], ["M9", 63.0, 138.0], ["M9", 63.0, 142.0], ["M9", 63.0, 146.0],
+  ["M9", 103.0, 134.0], ["M9", 103.0, 138.0], ["M9", 103.0, 142.0], ["M9", 103.0, 146.0],
+  ["M9", 143.0, 134.0], ["M9", 143.0, 138.0], ["M9", 143.0, 142.0], ["M9", 143.0, 146.0],
+  ["M9", 183.0, 134.0], ["M9", 183.0, 138.0], ["M9", 183.0, 142.0], ["M9", 183.0, 146.0],
+  ["M9", 223.0, 134.0], ["M9", 223.0, 138.0], ["M9", 223.0, 142.0], ["M9", 223.0, 146.0],
+  ["M9", 263.0, 134.0], ["M9", 263.0, 138.0], ["M9", 263.0, 142.0], ["M9", 263.0, 146.0],
 ]
 sources.VSS = [
-  ["M9", 40.0, 40.0], ["M9", 80.0, 40.0], ["M9", 120.0, 40.0], ["M9", 160.0, 40.0], ["M9", 200.0, 40.0], ["M9", 240.0, 40.0],
-  ["M9", 40.0, 80.0], ["M9", 80.0, 80.0], ["M9", 120.0, 80.0], ["M9", 160.0, 80.0], ["M9", 200.0, 80.0], ["M9", 240.0, 80.0],
-  ["M9", 40.0, 120.0], ["M9", 80.0, 120.0], ["M9", 120.0, 120.0], ["M9", 160.0, 120.0], ["M9", 200.0, 120.0], ["M9", 240.0, 120.0],
-  ["M9", 40.0, 160.0], ["M9", 80.0, 160.0], ["M9", 120.0, 160.0], ["M9", 160.0, 160.0], ["M9", 200.0, 160.0], ["M9", 240.0, 160.0],
+  ["M9", 43.0, 34.0], ["M9", 43.0, 38.0], ["M9", 43.0, 42.0], ["M9", 43.0, 46.0],
+  ["M9", 83.0, 34.0], ["M9", 83.0, 38.0], ["M9", 83.0, 42.0], ["M9", 83.0, 46.0],
+  ["M9", 123.0, 34.0], ["M9", 123.0, 38.0], ["M9", 123.0, 42.0], ["M9", 123.0, 46.0],
+  ["M9", 163.0, 34.0], ["M9", 163.0, 38.0], ["M9", 163.0, 42.0], ["M9", 163.0, 46.0],
+  ["M9", 203.0, 34.0], ["M9", 203.0, 38.0], ["M9", 203.0, 42.0], ["M9", 203.0, 46.0],
+  ["M9", 243.0, 34.0], ["M9", 243.0, 38.0], ["M9", 243.0, 42.0], ["M9", 243.0, 46.0],
+  ["M9", 43.0, 74.0], ["M9", 43.0, 78.0], ["M9", 43.0, 82.0], ["M9", 43.0, 86.0],
+  ["M9", 83.0, 74.0], ["M9", 83.0, 78.0], ["M9", 83.0, 82.0], ["M9", 83.0, 86.0],
+  ["M9", 123.0, 74.0], ["M9", 123.0, 78.0], ["M9", 123.0, 82.0], ["M9", 123.0, 86.0],
+  ["M9", 163.0, 74.0], ["M9", 163.0, 78.0], ["M9", 163.0, 82.0], ["M9", 163.0, 86.0],
+  ["M9", 203.0, 74.0], ["M9", 203.0, 78.0], ["M9", 203.0, 82.0], ["M9", 203.0, 86.0],
+  ["M9", 243.0, 74.0], ["M9", 243.0, 78.0], ["M9", 243.0, 82.0], ["M9", 243.0, 86.0],
+  ["M9", 43.0, 114.0], ["M9", 43.0, 118.0], ["M9", 43.0, 122.0], ["M9", 43.0, 126.0],
+  ["M9", 83.0, 114.0], ["M9", 83.0, 118.0], ["M9", 83.0, 122.0], ["M9", 83.0, 126.0],
+  ["M9", 123.0, 114.0], ["M9", 123.0, 118.0], ["M9", 123.0, 122.0], ["M9", 123.0, 126.0],
+  ["M9", 163.0, 114.0], ["M9", 163.0, 118.0], ["M9", 163.0, 122.0], ["M9", 163.0, 126.0],
+  ["M9", 203.0, 114.0], ["M9", 203.0, 118.0], ["M9", 203.0, 122.0], ["M9", 203.0, 126.0],
+  ["M9", 243.0, 114.0], ["M9", 243.0, 118.0], ["M9", 243.0, 122.0], ["M9", 243.0, 126.0],
+  ["M9", 43.0, 154.0], ["M9", 43.0, 158.0], ["M9", 43.0, 162.0], ["M9", 43.0, 166.0],
+  ["M9", 83.0, 154.0], ["M9", 83.0, 158.0], ["M9", 83.0, 162.0], ["M9", 83.0, 166.0],
+  ["M9", 123.0, 154.0], ["M9", 123.0, 158.0], ["M9", 123.0, 162.0], ["M9", 123.0, 166.0],
+  ["M9", 163.0, 154.0], ["M9", 163.0, 158.0], ["M9", 163.0, 162.0], ["M9", 163.0, 166.0],
+  ["M9", 203.0, 154.0], ["M9", 203.0, 158.0], ["M9", 203.0, 162.0], ["M9", 203.0, 166.0],
+  ["M9", 243.0, 154.0], ["M9", 243.0, 158.0], ["M9", 243.0, 162.0], ["M9", 243.0, 166.0],
 ]

@@ -169,11 +169,17 @@ proc load_design {} {
   # held at 1, which leaves the flops behind it untimed in mode shift. There
   # scan_en is set free again. That also times the functional D paths in
   # shift, which only adds checks.
+  # scan_en then keeps the specification's budget for scan ports, counted
+  # like scan_in from the mean scan_clk arrival at the registers. Counted
+  # from the clock's edge at the port instead, it reached the top's scan
+  # enables some 440 ps before their clock at SS (run 20).
   if { [setting MEASURE_MODE] eq "shift" } {
     unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock scan_clk -min    0 [get_ports scan_en]
+    set scan_enable_min [mean_clock_arrival scan_clk]
+    set_input_delay -clock scan_clk -min $scan_enable_min [get_ports scan_en]
     set_input_delay -clock scan_clk -max 6500 [get_ports scan_en]
-    report "Mode shift: scan_en left free so that clock gates pass scan_clk"
+    report "Mode shift: scan_en left free so that clock gates pass scan_clk,\
+      from the mean scan_clk arrival ([format %.1f $scan_enable_min] ps)"
   }
 
   # A load set after the SPEF is timed wrongly until the SPEF is read again
