@@ -24,9 +24,10 @@ current RTL (run 19), `signoff run signoff/physalis_phy.toml` gives SIGNOFF
 PASS in modes `func` and `shift`. Two of the project's own figures miss on
 it (utilization and its share of the `core_clk` insertion). The top (run 20)
 is routed with no violation and merged with the partitions' layout into one
-GDS, and `signoff run signoff/physalis_top.toml` gives SIGNOFF OPEN: 27 checks pass, and the two open ones stand in the pending list. Every
-miss stands in `signoff/pending` with its figure: the top's static IR drop
-on VSS (1.672% against its 1.5% share), and the top ports that run straight
+GDS, and `signoff run signoff/physalis_top.toml` gives SIGNOFF OPEN: 27
+checks pass and two stay open. Every miss stands in `signoff/pending` with
+its figure: the top's static IR drop on VSS (1.672% against its 1.5%
+share), and the top ports that run straight
 into partition pins, which sign-off counts as ports without a buffer
 because it sees the partition only through its timing view (a tool
 limitation, with `make measure-ports` in its place). The project's own flat
@@ -85,6 +86,18 @@ and sign-off and the scripts ran with those.
   a tool limitation, and `make measure-ports` stands in for it: it reads
   both final netlists and passes (122 of 122, with the 4 `rx_clk` inputs
   listed as clocks).
+- The top's static IR drop on VSS is 1.672% against its 1.5% share (VDD
+  1.388%), worst at partition 0's supply pins, which the top's grid joins
+  only from the M6 straps above them. A stronger join needs a new top
+  floorplan run. Each bump is modelled as a 16 um pad on the M9 strap under
+  it; the chip's real bump map is not known here.
+- Flat across the hierarchy, `core_clk` skews by 114.6 ps at SS against
+  100 ps: the partitions' registers arrive later than most of the top's.
+  The project's flat timing therefore misses setup by 8.2 ps on 24 paths
+  from `pe_rx_ready` to `u_rx_merge.pe_rx_data`, whose port budget counts
+  from the mean arrival over all registers; sign-off, which sees only the
+  top's registers, passes them. The top's register tree needs its own
+  balancing against the partitions.
 - Six mutants of the partition's draw survive (28 of 30 and 15 of 20
   caught, above the limits): two in the receive staging FIFO, which the
   pins cannot reach because the top returns credit every cycle, a
@@ -101,8 +114,8 @@ and sign-off and the scripts ran with those.
 - The top's scan chains are stitched in placement order before the tree is
   built, so neighbours in a chain can sit on different clock branches:
   4,304 of the 7,915 hold buffers that run 20 placed at the tree end on
-  scan inputs, and the top's detailed routing takes about two and a half
-  hours on 8 threads. Stitching by clock branch after the tree is not tried.
+  scan inputs, and the top's detailed routing takes over two hours on 8
+  threads. Stitching by clock branch after the tree is not tried.
 - The timing ECO (`scripts/eco.mk`) is tested on a copy of the partition
   only, and is not part of `make signoff`.
 - The primitive encodings other than ALIGN(0) were typed from the SAS
