@@ -22,10 +22,11 @@ set_clock_uncertainty -hold   8 [get_clocks {core_clk rx_clk}]
 # Receive lane
 # -----------------------------------------------------------------------------
 
-# The window at the partition pins is the top pins' 300 ps either side of
-# the rx_clk edge, less the 20 ps that the top route may add.
+# The window at the partition pins is the top pins' window (valid 300 ps
+# after the edge and 300 ps before the next one, 831 ps later), less the
+# 20 ps that the top route may add.
 set_input_delay -clock rx_clk -min 280 $lane_rx
-set_input_delay -clock rx_clk -max 553 $lane_rx
+set_input_delay -clock rx_clk -max 551 $lane_rx
 
 # -----------------------------------------------------------------------------
 # Transmit lane

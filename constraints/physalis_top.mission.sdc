@@ -25,11 +25,12 @@ set_clock_uncertainty -hold   8 [get_clocks {core_clk ring_clk rx_clk*}]
 # Receive lanes
 # -----------------------------------------------------------------------------
 
-# Data is valid from 300 ps before to 300 ps after the rx_clk edge at the pin
+# Data is valid 300 ps after the rx_clk edge at the pin and until 300 ps
+# before the next edge, which the spread-spectrum clock brings 831 ps later
 foreach lane $lanes {
   set lane_ports [get_ports "rx_data$lane* rx_valid$lane"]
   set_input_delay -clock rx_clk$lane -min 300 $lane_ports
-  set_input_delay -clock rx_clk$lane -max 533 $lane_ports
+  set_input_delay -clock rx_clk$lane -max 531 $lane_ports
 }
 
 # -----------------------------------------------------------------------------

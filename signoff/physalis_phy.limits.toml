@@ -37,3 +37,11 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+[[goal]]                             # outline at RTL freeze: routed cells and taps at 58% of the core, plus the core margin
+figure = "die_area_um2"
+max    = 6250

@@ -52,10 +52,10 @@ uncertainty_ns = [0.008, 0.025]
 # Ports
 # ---------------------------------------------------------------------------
 
-[[timing.port]]                      # receive lane: valid 300 ps either side of the rx_clk edge at the pin
+[[timing.port]]                      # receive lane: valid 300 ps either side of the rx_clk edge at the pin, 831 ps apart
 name     = ["rx_data*", "rx_valid*"]
 modes    = ["func"]
-input_ns = [0.300, 0.533]
+input_ns = [0.300, 0.531]
 against  = "pin"
 
 [[timing.port]]                      # transmit lane: within 60 ps either side of the forwarded tx_clk at the pin
@@ -83,3 +83,7 @@ output_ns = [0.0, 2.5]
 [[goal]]                             # sustained workload: lowest lane and direction, frame bytes per core cycle x 1000
 figure = "bench_lane_payload_permille"
 min    = 900
+
+[[goal]]                             # outline at RTL freeze: run 20 floorplan, partitions grown to 58%, a port buffer band
+figure = "die_area_um2"
+max    = 50000
