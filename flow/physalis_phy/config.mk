@@ -28,15 +28,14 @@ export FLOW_SDC_SOURCES = $(sort $(wildcard $(PROJECT_ROOT)/constraints/physalis
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline from the synthesized cell area: 2,939 um2 at SS, with the scan
-# flops counted (4,223 swapped, +0.073 um2 each) 3,247 um2, which at 58%
-# asks for a core of 5,598 um2. The core is 1,116 sites by 344 rows
-# (60.26 x 92.88 um, 5,597 um2) and sits 18 sites and 4 rows inside an
-# outline of 62.21 x 95.04 um, 1.53 times taller than wide. The width is a
-# multiple of 0.432 um, the pitch at which M3 and M5 tracks repeat, and the
-# height of 2.16 um, the pitch of rows and M4 tracks together.
-export DIE_AREA  = 0 0 62.208 95.040
-export CORE_AREA = 0.972 1.080 61.236 93.960
+# Outline from the routed partition of run 19: its cells and taps took
+# 3,375 um2, which at 58% asks for a core of 5,819 um2. The core is 1,164
+# sites by 344 rows (62.86 x 92.88 um, 5,838 um2) and sits 18 sites and 4
+# rows inside an outline of 64.80 x 95.04 um, 1.47 times taller than wide.
+# The width is a multiple of 0.432 um, the pitch at which M3 and M5 tracks
+# repeat, and the height of 2.16 um, the pitch of rows and M4 tracks together.
+export DIE_AREA  = 0 0 64.800 95.040
+export CORE_AREA = 0.972 1.080 63.828 93.960
 
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/physalis_phy/pins.tcl
 export PDN_TCL       = $(PROJECT_ROOT)/flow/physalis_phy/pdn.tcl
@@ -48,3 +47,12 @@ export PDN_TCL       = $(PROJECT_ROOT)/flow/physalis_phy/pdn.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 
 export MAX_ROUTING_LAYER = M5
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# SLVT clock buffers. With LVT ones the core_clk tree of run 19 reached its
+# latest flop 272 ps after the pin, against the 250 ps of the partition's
+# share; the tree is a few hundred cells of the partition's 32% SLVT budget.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
