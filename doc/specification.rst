@@ -774,12 +774,18 @@ The plan sized the partition from its cell estimate:
     with a height of 1.5 times the width = 62 x 93 um.
 
 Synthesis with ``STAGING_DEPTH`` at 16 gave 22,443 cells and 2,939 um2 at SS.
-With the 4,223 scan flops counted at their larger size (+0.073 um2 each) the
-cells take 3,247 um2, and 58% of that asks for a core of 5,598 um2. The core
-is 1,116 sites by 344 rows (60.26 x 92.88 um) inside an outline of 62.21 x
-95.04 um, 1.53 times taller than wide. The width is a multiple of 0.432 um,
-the pitch at which the M3 and M5 tracks repeat, and the height a multiple of
-2.16 um, the pitch of rows and M4 tracks together.
+The first outline took 58% of that area with the scan flops counted, but the
+clock tree, about 600 hold buffers and the lane output sizes came after
+placement, and the routed partition of run 19 stood at 60.3%. The core is
+therefore sized from the routed cells and taps of run 19, 3,375 um2:
+
+    3,375 um2 at 58% = 5,819 um2 of core
+
+The core is 1,164 sites by 344 rows (62.86 x 92.88 um, 5,838 um2, 57.8% at
+run 19's area) inside an outline of 64.80 x 95.04 um, 1.47 times taller than
+wide and 6,158 um2 against the goal of 6,250 um2. The width is a multiple of
+0.432 um, the pitch at which the M3 and M5 tracks repeat, and the height a
+multiple of 2.16 um, the pitch of rows and M4 tracks together.
 
 The four partitions stand in a row along the south edge, 6.05 um apart (limit
 10 um) and 4.32 um inside the die edge, so each lane's pins lie straight below

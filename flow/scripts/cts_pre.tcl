@@ -20,8 +20,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Test clock muxes
 # Synthesis maps each test clock mux to a small AO21 at the root of its
-# tree, about 100 ps at SS. The strongest LVT cell of the same function
-# halves that.
+# tree, about 100 ps at SS. The strongest SLVT cell of the same function,
+# like the tree's buffers, takes it to under half.
 foreach name {core_clk rx_clk ring_clk} {
   set port [[ord::get_db_block] findBTerm $name]
   if { $port eq "NULL" } { continue }
@@ -29,7 +29,7 @@ foreach name {core_clk rx_clk ring_clk} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if { ![regexp {^(AO\d+)x\d+_ASAP7_75t_(R|L|SL)$} $master -> function] } { continue }
-    set strong [[ord::get_db] findMaster ${function}x2_ASAP7_75t_L]
+    set strong [[ord::get_db] findMaster ${function}x2_ASAP7_75t_SL]
     if { $strong eq "NULL" } { continue }
     $inst swapMaster $strong
     utl::info FLW 947 "Test clock mux [$inst getName] on $name: $master to [$strong getName]."
