@@ -5,8 +5,9 @@
 
 package physalis_pkg;
 
-  // Staging FIFO depth and transmit answer latency
+  // Staging FIFO depth, receive credit pool and transmit answer latency
   localparam int STAGING_DEPTH     = 16;
+  localparam int RXQ_CREDITS       = 8;
   localparam int TXQ_ANSWER_CYCLES = 7;
 
   // Staging and stream word
@@ -21,6 +22,9 @@ package physalis_pkg;
   localparam logic [3:0] TYPE_PRIM_FLOW = 4'd5;
   localparam logic [3:0] TYPE_PRIM      = 4'd6;
   localparam logic [3:0] TYPE_EVENT     = 4'd7;
+
+  // Receive word flag: words of the lane were lost in staging before this one
+  localparam int WORD_LOSS = 71;
 
   // EOF status bits on receive
   localparam int EOF_CRC_ERROR    = 0;

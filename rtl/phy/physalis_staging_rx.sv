@@ -25,12 +25,13 @@ module physalis_staging_rx
   output logic                  rxq_valid,
   input  logic                  rxq_credit,
 
-  // Receive word lost, staging full
+  // Receive word dropped, staging full
   output logic                  overflow
 );
 
   localparam int COUNT_WIDTH   = $clog2(STAGING_DEPTH + 1);
   localparam int POINTER_WIDTH = $clog2(STAGING_DEPTH);
+  localparam int CREDIT_WIDTH  = $clog2(RXQ_CREDITS + 1);
 
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(STAGING_DEPTH - 1);
 
@@ -39,15 +40,20 @@ module physalis_staging_rx
   // ---------------------------------------------------------------------------
 
   // A receive word and an event in the same cycle: the word goes first and
-  // the event waits in the sequencer for the next free cycle.
-  logic                  take_word;
-  logic                  take_event;
-  logic [WORD_WIDTH-1:0] event_word;
-  logic [WORD_WIDTH-1:0] merge_data;
-  logic                  merge_valid;
+  // the event waits in the sequencer for the next free cycle. An event
+  // also waits while the word ahead of it could take the last place but
+  // one, so that an event is never dropped.
+  logic                   take_word;
+  logic                   take_event;
+  logic                   event_room;
+  logic [WORD_WIDTH-1:0]  event_word;
+  logic [WORD_WIDTH-1:0]  merge_data;
+  logic                   merge_valid;
+  logic [COUNT_WIDTH-1:0] fill;
 
   assign take_word   = receive_valid & receive_open;
-  assign take_event  = event_valid & ~take_word;
+  assign event_room  = (fill + COUNT_WIDTH'(merge_valid)) < COUNT_WIDTH'(STAGING_DEPTH - 1);
+  assign take_event  = event_valid & ~take_word & event_room;
   assign event_ready = take_event;
 
   assign event_word = {TYPE_EVENT, event_info, (DATA_WIDTH - 2)'(0), event_rate};
@@ -72,10 +78,10 @@ module physalis_staging_rx
   // Credit
   // ---------------------------------------------------------------------------
 
-  logic                   credit_return;
-  logic [COUNT_WIDTH-1:0] credit_count;
-  logic                   credit_available;
-  logic                   send;
+  logic                    credit_return;
+  logic [CREDIT_WIDTH-1:0] credit_count;
+  logic                    credit_available;
+  logic                    send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,11 +95,11 @@ module physalis_staging_rx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_count <= COUNT_WIDTH'(STAGING_DEPTH);
+      credit_count <= CREDIT_WIDTH'(RXQ_CREDITS);
     end else if (send && !credit_return) begin
-      credit_count <= credit_count - COUNT_WIDTH'(1);
+      credit_count <= credit_count - CREDIT_WIDTH'(1);
     end else if (!send && credit_return) begin
-      credit_count <= credit_count + COUNT_WIDTH'(1);
+      credit_count <= credit_count + CREDIT_WIDTH'(1);
     end
   end
 
@@ -107,20 +113,75 @@ module physalis_staging_rx
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [COUNT_WIDTH-1:0]   fill;
+  logic [COUNT_WIDTH-1:0]   fill_after_pop;
   logic                     empty;
-  logic                     full;
   logic                     bypass;
   logic                     pop;
   logic                     push;
+  logic                     room;
+  logic                     drop;
 
-  assign empty    = fill == '0;
-  assign full     = fill == COUNT_WIDTH'(STAGING_DEPTH);
-  assign bypass   = merge_valid & empty & credit_available;
-  assign pop      = ~empty & credit_available;
-  assign push     = merge_valid & ~bypass & (~full | pop);
-  assign send     = bypass | pop;
-  assign overflow = merge_valid & ~bypass & full & ~pop;
+  logic [3:0] merge_type;
+  logic       merge_frame;
+  logic       merge_start;
+  logic       merge_end;
+
+  assign merge_type  = merge_data[WORD_WIDTH-1:WORD_WIDTH-4];
+  assign merge_frame = (merge_type == TYPE_FRAME) | (merge_type == TYPE_FRAME_ONE);
+  assign merge_start = merge_type == TYPE_SOF;
+  assign merge_end   = merge_type == TYPE_EOF;
+
+  // The last place is kept for an EOF, so that a frame that lost words in
+  // staging still ends, with its damage in the EOF status
+  assign empty          = fill == '0;
+  assign bypass         = merge_valid & empty & credit_available;
+  assign pop            = ~empty & credit_available;
+  assign fill_after_pop = fill - COUNT_WIDTH'(pop);
+  assign room           = merge_end ? (fill_after_pop < COUNT_WIDTH'(STAGING_DEPTH))
+                                    : (fill_after_pop < COUNT_WIDTH'(STAGING_DEPTH - 1));
+  assign push           = merge_valid & ~bypass & room;
+  assign drop           = merge_valid & ~bypass & ~room;
+  assign send           = bypass | pop;
+  assign overflow       = drop;
+
+  // ---------------------------------------------------------------------------
+  // Loss marking
+  // ---------------------------------------------------------------------------
+
+  // A dropped SOF, EOF or primitive marks the next word kept. A dropped SOF
+  // or frame word marks the EOF that closes the frame as aborted.
+  logic                  loss_pending;
+  logic                  frame_damaged;
+  logic                  keep;
+  logic [WORD_WIDTH-1:0] kept_data;
+
+  assign keep = push | bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loss_pending  <= 1'b0;
+      frame_damaged <= 1'b0;
+    end else begin
+      if (drop && !merge_frame) begin
+        loss_pending <= 1'b1;
+      end else if (keep) begin
+        loss_pending <= 1'b0;
+      end
+      if (drop && (merge_frame || merge_start)) begin
+        frame_damaged <= 1'b1;
+      end else if ((merge_valid && merge_end) || (keep && merge_start)) begin
+        frame_damaged <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    kept_data            = merge_data;
+    kept_data[WORD_LOSS] = loss_pending;
+    if (merge_end && frame_damaged) begin
+      kept_data[DATA_WIDTH + EOF_ABORTED] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,7 +205,7 @@ module physalis_staging_rx
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer] <= merge_data;
+      entries[write_pointer] <= kept_data;
     end
   end
 
@@ -172,7 +233,7 @@ module physalis_staging_rx
     end else if (pop) begin
       rxq_data[WORD_WIDTH-1:DATA_WIDTH] <= head_entry[WORD_WIDTH-1:DATA_WIDTH];
     end else if (bypass) begin
-      rxq_data[WORD_WIDTH-1:DATA_WIDTH] <= merge_data[WORD_WIDTH-1:DATA_WIDTH];
+      rxq_data[WORD_WIDTH-1:DATA_WIDTH] <= kept_data[WORD_WIDTH-1:DATA_WIDTH];
     end
   end
 
@@ -180,7 +241,7 @@ module physalis_staging_rx
     if (pop) begin
       rxq_data[DATA_WIDTH-1:0] <= head_entry[DATA_WIDTH-1:0];
     end else if (bypass) begin
-      rxq_data[DATA_WIDTH-1:0] <= merge_data[DATA_WIDTH-1:0];
+      rxq_data[DATA_WIDTH-1:0] <= kept_data[DATA_WIDTH-1:0];
     end
   end
 
