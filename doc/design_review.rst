@@ -8,7 +8,8 @@ Physalis-LL Design Review
 The implementation plan was reviewed before design work against the
 requirements alone. Each finding below was shown with a concrete failing case,
 and the plan was changed for every one. A second review of the plan added
-cases S1 to S6. Testbench runs are named by their ``+test=`` plusarg. A cover
+cases S1 to S6, and a review of the receive credit flow after the first full
+pass added B1 to B4. Testbench runs are named by their ``+test=`` plusarg. A cover
 marked "planned" names a check that does not exist yet.
 
 2 Findings
@@ -216,3 +217,54 @@ The findings of both reviews, their fixes and their covers are listed below.
        unanswered command, ``ring_rst_n`` alone gives none. The handshake is
        four-phase level only.
      - ``test=resets``: response count after each reset alone
+   * - B1
+     - With four flops in the credit loop, a top that grants credit while its
+       primitive store shows a free place lands each word four cycles later.
+       After one word leaves a full 4-entry store, four credits are granted
+       and three words arrive to no room, lost uncounted. With one credit in
+       the loop, a frame's last word and its EOF put the EOF at 15 cycles.
+     - Serious
+     - Credit only for a free place, counting credits in flight, from a pool
+       that covers the round trip. The partition's pool of 8 is built. The
+       top still returns every credit at once and never withholds one
+       (Specification, section 14), so no word is in flight to a full store.
+     - ``test=rates``, latency of every received primitive, EOF included.
+       Planned: ``test=rx_credit_reset`` and ``test=rx_budget``
+   * - B2
+     - With ``pe_rx_ready`` low, RRDY, DONE and RRDY arrive on one lane, and a
+       single RRDY count sends both RRDYs ahead of DONE. An ACK after an EOF
+       cannot both pass frame data and never pass an earlier primitive.
+     - Serious
+     - Flow-control primitives never pass an earlier ordered item of their
+       lane. The tagged flow-control FIFO of S1 gives each run of RRDYs its
+       own entry behind the ordered items before it, so RRDY, DONE and RRDY
+       leave in wire order, and an ACK after an EOF leaves after that EOF.
+       With ``pe_rx_ready`` high and the buffer empty the EOF takes the
+       bypass, so the ACK keeps the 14-cycle budget.
+     - ``test=rx_order`` and ``test=ordering``, wire order checked in every
+       run. Planned: ``test=rx_order`` with both cases
+   * - B3
+     - With the store full and 16 words of a DATA frame in staging, the 17th
+       word is dropped after the CRC check, and the engine takes a 1,044-byte
+       frame as good. A dropped EOF merges two frames, and a dropped ACK or
+       RRDY goes unseen.
+     - Serious
+     - The staging FIFO keeps its last place for an EOF. A dropped SOF or
+       frame word sets the aborted status of the frame's EOF, and a dropped
+       SOF, EOF or primitive sets the loss flag of the lane's next word and
+       counts in RXQ_DROPS. Built in the partition, reached only once the top
+       withholds credit.
+     - Planned: ``test=rx_overload``, damaged frame status and loss flag
+       checked past the budget
+   * - B4
+     - A longest low time does not bound the backlog. With 20 places, ready
+       held low 76 cycles and high 4, repeated, loses 15 words although no
+       low period exceeds 80 cycles. Four lanes of primitives at one per dword
+       fill the stream with no room to drain.
+     - Serious
+     - The engine's obligation has a recovery time: ``pe_rx_ready`` low for
+       at most 16 cycles, then high for at least 48 (Specification, section
+       3.4), so a low period never starts on an undrained backlog. The
+       primitive-only case on all four lanes stays outside the obligation.
+     - ``test=backpressure`` and ``test=rx_order`` at the limit. Planned:
+       ``test=rx_budget`` at and beyond the limit

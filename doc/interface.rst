@@ -162,7 +162,8 @@ are stitched in the layout.
 Staging words and stream words share one 72-bit format: bits [71:68] type,
 [67:64] info, [63:32] dword 1 and [31:0] dword 0. On the wire dword 0 goes
 first. The streams carry the same fields as ``pe_*_type``, ``pe_*_info`` and
-``pe_*_data``.
+``pe_*_data``. On receive, bit 71 is the loss flag of section 5.3, and the
+type is read from bits [70:68] when it is set.
 
 The word types are listed below.
 
@@ -205,7 +206,9 @@ Bit  Meaning
 0    CRC error
 1    code violation or disparity error in a dword of the frame
 2    frame aborted by dword sync loss, a lane reset, or a SOF or another primitive
-     that may not appear inside a frame, the EOF word's data being 0
+     that may not appear inside a frame, the EOF word's data being 0. Also set,
+     with the EOF dword kept as data, when the frame lost its SOF or a frame
+     word in the partition's receive staging FIFO (section 5.3)
 3    length error: more than 263 payload dwords, those beyond 263 discarded
 ===  =============================================================================
 
@@ -266,11 +269,41 @@ and the limits on ``pe_rx_ready`` of its section 3.4.
 
 The staging interface runs on ``core_clk``. On receive the partition sends a
 word (``rxq_valid`` for one cycle) only while its credit count is above 0. The
-count starts at ``STAGING_DEPTH`` (Specification, section 3.2) after core
+count starts at 8 (``RXQ_CREDITS``, Specification, section 3.2) after core
 reset, falls by one for each word sent and rises by one for each
 ``rxq_credit`` pulse. The top takes every word in the cycle it arrives and
 returns one pulse per word. When a receive word and an event are ready in the
 same cycle, the word goes first and the event waits for the next free cycle.
+
+Words wait in the partition's receive staging FIFO of ``STAGING_DEPTH`` (16)
+places only while the credit count is 0. A word enters the FIFO when a place
+is free after the head word leaves in the same cycle, and the last free place
+is kept for an EOF word. A word that finds no place is dropped, as listed
+below. Every dropped word raises EVENTS bit 7 and counts in RXQ_DROPS (section
+7.1).
+
+==========================  ===================================================
+Word finding no place       Outcome
+==========================  ===================================================
+FRAME or FRAME_ONE          Dropped. The EOF that closes the frame leaves with
+                            status bit 2 (aborted) set and its EOF dword kept.
+SOF                         Dropped, as a primitive below. The frame's own
+                            words follow without it, and its EOF leaves with
+                            status bit 2 set.
+EOF, PRIM_FLOW or PRIM      Dropped. The lane's next word that enters the FIFO
+                            leaves with the loss flag (bit 71) set.
+EVENT                       Never dropped. An event waits in the sequencer
+                            until two places are free, counting the word
+                            ahead of it.
+==========================  ===================================================
+
+The loss flag therefore marks the first word kept after one or more lost SOF,
+EOF or primitive words. A frame still open when a word with the loss flag
+arrives has lost its EOF. The status of a flagged EOF word applies to its own
+frame as usual. With the top's credit flow of this section, which returns
+every credit at once, the count never reaches 0 for longer than the credit
+loop, so the FIFO never fills, the loss flag is never set and staging never
+sets an EOF status bit.
 
 On transmit the top sends words only as the answer to a ``txq_start`` pulse,
 or inside a frame, after the SOF answer up to and including its EOF, under
@@ -432,7 +465,7 @@ Address  Name               Access  Reset        Fields
 008h     ALIGNS_DROPPED     rc      0            [15:0] ALIGN dwords dropped by the elastic buffer
 009h     ELASTIC_OVERFLOWS  rc      0            [15:0] dwords lost in the elastic buffer
 00Ah     LINK_LOSSES        rc      0            [15:0] exits from SP15
-00Bh     RXQ_DROPS          rc      0            [15:0] receive words dropped, staging full
+00Bh     RXQ_DROPS          rc      0            [15:0] receive words dropped, staging full (section 5.3)
 00Ch     TXQ_DROPS          rc      0            [15:0] transmit words arriving while the link is down
 00Dh     TX_UNDERRUNS       rc      0            [15:0] filler ALIGNs sent inside a frame
 010h     HOTPLUG_TIMEOUT    rw      600,000,000  [29:0] SP1 and SP2
@@ -443,8 +476,8 @@ Address  Name               Access  Reset        Fields
 015h     SYNC_TIMEOUT       rw      1,200,000    [23:0] SP15 without dword sync or with squelch
 =======  =================  ======  ===========  =====================================================
 
-The receive staging overflow flag and RXQ_DROPS can only count if the top
-breaks the staging protocol. The elastic buffer overflow flag and
+The receive staging overflow flag and RXQ_DROPS count only while the top
+withholds receive credit (section 5.3), which the current top never does. The elastic buffer overflow flag and
 ELASTIC_OVERFLOWS count only if the attached phy sends fewer deletable
 primitives than the Specification, section 3.1, relies on.
 

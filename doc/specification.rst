@@ -257,6 +257,14 @@ Gb/s), except that a FRAME_ONE and its EOF, and an event, can follow in the
 next cycles, so at most 3 words are in flight in any 4 cycles. The receive
 floor is 3 entries.
 
+The partition's receive credit count starts at ``RXQ_CREDITS`` = 8, a package
+constant, rather than at the FIFO depth. Credit is the top's to grant, and 8
+covers a round trip of up to 8 cycles at one word a cycle, which leaves room
+for a top that registers its credit decision. While credit lasts, words pass
+the FIFO by its bypass. The FIFO keeps its last place for an EOF, so that a
+frame that lost words while the FIFO was full still ends, and its EOF carries
+the damage (Interface Specification, section 5.3).
+
 On transmit, an entry freed in cycle 0 is returned by the ``txq_credit`` flop
 in cycle 1, reaches the top's credit flop in cycle 2 and its credit count in
 cycle 3, when the top decides the next read. The decision flop holds it in
@@ -876,6 +884,19 @@ release.
 
 The points below are not settled by a document available to the project:
 
+* The receive staging FIFO is idle. The top returns receive credit for every
+  word at once (section 2.2), so the FIFO never holds a word, and its write
+  pointer and drop logic are never exercised, which leaves two mutants of the
+  partition alive. The receive credit flow that makes the FIFO hold a lane's
+  words, where the top grants credit only for a free place in the lane's
+  stores and the protocol engine's obligation on ``pe_rx_ready`` becomes a
+  budget of low cycles in a window, is not built. Its partition half is in
+  place (the credit pool, the EOF place and the loss marking of section 3.2).
+  Its top half changes the outcome that the testbench's back-pressure run
+  checks: a run of PRIM words with ``pe_rx_ready`` low would wait in staging
+  instead of being dropped and counted in RX_DROPPED, so that run would fail
+  by design until it checks the new outcome.
+
 * The primitive encodings of section 2.6, except ALIGN(0), have not been
   checked against the SAS-3 standard.
 * The byte order in which the CRC and the scrambler pattern meet the
@@ -918,4 +939,7 @@ Commit        Change                                                      Reason
               assertions are also disabled while the asynchronous reset   (run 18) stopped at the first edge in every
               port is low; the transmit staging FIFO gains that port as   run, judging state from before reset
               an input for its assertions; the logic is unchanged
+at merge      "Receive staging: keep the last place for an EOF, mark      review findings B1 and B3: credit that the
+              staging losses in the word, start credit at a pool of 8";   top withholds must not lose words uncounted
+              the receive staging FIFO and ``physalis_pkg``               or leave a damaged frame with good status
 ============  ==========================================================  ==========================================
