@@ -32,7 +32,7 @@ Sustained frame payload, lowest lane and direction  at least 900 permille of a b
 Received primitive to ``pe_rx_*`` pins              at most 14 core cycles
 Transmit frame-buffer read to ``tx_dataN`` pins     at most 12 core cycles
 Partition size                                      22,443 cells at synthesis (planned 24,000)
-Top logic outside the partitions                    21,259 cells at synthesis (planned 14,000)
+Top logic outside the partitions                    24,270 cells at synthesis (planned 14,000)
 Placed cells in total                               about 111,000 (planned 110,000)
 SRAMs                                               8 x ``fakeram_256x64``, single port
 Sign-off corners                                    SS 0.63 V 100 C with OCV, hold also at FF
@@ -410,6 +410,59 @@ and EOF) plus about 2 ALIGN dwords, 1,072 cycles at 12 Gb/s, against 1,168
 cycles allowed at 900 permille. The 96 spare cycles cover the gap of the
 ``txq_start`` handshake between frames and the flow-control primitives that
 the protocol engine interleaves.
+
+3.8 Top logic
+-------------
+
+The plan estimated the top's own logic at 14,000 cells. The flow's synthesis
+of run 20 gave 24,270 cells. To place that figure by unit, the top was
+synthesized again with its hierarchy kept (the flow's synthesis with
+``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``, mapped at SS, with
+``physalis_phy`` as a black box and the SRAMs as macros). This gives 24,883
+cells. The 613 cells above the flat figure are mostly logic that synthesis
+cannot share or simplify across the kept unit boundaries. The counts of that
+synthesis are listed below, the instances of a unit added up.
+
+===============================  =========  ======  =====  ============
+Unit                             Instances  Cells   Flops  Share, cells
+===============================  =========  ======  =====  ============
+``physalis_rx_lane``             4          13,431  3,240  54.0%
+``physalis_tx_lane``             4          8,081   2,368  32.5%
+``physalis_top_registers``       1          1,301   230    5.2%
+``physalis_rx_merge``            1          1,233   235    5.0%
+``physalis_ring_master``         1          462     168    1.9%
+``physalis_tx_input``            1          316     146    1.3%
+Resets, clock muxes, glue        6          59      18     0.2%
+Total                                       24,883  6,405  100%
+===============================  =========  ======  =====  ============
+
+The receive lanes hold more than half of the cells. Each has 810 flops, most
+of them in the descriptor FIFO of 8 entries of 49 bits (392, the ordered
+item's dword, type, status, buffer position and odd-dword flag), the ACK and
+NAK dword FIFO of 4 entries (128), the flow-control FIFO of 8 entries of 12
+bits (96), and the registered 72-bit input and spine words with their valids
+(147), the rest in pointers and flags. About 2,500 further cells per lane are
+the 8-to-1 selects of the descriptor head, the compare of each item's position
+with the read pointer, the 4-to-1 select of the 72-bit spine word and the
+buffers that these wide selects need. The descriptor FIFO is needed because
+the SRAM words cannot hold a frame's delimiters, status and primitives, the
+flow-control and dword FIFOs because received primitives keep their wire order
+(section 6.1), and the registered words because every partition port is
+registered on both sides and the spine is pipelined.
+
+The transmit lanes hold a third. Each has 592 flops, mostly the two-word
+intake (136), the flow-control FIFO of 4 entries of 36 bits (144), the capture
+and spine words (146) and the descriptor FIFO of complete frames. The intake
+lets a lane accept the engine's words while its SRAM port is taken by a line-
+side read, and the capture and spine registers carry a read to the partition
+inside the 12-cycle budget.
+
+The rest is the register ring node with its sixteen 8-bit counters, and the
+receive stream merge with its merge, skid and output words. The registered
+72-bit words alone, about 2,100 flops in all, are a third of the top's flops.
+The plan's estimate named no breakdown, and none of these units can be left
+out without losing a function above. The counts exclude scan insertion, clock
+tree and repair buffers, which the placed design adds.
 
 4 Out-of-band signals
 =====================
