@@ -453,9 +453,9 @@ registered on both sides and the spine is pipelined.
 The transmit lanes hold a third. Each has 592 flops, mostly the two-word
 intake (136), the flow-control FIFO of 4 entries of 36 bits (144), the capture
 and spine words (146) and the descriptor FIFO of complete frames. The intake
-lets a lane accept the engine's words while its SRAM port is taken by a line-
-side read, and the capture and spine registers carry a read to the partition
-inside the 12-cycle budget.
+lets a lane accept the engine's words while its SRAM port is taken by a
+line-side read, and the capture and spine registers carry a read to the
+partition inside the 12-cycle budget.
 
 The rest is the register ring node with its sixteen 8-bit counters, and the
 receive stream merge with its merge, skid and output words. The registered
