@@ -26,11 +26,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 # -----------------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = ["rxq_data[71]"]
-reason = "the top bit of the receive word's type field; the partition sends only types 0 to 7, and types 8 to 15 are reserved in the word format"
-
-[[allow]]
 what   = "unread_input"
 names  = ["txq_data[64]", "txq_data[65]", "txq_data[66]", "txq_data[67]"]
 reason = "the info field of a transmit word, which the word format leaves unused on transmit"
