@@ -22,16 +22,6 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # -----------------------------------------------------------------------------
-# Constant partition outputs
-# -----------------------------------------------------------------------------
-
-# Receive staging words carry types 1 to 7, so each partition drives type
-# bit 3 (rxq_data[71]) from a tie cell and its timing view has no arc there.
-# The constant is stated here, or the top's register on that bit would keep
-# an input that no clock reaches.
-set_case_analysis 0 [get_pins {u_phy*/rxq_data[71]}]
-
-# -----------------------------------------------------------------------------
 # Port groups
 # -----------------------------------------------------------------------------
 
