@@ -18,7 +18,7 @@ RESULTS  = build/$(1)/results/asap7/$(1)/base
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place views cts route final
+.PHONY: synth floorplan place views cts route final eco
 .PHONY: check image image-routed report early ci ci-function ci-implementation ci-flow ci-check clean-level
 
 # ------------------------------------------------------------------------------
@@ -35,6 +35,11 @@ synth:
 
 floorplan place cts groute route final: $(PARTITION)
 	$(STAGE) $(LEVEL) $@
+
+# The routed level's timing ECO, where its slack asks for one
+# (scripts/eco.mk, flow/scripts/eco_timing.tcl)
+eco: $(PARTITION)
+	$(STAGE) $(LEVEL) eco
 
 # Timing views and LEF from the routed level, one corner a session
 views:
@@ -90,16 +95,16 @@ early:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level from its RTL to GDS, then sign-off at each level and the
-# project's own measurements. The partition signs off first, since the top's
-# check of levels reads its result. Every step runs, and any failure fails
-# the target at the end.
+# Every level from its RTL to GDS and its ECO, then sign-off at each level
+# and the project's own measurements. The partition signs off first, since
+# the top's check of levels reads its result. Every step runs, and any
+# failure fails the target at the end.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory final views LEVEL=physalis_phy NUM_CORES=8
-	$(MAKE) --no-print-directory final LEVEL=physalis_top NUM_CORES=8
+	$(MAKE) --no-print-directory eco views LEVEL=physalis_phy NUM_CORES=8
+	$(MAKE) --no-print-directory eco LEVEL=physalis_top NUM_CORES=8
 	@status=0; \
 	signoff run signoff/physalis_phy.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/physalis_top.toml -j $(SIGNOFF_JOBS) || status=1; \

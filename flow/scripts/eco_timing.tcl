@@ -193,6 +193,28 @@ set_dont_use $::env(DONT_USE_CELLS)
 set before [eco_slacks]
 eco_report_slacks "before ($parasitics)" $before
 
+# Trigger
+# Within make's flow the ECO runs only where a corner's hold slack falls
+# under ECO_TRIGGER (ps) or its setup slack under 0, and then repairs to the
+# full margin. Otherwise it writes only a marker, and the routed database
+# stands as it is.
+set trigger [expr { [env_var_exists_and_non_empty ECO_TRIGGER] ? $::env(ECO_TRIGGER) : $hold_margin }]
+if { ![string is double -strict $trigger] } {
+  utl::error FLW 982 "ECO_TRIGGER must be a number of ps, not '$trigger'."
+}
+set needed 0
+dict for { corner pair } $before {
+  lassign $pair setup hold
+  if { $setup < 0 || $hold < $trigger } { set needed 1 }
+}
+if { !$needed } {
+  utl::info FLW 989 "No corner has setup under 0 or hold under $trigger ps: no ECO."
+  set marker [open $::env(RESULTS_DIR)/eco_not_needed w]
+  puts $marker [join [lmap { corner pair } $before { format "%s setup %.1f hold %.1f" $corner {*}$pair }] "\n"]
+  close $marker
+  exit
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------

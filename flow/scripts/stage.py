@@ -45,18 +45,25 @@ STAGES = [
     ("final", "final",
      ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report",
       "do-gds"], "6_final.gds"),
+    ("eco", "final", None, "6_final.odb"),
     ("views", "generate_abstract", None, None),
 ]
 
 # Scripts that a stage runs without ORFS naming them in a variable, for
 # every level or for one
 SCRIPTS = {
+    "eco": [ROOT / "flow" / "scripts" / "eco_timing.tcl", ROOT / "scripts" / "eco.mk"],
     "views": [ROOT / "flow" / "scripts" / "write_views.tcl"],
     ("physalis_top", "gplace"): [ROOT / "flow" / "scripts" / "scan_stitch.tcl",
                                  ROOT / "flow" / "physalis_top" / "port_buffers.tcl"],
     ("physalis_top", "cts"): [ROOT / "flow" / "physalis_top" / "cts_balance.tcl",
                               ROOT / "flow" / "scripts" / "cts_post.tcl"],
 }
+
+# The ECO after the final stage repairs to the flow's hold margin, and runs
+# only where a corner's hold slack is under the trigger or setup under 0 (ps)
+ECO_HOLD_MARGIN = 10
+ECO_TRIGGER = 2
 
 # Stable names in build/LEVEL for sign-off and the checks
 LINKS = {"synth": ("1_2_yosys.v", "synth.v"), "place": ("3_place.odb", "placed.odb"),
@@ -164,6 +171,17 @@ def view_commands(level):
     ]
 
 
+def eco_stage(level, cores, overrides):
+    # The ECO's make file runs ORFS itself, on a variant of its own, and
+    # takes the source variant's place only where it changed the level
+    command = ["make", "--no-print-directory", "-f", str(ROOT / "scripts" / "eco.mk"),
+               "eco-flow", f"LEVEL={level}", f"NUM_CORES={cores}",
+               f"ECO_HOLD_MARGIN={ECO_HOLD_MARGIN}", f"ECO_TRIGGER={ECO_TRIGGER}"] + overrides
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    return subprocess.run(command, cwd=ROOT, env=environment).returncode
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -206,11 +224,15 @@ def main():
             print(f"[stage] {level} {stage}: running ({reason})", flush=True)
             stamp.unlink(missing_ok=True)
             start = time.time()
-            commands = [targets] if targets else view_commands(level)
-            for command in commands:
-                if orfs_make(level, arguments.cores, arguments.overrides, command):
-                    print(f"[stage] {level} {stage}: FAILED", file=sys.stderr)
-                    return 1
+            if stage == "eco":
+                failed = eco_stage(level, arguments.cores, arguments.overrides)
+            else:
+                commands = [targets] if targets else view_commands(level)
+                failed = any(orfs_make(level, arguments.cores, arguments.overrides, command)
+                             for command in commands)
+            if failed:
+                print(f"[stage] {level} {stage}: FAILED", file=sys.stderr)
+                return 1
             elapsed = time.time() - start
             # A file edited while the stage ran leaves this stage and every
             # later one without a stamp, so that the next run takes them again.
