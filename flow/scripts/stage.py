@@ -61,9 +61,11 @@ SCRIPTS = {
 }
 
 # The ECO after the final stage repairs to the flow's hold margin, and runs
-# only where a corner's hold slack is under the trigger or setup under 0 (ps)
+# only where a corner's hold slack is under the trigger or setup under 0 (ps).
+# Sign-off read the partition's hold 2.8 ps below the flow's extraction in
+# run 19 (2.6 against 5.4 ps at FF), so the trigger stands above that.
 ECO_HOLD_MARGIN = 10
-ECO_TRIGGER = 2
+ECO_TRIGGER = 5
 
 # Stable names in build/LEVEL for sign-off and the checks
 LINKS = {"synth": ("1_2_yosys.v", "synth.v"), "place": ("3_place.odb", "placed.odb"),
