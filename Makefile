@@ -152,6 +152,27 @@ clean-level:
 	rm -rf build/$(LEVEL)
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Both levels' signed-off databases and their views in build/handoff, each
+# read back in a fresh session, then the top's pin map for the integration
+# notes and the lane table from the flat lane report. HANDOFF_RUN names the
+# runs, as one number or LEVEL=NUMBER for each level, and defaults to each
+# level's last routed run in runs/index.rst.
+HANDOFF_RUN ?=
+
+.PHONY: handoff
+handoff: measure-lanes
+	$(PYTHON_EXE) scripts/handoff/handoff.py --run "$(HANDOFF_RUN)" --excerpt
+	$(PYTHON_EXE) scripts/handoff/pin_map.py --lef build/handoff/physalis_top.lef \
+	  --macro physalis_top --output doc/integration_pins.rst
+	$(PYTHON_EXE) scripts/handoff/lanes_table.py --run "$(HANDOFF_RUN)" \
+	  --report $(MEASURE_DIR)/lane_report/physalis_top.func.SS.txt \
+	  --report $(MEASURE_DIR)/lane_report/physalis_top.func.FF.txt \
+	  --output runs/lanes-table.rst
+
+# ------------------------------------------------------------------------------
 # Reset and scan shift simulations
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# =============================================================================
+# pin_map.py
+# Pin map by edge, layer and position from a LEF
+# =============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+EDGE_ORDER = ["north", "south", "west", "east"]
+
+
+def fail(text):
+    print(f"pin_map: FAIL {text}")
+    sys.exit(1)
+
+
+def read_lef(path, macro):
+    text = Path(path).read_text()
+    match = re.search(rf"^MACRO {re.escape(macro)}\b(.*?)^END {re.escape(macro)}\b", text, re.M | re.S)
+    if not match:
+        fail(f"{path} holds no macro {macro}")
+    body = match.group(1)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    if not size:
+        fail(f"{path}: {macro} has no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+    pins = []
+    for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1(?=\s)", body, re.M | re.S):
+        name, block = pin.group(1), pin.group(2)
+        use = re.search(r"USE (\w+)", block)
+        direction = re.search(r"DIRECTION (\w+)", block)
+        layer = re.search(r"LAYER (\w+)", block)
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", block)
+        if not (layer and rect):
+            fail(f"{path}: pin {name} has no shape")
+        x0, y0, x1, y1 = map(float, rect.groups())
+        pins.append({"name": name, "use": use.group(1) if use else "SIGNAL",
+                     "direction": direction.group(1).lower() if direction else "-",
+                     "layer": layer.group(1), "x": (x0 + x1) / 2, "y": (y0 + y1) / 2,
+                     "shapes": len(re.findall(r"RECT", block))})
+    return width, height, pins
+
+
+def edge_of(pin, width, height):
+    distances = {"west": pin["x"], "east": width - pin["x"], "south": pin["y"], "north": height - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--macro", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    width, height, pins = read_lef(arguments.lef, arguments.macro)
+    groups = {}
+    supplies = []
+    for pin in pins:
+        if pin["use"] in ("POWER", "GROUND"):
+            supplies.append(pin)
+            continue
+        match = re.match(r"^(.*)\[(\d+)\]$", pin["name"])
+        base, bit = (match.group(1), int(match.group(2))) if match else (pin["name"], None)
+        edge = edge_of(pin, width, height)
+        key = (base, edge, pin["layer"], pin["direction"])
+        groups.setdefault(key, []).append((bit, pin))
+
+    rows = []
+    for (base, edge, layer, direction), members in groups.items():
+        members.sort(key=lambda item: -1 if item[0] is None else item[0])
+        axis = "x" if edge in ("north", "south") else "y"
+        first, last = members[0], members[-1]
+        if first[0] is None:
+            name = f"``{base}``"
+            position = f"{first[1][axis]:.3f}"
+        else:
+            name = f"``{base}[{last[0]}:{first[0]}]``" if len(members) > 1 else f"``{base}[{first[0]}]``"
+            if len(members) > 1 and last[0] - first[0] + 1 != len(members):
+                name = f"``{base}`` ({len(members)} bits)"
+            position = (f"{first[1][axis]:.3f} to {last[1][axis]:.3f}" if len(members) > 1
+                        else f"{first[1][axis]:.3f}")
+        low = min(member[1][axis] for member in members)
+        rows.append((EDGE_ORDER.index(edge), low, name, edge, layer, direction, position))
+    rows.sort()
+
+    titles = ("Pins", "Edge", "Layer", "Direction", "Position (um), lowest bit first")
+    table = [row[2:] for row in rows]
+    widths = [max(len(title), *(len(row[index]) for row in table)) for index, title in enumerate(titles)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(title.ljust(width) for title, width in zip(titles, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table]
+    lines.append(rule)
+
+    supply_text = " and ".join(
+        f"``{pin['name']}`` ({pin['shapes']} straps on {pin['layer']})" for pin in sorted(supplies, key=lambda pin: pin["name"]))
+    if not supplies:
+        fail(f"{arguments.lef}: {arguments.macro} has no supply pins")
+
+    # Closest centres along one edge
+    pitch = None
+    for edge in EDGE_ORDER:
+        axis = "x" if edge in ("north", "south") else "y"
+        places = sorted(pin[axis] for pin in pins if pin["use"] not in ("POWER", "GROUND")
+                        and edge_of(pin, width, height) == edge)
+        for low, high in zip(places, places[1:]):
+            pitch = high - low if pitch is None else min(pitch, high - low)
+    signal_count = sum(len(members) for members in groups.values())
+    text = f""".. Generated by scripts/handoff/pin_map.py (make handoff) from the
+   hand-off LEF of {arguments.macro}. Do not edit.
+
+The {signal_count} signal pins of ``{arguments.macro}`` ({width:.3f} x {height:.3f} um) are listed
+below by edge, from west to east on the north and south edges and from south
+to north on the others. Positions are pin centres from the lower left corner
+of the outline, along the edge, and the closest pins stand {pitch:.3f} um apart.
+The supply pins are {supply_text}.
+
+{chr(10).join(lines)}
+"""
+    Path(arguments.output).write_text(text)
+    print(f"pin_map: {signal_count} signal pins in {len(rows)} rows written to {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()
