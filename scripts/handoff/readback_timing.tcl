@@ -64,11 +64,15 @@ if { ![regexp {Found (\d+) unannotated drivers} $listing -> unannotated] } {
   set loaded 0
   foreach line [split $listing "\n"] {
     set name [string trim $line]
-    set pin [get_pins -quiet $name]
-    if { [llength $pin] == 0 } { set pin [get_ports -quiet $name] }
-    if { $name eq "" || [llength $pin] == 0 } { continue }
-    set net [get_nets -quiet -of_objects $pin]
-    if { [llength $net] == 0 } { continue }
+    if { $name eq "" } { continue }
+    if { [llength [get_pins -quiet $name]] > 0 } {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif { [llength [get_ports -quiet $name]] > 0 } {
+      set net [get_nets -quiet $name]
+    } else {
+      continue
+    }
+    if { [llength $net] == 0 || $net eq "NULL" } { continue }
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                       [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if { [llength $loads] > 0 } {
