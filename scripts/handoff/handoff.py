@@ -337,11 +337,11 @@ def read_manifest(out):
 
 
 def write_manifest(out, entries, header):
-    widths = [max(len(entry[key]) for entry in entries) for key in
-              ("file", "level", "view", "where")]
+    titles = ("file", "level", "view", "corner/mode")
+    widths = [max(len(title), *(len(entry[key]) for entry in entries)) for title, key in
+              zip(titles, ("file", "level", "view", "where"))]
     lines = list(header)
-    lines.append("# " + "  ".join(title.ljust(width) for title, width in
-                                  zip(("file", "level", "view", "corner/mode"), widths))
+    lines.append("# " + "  ".join(title.ljust(width) for title, width in zip(titles, widths))
                  + "  run  commit        sha256")
     for entry in entries:
         lines.append("  " + "  ".join(entry[key].ljust(width) for key, width in
