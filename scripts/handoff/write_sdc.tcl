@@ -3,12 +3,10 @@
 # Stand-alone hand-off SDC of one level and mode
 # =============================================================================
 
-# The mode's SDC is read on the final netlist with parasitics at SS and FF,
-# and every constraint command that it runs is written out with its objects
-# and numbers resolved, under the comments that stand above it in the
-# source. A receiver then needs neither the sourced helper files nor their
-# procedures. write_sdc of the same session is kept as the reference that
-# the readback compares against.
+# write_sdc alone would drop the reasons of the exceptions, so every
+# constraint command that the mode's SDC runs is written out resolved, under
+# the comments that stand above it in the source. write_sdc of the same
+# session is kept for the readback to compare against.
 
 set level     $::env(HANDOFF_LEVEL)
 set mode      $::env(HANDOFF_MODE)
