@@ -82,7 +82,7 @@ Port             Dir  Width  Description
 ``pe_rx_info``   out  4      word status or event code
 ``pe_rx_lane``   out  2      lane of the word
 ``pe_rx_valid``  out  1      a word is offered
-``pe_rx_ready``  in   1      the engine takes the word, low at most as in section 5.2
+``pe_rx_ready``  in   1      the engine takes the word, low within the budget of section 5.2
 ``pe_tx_data``   in   64     word data
 ``pe_tx_type``   in   4      word type
 ``pe_tx_info``   in   4      must be 0
@@ -162,8 +162,8 @@ are stitched in the layout.
 Staging words and stream words share one 72-bit format: bits [71:68] type,
 [67:64] info, [63:32] dword 1 and [31:0] dword 0. On the wire dword 0 goes
 first. The streams carry the same fields as ``pe_*_type``, ``pe_*_info`` and
-``pe_*_data``. On receive, bit 71 is the loss flag of section 5.3, and the
-type is read from bits [70:68] when it is set.
+``pe_*_data``. On receive, bit 71 (``pe_rx_type[3]``) is the loss flag of
+section 5.3, and the type is read from bits [70:68].
 
 The word types are listed below.
 
@@ -180,7 +180,7 @@ Type  Name       Data                                            Info on receive
 5     PRIM_FLOW  [31:0] RRDY, ACK, NAK or CREDIT_BLOCKED         0                        0
 6     PRIM       [31:0] any other primitive, kept in wire order  0                        0
 7     EVENT      [1:0] line rate with link up, else 0            event code, table below  not used
-8-15  reserved   the top counts and drops them                   -                        -
+8-15  reserved   on transmit, the top counts and drops them      -                        -
 ====  =========  ==============================================  =======================  ========
 
 A primitive dword carries its first character, decoded, in [7:0] (BCh for
@@ -260,9 +260,66 @@ The top offers each lane's words in the lane's order, within the ordering
 rules of the Physalis-LL Specification, section 6.1. The order between words
 of different lanes is free. The four lanes are merged by round robin, and any
 word other than FRAME and FRAME_ONE is served before frame words. Once
-offered, a word stays on the pins unchanged until it is taken. The protocol
-engine must meet the receive credit rule of the Specification, section 3.3,
-and the limits on ``pe_rx_ready`` of its section 3.4.
+offered, a word stays on the pins unchanged until it is taken.
+``pe_rx_type[3]`` is the loss flag of section 5.3 and ``pe_rx_type[2:0]`` the
+word type, so a receive word never carries a type of 8 to 15.
+
+The protocol engine has three obligations on the receive stream:
+
+* the receive credit rule of the Specification, section 3.3, on each lane,
+* at most 4 frames transmitted and not yet acknowledged on each lane, so that
+  at most 4 ACK or NAK words of a lane ever wait in the top,
+* the ``pe_rx_ready`` budget below.
+
+The ``pe_rx_ready`` budget is 64 low cycles in any window of 512 consecutive
+``core_clk`` cycles. A low cycle is a cycle in which ``pe_rx_ready`` is 0,
+whether or not ``pe_rx_valid`` is 1. The low cycles may fall anywhere in the
+window, together or apart. The budget holds for every received traffic within
+the limits below, which four lanes of maximum frames at 12 Gb/s with their
+RRDY and ACK primitives meet (about 0.51 words per cycle):
+
+* on each lane at most one word per dword, the rate of the line, with
+  connection primitives and events at any rate up to that,
+* on the four lanes together at most 261 words in any 512 consecutive cycles.
+
+Words are counted as the partition sends them, one for each SOF, EOF, FRAME,
+FRAME_ONE, PRIM_FLOW, PRIM and EVENT word. Within the budget and the limits,
+no word is lost: every word reaches ``pe_rx`` in the order of the
+Specification, section 6.1, RXQ_DROPS and RX_DROPPED stay 0, EVENTS bit 7
+stays 0, and no word carries the loss flag. CREDIT_BLOCKED words that wait in
+the top together leave as one (Specification, section 6.1), which is not a
+loss.
+
+Beyond the budget the top drops nothing. It withholds a lane's credit while
+its stores have no place for another word (section 5.3), and the lane's later
+words wait in order in the partition's receive staging FIFO. A word that then
+finds that FIFO without a place is dropped in the partition, counted, and
+reported as the table of section 5.3 gives: a lost FRAME, FRAME_ONE or SOF
+word sets status bit 2 of the EOF that closes its frame, and a lost SOF, EOF,
+PRIM or PRIM_FLOW word sets the loss flag of the lane's next word kept. A lane
+whose credit is withheld does not hold up the other lanes. Outside its
+obligations the engine can make the top drop a word, which is counted in the
+lane's RX_DROPPED register (section 7.2) and sets no loss flag:
+
+==============================  ================================================
+Obligation broken               Outcome in the top
+==============================  ================================================
+Receive credit rule             A FRAME or FRAME_ONE word that finds the receive
+                                buffer full is dropped, and the EOF that closes
+                                its frame leaves with status bit 2 set.
+More than 4 unacknowledged      An ACK or NAK word that finds 4 ACK or NAK words
+frames                          of its lane waiting is dropped.
+==============================  ================================================
+
+Every word that arrives with the loss flag leaves ``pe_rx`` with
+``pe_rx_type[3]`` set, FRAME words that wait in the receive buffer included,
+with one exception. The top keeps the flow-control primitives of a lane in
+groups, a group being the PRIM_FLOW words that arrive between two PRIM or
+EVENT words of the lane (Specification, section 6.1), and keeps RRDY and
+CREDIT_BLOCKED as counts. The loss flag of a PRIM_FLOW word that waits in the
+top therefore leaves on the first PRIM_FLOW word of its group that leaves
+after it arrived, or on the PRIM or EVENT word that closes the group if that
+word leaves first.
 
 5.3 Staging protocol
 --------------------
@@ -271,12 +328,18 @@ The staging interface runs on ``core_clk``. On receive the partition sends a
 word (``rxq_valid`` for one cycle) only while its credit count is above 0. The
 count starts at 8 (``RXQ_CREDITS``, Specification, section 3.2) after core
 reset, falls by one for each word sent and rises by one for each
-``rxq_credit`` pulse. The top takes every word in the cycle it arrives and
-returns one pulse per word. When a receive word and an event are ready in the
-same cycle, the word goes first and the event waits for the next free cycle.
+``rxq_credit`` pulse. The top takes every word in the cycle it arrives. It
+counts the credits that it has granted and whose words have not yet reached
+its input flop, 8 after core reset, and pulses ``rxq_credit`` only while its
+stores for the lane keep a place for every one of those words and the new one
+(Specification, section 3.5). When a receive word and an event are ready in
+the same cycle, the word goes first and the event waits for the next free
+cycle.
 
 Words wait in the partition's receive staging FIFO of ``STAGING_DEPTH`` (16)
-places only while the credit count is 0. A word enters the FIFO when a place
+places only while the credit count is 0, which happens while the protocol
+engine holds ``pe_rx_ready`` low and the lane's primitives fill the top's
+stores. A word enters the FIFO when a place
 is free after the head word leaves in the same cycle, and the last free place
 is kept for an EOF word. A word that finds no place is dropped, as listed
 below. Every dropped word raises EVENTS bit 7 and counts in RXQ_DROPS (section
@@ -300,10 +363,9 @@ EVENT                       Never dropped. An event waits in the sequencer
 The loss flag therefore marks the first word kept after one or more lost SOF,
 EOF or primitive words. A frame still open when a word with the loss flag
 arrives has lost its EOF. The status of a flagged EOF word applies to its own
-frame as usual. With the top's credit flow of this section, which returns
-every credit at once, the count never reaches 0 for longer than the credit
-loop, so the FIFO never fills, the loss flag is never set and staging never
-sets an EOF status bit.
+frame as usual. Within the ``pe_rx_ready`` budget of section 5.2 the FIFO
+may hold words but never drops one, so the loss flag is never set and staging
+never sets an EOF status bit.
 
 On transmit the top sends words only as the answer to a ``txq_start`` pulse,
 or inside a frame, after the SOF answer up to and including its EOF, under
@@ -476,8 +538,8 @@ Address  Name               Access  Reset        Fields
 015h     SYNC_TIMEOUT       rw      1,200,000    [23:0] SP15 without dword sync or with squelch
 =======  =================  ======  ===========  =====================================================
 
-The receive staging overflow flag and RXQ_DROPS count only while the top
-withholds receive credit (section 5.3), which the current top never does. The elastic buffer overflow flag and
+The receive staging overflow flag and RXQ_DROPS count only beyond the
+``pe_rx_ready`` budget of section 5.2. The elastic buffer overflow flag and
 ELASTIC_OVERFLOWS count only if the attached phy sends fewer deletable
 primitives than the Specification, section 3.1, relies on.
 
@@ -493,7 +555,7 @@ Address    Name                Access  Reset      Fields
 =========  ==================  ======  =========  =====================================================
 000h       IDENTIFICATION      ro      50484C01h  [31:0] identification and revision
 001h       FLUSH_STATUS        ro      0          [3:0] lane N's transmit side flushing after link loss
-010h + 4N  RX_DROPPED_N        rc      0          [7:0] receive words of lane N dropped on a full store
+010h + 4N  RX_DROPPED_N        rc      0          [7:0] receive words of lane N dropped by the top, section 5.2
 011h + 4N  RESERVED_DROPPED_N  rc      0          [7:0] words of a reserved type, both directions
 012h + 4N  TX_DROPPED_N        rc      0          [7:0] transmit words dropped out of frame sequence
 013h + 4N  FLUSH_COUNT_N       rc      0          [7:0] transmit flushes on link down
@@ -514,9 +576,9 @@ Transmit frame buffer port: a line-side     The read wins. Reads never come in t
 read and a write from ``pe_tx``             waits at most one cycle in the lane's two-word intake.
 Receive stream: words of several lanes      Round robin among the lanes, every word other than FRAME and
                                             FRAME_ONE before frame words. The order between lanes is free.
-Receive stream: a lane's primitive and      SOF, EOF, PRIM, EVENT and PRIM_FLOW words leave in wire order. A
-its frame words                             PRIM_FLOW word may pass frame words in the buffer. Every other word,
-                                            frame words included, leaves after all words that arrived before it.
+Receive stream: a lane's primitive and      FRAME, FRAME_ONE, SOF, EOF, PRIM and EVENT words leave in wire order.
+its frame words                             A PRIM_FLOW word may pass frame words, SOF and EOF, never an earlier
+                                            PRIM or EVENT, as the Specification, section 6.1, states.
 Transmit staging: a PRIM_FLOW word and the  The PRIM_FLOW word may go between two frame words of a frame that
 next frame word of the same lane            is being sent. A PRIM word waits for the frame to end.
 Partition staging: a receive word and an    The word goes first, the event in the next free cycle.

@@ -249,19 +249,19 @@ reader is faster than the writer and the same sizes hold.
 longest read wait at the fastest consumption of the lane.
 
 On receive, a word sent in cycle 0 is in the partition's output flop in cycle
-1 and in the top's input flop in cycle 2. Because the top takes every word at
-once, that flop drives ``rxq_credit``, the partition's input flop holds the
-credit in cycle 3, and its count allows a send in cycle 4. The round trip is
-therefore 4 cycles. A lane produces at most one word per dword (4 cycles at 12
+1 and in the top's input flop in cycle 2. The top decides in that cycle whether
+to return the credit, its ``rxq_credit`` flop holds the credit in cycle 3, the
+partition's input flop in cycle 4, and its count allows a send in cycle 5. The
+round trip is therefore 5 cycles. A lane produces at most one word per dword (4 cycles at 12
 Gb/s), except that a FRAME_ONE and its EOF, and an event, can follow in the
-next cycles, so at most 3 words are in flight in any 4 cycles. The receive
-floor is 3 entries.
+next cycles, so at most 4 words are in flight in any 5 cycles. The receive
+floor is 4 entries.
 
 The partition's receive credit count starts at ``RXQ_CREDITS`` = 8, a package
 constant, rather than at the FIFO depth. Credit is the top's to grant, and 8
-covers a round trip of up to 8 cycles at one word a cycle, which leaves room
-for a top that registers its credit decision. While credit lasts, words pass
-the FIFO by its bypass. The FIFO keeps its last place for an EOF, so that a
+covers the round trip of 5 cycles at one word a cycle with 3 to spare, so a
+lane whose top stores have room moves a word every cycle. While credit lasts,
+words pass the FIFO by its bypass. The FIFO keeps its last place for an EOF, so that a
 frame that lost words while the FIFO was full still ends, and its EOF carries
 the damage (Interface Specification, section 5.3).
 
@@ -313,30 +313,45 @@ leave about 50 ns, less than the round trip of a 6 m cable.
 The rule guarantees that frame words never find the buffer full, however long
 ``pe_rx_ready`` stays low.
 
-3.4 Longest pe_rx_ready low time
---------------------------------
+3.4 pe_rx_ready budget
+----------------------
 
-While ``pe_rx_ready`` is low the top keeps taking every word. Frame words are
-bounded by the credit rule. The other words of a lane wait in the stores of
-section 3.5, and the smallest of them sets the limit: a PRIM word is stored
-only while fewer than 4 entries of the lane's descriptor FIFO are in use. A
-lane delivers at most one primitive word per dword, 4 cycles at 12 Gb/s, so
-from an empty FIFO, which the high time below restores,
+The protocol engine may hold ``pe_rx_ready`` low for at most 64 cycles in any
+window of 512 consecutive cycles (Interface Specification, section 5.2). The
+figures come from the places that a lane's words can take while the stream
+stands, and from the stream capacity left over for recovery.
 
-    4 entries x 4 cycles = 16 cycles
+While ``pe_rx_ready`` is low, frame words go to the receive buffer, whose room
+the credit rule of section 3.3 guarantees, and flow-control primitives go to
+stores that do not fill within the engine's obligations (section 3.5). Every
+other word takes a place: the lane's spine register (1), the descriptor FIFO
+(8, credits in flight included), and, once the top withholds credit, the
+partition's receive staging FIFO (15 of its 16 places, the last being kept for
+an EOF). Once credit stops, frame words also wait in staging, so the 24 places
+are counted against every word that the lane delivers. The highest rate of
+connection primitives assumed is that of the line, one per dword, which is
+also the most words that a lane delivers. In 64 cycles at 12 Gb/s a lane
+delivers at most 17 dwords, and a FRAME_ONE word with the EOF behind it, or an
+event, can add one word, so at most 18 words arrive. This leaves 6 places, or
+24 cycles at the line rate, for the words that a previous low period left and
+for the merge's turn among the lanes.
 
-pass before a PRIM can find no room. Each lane's spine register and the
-merge's own registers hold a few more words, which are kept as margin.
-``pe_rx_ready`` may therefore stay low for at most 16 consecutive core cycles
-(13.3 ns).
+After a low period the backlog must drain before the next one. The four lanes
+together deliver at most 0.51 words per cycle (four lanes of maximum frames at
+12 Gb/s, 134 words and an ACK and an RRDY per 1,072 cycles each), which leaves
+0.49 words per cycle of the stream for the backlog. With at most N low cycles
+in any window of W, the backlog stays bounded when N is at most 0.49 W, and it
+then never exceeds the words that arrive during N cycles. At W = 512 this
+allows 251 low cycles, four times the 64 chosen. A single lane is further
+limited by its own spine: it moves a primitive at most every 3 cycles and a
+frame word from the buffer at most every 4. At the line rate a lane's words
+need at most 3 of every 4 cycles, so its spare share is 0.25, which allows 128
+low cycles in 512, twice the 64 chosen.
 
-After a low period up to about 5 words per lane and 3 in the merge wait, some
-23 words in all. With frame traffic, which brings at most one word in two
-cycles for the four lanes together, they drain at half a word per cycle, so
-``pe_rx_ready`` must then stay high for at least 48 cycles before it falls
-again. Primitive-only traffic on all four lanes at 12 Gb/s fills the stream
-with no room to drain. A word that finds its store full is dropped and counted
-in the lane's RX_DROPPED register.
+Beyond the budget a lane's words wait in the staging FIFO, and those that find
+it full are lost there with the outcomes of the Interface Specification,
+section 5.3. The top itself drops a word only when the engine breaks the
+credit rule or the limit of 4 unacknowledged frames (section 3.5).
 
 3.5 Frame buffers and their stores
 ----------------------------------
@@ -614,9 +629,8 @@ The sequencer is a subset of the SAS-3 phy layer:
 Flow-control primitives (RRDY, ACK, NAK, CREDIT_BLOCKED) may pass frame data,
 because the protocol engine's credit and ACK timers depend on their latency.
 They never pass an earlier primitive of the same lane that is kept in order
-(type PRIM), nor an earlier flow-control primitive. Frames, PRIM words and
-EVENT words keep their wire order among themselves. Words of different lanes
-have no order. In detail:
+(type PRIM). Frames, PRIM words and EVENT words keep their wire order among
+themselves. Words of different lanes have no order. In detail:
 
 * Transmit. A PRIM_FLOW word may pass data words and whole frames that wait in
   the transmit buffer, and may go out between two data words of a frame. The
@@ -624,19 +638,25 @@ have no order. In detail:
   engine wrote them. A PRIM_FLOW word written after a PRIM therefore waits
   until that PRIM has been sent, and a PRIM never passes a PRIM_FLOW word
   written before it.
-* Receive. The SOF, EOF, PRIM, EVENT and PRIM_FLOW words of a lane reach
-  ``pe_rx`` in wire order. A flow-control primitive therefore waits for every
-  ordered item (SOF, EOF, PRIM, EVENT) that arrived before it, and an ordered
-  item waits for every flow-control primitive that arrived before it. A
-  flow-control primitive may pass the frame words (FRAME and FRAME_ONE) that
-  wait in the receive buffer. No other word passes an earlier one.
+* Receive. The FRAME, FRAME_ONE, SOF, EOF, PRIM and EVENT words of a lane
+  reach ``pe_rx`` in wire order. The PRIM_FLOW words that arrive between two
+  PRIM or EVENT words of a lane form a group. A group leaves after the PRIM or
+  EVENT word in front of it and before the one behind it, and no SOF or EOF
+  word passes an earlier PRIM_FLOW word. A PRIM_FLOW word may pass frame
+  words, SOF and EOF words that arrived before it. Within a group, ACK and NAK
+  words keep their order, and RRDY and CREDIT_BLOCKED words may leave before
+  or after them. Every RRDY word of a group leaves. CREDIT_BLOCKED words of a
+  group that wait in the top at the same time leave as one, so a group with
+  CREDIT_BLOCKED words delivers at least one and at most as many.
 
 For example, an OPEN_ACCEPT followed by an RRDY reaches the wire, and the
 ``pe_rx`` stream, in that order, even at 1.5 Gb/s where both wait a whole
 dword, so a connection never starts with credit that the peer has not seen.
-In the same way, an RRDY received ahead of a DONE reaches ``pe_rx`` ahead of
-it, even while ``pe_rx_ready`` is low and frame words of the lane wait in the
-receive buffer.
+With ``pe_rx_ready`` low, an RRDY, a DONE and an RRDY of one lane reach
+``pe_rx`` in that order, because the second RRDY is in the group behind the
+DONE. An ACK received after an EOF may reach ``pe_rx`` ahead of that EOF and
+of the frame words in front of it, so the engine's ACK timer is not held by a
+frame that waits in the receive buffer.
 
 6.2 Link loss
 -------------
