@@ -224,25 +224,25 @@ The findings of both reviews, their fixes and their covers are listed below.
        and three words arrive to no room, lost uncounted. With one credit in
        the loop, a frame's last word and its EOF put the EOF at 15 cycles.
      - Serious
-     - Credit only for a free place, counting credits in flight, from a pool
-       that covers the round trip. The partition's pool of 8 is built. The
-       top still returns every credit at once and never withholds one
-       (Specification, section 14), so no word is in flight to a full store.
-     - ``test=rates``, latency of every received primitive, EOF included.
-       Planned: ``test=rx_credit_reset`` and ``test=rx_budget``
+     - The top grants a credit only while the descriptor FIFO and the open
+       RRDY count keep a place for every credit out, from a pool of 8 that
+       covers the round trip of 5 cycles (Specification, sections 3.2 and
+       3.5).
+     - ``test=rates``, latency of every received primitive, EOF included;
+       ``test=rx_credit_reset``; ``test=rx_budget``, nothing lost with the
+       stores filled and drained on all lanes
    * - B2
      - With ``pe_rx_ready`` low, RRDY, DONE and RRDY arrive on one lane, and a
        single RRDY count sends both RRDYs ahead of DONE. An ACK after an EOF
        cannot both pass frame data and never pass an earlier primitive.
      - Serious
-     - Flow-control primitives never pass an earlier ordered item of their
-       lane. The tagged flow-control FIFO of S1 gives each run of RRDYs its
-       own entry behind the ordered items before it, so RRDY, DONE and RRDY
-       leave in wire order, and an ACK after an EOF leaves after that EOF.
-       With ``pe_rx_ready`` high and the buffer empty the EOF takes the
-       bypass, so the ACK keeps the 14-cycle budget.
-     - ``test=rx_order`` and ``test=ordering``, wire order checked in every
-       run. Planned: ``test=rx_order`` with both cases
+     - Flow-control primitives wait in groups between PRIM and EVENT words.
+       Each PRIM or EVENT stored closes the open group with its RRDY count,
+       CREDIT_BLOCKED flag and ACK and NAK position, and that group leaves
+       ahead of it. Flow-control primitives may pass SOF, EOF and frame words
+       (Specification, section 6.1).
+     - ``test=rx_order``: RRDY, DONE, RRDY and ACK after EOF with
+       ``pe_rx_ready`` low, order of section 6.1 checked in every run
    * - B3
      - With the store full and 16 words of a DATA frame in staging, the 17th
        word is dropped after the CRC check, and the engine takes a 1,044-byte
@@ -252,19 +252,20 @@ The findings of both reviews, their fixes and their covers are listed below.
      - The staging FIFO keeps its last place for an EOF. A dropped SOF or
        frame word sets the aborted status of the frame's EOF, and a dropped
        SOF, EOF or primitive sets the loss flag of the lane's next word and
-       counts in RXQ_DROPS. Built in the partition, reached only once the top
-       withholds credit.
-     - Planned: ``test=rx_overload``, damaged frame status and loss flag
-       checked past the budget
+       counts in RXQ_DROPS. The top carries the flag to ``pe_rx_type[3]``,
+       past the frame buffer too (Interface Specification, section 5.2).
+     - ``test=rx_overload``, damaged frame status and loss flag checked past
+       the budget
    * - B4
      - A longest low time does not bound the backlog. With 20 places, ready
        held low 76 cycles and high 4, repeated, loses 15 words although no
        low period exceeds 80 cycles. Four lanes of primitives at one per dword
        fill the stream with no room to drain.
      - Serious
-     - The engine's obligation has a recovery time: ``pe_rx_ready`` low for
-       at most 16 cycles, then high for at least 48 (Specification, section
-       3.4), so a low period never starts on an undrained backlog. The
-       primitive-only case on all four lanes stays outside the obligation.
-     - ``test=backpressure`` and ``test=rx_order`` at the limit. Planned:
-       ``test=rx_budget`` at and beyond the limit
+     - The engine's obligation is a budget with recovery: ``pe_rx_ready`` low
+       for at most 64 cycles in any window of 512, for traffic of at most one
+       word per dword on a lane and 261 words in 512 cycles on the four lanes
+       (Specification, section 3.4). The primitive-only case on all four
+       lanes stays outside those limits.
+     - ``test=rx_budget`` at the budget's edge with frames and primitives on
+       all four lanes, nothing lost; ``test=rx_overload`` beyond it

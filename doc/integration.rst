@@ -66,10 +66,10 @@ The protocol engine must:
 
 * Keep the receive credit of each lane within the rule of the Specification,
   section 3.3.
-* Keep ``pe_rx_ready`` low and high within the limits of the Specification,
-  section 3.4.
-* Keep no more frames unacknowledged on a lane than the ACK and NAK FIFO of
-  the Specification, section 3.5, holds.
+* Keep ``pe_rx_ready`` within the budget of the Interface Specification,
+  section 5.2 (64 low cycles in any window of 512).
+* Keep at most 4 frames unacknowledged on a lane (Interface Specification,
+  section 5.2).
 * Write no frame longer than the Interface Specification, section 4, allows.
 * Write frames and primitives in the order and form of the Interface
   Specification, section 5.1. A primitive's first character must be K28.5,

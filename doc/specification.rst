@@ -83,15 +83,17 @@ EOF is the CRC. It is checked and stripped, and the result is reported in the
 status of the EOF word. Primitives are classified by the table of section 2.6.
 
 Receive words are sent to the top only after the partition has reported link
-up. The top drains every lane's staging FIFO in every cycle, whatever
-``pe_rx_ready`` does. Frame words go to the lane's receive frame buffer,
-ordered items (SOF, EOF, PRIM and EVENT words) to its descriptor FIFO, and
-flow-control primitives to its flow-control FIFO (section 3.5). When the
-buffer and the descriptor FIFO are empty and the stream has room, words pass
-the SRAM through a bypass register, so that received primitives, EOF
-included, meet the 14-cycle budget. Receive frames are forwarded cut-through, with their status
-in the EOF word. The stream merges the four lanes by round robin with
-primitives first.
+up. The top takes a lane's words against credit, which it grants only while
+the lane's stores keep a place for every word in flight (section 3.5). Frame
+words go to the lane's receive frame buffer, SOF, EOF, PRIM and EVENT words to
+its descriptor FIFO, and flow-control primitives to counts and a FIFO kept in
+groups between PRIM and EVENT words. While ``pe_rx_ready`` stays low and the
+descriptor FIFO fills, the lane's later words wait in the partition's staging
+FIFO. When the buffer and the descriptor FIFO are empty and the stream has
+room, words pass the SRAM through a bypass register, so that received
+primitives, EOF included, meet the 14-cycle budget. Receive frames are
+forwarded cut-through, with their status in the EOF word. The stream merges
+the four lanes by round robin with primitives first.
 
 2.3 Transmit path
 -----------------
@@ -356,33 +358,58 @@ credit rule or the limit of 4 unacknowledged frames (section 3.5).
 3.5 Frame buffers and their stores
 ----------------------------------
 
-The receive buffer holds frame words only. Each ordered item (SOF, EOF with
-its status, PRIM, EVENT) goes to the lane's receive descriptor FIFO of 8
-entries with the buffer position it follows and the odd-dword flag of the
-frame before it, and leaves when the read pointer reaches that position. The
-credit rule allows at most two frames of a lane at one time, four entries for
-their SOF and EOF, and a PRIM is stored only while fewer than 4 entries are in
-use, so frame delimiters always find room.
+The receive buffer holds frame words only. The other words of a lane wait in
+the stores listed below.
 
-Flow-control primitives that cannot leave at once wait in the lane's
-flow-control FIFO of 8 entries. Each entry is tagged with the number of
-ordered items stored in the descriptor FIFO before it. The head entry leaves
-as soon as that many have left, ahead of any frame word still in the buffer,
-and no later ordered item leaves before it. An RRDY is added to the last entry
-when that entry holds RRDYs with the same tag, fewer than 63 of them, and is
-not leaving in the same cycle. Otherwise it takes a new entry, so a run of
-RRDYs with no ordered item or other flow-control primitive between them takes
-one entry and loses no credit. CREDIT_BLOCKED, ACK and NAK take an entry each.
-The dwords of ACK and NAK also wait in a FIFO of 4 entries, in order, so the
-protocol engine may keep at most 4 frames unacknowledged on a lane.
+==========================  =======  =============================================
+Store                       Entries  Holds
+==========================  =======  =============================================
+Descriptor FIFO             8        SOF, EOF with its status, PRIM, EVENT, and a
+                                     mark for a frame word that arrived with the
+                                     loss flag, each with the buffer position it
+                                     follows, the odd-dword flag of the frame
+                                     before it and its loss flag
+Open group                  1        RRDY count (up to 63), CREDIT_BLOCKED flag
+                                     and loss flag of the flow-control primitives
+                                     since the last PRIM or EVENT
+Closed groups               8        the open group as it stood when a PRIM or
+                                     EVENT was stored, with the position of the
+                                     ACK and NAK FIFO at that moment
+ACK and NAK FIFO            4        ACK, NAK and other flow-control dwords, in
+                                     order
+==========================  =======  =============================================
 
-From empty stores, which the high time of section 3.4 restores, a lane
-delivers at most 4 primitive words in the longest ``pe_rx_ready`` low time,
-and about 5 words of a lane wait after it. Each takes at most one entry, so
-the 8 entries leave a margin of 3, and the flow-control FIFO never sets the
-limit of section 3.4. A flow-control primitive that finds the FIFO full, or an
-ACK or NAK that finds its dword FIFO full, is dropped and counted in the
-lane's RX_DROPPED register.
+A descriptor leaves when the buffer's read pointer reaches its position. A
+loss mark leaves without a word and sets the loss flag of the frame word read
+next, which is its own. The oldest closed group leaves ahead of the PRIM or
+EVENT that closed it: its ACK and NAK words, then its RRDYs one by one, then
+one CREDIT_BLOCKED. With no closed group, the open group leaves as it fills.
+Flow-control words have the first turn of the lane's spine register, so a
+group also leaves ahead of any SOF, EOF or frame word behind it, and an
+arriving flow-control word that finds nothing of its kind waiting goes
+straight to the spine. This gives the order of section 6.1. A group's loss
+flag leaves on its first flow-control word, or on the PRIM or EVENT that
+closes it when none is left.
+
+The top counts the credits that it has granted and whose words have not yet
+reached its input flop (``outstanding``, 8 after core reset). It grants
+another only while
+
+    descriptor entries in use + outstanding < 8 and
+    open RRDY count + outstanding < 63,
+
+so every word in flight finds its places. Since every closed group belongs
+to a PRIM or EVENT in the descriptor FIFO, the closed groups cannot overflow
+either. With an empty descriptor FIFO the whole pool of 8 can be out, which
+covers the round trip of 5 cycles (section 3.2). The ACK and NAK FIFO is
+bounded by the engine's limit of 4 unacknowledged frames per lane. An ACK or
+NAK beyond it is dropped and counted in RX_DROPPED, and so is a frame word
+that finds the buffer full, which only a breach of the credit rule of section
+3.3 can cause. That frame's EOF then leaves with status bit 2 set.
+
+The groups sit in a FIFO of their own, not in the descriptor entries, so that
+flow-control primitives wait only for PRIM and EVENT words and may pass SOF,
+EOF and frame words, whose latency depends on the buffer.
 
 The transmit buffer holds a frame's SOF, data and EOF words, 134 words for a
 maximum frame, and each PRIM in one word. Its descriptor FIFO of 8 entries
@@ -430,40 +457,51 @@ the protocol engine interleaves.
 -------------
 
 The plan estimated the top's own logic at 14,000 cells. The flow's synthesis
-of run 20 gave 24,270 cells. To place that figure by unit, the top was
+of run 20 gave 24,270 cells. To place that figure by unit, the top is
 synthesized again with its hierarchy kept (the flow's synthesis with
 ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``, mapped at SS, with
-``physalis_phy`` as a black box and the SRAMs as macros). This gives 24,883
-cells. The 613 cells above the flat figure are mostly logic that synthesis
-cannot share or simplify across the kept unit boundaries. The counts of that
-synthesis are listed below, the instances of a unit added up.
+``physalis_phy`` as a black box and the SRAMs as macros). Such a synthesis
+gives a few hundred cells more than the flat one, mostly logic that cannot be
+shared or simplified across the kept unit boundaries. The counts of that
+synthesis on the receive credit flow of section 3.5 are listed below, the
+instances of a unit added up.
 
 ===============================  =========  ======  =====  ============
 Unit                             Instances  Cells   Flops  Share, cells
 ===============================  =========  ======  =====  ============
-``physalis_rx_lane``             4          13,431  3,240  54.0%
-``physalis_tx_lane``             4          8,081   2,368  32.5%
-``physalis_top_registers``       1          1,301   230    5.2%
-``physalis_rx_merge``            1          1,233   235    5.0%
+``physalis_rx_lane``             4          12,607  3,336  52.7%
+``physalis_tx_lane``             4          7,954   2,368  33.2%
+``physalis_top_registers``       1          1,295   230    5.4%
+``physalis_rx_merge``            1          1,233   235    5.2%
 ``physalis_ring_master``         1          462     168    1.9%
 ``physalis_tx_input``            1          316     146    1.3%
-Resets, clock muxes, glue        6          59      18     0.2%
-Total                                       24,883  6,405  100%
+Resets, clock muxes, glue        7          63      18     0.3%
+Total                                       23,930  6,501  100%
 ===============================  =========  ======  =====  ============
 
-The receive lanes hold more than half of the cells. Each has 810 flops, most
-of them in the descriptor FIFO of 8 entries of 49 bits (392, the ordered
-item's dword, type, status, buffer position and odd-dword flag), the ACK and
-NAK dword FIFO of 4 entries (128), the flow-control FIFO of 8 entries of 12
-bits (96), and the registered 72-bit input and spine words with their valids
-(147), the rest in pointers and flags. About 2,500 further cells per lane are
-the 8-to-1 selects of the descriptor head, the compare of each item's position
-with the read pointer, the 4-to-1 select of the 72-bit spine word and the
-buffers that these wide selects need. The descriptor FIFO is needed because
-the SRAM words cannot hold a frame's delimiters, status and primitives, the
-flow-control and dword FIFOs because received primitives keep their wire order
-(section 6.1), and the registered words because every partition port is
-registered on both sides and the spine is pipelined.
+The receive lanes hold more than half of the cells. Each has 834 flops, most
+of them in the descriptor FIFO of 8 entries of 50 bits (400, the ordered
+item's dword, type, status, buffer position, odd-dword flag and loss flag),
+the ACK and NAK dword FIFO of 4 entries (128), the closed groups of 8 entries
+of 11 bits (88), and the registered 72-bit input and spine words with their
+valids (147), the rest in pointers, the open group and the credit count.
+About 2,300 further cells per lane are the 8-to-1 selects of the descriptor
+and group heads, the compare of each item's position with the read pointer,
+the 4-to-1 select of the 72-bit spine word and the buffers that these wide
+selects need. The descriptor FIFO is needed because the SRAM words cannot hold
+a frame's delimiters, status and primitives, the groups and the dword FIFO
+because received primitives keep the order of section 6.1, and the registered
+words because every partition port is registered on both sides and the spine
+is pipelined.
+
+The same synthesis of the top with the tagged flow-control FIFO that the
+credit flow replaced gave 13,431 cells and 3,240 flops for the four receive
+lanes. The new stores cost 24 flops more per lane (the loss flags, the group
+snapshots and the credit count, against the tagged FIFO's 96 flops), and the
+lanes come out 824 cells smaller, because a group needs no per-entry tag
+compare and no merge of RRDYs into a FIFO entry. The transmit lanes, which
+did not change, differ by 127 cells between the two runs, which gives the
+scatter of such a comparison.
 
 The transmit lanes hold a third. Each has 592 flops, mostly the two-word
 intake (136), the flow-control FIFO of 4 entries of 36 bits (144), the capture
@@ -957,19 +995,6 @@ release.
 
 The points below are not settled by a document available to the project:
 
-* The receive staging FIFO is idle. The top returns receive credit for every
-  word at once (section 2.2), so the FIFO never holds a word, and its write
-  pointer and drop logic are never exercised, which leaves two mutants of the
-  partition alive. The receive credit flow that makes the FIFO hold a lane's
-  words, where the top grants credit only for a free place in the lane's
-  stores and the protocol engine's obligation on ``pe_rx_ready`` becomes a
-  budget of low cycles in a window, is not built. Its partition half is in
-  place (the credit pool, the EOF place and the loss marking of section 3.2).
-  Its top half changes the outcome that the testbench's back-pressure run
-  checks: a run of PRIM words with ``pe_rx_ready`` low would wait in staging
-  instead of being dropped and counted in RX_DROPPED, so that run would fail
-  by design until it checks the new outcome.
-
 * The primitive encodings of section 2.6, except ALIGN(0), have not been
   checked against the SAS-3 standard.
 * The byte order in which the CRC and the scrambler pattern meet the
@@ -1015,4 +1040,11 @@ Commit        Change                                                      Reason
 at merge      "Receive staging: keep the last place for an EOF, mark      review findings B1 and B3: credit that the
               staging losses in the word, start credit at a pool of 8";   top withholds must not lose words uncounted
               the receive staging FIFO and ``physalis_pkg``               or leave a damaged frame with good status
+at merge      "Receive lane: grant credit only for free places, keep      review findings B1, B2 and B4: a top that
+              flow control in groups, carry the loss flag"; the receive   drains every staging FIFO at once leaves
+              lane's credit, its flow-control stores and the loss flag    the FIFO idle and sets the engine a low
+              through the buffer (section 3.5)                            time that does not bound its backlog, and
+                                                                          the old flow-control order was neither
+                                                                          kept nor consistent; B3: a loss flag must
+                                                                          reach the stream
 ============  ==========================================================  ==========================================
