@@ -64,12 +64,14 @@ The findings of both reviews, their fixes and their covers are listed below.
      - With ``pe_rx_ready`` low for about 100 cycles another lane's staging
        FIFO filled and lost a word. A lost RRDY leaks credit for good.
      - Serious
-     - The top drains every staging FIFO every cycle. Frame words go to the
-       buffer, ordered items to a descriptor FIFO, flow-control primitives to
-       their own stores. The longest low time is stated (16 cycles) and a
-       word that finds its store full is counted.
-     - ``test=backpressure``: 16 cycles low during primitive bursts on all
-       lanes, then longer to check the counts
+     - Frame words go to the buffer, ordered items to a descriptor FIFO,
+       flow-control primitives to their own stores. The top grants credit
+       only for free places in those stores, so a lane's later words wait in
+       its staging FIFO, and the engine keeps ``pe_rx_ready`` within a stated
+       budget (B1 and B4). Words lost past the budget are counted and marked
+       (B3).
+     - ``test=rx_budget`` during primitive bursts on all lanes, and
+       ``test=rx_overload`` past the budget to check the counts
    * - R6
      - A toggle handshake in the ring master: ``ring_rst_n`` alone ran a
        phantom command, ``core_rst_n`` alone repeated the last one.
@@ -117,7 +119,7 @@ The findings of both reviews, their fixes and their covers are listed below.
      - The Specification, section 3.2, derives a floor of 4 from the credit
        round trip and the longest read wait. The depth is 16, the accepted
        value nearest the cell estimate after the first synthesis.
-     - ``test=overlap`` and ``test=backpressure`` at the chosen depth
+     - ``test=overlap`` and ``test=rx_budget`` at the chosen depth
    * - R12
      - Timed from an ideal clock at the pin, the 330 ps protocol-engine
        outputs had -200 to -260 ps slack after 550 ps of insertion.

@@ -100,7 +100,8 @@ and sign-off and the scripts ran with those.
   balancing against the partitions.
 - Six mutants of the partition's draw survive (28 of 30 and 15 of 20
   caught, above the limits): two in the receive staging FIFO, which the
-  pins cannot reach because the top returns credit every cycle, a
+  pins could not reach while the top returned credit every cycle (the top
+  now withholds credit, not yet measured again), a
   synchronizer's scan bypass, whose effect in shift mode the specification
   leaves undefined, and in the transmit staging FIFO the top bit of its
   fill count and its drop of words while the link is down. The bench has no
