@@ -126,7 +126,7 @@
    "+test=resets",
    "+test=ring",
    "+test=backpressure",
-   "+test=overlap",
+   "+test=overlap+tx_staging",
    "+test=ordering",
    "+test=rx_order",
    "+test=limits",

@@ -408,6 +408,8 @@ package physalis_bench_pkg;
     logic [31:0] payload[$];
     int          order;
     realtime     written_ns;
+    int          wire_frame_at_write;
+    int          wire_dwords_at_write;
   endclass
 
   tx_expect_item tx_ordered_q [LANES][$];
@@ -419,6 +421,15 @@ package physalis_bench_pkg;
   longint        tx_payload_bytes  [LANES] = '{default: 0};
   bit            tx_check_enable   [LANES] = '{default: 0};
   real           transmit_latency_worst [LANES] = '{default: 0};
+
+  // Frame on the transmit wire: frames begun, and dwords after the SOF of
+  // the last one, as the peer receives them
+  int            tx_wire_frames       [LANES] = '{default: 0};
+  int            tx_wire_frame_dwords [LANES] = '{default: 0};
+
+  // Frame dwords on the wire between a PRIM_FLOW word's write and its own
+  // dword, for those written and sent inside one frame
+  int            tx_flow_behind [LANES][$];
 
   // Receive expectations: what the peer sent, checked on pe_rx
   expect_word_t rx_ordered_q [LANES][$];

@@ -1573,6 +1573,135 @@ package physalis_sequences_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Transmit staging
+    // ---------------------------------------------------------------------------
+
+    // Inside a maximum frame at 12 Gb/s the lane frees a staged word every 8
+    // cycles, and the top could send one every 2, so every credit is in use:
+    // each entry holds a word, or its word is on the way, or its credit is on
+    // the way back. A credit spends 3 cycles of its 9-cycle round trip going
+    // back, so at most one is missing. A PRIM_FLOW word taken at pe_tx then
+    // follows the STAGING_DEPTH - 1 or STAGING_DEPTH frame words not yet
+    // freed, two dwords each, and the dwords still between the staging head
+    // and the peer: 6 cycles to the pin and 3 more characters, so up to 3.
+    localparam int STAGED_DWORDS_LEAST = 2 * (STAGING_DEPTH - 1);
+    localparam int STAGED_DWORDS_MOST  = 2 * STAGING_DEPTH + 3;
+
+    // Words of a frame on the transmit stream: SOF, data words and EOF
+    function automatic int frame_stream_words(int length);
+      return 2 + (length + 1) / 2;
+    endfunction
+
+    // A PRIM_FLOW word written once the lane's next frame has run on the wire
+    // for a while, so that staging is full behind it
+    task automatic flow_inside_next_frame(int lane, int after_dwords);
+      int frames = tx_wire_frames[lane];
+      wait (tx_wire_frames[lane] > frames && tx_wire_frame_dwords[lane] >= after_dwords);
+      wait_cycles(int'($urandom_range(0, 7)));
+      engine_flow_urgent(lane, PRIM_RRDY);
+    endtask
+
+    task automatic check_staging_full(string what);
+      for (int lane = 0; lane < LANES; lane++) begin
+        check(tx_flow_behind[lane].size() == 1,
+              $sformatf("lane %0d %s: %0d PRIM_FLOW words measured inside a frame, expected 1", lane, what,
+                        tx_flow_behind[lane].size()));
+        foreach (tx_flow_behind[lane][i]) begin
+          $display("%t lane %0d %s: PRIM_FLOW behind %0d frame dwords", $realtime, lane, what,
+                   tx_flow_behind[lane][i]);
+          check(tx_flow_behind[lane][i] >= STAGED_DWORDS_LEAST && tx_flow_behind[lane][i] <= STAGED_DWORDS_MOST,
+                $sformatf("lane %0d %s: PRIM_FLOW word behind %0d frame dwords, a full staging FIFO gives %0d to %0d",
+                          lane, what, tx_flow_behind[lane][i], STAGED_DWORDS_LEAST, STAGED_DWORDS_MOST));
+        end
+        tx_flow_behind[lane].delete();
+      end
+    endtask
+
+    // Link enable written to 0 inside a maximum frame. The top's read for a
+    // freed entry reaches the partition 9 cycles after the free, and the lane
+    // frees one every 8 cycles, so a word is on its way whenever the link
+    // closes. That word and any sent on the credits returned at the close
+    // arrive with the link down: each is dropped and counted in TXQ_DROPS, at
+    // most the words of the frame not yet on the wire.
+    task automatic link_loss_in_frame(int lane);
+      logic [31:0] dropped;
+      int          frames_begun;
+      int          frames_done;
+      int          frame_dwords;
+      int          unsent;
+      frames_begun = tx_wire_frames[lane];
+      engine_frame(lane, 263);
+      wait (tx_wire_frames[lane] > frames_begun && tx_wire_frame_dwords[lane] >= 40);
+      expect_event(lane, EVENT_LINK_DOWN);
+      frames_done = tx_frames_checked[lane];
+      ring_write(lane_select(lane), REG_CONTROL, 32'h8);
+      frame_dwords = tx_wire_frame_dwords[lane];
+      peer_mode[lane]    = PEER_SILENT;
+      peer_link_up[lane] = 1'b0;
+      check(tx_frames_checked[lane] == frames_done,
+            $sformatf("lane %0d: maximum frame ended before its link was disabled", lane));
+      tx_ordered_q[lane].delete();
+      wait_quiet(3000.0, $sformatf("lane %0d link-down EVENT", lane), 1 << lane);
+      wait (vif.pe_tx_ready[lane]);
+
+      unsent = frame_stream_words(263) - 1 - frame_dwords / 2;
+      ring_read(lane_select(lane), REG_TXQ_DROPS, dropped);
+      $display("%t lane %0d: link closed after %0d frame dwords, %0d staging words dropped", $realtime, lane,
+               frame_dwords, dropped);
+      check(dropped >= 1 && int'(dropped) <= unsent,
+            $sformatf("lane %0d: TXQ_DROPS %0d after the link closed inside a frame, expected 1 to %0d", lane,
+                      dropped, unsent));
+      expect_counter(lane_select(lane), REG_TXQ_DROPS, 0, "TXQ_DROPS");
+      expect_counter(TOP, REG_FLUSH_COUNT + 4 * lane, 1, $sformatf("FLUSH_COUNT%0d", lane));
+      expect_counter(lane_select(lane), REG_LINK_LOSSES, 1, "LINK_LOSSES");
+
+      // Written with the link down, sent once it is up again
+      engine_prim(lane, PRIM_OPEN_ACCEPT);
+      engine_frame(lane, 263);
+    endtask
+
+    task automatic test_tx_staging();
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      for (int lane = 0; lane < LANES; lane++) begin
+        clear_counters(lane);
+        tx_flow_behind[lane].delete();
+      end
+
+      // Staging full inside a maximum frame on every lane
+      for (int lane = 0; lane < LANES; lane++) begin
+        engine_frame(lane, 263);
+        fork
+          automatic int flow_lane = lane;
+          flow_inside_next_frame(flow_lane, 80);
+        join_none
+      end
+      wait_quiet(6000.0, "transmit staging filled");
+      check_staging_full("first frame");
+
+      // Each link closed inside a frame, then all brought up again. The frame
+      // written meanwhile fills staging again only if every credit came back.
+      for (int lane = 0; lane < LANES; lane++) begin
+        link_loss_in_frame(lane);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        fork
+          automatic int flow_lane = lane;
+          flow_inside_next_frame(flow_lane, 80);
+        join_none
+      end
+      bring_up(4'b1111);
+      wait_quiet(6000.0, "frames written with the link down");
+      check_staging_full("frame written with the link down");
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(lane_select(lane), REG_TXQ_DROPS, 0, "TXQ_DROPS");
+        expect_counter(lane_select(lane), REG_TX_UNDERRUNS, 0, "TX_UNDERRUNS");
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Receive wire order under back-pressure
     // ---------------------------------------------------------------------------
 
@@ -1892,8 +2021,55 @@ package physalis_sequences_pkg;
       expect_status(0, 1'b1, 3);
     endtask
 
+    // Every domain back in reset and the bench's lane state cleared, so that
+    // the next test of a run starts as from power-up
+    task automatic restart_bench();
+      rx_hold_check = 1'b0;
+      pins_valid    = 1'b0;
+      vif.core_rst_n = 1'b0;
+      vif.ring_rst_n = 1'b0;
+      vif.rx_rst_n   = '0;
+      engine_ready_mode = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        traffic_on[lane] = 1'b0;
+        forget_lane(lane);
+        engine_flow_q[lane].delete();
+        tx_wire_expect[lane].delete();
+        tx_flow_behind[lane].delete();
+        peer_link_up[lane]         = 1'b0;
+        peer_ppm[lane]             = 0.0;
+        peer_squelch_force[lane]   = 1'b0;
+        rx_lossy[lane]             = 1'b0;
+        rx_count_only[lane]        = 1'b0;
+        rx_sync_events_free[lane]  = 1'b0;
+        rx_held_after[lane]        = 1.0e9;
+        engine_tx_hold[lane]       = 1'b0;
+        engine_offer_blind[lane]   = 1'b0;
+        engine_drop_expected[lane] = 1'b0;
+      end
+      no_latency_limits();
+      wait_cycles(40);
+      ring_outstanding = 0;
+      ring_busy        = 1'b0;
+      rx_hold_check    = 1'b1;
+    endtask
+
+    // Tests joined by + run one after the other in one simulation
+    task automatic run_tests(string names);
+      int start = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == "+") begin
+          if (start > 0) restart_bench();
+          $display("%t test %s", $realtime, names.substr(start, i - 1));
+          run_test(names.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endtask
+
     task automatic run_test(string name);
       case (name)
+        "tx_staging":  test_tx_staging();
         "rates":       test_rates();
         "oob":         test_oob();
         "line_errors": test_line_errors();

@@ -460,7 +460,7 @@ module physalis_top_tb;
     check_model_vectors();
 
     sequences = new(bench);
-    sequences.run_test(test_name);
+    sequences.run_tests(test_name);
     finish_bench(test_name);
   end
 

@@ -66,6 +66,8 @@ module protocol_engine_model
           item.prim       = entry.word[31:0];
           item.order      = tx_sequence++;
           item.written_ns = $realtime;
+          item.wire_frame_at_write  = tx_wire_frames[lane];
+          item.wire_dwords_at_write = tx_wire_frame_dwords[lane];
           if (entry.is_frame) begin
             item.start_dword = frame_start[lane];
             item.end_dword   = entry.word[31:0];

@@ -483,6 +483,7 @@ module sas_link_peer
     if (!is_prim) begin
       if (in_frame) begin
         frame_payload.push_back(dword);
+        tx_wire_frame_dwords[LANE] = frame_payload.size();
         if (frame_payload.size() > MAX_FRAME_DWORDS + 1) begin
           line_fault("frame longer than the longest frame");
           in_frame = 1'b0;
@@ -502,6 +503,8 @@ module sas_link_peer
       frame_start_ns    = receive_first_ns;
       receive_scrambler = SCRAMBLER_INIT;
       frame_payload.delete();
+      tx_wire_frames[LANE]++;
+      tx_wire_frame_dwords[LANE] = 0;
       return;
     end
     if (is_frame_end(dword)) begin
@@ -583,6 +586,9 @@ module sas_link_peer
                              LANE, dword, tx_ordered_q[LANE][i].prim));
         break;
       end
+    end
+    if (in_frame && item.wire_frame_at_write == tx_wire_frames[LANE]) begin
+      tx_flow_behind[LANE].push_back(frame_payload.size() - item.wire_dwords_at_write);
     end
     tx_prims_checked[LANE]++;
     transmit_latency(item, receive_first_ns);
