@@ -123,9 +123,9 @@
    "+test=oob",
    "+test=line_errors",
    "+test=ppm",
-   "+test=resets",
+   "+test=resets+rx_credit_reset",
    "+test=ring",
-   "+test=backpressure",
+   "+test=rx_budget+rx_overload",
    "+test=overlap+tx_staging",
    "+test=ordering",
    "+test=rx_order",

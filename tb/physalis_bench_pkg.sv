@@ -348,6 +348,7 @@ package physalis_bench_pkg;
     int          tag;
     int          order;
     bit          required;
+    bit          uncounted;
   } expect_word_t;
 
   // Peer control, one entry per lane
@@ -397,6 +398,7 @@ package physalis_bench_pkg;
   // Dwords for the peer to send
   line_dword_t peer_line_q [LANES][$];
   realtime     tag_sent_ns [int];
+  realtime     tag_taken_ns [int];
   int          next_tag = 1;
 
   // Transmit expectations: what the engine wrote to a lane, checked at the peer
@@ -431,17 +433,23 @@ package physalis_bench_pkg;
   // dword, for those written and sent inside one frame
   int            tx_flow_behind [LANES][$];
 
+  // Receive words recorded as taken, for the runs that account for losses
+  // after the whole run. Bit 71 of a receive word is the loss flag, and the
+  // type is then read from bits 70:68.
+  localparam int RX_LOSS_FLAG = 71;
+
+  bit           rx_record   [LANES] = '{default: 0};
+  logic [71:0]  rx_record_q [LANES][$];
+
   // Receive expectations: what the peer sent, checked on pe_rx
   expect_word_t rx_ordered_q [LANES][$];
   expect_word_t rx_flow_q    [LANES][$];
   int           rx_sequence = 0;
   bit           rx_check_enable    [LANES] = '{default: 0};
   bit           rx_lossy           [LANES] = '{default: 0};
-  bit           rx_count_only      [LANES] = '{default: 0};
   bit           rx_sync_events_free [LANES] = '{default: 0};
   int           rx_sync_lost_seen   [LANES] = '{default: 0};
   int           rx_sync_found_seen  [LANES] = '{default: 0};
-  int           rx_counted         [LANES][logic [71:0]];
   int           rx_words_skipped   [LANES] = '{default: 0};
   int           rx_frame_words     [LANES] = '{default: 0};
   int           rx_eofs_passed     [LANES] = '{default: 0};

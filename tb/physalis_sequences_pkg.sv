@@ -152,6 +152,7 @@ package physalis_sequences_pkg;
       entry.tag          = tag;
       entry.order        = rx_sequence++;
       entry.required     = 1'b0;
+      entry.uncounted    = 1'b0;
       return entry;
     endfunction
 
@@ -1222,140 +1223,6 @@ package physalis_sequences_pkg;
       for (int i = 0; i < count; i++) peer_prim(lane, mix[(i + lane) % 6]);
     endtask
 
-    task automatic test_backpressure();
-      logic [31:0] value;
-      realtime     stop;
-      int          sent [LANES];
-      release_resets();
-      dut_max_rate  = '{3, 3, 3, 3};
-      peer_max_rate = '{3, 3, 3, 3};
-      bring_up(4'b1111);
-      no_latency_limits();
-
-      // The longest low time the specification allows, with bursts of
-      // primitives and short frames on every lane: nothing may be lost
-      engine_ready_mode = 3;
-      engine_ready_low  = PE_RX_READY_LOW_MAX;
-      engine_ready_high = PE_RX_READY_HIGH_MIN;
-      stop = $realtime + 10000.0;
-      while ($realtime < stop) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (peer_line_q[lane].size() < 8) begin
-            prim_burst(lane, 4);
-            peer_frame(lane, int'($urandom_range(2, 12)));
-            for (int i = 0; i < 12; i++) peer_line_q[lane].push_back(line_data(32'h0));
-          end
-        end
-        #(20.0);
-      end
-      wait_quiet(10000.0, "ready low within the limit");
-
-      // Runs of flow-control primitives alone under the same ready pattern,
-      // so that new ones arrive while earlier ones wait in the stores as the
-      // stream drains them. The lane clocks are offset, so that arrivals
-      // sweep every phase of the stream's service.
-      peer_ppm = '{2500.0, -2500.0, 1200.0, -1200.0};
-      stop = $realtime + 6000.0;
-      while ($realtime < stop) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (peer_line_q[lane].size() < 4) begin
-            flow_burst(lane);
-            for (int i = 0; i < 8; i++) peer_line_q[lane].push_back(line_data(32'h0));
-          end
-        end
-        #(20.0);
-      end
-      wait_quiet(10000.0, "flow-control runs with ready low within the limit");
-      peer_ppm = '{default: 0.0};
-      engine_ready_mode = 0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        expect_counter(TOP, REG_RX_DROPPED + 4 * lane, 0, $sformatf("RX_DROPPED%0d", lane));
-      end
-
-      // Far longer: the stores overflow. What arrives is counted by word,
-      // none may arrive more often than it was sent, and the words missing
-      // must equal the lane's RX_DROPPED count.
-      for (int lane = 0; lane < LANES; lane++) begin
-        rx_count_only[lane] = 1'b1;
-        rx_counted[lane].delete();
-        rx_ordered_q[lane].delete();
-        rx_flow_q[lane].delete();
-      end
-      @(negedge vif.core_clk);
-      engine_ready_mode = 1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        prim_burst(lane, 30);
-        sent[lane] = rx_ordered_q[lane].size() + rx_flow_q[lane].size();
-      end
-      wait_cycles(400);
-      engine_ready_mode = 0;
-      wait_cycles(400);
-      for (int lane = 0; lane < LANES; lane++) begin
-        int arrived = 0;
-        int missing;
-        foreach (rx_counted[lane][word]) begin
-          int expected = 0;
-          foreach (rx_ordered_q[lane][i]) expected += int'(rx_ordered_q[lane][i].word == word);
-          foreach (rx_flow_q[lane][i]) expected += int'(rx_flow_q[lane][i].word == word);
-          check(rx_counted[lane][word] <= expected,
-                $sformatf("lane %0d: word %018h arrived %0d times, sent %0d", lane, word, rx_counted[lane][word], expected));
-          arrived += rx_counted[lane][word];
-        end
-        missing = sent[lane] - arrived;
-        ring_read(TOP, REG_RX_DROPPED + 4 * lane, value);
-        check(missing > 0 && int'(value) == missing,
-              $sformatf("lane %0d: RX_DROPPED %0d, words missing at pe_rx %0d", lane, value, missing));
-        rx_ordered_q[lane].delete();
-        rx_flow_q[lane].delete();
-        rx_count_only[lane] = 1'b0;
-      end
-
-      // Ready held low again, with more PRIM words than their share of the
-      // descriptor FIFO and then a frame. The PRIM words beyond it are
-      // dropped, while SOF, the frame words and EOF find room.
-      for (int lane = 0; lane < LANES; lane++) begin
-        rx_count_only[lane] = 1'b1;
-        rx_counted[lane].delete();
-      end
-      @(negedge vif.core_clk);
-      engine_ready_mode = 1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int i = 0; i < 10; i++) peer_prim(lane, (i % 2) ? PRIM_CLOSE : PRIM_DONE);
-        peer_frame(lane, 3);
-        sent[lane] = rx_ordered_q[lane].size();
-      end
-      wait_cycles(300);
-      engine_ready_mode = 0;
-      wait_cycles(300);
-      for (int lane = 0; lane < LANES; lane++) begin
-        int arrived = 0;
-        foreach (rx_ordered_q[lane][i]) begin
-          logic [71:0] word = rx_ordered_q[lane][i].word;
-          int count = rx_counted[lane].exists(word) ? rx_counted[lane][word] : 0;
-          if (word[71:68] != TYPE_PRIM) begin
-            check(count == 1, $sformatf("lane %0d: frame word %018h arrived %0d times behind a run of PRIM words",
-                                        lane, word, count));
-          end
-        end
-        foreach (rx_counted[lane][word]) begin
-          int expected = 0;
-          foreach (rx_ordered_q[lane][i]) expected += int'(rx_ordered_q[lane][i].word == word);
-          check(rx_counted[lane][word] <= expected,
-                $sformatf("lane %0d: word %018h arrived %0d times, sent %0d", lane, word, rx_counted[lane][word], expected));
-          arrived += rx_counted[lane][word];
-        end
-        ring_read(TOP, REG_RX_DROPPED + 4 * lane, value);
-        check(sent[lane] - arrived > 0 && int'(value) == sent[lane] - arrived,
-              $sformatf("lane %0d: RX_DROPPED %0d, words missing at pe_rx %0d", lane, value, sent[lane] - arrived));
-        rx_ordered_q[lane].delete();
-        rx_count_only[lane] = 1'b0;
-      end
-
-      // Back to normal
-      for (int lane = 0; lane < LANES; lane++) lane_traffic(lane, 1, 20);
-      wait_quiet(10000.0, "after the overflow");
-    endtask
-
     task automatic flow_burst(int lane);
       logic [31:0] mix [6];
       mix = '{PRIM_RRDY, PRIM_ACK, PRIM_RRDY, PRIM_RRDY, PRIM_NAK, PRIM_RRDY};
@@ -1742,6 +1609,42 @@ package physalis_sequences_pkg;
       for (int i = int'($urandom_range(0, idle_most)); i > 0; i--) peer_line_q[lane].push_back(line_data(32'h0));
     endtask
 
+    // One wire-order case on every lane at once, with pe_rx_ready low from
+    // the given offset for its longest run: RRDY, DONE and RRDY, or a short
+    // frame with an ACK right after its EOF. The items reach the pins a dword
+    // apart. A case counts as held on a lane when its last two items are
+    // taken at pe_rx less than a dword apart, so that the later one waited
+    // beside the earlier one and could have passed it.
+    int order_cases_held [LANES] = '{default: 0};
+
+    task automatic order_case(bit ack_after_eof, int offset);
+      int tags [LANES][2];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (ack_after_eof) begin
+          peer_frame(lane, 2);
+          peer_prim(lane, PRIM_ACK);
+        end else begin
+          peer_prim(lane, PRIM_RRDY);
+          peer_prim(lane, PRIM_DONE);
+          peer_prim(lane, PRIM_RRDY);
+        end
+        tags[lane] = '{next_tag - 2, next_tag - 1};
+      end
+      wait_cycles(offset);
+      engine_ready_mode = 1;
+      wait_cycles(PE_RX_READY_LOW_MAX);
+      engine_ready_mode = 0;
+      wait_quiet(3000.0, ack_after_eof ? "ACK after EOF with ready low" : "RRDY, DONE, RRDY with ready low");
+      for (int lane = 0; lane < LANES; lane++) begin
+        int dword_cycles = 4 * strobe_cycles(min_rate(lane));
+        if (tag_taken_ns.exists(tags[lane][0]) && tag_taken_ns.exists(tags[lane][1]) &&
+            tag_taken_ns[tags[lane][1]] - tag_taken_ns[tags[lane][0]] < dword_cycles * core_period_ns) begin
+          order_cases_held[lane]++;
+        end
+      end
+      wait_cycles(PE_RX_READY_HIGH_MIN);
+    endtask
+
     task automatic test_rx_order();
       realtime stop;
       int      rate [LANES];
@@ -1750,6 +1653,18 @@ package physalis_sequences_pkg;
       peer_max_rate = '{3, 3, 3, 3};
       bring_up(4'b1111);
       no_latency_limits();
+
+      // The two cases at a sweep of ready phases
+      for (int offset = 0; offset < 64; offset += 8) begin
+        order_case(1'b0, offset);
+        order_case(1'b1, offset);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        $display("lane %0d: %0d of 16 wire-order cases held whole", lane, order_cases_held[lane]);
+        check(order_cases_held[lane] >= 4,
+              $sformatf("lane %0d: only %0d wire-order cases held whole with ready low", lane, order_cases_held[lane]));
+      end
+
       for (int lane = 0; lane < LANES; lane++) begin
         rate[lane]             = min_rate(lane);
         rx_held_after[lane]    = receive_bound(rate[lane]);
@@ -1787,6 +1702,394 @@ package physalis_sequences_pkg;
         expect_counter(TOP, REG_RX_DROPPED + 4 * lane, 0, $sformatf("RX_DROPPED%0d", lane));
         rx_held_after[lane] = 1.0e9;
       end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Receive budget, losses beyond it, and resets while words are held
+    // ---------------------------------------------------------------------------
+
+    // Pin to pe_rx with no other word in the way: the 14-cycle budget with
+    // the 3d + 8 cycles from the pin to the elastic buffer's read (see
+    // receive_bound), without its contention margin
+    function automatic real receive_bound_alone(int rate);
+      return real'(3 * strobe_cycles(rate) + 22);
+    endfunction
+
+    // A burst of primitives, a frame with a flow-control primitive inside,
+    // and idle dwords. With 6 idle dwords or more a lane brings at most one
+    // word in every two dwords, the frame traffic that the budget assumes.
+    task automatic budget_traffic(int lane);
+      int length = int'($urandom_range(1, 24));
+      prim_burst(lane, int'($urandom_range(1, 4)));
+      peer_frame(lane, length, -1, FAULT_NONE, 1'b0, 1'b0, (length > 2) ? PRIM_RRDY : 32'h0,
+                 int'($urandom_range(0, length - 1)));
+      for (int i = int'($urandom_range(6, 12)); i > 0; i--) peer_line_q[lane].push_back(line_data(32'h0));
+    endtask
+
+    task automatic test_rx_budget();
+      realtime stop;
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+
+      // Ready high and each lane alone: every primitive, and every EOF right
+      // behind its frame's last word, within the 14-cycle budget
+      for (int lane = 0; lane < LANES; lane++) begin
+        receive_latency_limit[lane] = receive_bound_alone(3);
+        for (int length = 1; length <= 8; length++) begin
+          peer_frame(lane, length);
+          peer_prim(lane, (length % 2) ? PRIM_ACK : PRIM_DONE);
+          peer_prim(lane, (length % 2) ? PRIM_OPEN_ACCEPT : PRIM_RRDY);
+          for (int i = 0; i < 2; i++) peer_line_q[lane].push_back(line_data(32'h0));
+        end
+        wait_quiet(5000.0, $sformatf("lane %0d alone with ready high", lane), 1 << lane);
+        receive_latency_limit[lane] = 1.0e9;
+      end
+
+      // The budget's edge: its longest low run, each followed by its shortest
+      // high run, with frames and primitives on every lane and the lane
+      // clocks offset so that arrivals sweep the ready pattern
+      engine_ready_mode = 3;
+      engine_ready_low  = PE_RX_READY_LOW_MAX;
+      engine_ready_high = PE_RX_READY_HIGH_MIN;
+      peer_ppm = '{2500.0, -2500.0, 1200.0, -1200.0};
+      stop = $realtime + 8000.0;
+      while ($realtime < stop) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (peer_line_q[lane].size() < 8) budget_traffic(lane);
+        end
+        #(20.0);
+      end
+      wait_quiet(10000.0, "ready at the budget's edge");
+
+      // Runs of flow-control primitives alone under the same pattern, so that
+      // new ones arrive while earlier ones wait in the stores
+      stop = $realtime + 4000.0;
+      while ($realtime < stop) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (peer_line_q[lane].size() < 4) begin
+            flow_burst(lane);
+            for (int i = 0; i < 8; i++) peer_line_q[lane].push_back(line_data(32'h0));
+          end
+        end
+        #(20.0);
+      end
+      wait_quiet(10000.0, "flow-control runs at the budget's edge");
+      engine_ready_mode = 0;
+      peer_ppm = '{default: 0.0};
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(TOP, REG_RX_DROPPED + 4 * lane, 0, $sformatf("RX_DROPPED%0d", lane));
+        expect_counter(lane_select(lane), REG_RXQ_DROPS, 0, "RXQ_DROPS");
+        expect_events(lane, 32'h80, 32'h0, "ready at the budget's edge");
+        check(rx_frames_checked[lane] >= 60,
+              $sformatf("lane %0d: only %0d frames at the budget's edge", lane, rx_frames_checked[lane]));
+      end
+    endtask
+
+    // Primitives rotating through eight different dwords, so that a lost
+    // primitive is seldom confused with another of its kind, around one
+    // frame. One frame in flight keeps to the receive credit rule however
+    // long pe_rx_ready stays low.
+    int overload_step [LANES] = '{default: 0};
+
+    task automatic overload_traffic(int lane, int leading, int length, int trailing);
+      logic [31:0] mix [8];
+      mix = '{PRIM_OPEN_ACCEPT, PRIM_RRDY, PRIM_DONE, PRIM_ACK, PRIM_CLOSE, PRIM_NAK, PRIM_BREAK, PRIM_CREDIT_BLOCKED};
+      for (int i = 0; i < leading + trailing; i++) begin
+        if (i == leading && length > 0) peer_frame(lane, length);
+        peer_prim(lane, mix[overload_step[lane] % 8]);
+        overload_step[lane]++;
+      end
+    endtask
+
+    task automatic start_recording(int mask);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!mask[lane]) continue;
+        rx_record[lane] = 1'b1;
+        rx_record_q[lane].delete();
+        rx_ordered_q[lane].delete();
+        rx_flow_q[lane].delete();
+      end
+    endtask
+
+    function automatic bit frame_word(logic [71:0] word);
+      return word[71:68] == TYPE_FRAME || word[71:68] == TYPE_FRAME_ONE;
+    endfunction
+
+    // A taken word matches a sent one. An EOF keeps its dword, and its status
+    // is checked with its frame.
+    function automatic bit same_word(logic [71:0] sent, logic [71:0] taken);
+      if (sent[71:68] == TYPE_EOF) return taken[71:68] == TYPE_EOF && taken[31:0] == sent[31:0];
+      return taken == sent;
+    endfunction
+
+    // Every word taken at pe_rx while the lane was recorded is matched to a
+    // word sent: wire items in wire order among wire items, frame words in
+    // order among frame words. Then, for each word sent:
+    //   - an EVENT is never lost,
+    //   - a kept word carries the loss flag exactly when a SOF, EOF or
+    //     primitive was lost in staging since the lane's previous kept word,
+    //   - a kept EOF has status bit 2 exactly when its frame lost its SOF or
+    //     a frame word, and the other status bits as sent,
+    //   - the words lost, other than those marked uncounted, equal the lane's
+    //     RX_DROPPED and RXQ_DROPS together, and EVENTS bit 7 is set exactly
+    //     when RXQ_DROPS counted.
+    // Losses in the top's stores carry no flag, so the flag rule is exact
+    // only while RX_DROPPED is 0. Sync events are counted apart.
+    task automatic account_losses(int lane, string what, int sync_events = 0);
+      expect_word_t sent [$];
+      bit           kept [$];
+      bit           flagged [$];
+      logic [71:0]  taken [$];
+      int           wire_next  = 0;
+      int           frame_next = 0;
+      int           lost = 0;
+      int           sync_seen = 0;
+      int           flags_seen = 0;
+      bit           lost_since_kept = 1'b0;
+      bit           frame_damaged = 1'b0;
+      logic [31:0]  store_drops;
+      logic [31:0]  staging_drops;
+      logic [31:0]  events;
+      string        where = $sformatf("lane %0d %s", lane, what);
+
+      rx_record[lane] = 1'b0;
+      foreach (rx_ordered_q[lane][i]) sent.push_back(rx_ordered_q[lane][i]);
+      foreach (rx_flow_q[lane][i]) sent.push_back(rx_flow_q[lane][i]);
+      sent.sort() with (item.order);
+      foreach (sent[i]) begin
+        kept.push_back(1'b0);
+        flagged.push_back(1'b0);
+        taken.push_back('0);
+      end
+
+      // Match, a flagged word to the first candidate with a SOF, EOF or
+      // primitive skipped before it where there is one
+      foreach (rx_record_q[lane][d]) begin
+        logic [71:0] word = rx_record_q[lane][d];
+        bit          flag = word[RX_LOSS_FLAG];
+        bit          framed;
+        int          from;
+        int          found = -1;
+        bit          skipped = 1'b0;
+        word[RX_LOSS_FLAG] = 1'b0;
+        framed = frame_word(word);
+        if (word[71:68] == TYPE_EVENT && (word[67:64] == EVENT_SYNC_LOST || word[67:64] == EVENT_SYNC_FOUND)) begin
+          sync_seen++;
+          continue;
+        end
+        flags_seen += int'(flag);
+        from = framed ? frame_next : wire_next;
+        for (int j = from; j < sent.size(); j++) begin
+          if (frame_word(sent[j].word) != framed) continue;
+          if (same_word(sent[j].word, word)) begin
+            if (found < 0) found = j;
+            if (!flag || skipped) begin
+              found = j;
+              break;
+            end
+          end
+          if (!framed && !sent[j].uncounted) skipped = 1'b1;
+        end
+        if (found < 0) begin
+          fail_check($sformatf("%s: word %018h taken at pe_rx was not sent, or not in wire order", where,
+                               rx_record_q[lane][d]));
+          continue;
+        end
+        kept[found]    = 1'b1;
+        flagged[found] = flag;
+        taken[found]   = word;
+        if (framed) frame_next = found + 1;
+        else        wire_next  = found + 1;
+      end
+      rx_record_q[lane].delete();
+
+      ring_read(TOP, REG_RX_DROPPED + 4 * lane, store_drops);
+      ring_read(lane_select(lane), REG_RXQ_DROPS, staging_drops);
+      ring_read(lane_select(lane), REG_EVENTS, events);
+      ring_write(lane_select(lane), REG_EVENTS, 32'h80);
+
+      foreach (sent[j]) begin
+        logic [71:0] word = sent[j].word;
+        bit          framed = frame_word(word);
+        if (word[71:68] == TYPE_SOF) frame_damaged = !kept[j];
+        if (framed && !kept[j]) frame_damaged = 1'b1;
+        if (!kept[j]) begin
+          check(word[71:68] != TYPE_EVENT, $sformatf("%s: EVENT %018h lost", where, word));
+          check(!sent[j].required, $sformatf("%s: word %018h lost", where, word));
+          if (!sent[j].uncounted) begin
+            lost++;
+            if (!framed) lost_since_kept = 1'b1;
+          end
+          continue;
+        end
+        if (store_drops == 0) begin
+          check(flagged[j] == lost_since_kept,
+                $sformatf("%s: word %018h taken with loss flag %0d, expected %0d", where, word, flagged[j],
+                          lost_since_kept));
+        end else begin
+          check(!flagged[j] || (lost_since_kept && staging_drops != 0),
+                $sformatf("%s: word %018h taken with the loss flag, no staging loss before it", where, word));
+        end
+        lost_since_kept = 1'b0;
+        if (word[71:68] == TYPE_EOF) begin
+          logic [3:0] status = word[67:64] | (frame_damaged ? 4'b0100 : 4'b0000);
+          check(taken[j][67:64] == status,
+                $sformatf("%s: EOF status %0h for a frame %s, expected %0h", where, taken[j][67:64],
+                          frame_damaged ? "that lost words" : "kept whole", status));
+          frame_damaged = 1'b0;
+        end
+      end
+
+      $display("%t %s: %0d words sent, %0d lost, RX_DROPPED %0d, RXQ_DROPS %0d, %0d loss flags", $realtime, where,
+               sent.size(), lost, store_drops, staging_drops, flags_seen);
+      check(lost == int'(store_drops + staging_drops),
+            $sformatf("%s: %0d words lost, RX_DROPPED %0d and RXQ_DROPS %0d", where, lost, store_drops, staging_drops));
+      check(events[7] == (staging_drops != 0),
+            $sformatf("%s: EVENTS %08h with RXQ_DROPS %0d", where, events, staging_drops));
+      check(sync_seen == sync_events, $sformatf("%s: %0d sync events, expected %0d", where, sync_seen, sync_events));
+      rx_ordered_q[lane].delete();
+      rx_flow_q[lane].delete();
+      overload_lost[lane] += lost;
+    endtask
+
+    int overload_lost [LANES] = '{default: 0};
+
+    task automatic test_rx_overload();
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+
+      // Ready held low far beyond its longest run, with primitives and
+      // frames arriving on every lane
+      start_recording(4'b1111);
+      @(negedge vif.core_clk);
+      engine_ready_mode = 1;
+      for (int lane = 0; lane < LANES; lane++) overload_traffic(lane, 16, 80, 24);
+      wait_cycles(500);
+      engine_ready_mode = 0;
+      wait_cycles(500);
+      for (int lane = 0; lane < LANES; lane++) account_losses(lane, "ready low for 500 cycles");
+
+      // Short high runs between low runs of the longest length: no low run
+      // is too long, but the windows are. Primitives only, the rate that
+      // the stream cannot drain.
+      start_recording(4'b1111);
+      engine_ready_mode = 3;
+      engine_ready_low  = PE_RX_READY_LOW_MAX;
+      engine_ready_high = 4;
+      for (int lane = 0; lane < LANES; lane++) overload_traffic(lane, 60, 31, 60);
+      wait_cycles(600);
+      engine_ready_mode = 0;
+      wait_cycles(500);
+      for (int lane = 0; lane < LANES; lane++) begin
+        account_losses(lane, "ready low 16 in every 20 cycles");
+        check(overload_lost[lane] > 0, $sformatf("lane %0d: nothing lost beyond the budget", lane));
+      end
+
+      // Back to normal
+      for (int lane = 0; lane < LANES; lane++) lane_traffic(lane, 1, 20);
+      wait_quiet(10000.0, "after the overload");
+    endtask
+
+    // Words held while the lane's credit is withheld: pe_rx_ready low, and
+    // more primitives and frames than the lane's stores hold
+    task automatic hold_words(int mask);
+      start_recording(mask);
+      @(negedge vif.core_clk);
+      engine_ready_mode = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mask[lane]) overload_traffic(lane, 16, 40, 8);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mask[lane]) wait_lane_sent(lane, 3000.0);
+      end
+      wait_cycles(60);
+    endtask
+
+    // Lane reset while the lane's words are held. The words held are kept or
+    // counted. Primitives sent from the first rx_clk cycle after the release
+    // may be lost until dword sync is back, uncounted, and those after it
+    // must all arrive.
+    task automatic credit_lane_reset(int lane);
+      logic [31:0] status;
+      logic [31:0] first [3];
+      realtime     deadline;
+      $display("%t lane %0d reset with its words held", $realtime, lane);
+      hold_words(1 << lane);
+      @(negedge vif.rx_clk[lane]);
+      vif.rx_rst_n[lane] = 1'b0;
+      peer_line_q[lane].delete();
+      ring_read(lane_select(lane), REG_STATUS, status);
+      check(status[9] == 1'b1, $sformatf("lane %0d: STATUS %08h does not show the receive reset", lane, status));
+      repeat (20) @(negedge vif.rx_clk[lane]);
+
+      first = '{PRIM_DONE, PRIM_CLOSE, PRIM_BREAK};
+      vif.rx_rst_n[lane] = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        peer_prim(lane, first[i]);
+        rx_ordered_q[lane][rx_ordered_q[lane].size() - 1].uncounted = 1'b1;
+      end
+      peer_aligns(lane, 6);
+      wait_lane_sent(lane, 3000.0);
+      wait_cycles(40);
+      engine_ready_mode = 0;
+      peer_prim(lane, PRIM_OPEN_ACCEPT);
+      peer_prim(lane, PRIM_ACK);
+      peer_frame(lane, 5);
+      rx_ordered_q[lane][rx_ordered_q[lane].size() - 1].required = 1'b1;
+      wait_lane_sent(lane, 3000.0);
+      wait_cycles(400);
+      account_losses(lane, "reset with words held", 2);
+    endtask
+
+    task automatic test_rx_credit_reset();
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      no_latency_limits();
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+
+      // Each lane's receive reset alone
+      for (int lane = 0; lane < LANES; lane++) credit_lane_reset(lane);
+
+      // Every link disabled while its words are held. The link-down EVENT
+      // follows the words held. Once the links are up again, a primitive
+      // sent in the first dword of each link must arrive.
+      hold_words(4'b1111);
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_event(lane, EVENT_LINK_DOWN);
+        rx_ordered_q[lane][rx_ordered_q[lane].size() - 1].required = 1'b1;
+        ring_write(lane_select(lane), REG_CONTROL, 32'h8);
+        peer_mode[lane]    = PEER_SILENT;
+        peer_link_up[lane] = 1'b0;
+      end
+      wait_cycles(100);
+      engine_ready_mode = 0;
+      wait_cycles(400);
+      for (int lane = 0; lane < LANES; lane++) begin
+        account_losses(lane, "link disabled with words held");
+        expect_counter(lane_select(lane), REG_LINK_LOSSES, 1, "LINK_LOSSES");
+      end
+      fork
+        bring_up(4'b1111);
+        for (int lane = 0; lane < LANES; lane++) begin
+          fork
+            automatic int first_lane = lane;
+            begin
+              wait (peer_link_up[first_lane]);
+              peer_prim(first_lane, PRIM_OPEN_ACCEPT);
+              peer_prim(first_lane, PRIM_RRDY);
+            end
+          join_none
+        end
+      join
+      wait_quiet(5000.0, "first primitives after the links came up");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2040,7 +2343,8 @@ package physalis_sequences_pkg;
         peer_ppm[lane]             = 0.0;
         peer_squelch_force[lane]   = 1'b0;
         rx_lossy[lane]             = 1'b0;
-        rx_count_only[lane]        = 1'b0;
+        rx_record[lane]            = 1'b0;
+        rx_record_q[lane].delete();
         rx_sync_events_free[lane]  = 1'b0;
         rx_held_after[lane]        = 1.0e9;
         engine_tx_hold[lane]       = 1'b0;
@@ -2070,13 +2374,15 @@ package physalis_sequences_pkg;
     task automatic run_test(string name);
       case (name)
         "tx_staging":  test_tx_staging();
+        "rx_budget":   test_rx_budget();
+        "rx_overload": test_rx_overload();
+        "rx_credit_reset": test_rx_credit_reset();
         "rates":       test_rates();
         "oob":         test_oob();
         "line_errors": test_line_errors();
         "ppm":         test_ppm();
         "resets":      test_resets();
         "ring":        test_ring();
-        "backpressure": test_backpressure();
         "overlap":     test_overlap();
         "ordering":    test_ordering();
         "rx_order":    test_rx_order();

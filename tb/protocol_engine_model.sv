@@ -142,6 +142,7 @@ module protocol_engine_model
     if (tag == 0 || !tag_sent_ns.exists(tag)) begin
       return;
     end
+    tag_taken_ns[tag] = $realtime;
     cycles = ($realtime - tag_sent_ns[tag]) / core_period_ns;
     if (cycles > receive_latency_worst[lane]) begin
       receive_latency_worst[lane] = cycles;
@@ -267,6 +268,10 @@ module protocol_engine_model
     if (!rx_check_enable[lane]) begin
       return;
     end
+    if (rx_record[lane]) begin
+      rx_record_q[lane].push_back(word);
+      return;
+    end
     // Around a lane reset the sync events may come anywhere between the
     // words, so they are counted apart
     if (kind == TYPE_EVENT && rx_sync_events_free[lane] &&
@@ -275,12 +280,6 @@ module protocol_engine_model
       else rx_sync_found_seen[lane]++;
       return;
     end
-    if (rx_count_only[lane]) begin
-      if (rx_counted[lane].exists(word)) rx_counted[lane][word]++;
-      else rx_counted[lane][word] = 1;
-      return;
-    end
-
     if (kind == TYPE_PRIM_FLOW) begin
       receive_flow(lane, word);
       return;
