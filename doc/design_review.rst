@@ -226,10 +226,10 @@ The findings of both reviews, their fixes and their covers are listed below.
        and three words arrive to no room, lost uncounted. With one credit in
        the loop, a frame's last word and its EOF put the EOF at 15 cycles.
      - Serious
-     - The top grants a credit only while the descriptor FIFO and the open
-       RRDY count keep a place for every credit out, from a pool of 8 that
-       covers the round trip of 5 cycles (Specification, sections 3.2 and
-       3.5).
+     - The top grants a credit only while the descriptor FIFO and the
+       flow-control FIFO keep a place for every credit out, from a pool of 8
+       that covers the round trip of 5 cycles (Specification, sections 3.2
+       and 3.5).
      - ``test=rates``, latency of every received primitive, EOF included;
        ``test=rx_credit_reset``; ``test=rx_budget``, nothing lost with the
        stores filled and drained on all lanes
@@ -238,13 +238,16 @@ The findings of both reviews, their fixes and their covers are listed below.
        single RRDY count sends both RRDYs ahead of DONE. An ACK after an EOF
        cannot both pass frame data and never pass an earlier primitive.
      - Serious
-     - Flow-control primitives wait in groups between PRIM and EVENT words.
-       Each PRIM or EVENT stored closes the open group with its RRDY count,
-       CREDIT_BLOCKED flag and ACK and NAK position, and that group leaves
-       ahead of it. Flow-control primitives may pass SOF, EOF and frame words
-       (Specification, section 6.1).
+     - The tagged flow-control FIFO of S1 keeps each run of RRDYs in an
+       entry of its own behind the ordered items before it, so RRDY, DONE
+       and RRDY leave in wire order. Flow-control primitives pass frame
+       words only, so an ACK after an EOF leaves after that EOF. That order
+       lies inside the plan's, which would also let the ACK pass the EOF
+       (Specification, sections 3.5 and 6.1). With ``pe_rx_ready`` high and
+       the buffer empty the EOF takes the bypass, so the ACK keeps the
+       14-cycle budget.
      - ``test=rx_order``: RRDY, DONE, RRDY and ACK after EOF with
-       ``pe_rx_ready`` low, order of section 6.1 checked in every run
+       ``pe_rx_ready`` low, wire order checked in every run
    * - B3
      - With the store full and 16 words of a DATA frame in staging, the 17th
        word is dropped after the CRC check, and the engine takes a 1,044-byte

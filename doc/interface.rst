@@ -286,9 +286,7 @@ Words are counted as the partition sends them, one for each SOF, EOF, FRAME,
 FRAME_ONE, PRIM_FLOW, PRIM and EVENT word. Within the budget and the limits,
 no word is lost: every word reaches ``pe_rx`` in the order of the
 Specification, section 6.1, RXQ_DROPS and RX_DROPPED stay 0, EVENTS bit 7
-stays 0, and no word carries the loss flag. CREDIT_BLOCKED words that wait in
-the top together leave as one (Specification, section 6.1), which is not a
-loss.
+stays 0, and no word carries the loss flag.
 
 Beyond the budget the top drops nothing. It withholds a lane's credit while
 its stores have no place for another word (section 5.3), and the lane's later
@@ -312,14 +310,9 @@ frames                          of its lane waiting is dropped.
 ==============================  ================================================
 
 Every word that arrives with the loss flag leaves ``pe_rx`` with
-``pe_rx_type[3]`` set, FRAME words that wait in the receive buffer included,
-with one exception. The top keeps the flow-control primitives of a lane in
-groups, a group being the PRIM_FLOW words that arrive between two PRIM or
-EVENT words of the lane (Specification, section 6.1), and keeps RRDY and
-CREDIT_BLOCKED as counts. The loss flag of a PRIM_FLOW word that waits in the
-top therefore leaves on the first PRIM_FLOW word of its group that leaves
-after it arrived, or on the PRIM or EVENT word that closes the group if that
-word leaves first.
+``pe_rx_type[3]`` set, and no other word does. This holds for FRAME words that
+wait in the receive buffer too. A word that the top drops, as in the table
+above, takes its loss flag with it.
 
 5.3 Staging protocol
 --------------------
@@ -576,9 +569,9 @@ Transmit frame buffer port: a line-side     The read wins. Reads never come in t
 read and a write from ``pe_tx``             waits at most one cycle in the lane's two-word intake.
 Receive stream: words of several lanes      Round robin among the lanes, every word other than FRAME and
                                             FRAME_ONE before frame words. The order between lanes is free.
-Receive stream: a lane's primitive and      FRAME, FRAME_ONE, SOF, EOF, PRIM and EVENT words leave in wire order.
-its frame words                             A PRIM_FLOW word may pass frame words, SOF and EOF, never an earlier
-                                            PRIM or EVENT, as the Specification, section 6.1, states.
+Receive stream: a lane's primitive and      SOF, EOF, PRIM, EVENT and PRIM_FLOW words leave in wire order. A
+its frame words                             PRIM_FLOW word may pass frame words in the buffer. Every other word,
+                                            frame words included, leaves after all words that arrived before it.
 Transmit staging: a PRIM_FLOW word and the  The PRIM_FLOW word may go between two frame words of a frame that
 next frame word of the same lane            is being sent. A PRIM word waits for the frame to end.
 Partition staging: a receive word and an    The word goes first, the event in the next free cycle.

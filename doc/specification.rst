@@ -86,10 +86,9 @@ Receive words are sent to the top only after the partition has reported link
 up. The top takes a lane's words against credit, which it grants only while
 the lane's stores keep a place for every word in flight (section 3.5). Frame
 words go to the lane's receive frame buffer, SOF, EOF, PRIM and EVENT words to
-its descriptor FIFO, and flow-control primitives to counts and a FIFO kept in
-groups between PRIM and EVENT words. While ``pe_rx_ready`` stays low and the
-descriptor FIFO fills, the lane's later words wait in the partition's staging
-FIFO. When the buffer and the descriptor FIFO are empty and the stream has
+its descriptor FIFO, and flow-control primitives to its flow-control FIFO.
+While ``pe_rx_ready`` stays low and those FIFOs fill, the lane's later words
+wait in the partition's staging FIFO. When the buffer and the descriptor FIFO are empty and the stream has
 room, words pass the SRAM through a bypass register, so that received
 primitives, EOF included, meet the 14-cycle budget. Receive frames are
 forwarded cut-through, with their status in the EOF word. The stream merges
@@ -324,13 +323,13 @@ figures come from the places that a lane's words can take while the stream
 stands, and from the stream capacity left over for recovery.
 
 While ``pe_rx_ready`` is low, frame words go to the receive buffer, whose room
-the credit rule of section 3.3 guarantees, and flow-control primitives go to
-stores that do not fill within the engine's obligations (section 3.5). Every
-other word takes a place: the lane's spine register (1), the descriptor FIFO
-(8, credits in flight included), and, once the top withholds credit, the
-partition's receive staging FIFO (15 of its 16 places, the last being kept for
-an EOF). Once credit stops, frame words also wait in staging, so the 24 places
-are counted against every word that the lane delivers. The highest rate of
+the credit rule of section 3.3 guarantees. Every other word takes a place: the
+lane's spine register (1), the descriptor FIFO or the flow-control FIFO (8
+each, credits in flight included, a run of RRDYs taking one), and, once the
+top withholds credit because either FIFO is full, the partition's receive
+staging FIFO (15 of its 16 places, the last being kept for an EOF). Once
+credit stops, frame words also wait in staging, so at least 24 places are
+counted against every word that the lane delivers. The highest rate of
 connection primitives assumed is that of the line, one per dword, which is
 also the most words that a lane delivers. In 64 cycles at 12 Gb/s a lane
 delivers at most 17 dwords, and a FRAME_ONE word with the EOF behind it, or an
@@ -361,55 +360,55 @@ credit rule or the limit of 4 unacknowledged frames (section 3.5).
 The receive buffer holds frame words only. The other words of a lane wait in
 the stores listed below.
 
-==========================  =======  =============================================
-Store                       Entries  Holds
-==========================  =======  =============================================
-Descriptor FIFO             8        SOF, EOF with its status, PRIM, EVENT, and a
-                                     mark for a frame word that arrived with the
-                                     loss flag, each with the buffer position it
-                                     follows, the odd-dword flag of the frame
-                                     before it and its loss flag
-Open group                  1        RRDY count (up to 63), CREDIT_BLOCKED flag
-                                     and loss flag of the flow-control primitives
-                                     since the last PRIM or EVENT
-Closed groups               8        the open group as it stood when a PRIM or
-                                     EVENT was stored, with the position of the
-                                     ACK and NAK FIFO at that moment
-ACK and NAK FIFO            4        ACK, NAK and other flow-control dwords, in
-                                     order
-==========================  =======  =============================================
+=====================  =======  ==================================================
+Store                  Entries  Holds
+=====================  =======  ==================================================
+Descriptor FIFO        8        SOF, EOF with its status, PRIM, EVENT, and a mark
+                                for a frame word that arrived with the loss flag,
+                                each with the buffer position it follows, the
+                                odd-dword flag of the frame before it and its loss
+                                flag
+Flow-control FIFO      8        RRDY (a run of up to 63 in one entry),
+                                CREDIT_BLOCKED, ACK and NAK, each with its loss
+                                flag and a tag
+ACK and NAK FIFO       4        the dwords of ACK, NAK and the other flow-control
+                                variants, in order
+=====================  =======  ==================================================
 
 A descriptor leaves when the buffer's read pointer reaches its position. A
 loss mark leaves without a word and sets the loss flag of the frame word read
-next, which is its own. The oldest closed group leaves ahead of the PRIM or
-EVENT that closed it: its ACK and NAK words, then its RRDYs one by one, then
-one CREDIT_BLOCKED. With no closed group, the open group leaves as it fills.
-Flow-control words have the first turn of the lane's spine register, so a
-group also leaves ahead of any SOF, EOF or frame word behind it, and an
-arriving flow-control word that finds nothing of its kind waiting goes
-straight to the spine. This gives the order of section 6.1. A group's loss
-flag leaves on its first flow-control word, or on the PRIM or EVENT that
-closes it when none is left.
+next, which is its own. Each flow-control entry is tagged with the number of
+descriptors stored before it. The head entry leaves as soon as that many have
+left, ahead of any frame word still in the buffer, and no later descriptor
+leaves before it. An RRDY is added to the last entry when that entry holds
+RRDYs with the same tag, fewer than 63 of them and no loss flag, and is not
+leaving in the same cycle. Otherwise it takes a new entry, so a run of RRDYs
+with no ordered item or other flow-control primitive between them takes one
+entry and loses no credit, and a flagged RRDY keeps its flag on its own word.
+CREDIT_BLOCKED, ACK and NAK take an entry each. This gives the order of
+section 6.1.
 
 The top counts the credits that it has granted and whose words have not yet
-reached its input flop (``outstanding``, 8 after core reset). It grants
-another only while
+reached its input flop (8 after core reset). It grants another only while
 
-    descriptor entries in use + outstanding < 8 and
-    open RRDY count + outstanding < 63,
+    descriptor entries in use + credits out < 8 and
+    flow-control entries in use + credits out < 8,
 
-so every word in flight finds its places. Since every closed group belongs
-to a PRIM or EVENT in the descriptor FIFO, the closed groups cannot overflow
-either. With an empty descriptor FIFO the whole pool of 8 can be out, which
-covers the round trip of 5 cycles (section 3.2). The ACK and NAK FIFO is
-bounded by the engine's limit of 4 unacknowledged frames per lane. An ACK or
-NAK beyond it is dropped and counted in RX_DROPPED, and so is a frame word
-that finds the buffer full, which only a breach of the credit rule of section
-3.3 can cause. That frame's EOF then leaves with status bit 2 set.
+so every word in flight finds a place in either FIFO. With both FIFOs empty
+the whole pool of 8 can be out, which covers the round trip of 5 cycles
+(section 3.2). The ACK and NAK FIFO is bounded by the engine's limit of 4
+unacknowledged frames per lane. An ACK or NAK beyond it is dropped and counted
+in RX_DROPPED, and so is a frame word that finds the buffer full, which only a
+breach of the credit rule of section 3.3 can cause. That frame's EOF then
+leaves with status bit 2 set.
 
-The groups sit in a FIFO of their own, not in the descriptor entries, so that
-flow-control primitives wait only for PRIM and EVENT words and may pass SOF,
-EOF and frame words, whose latency depends on the buffer.
+The plan describes these stores as an RRDY count, a CREDIT_BLOCKED flag, an
+ACK and NAK FIFO and a connection-primitive FIFO whose entries save the count,
+flag and ACK position at their write. The tagged FIFO keeps the same bounds
+(no store overflows within the engine's obligations, and credit stops when a
+store is full) and an order inside the plan's (flow-control primitives pass
+frame words, never an earlier PRIM), with wire order kept also against SOF,
+EOF and other flow-control primitives (section 6.1).
 
 The transmit buffer holds a frame's SOF, data and EOF words, 134 words for a
 maximum frame, and each PRIM in one word. Its descriptor FIFO of 8 entries
@@ -469,39 +468,42 @@ instances of a unit added up.
 ===============================  =========  ======  =====  ============
 Unit                             Instances  Cells   Flops  Share, cells
 ===============================  =========  ======  =====  ============
-``physalis_rx_lane``             4          12,607  3,336  52.7%
-``physalis_tx_lane``             4          7,954   2,368  33.2%
-``physalis_top_registers``       1          1,295   230    5.4%
-``physalis_rx_merge``            1          1,233   235    5.2%
-``physalis_ring_master``         1          462     168    1.9%
-``physalis_tx_input``            1          316     146    1.3%
-Resets, clock muxes, glue        7          63      18     0.3%
-Total                                       23,930  6,501  100%
+``physalis_rx_lane``             4          14,175  3,336  55.5%
+``physalis_tx_lane``             4          7,999   2,368  31.3%
+``physalis_top_registers``       1          1,299   230    5.1%
+``physalis_rx_merge``            1          1,233   235    4.8%
+``physalis_ring_master``         1          462     168    1.8%
+``physalis_tx_input``            1          316     146    1.2%
+Resets, clock muxes, glue        7          63      18     0.2%
+Total                                       25,547  6,501  100%
 ===============================  =========  ======  =====  ============
 
 The receive lanes hold more than half of the cells. Each has 834 flops, most
 of them in the descriptor FIFO of 8 entries of 50 bits (400, the ordered
 item's dword, type, status, buffer position, odd-dword flag and loss flag),
-the ACK and NAK dword FIFO of 4 entries (128), the closed groups of 8 entries
-of 11 bits (88), and the registered 72-bit input and spine words with their
-valids (147), the rest in pointers, the open group and the credit count.
-About 2,300 further cells per lane are the 8-to-1 selects of the descriptor
-and group heads, the compare of each item's position with the read pointer,
-the 4-to-1 select of the 72-bit spine word and the buffers that these wide
-selects need. The descriptor FIFO is needed because the SRAM words cannot hold
-a frame's delimiters, status and primitives, the groups and the dword FIFO
-because received primitives keep the order of section 6.1, and the registered
-words because every partition port is registered on both sides and the spine
-is pipelined.
+the ACK and NAK dword FIFO of 4 entries (128), the flow-control FIFO of 8
+entries of 13 bits (104), and the registered 72-bit input and spine words with
+their valids (147), the rest in pointers, flags and the credit count. About
+2,700 further cells per lane are the 8-to-1 selects of the descriptor and
+flow-control heads, the compare of each item's position with the read pointer
+and of each entry's tag, the 4-to-1 select of the 72-bit spine word and the
+buffers that these wide selects need. The descriptor FIFO is needed because
+the SRAM words cannot hold a frame's delimiters, status and primitives, the
+flow-control and dword FIFOs because received primitives keep their wire
+order (section 6.1), and the registered words because every partition port is
+registered on both sides and the spine is pipelined.
 
-The same synthesis of the top with the tagged flow-control FIFO that the
-credit flow replaced gave 13,431 cells and 3,240 flops for the four receive
-lanes. The new stores cost 24 flops more per lane (the loss flags, the group
-snapshots and the credit count, against the tagged FIFO's 96 flops), and the
-lanes come out 824 cells smaller, because a group needs no per-entry tag
-compare and no merge of RRDYs into a FIFO entry. The transmit lanes, which
-did not change, differ by 127 cells between the two runs, which gives the
-scatter of such a comparison.
+The credit flow added 24 flops and about 190 cells to each receive lane
+against the design that returned every credit at once (13,431 cells for the
+four lanes in the same synthesis): the loss flags of the descriptor and
+flow-control entries, the loss mark, the credit count and its compares. The
+grouped stores that the plan describes (section 3.5) were also built and
+synthesized, at 12,607 cells for the four lanes, because a group needs no
+per-entry tag compare. They were not kept because they reorder flow-control
+primitives against SOF, EOF and each other, which the review's cover of the
+receive order checks against wire order. The transmit lanes, which did not
+change, differ by up to 127 cells between such runs, which gives the scatter
+of these comparisons.
 
 The transmit lanes hold a third. Each has 592 flops, mostly the two-word
 intake (136), the flow-control FIFO of 4 entries of 36 bits (144), the capture
@@ -667,8 +669,9 @@ The sequencer is a subset of the SAS-3 phy layer:
 Flow-control primitives (RRDY, ACK, NAK, CREDIT_BLOCKED) may pass frame data,
 because the protocol engine's credit and ACK timers depend on their latency.
 They never pass an earlier primitive of the same lane that is kept in order
-(type PRIM). Frames, PRIM words and EVENT words keep their wire order among
-themselves. Words of different lanes have no order. In detail:
+(type PRIM), nor an earlier flow-control primitive. Frames, PRIM words and
+EVENT words keep their wire order among themselves. Words of different lanes
+have no order. In detail:
 
 * Transmit. A PRIM_FLOW word may pass data words and whole frames that wait in
   the transmit buffer, and may go out between two data words of a frame. The
@@ -676,25 +679,26 @@ themselves. Words of different lanes have no order. In detail:
   engine wrote them. A PRIM_FLOW word written after a PRIM therefore waits
   until that PRIM has been sent, and a PRIM never passes a PRIM_FLOW word
   written before it.
-* Receive. The FRAME, FRAME_ONE, SOF, EOF, PRIM and EVENT words of a lane
-  reach ``pe_rx`` in wire order. The PRIM_FLOW words that arrive between two
-  PRIM or EVENT words of a lane form a group. A group leaves after the PRIM or
-  EVENT word in front of it and before the one behind it, and no SOF or EOF
-  word passes an earlier PRIM_FLOW word. A PRIM_FLOW word may pass frame
-  words, SOF and EOF words that arrived before it. Within a group, ACK and NAK
-  words keep their order, and RRDY and CREDIT_BLOCKED words may leave before
-  or after them. Every RRDY word of a group leaves. CREDIT_BLOCKED words of a
-  group that wait in the top at the same time leave as one, so a group with
-  CREDIT_BLOCKED words delivers at least one and at most as many.
+* Receive. The SOF, EOF, PRIM, EVENT and PRIM_FLOW words of a lane reach
+  ``pe_rx`` in wire order. A flow-control primitive therefore waits for every
+  ordered item (SOF, EOF, PRIM, EVENT) that arrived before it, and an ordered
+  item waits for every flow-control primitive that arrived before it. A
+  flow-control primitive may pass the frame words (FRAME and FRAME_ONE) that
+  wait in the receive buffer. No other word passes an earlier one.
+
+The receive order is stricter than the plan requires, which lets a
+flow-control primitive pass SOF and EOF words too. Keeping wire order among
+all primitives and delimiters gives the engine one order to check, and it
+costs latency only under contention: with the buffer empty and the stream
+ready, an EOF and the ACK behind it both take the bypass and meet the 14-cycle
+budget.
 
 For example, an OPEN_ACCEPT followed by an RRDY reaches the wire, and the
 ``pe_rx`` stream, in that order, even at 1.5 Gb/s where both wait a whole
 dword, so a connection never starts with credit that the peer has not seen.
-With ``pe_rx_ready`` low, an RRDY, a DONE and an RRDY of one lane reach
-``pe_rx`` in that order, because the second RRDY is in the group behind the
-DONE. An ACK received after an EOF may reach ``pe_rx`` ahead of that EOF and
-of the frame words in front of it, so the engine's ACK timer is not held by a
-frame that waits in the receive buffer.
+In the same way, an RRDY received ahead of a DONE reaches ``pe_rx`` ahead of
+it, and an RRDY received after the DONE reaches it after the DONE, even while
+``pe_rx_ready`` is low and frame words of the lane wait in the receive buffer.
 
 6.2 Link loss
 -------------
@@ -1040,11 +1044,9 @@ Commit        Change                                                      Reason
 at merge      "Receive staging: keep the last place for an EOF, mark      review findings B1 and B3: credit that the
               staging losses in the word, start credit at a pool of 8";   top withholds must not lose words uncounted
               the receive staging FIFO and ``physalis_pkg``               or leave a damaged frame with good status
-at merge      "Receive lane: grant credit only for free places, keep      review findings B1, B2 and B4: a top that
-              flow control in groups, carry the loss flag"; the receive   drains every staging FIFO at once leaves
-              lane's credit, its flow-control stores and the loss flag    the FIFO idle and sets the engine a low
-              through the buffer (section 3.5)                            time that does not bound its backlog, and
-                                                                          the old flow-control order was neither
-                                                                          kept nor consistent; B3: a loss flag must
-                                                                          reach the stream
+at merge      "Receive lane: grant credit only for free places in the     review findings B1 and B4: a top that
+              descriptor and flow-control FIFOs, carry the loss flag";    drains every staging FIFO at once leaves
+              the receive lane's credit, its store admission and the      the FIFO idle and sets the engine a low
+              loss flag through the buffer (section 3.5)                  time that does not bound its backlog; B3:
+                                                                          a loss flag must reach the stream
 ============  ==========================================================  ==========================================

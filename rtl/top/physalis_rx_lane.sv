@@ -36,15 +36,16 @@ module physalis_rx_lane (
 
   localparam int DESCRIPTOR_DEPTH  = 8;
   localparam int DESCRIPTOR_INDEX  = 3;
-  localparam int GROUP_DEPTH       = 8;
-  localparam int GROUP_INDEX       = 3;
+  localparam int FLOW_DEPTH        = 8;
+  localparam int FLOW_INDEX        = 3;
   localparam int ACKNOWLEDGE_DEPTH = 4;
   localparam int ACKNOWLEDGE_INDEX = 2;
   localparam int RRDY_WIDTH        = 6;
   localparam int CREDIT_WIDTH      = 4;
 
-  // ACK, NAK and any flow-control variant other than the normal RRDY and
-  // CREDIT_BLOCKED wait whole in the acknowledgement FIFO
+  // A flow-control entry names its primitive by kind only. The dwords of
+  // ACK, NAK and any other flow-control variant wait whole in the
+  // acknowledgement FIFO, in the same order as their entries.
 
   // ---------------------------------------------------------------------------
   // Input register and classification
@@ -71,7 +72,6 @@ module physalis_rx_lane (
   logic [31:0] input_dword;
   logic        input_data;
   logic        input_ordered;
-  logic        input_boundary;
   logic        input_flow;
   logic        input_reserved;
   logic        input_rrdy;
@@ -86,7 +86,6 @@ module physalis_rx_lane (
   always_comb begin
     input_data     = 1'b0;
     input_ordered  = 1'b0;
-    input_boundary = 1'b0;
     input_flow     = 1'b0;
     input_reserved = 1'b0;
     if (input_valid) begin
@@ -94,12 +93,8 @@ module physalis_rx_lane (
         TYPE_FRAME, TYPE_FRAME_ONE: begin
           input_data = 1'b1;
         end
-        TYPE_SOF, TYPE_EOF: begin
+        TYPE_SOF, TYPE_EOF, TYPE_PRIM, TYPE_EVENT: begin
           input_ordered = 1'b1;
-        end
-        TYPE_PRIM, TYPE_EVENT: begin
-          input_ordered  = 1'b1;
-          input_boundary = 1'b1;
         end
         TYPE_PRIM_FLOW: begin
           input_flow = 1'b1;
@@ -140,8 +135,8 @@ module physalis_rx_lane (
 
   // Descriptor FIFO: ordered items with the buffer position they follow. A
   // FRAME entry marks a frame word that arrived with the loss flag.
-  logic [DESCRIPTOR_INDEX:0] descriptor_write;
-  logic [DESCRIPTOR_INDEX:0] descriptor_read;
+  logic [DESCRIPTOR_INDEX:0]   descriptor_write;
+  logic [DESCRIPTOR_INDEX:0]   descriptor_read;
   wire [2:0]  descriptor_type [DESCRIPTOR_DEPTH];
   wire [3:0]  descriptor_info [DESCRIPTOR_DEPTH];
   wire [31:0] descriptor_dword [DESCRIPTOR_DEPTH];
@@ -149,29 +144,20 @@ module physalis_rx_lane (
   wire        descriptor_odd [DESCRIPTOR_DEPTH];
   wire        descriptor_loss [DESCRIPTOR_DEPTH];
 
-  // Open flow-control group: the primitives since the last PRIM or EVENT
-  logic [RRDY_WIDTH-1:0] open_rrdy;
-  logic                  open_blocked;
-  logic                  open_loss;
-
-  // Closed groups, one for each PRIM or EVENT in the descriptor FIFO, in order
-  logic [GROUP_INDEX:0]       group_write;
-  logic [GROUP_INDEX:0]       group_read;
-  wire [RRDY_WIDTH-1:0]       group_rrdy [GROUP_DEPTH];
-  wire                        group_blocked [GROUP_DEPTH];
-  wire                        group_loss [GROUP_DEPTH];
-  wire [ACKNOWLEDGE_INDEX:0]  group_acknowledge_end [GROUP_DEPTH];
-
-  // What has left of the oldest closed group
-  logic [RRDY_WIDTH-1:0] sent_rrdy;
-  logic                  sent_blocked;
-  logic                  sent_loss;
-
-  logic [ACKNOWLEDGE_INDEX:0] acknowledge_write;
-  logic [ACKNOWLEDGE_INDEX:0] acknowledge_read;
+  // Flow-control FIFO in wire order. Each entry is tagged with the count of
+  // ordered items stored before it and leaves once that many have left.
+  logic [FLOW_INDEX:0]         flow_write;
+  logic [FLOW_INDEX:0]         flow_read;
+  wire                         flow_rrdy [FLOW_DEPTH];
+  wire                         flow_blocked [FLOW_DEPTH];
+  wire                         flow_loss [FLOW_DEPTH];
+  wire [DESCRIPTOR_INDEX:0]    flow_tag [FLOW_DEPTH];
+  wire [RRDY_WIDTH-1:0]        flow_count [FLOW_DEPTH];
+  logic [ACKNOWLEDGE_INDEX:0]  acknowledge_write;
+  logic [ACKNOWLEDGE_INDEX:0]  acknowledge_read;
   wire [31:0] acknowledge_dword [ACKNOWLEDGE_DEPTH];
 
-  logic spine_free;
+  logic                        spine_free;
 
   // ---------------------------------------------------------------------------
   // Status of the stores
@@ -182,11 +168,19 @@ module physalis_rx_lane (
   logic                        descriptor_empty;
   logic                        descriptor_due;
   logic                        head_marker;
-  logic                        head_boundary;
   logic                        buffer_empty;
   logic                        buffer_full;
   logic [8:0]                  read_next;
   logic                        read_next_one;
+  logic [FLOW_INDEX-1:0]       flow_head;
+  logic [FLOW_INDEX-1:0]       flow_last;
+  logic [FLOW_INDEX:0]         flow_used;
+  logic                        flow_empty;
+  logic                        flow_eligible;
+  logic                        head_rrdy;
+  logic                        head_blocked;
+  logic [RRDY_WIDTH-1:0]       head_count;
+  logic [RRDY_WIDTH-1:0]       last_count;
   logic                        acknowledge_full;
 
   assign descriptor_head  = descriptor_read[DESCRIPTOR_INDEX-1:0];
@@ -194,11 +188,8 @@ module physalis_rx_lane (
   assign descriptor_empty = descriptor_write == descriptor_read;
   assign descriptor_due   = !descriptor_empty && (descriptor_position[descriptor_head] == read_pointer);
   assign head_marker      = descriptor_type[descriptor_head] == TYPE_FRAME[2:0];
-  assign head_boundary    = (descriptor_type[descriptor_head] == TYPE_PRIM[2:0])
-                            || (descriptor_type[descriptor_head] == TYPE_EVENT[2:0]);
   assign buffer_empty     = write_pointer == read_pointer;
   assign buffer_full      = (write_pointer[8] != read_pointer[8]) && (write_pointer[7:0] == read_pointer[7:0]);
-  assign acknowledge_full = (acknowledge_write - acknowledge_read) == ACKNOWLEDGE_DEPTH[ACKNOWLEDGE_INDEX:0];
 
   // The word at read_pointer is a half word when the item after it says so,
   // or when it is the last word written and was written as one
@@ -207,38 +198,20 @@ module physalis_rx_lane (
                           && (descriptor_position[descriptor_head] == read_next))
                          || (last_write_one && (write_pointer == read_next));
 
-  // ---------------------------------------------------------------------------
-  // Flow-control group due
-  // ---------------------------------------------------------------------------
+  assign flow_head        = flow_read[FLOW_INDEX-1:0];
+  assign flow_last        = flow_write[FLOW_INDEX-1:0] - 1'b1;
+  assign flow_used        = flow_write - flow_read;
+  assign flow_empty       = flow_write == flow_read;
+  assign head_rrdy        = flow_rrdy[flow_head];
+  assign head_blocked     = flow_blocked[flow_head];
+  assign head_count       = flow_count[flow_head];
+  assign last_count       = flow_count[flow_last];
+  assign acknowledge_full = (acknowledge_write - acknowledge_read) == ACKNOWLEDGE_DEPTH[ACKNOWLEDGE_INDEX:0];
 
-  // The oldest closed group leaves ahead of the PRIM or EVENT that closed
-  // it. With no closed group, the open group leaves as it fills.
-  logic [GROUP_INDEX-1:0] group_head;
-  logic                   group_empty;
-  logic                   due_acknowledge;
-  logic                   due_rrdy;
-  logic                   due_blocked;
-  logic                   due_loss;
-  logic                   flow_eligible;
-
-  assign group_head  = group_read[GROUP_INDEX-1:0];
-  assign group_empty = group_write == group_read;
-
-  always_comb begin
-    if (group_empty) begin
-      due_acknowledge = acknowledge_read != acknowledge_write;
-      due_rrdy        = open_rrdy != '0;
-      due_blocked     = open_blocked;
-      due_loss        = open_loss;
-    end else begin
-      due_acknowledge = acknowledge_read != group_acknowledge_end[group_head];
-      due_rrdy        = sent_rrdy != group_rrdy[group_head];
-      due_blocked     = group_blocked[group_head] && !sent_blocked;
-      due_loss        = group_loss[group_head] && !sent_loss;
-    end
-  end
-
-  assign flow_eligible = due_acknowledge || due_rrdy || due_blocked;
+  // The head entry is due once every ordered item stored before it has
+  // left. No ordered item leaves while the head waits for it, so the tag is
+  // never passed and the equality holds across the wrap of the counts.
+  assign flow_eligible = !flow_empty && (flow_tag[flow_head] == descriptor_read);
 
   // ---------------------------------------------------------------------------
   // Spine slot, bypass and buffer port
@@ -256,30 +229,29 @@ module physalis_rx_lane (
 
   // The spine register is the lane's only buffer towards the merge and keeps
   // its word until the merge takes it. A read reserves the spine for the
-  // next cycle. Otherwise a due flow-control primitive goes first, then an
-  // arriving one with nothing of its kind waiting, then the next item in
-  // wire order: a due descriptor, or the input word itself when nothing
-  // older is stored.
+  // next cycle. Otherwise a due flow-control entry goes first, then the next
+  // item in wire order: a due descriptor, or the input word itself when
+  // nothing older is stored.
   assign send_flow       = spine_free && flow_eligible;
-  assign send_input_flow = spine_free && !flow_eligible && group_empty && input_flow;
-  assign send_descriptor = spine_free && !flow_eligible && !send_input_flow && descriptor_due && !head_marker;
+  assign send_input_flow = spine_free && flow_empty && descriptor_empty && input_flow;
+  assign send_descriptor = spine_free && !flow_eligible && descriptor_due && !head_marker;
   assign bypass          = spine_free && !flow_eligible && buffer_empty && descriptor_empty
                            && (input_data || input_ordered);
   assign spine_load      = send_flow || send_input_flow || send_descriptor || bypass;
 
-  // A loss marker needs no spine slot. It arms the flag for the read of its
-  // own word, which comes next because the marker holds back every read.
-  assign pop_marker = descriptor_due && head_marker;
+  // A loss mark needs no spine slot. It arms the flag for the read of its
+  // own word, which comes next because the mark holds back every read. It
+  // waits for a due flow-control entry, whose tag it would otherwise pass.
+  assign pop_marker = descriptor_due && head_marker && !flow_eligible;
 
-  logic send_acknowledge;
   logic send_rrdy;
-  logic send_blocked;
-  logic close_group;
+  logic send_acknowledge;
+  logic flow_pop;
 
-  assign send_acknowledge = send_flow && due_acknowledge;
-  assign send_rrdy        = send_flow && !due_acknowledge && due_rrdy;
-  assign send_blocked     = send_flow && !due_acknowledge && !due_rrdy;
-  assign close_group      = send_descriptor && head_boundary;
+  // An RRDY entry leaves with its last RRDY
+  assign send_rrdy        = send_flow && head_rrdy;
+  assign send_acknowledge = send_flow && !head_rrdy && !head_blocked;
+  assign flow_pop         = send_flow && (!head_rrdy || (head_count == {{(RRDY_WIDTH-1){1'b0}}, 1'b1}));
 
   // Line side wins the port: a read is issued only in a cycle without a write
   assign write_now     = input_data && !bypass && !buffer_full;
@@ -295,23 +267,34 @@ module physalis_rx_lane (
   // Store admission
   // ---------------------------------------------------------------------------
 
-  logic store_rrdy;
-  logic store_blocked;
+  logic last_open;
+  logic merge_rrdy;
+  logic store_flow;
   logic store_acknowledge;
-  logic acknowledge_dropped;
-  logic store_marker;
   logic store_descriptor;
-  logic store_boundary;
+  logic flow_dropped;
 
-  // The credit rule keeps a place in the descriptor FIFO and the open RRDY
-  // count for every word in flight, so neither can overflow
-  assign store_rrdy          = input_rrdy && !send_input_flow;
-  assign store_blocked       = input_blocked && !send_input_flow;
-  assign store_acknowledge   = input_acknowledge && !send_input_flow && !acknowledge_full;
-  assign acknowledge_dropped = input_acknowledge && !send_input_flow && acknowledge_full;
-  assign store_marker        = write_now && input_loss;
-  assign store_descriptor    = (input_ordered && !bypass) || store_marker;
-  assign store_boundary      = input_boundary && !bypass;
+  // An RRDY joins the last entry when it holds RRDYs and no ordered item has
+  // been stored since, unless that entry is full or leaves in this cycle. An
+  // RRDY with the loss flag takes an entry of its own and none joins it, so
+  // the flag stays on its own word.
+  assign last_open = !flow_empty
+                     && !input_loss
+                     && !flow_loss[flow_last]
+                     && flow_rrdy[flow_last]
+                     && (flow_tag[flow_last] == descriptor_write)
+                     && (last_count != '1)
+                     && !(flow_pop && (flow_used == {{FLOW_INDEX{1'b0}}, 1'b1}));
+
+  assign merge_rrdy        = input_rrdy && !send_input_flow && last_open;
+  assign store_flow        = input_flow && !send_input_flow && !merge_rrdy
+                             && !(input_acknowledge && acknowledge_full);
+  assign store_acknowledge = store_flow && input_acknowledge;
+  assign flow_dropped      = input_flow && !send_input_flow && !merge_rrdy && !store_flow;
+
+  // The credit rule keeps a place in the descriptor FIFO and the
+  // flow-control FIFO for every word in flight, so neither can overflow
+  assign store_descriptor = (input_ordered && !bypass) || (write_now && input_loss);
 
   // ---------------------------------------------------------------------------
   // Frame buffer pointers
@@ -409,88 +392,76 @@ module physalis_rx_lane (
   end
 
   // ---------------------------------------------------------------------------
-  // Open flow-control group
-  // ---------------------------------------------------------------------------
-
-  // Without a closed group the open group drains as it fills. A PRIM or
-  // EVENT that is stored closes it with what is left after this cycle.
-  logic [RRDY_WIDTH-1:0] left_rrdy;
-  logic                  left_blocked;
-  logic                  left_loss;
-
-  assign left_rrdy    = open_rrdy - RRDY_WIDTH'(group_empty && send_rrdy);
-  assign left_blocked = open_blocked && !(group_empty && send_blocked);
-  assign left_loss    = open_loss && !(group_empty && (send_flow || send_input_flow || (bypass && input_boundary)));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      open_rrdy    <= '0;
-      open_blocked <= 1'b0;
-      open_loss    <= 1'b0;
-    end else if (store_boundary) begin
-      open_rrdy    <= '0;
-      open_blocked <= 1'b0;
-      open_loss    <= 1'b0;
-    end else begin
-      open_rrdy    <= left_rrdy + RRDY_WIDTH'(store_rrdy);
-      open_blocked <= left_blocked || store_blocked;
-      open_loss    <= left_loss || (input_flow && !send_input_flow && input_loss);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Closed flow-control groups
+  // Flow-control FIFO
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_write  <= '0;
-      group_read   <= '0;
-      sent_rrdy    <= '0;
-      sent_blocked <= 1'b0;
-      sent_loss    <= 1'b0;
+      flow_write <= '0;
+      flow_read  <= '0;
     end else begin
-      if (store_boundary) begin
-        group_write <= group_write + 1'b1;
+      if (store_flow) begin
+        flow_write <= flow_write + 1'b1;
       end
-      if (close_group) begin
-        group_read   <= group_read + 1'b1;
-        sent_rrdy    <= '0;
-        sent_blocked <= 1'b0;
-        sent_loss    <= 1'b0;
-      end else if (!group_empty && send_flow) begin
-        sent_rrdy    <= sent_rrdy + RRDY_WIDTH'(send_rrdy);
-        sent_blocked <= sent_blocked || send_blocked;
-        sent_loss    <= 1'b1;
+      if (flow_pop) begin
+        flow_read <= flow_read + 1'b1;
       end
     end
   end
 
-  for (genvar entry = 0; entry < GROUP_DEPTH; entry++) begin : gen_group
-    logic                       entry_clock;
-    logic [RRDY_WIDTH-1:0]      entry_rrdy;
-    logic                       entry_blocked;
-    logic                       entry_loss;
-    logic [ACKNOWLEDGE_INDEX:0] entry_acknowledge_end;
+  for (genvar entry = 0; entry < FLOW_DEPTH; entry++) begin : gen_flow
+    logic                      entry_store;
+    logic                      entry_merge;
+    logic                      entry_send;
+    logic                      entry_clock;
+    logic                      count_clock;
+    logic                      entry_rrdy;
+    logic                      entry_blocked;
+    logic                      entry_loss;
+    logic [DESCRIPTOR_INDEX:0] entry_tag;
+    logic [RRDY_WIDTH-1:0]     entry_count;
+
+    assign entry_store = store_flow && (flow_write[FLOW_INDEX-1:0] == FLOW_INDEX'(entry));
+    assign entry_merge = merge_rrdy && (flow_last == FLOW_INDEX'(entry));
+    assign entry_send  = send_rrdy && (flow_head == FLOW_INDEX'(entry));
 
     physalis_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (store_boundary && (group_write[GROUP_INDEX-1:0] == GROUP_INDEX'(entry))),
+      .enable      (entry_store),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_rrdy            <= left_rrdy;
-      entry_blocked         <= left_blocked;
-      entry_loss            <= left_loss;
-      entry_acknowledge_end <= acknowledge_write;
+      entry_rrdy    <= input_rrdy;
+      entry_blocked <= input_blocked;
+      entry_loss    <= input_loss;
+      entry_tag     <= descriptor_write;
     end
 
-    assign group_rrdy[entry]            = entry_rrdy;
-    assign group_blocked[entry]         = entry_blocked;
-    assign group_loss[entry]            = entry_loss;
-    assign group_acknowledge_end[entry] = entry_acknowledge_end;
+    // RRDY count: a merge and a send in one cycle cancel
+    physalis_clock_gate u_clock_gate_count (
+      .clk         (clk),
+      .enable      (entry_store || (entry_merge != entry_send)),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      if (entry_store) begin
+        entry_count <= {{(RRDY_WIDTH-1){1'b0}}, 1'b1};
+      end else if (entry_merge) begin
+        entry_count <= last_count + 1'b1;
+      end else begin
+        entry_count <= head_count - 1'b1;
+      end
+    end
+
+    assign flow_rrdy[entry]    = entry_rrdy;
+    assign flow_blocked[entry] = entry_blocked;
+    assign flow_loss[entry]    = entry_loss;
+    assign flow_tag[entry]     = entry_tag;
+    assign flow_count[entry]   = entry_count;
   end
 
   // ---------------------------------------------------------------------------
@@ -533,15 +504,13 @@ module physalis_rx_lane (
   // Receive credit
   // ---------------------------------------------------------------------------
 
-  // A credit is granted only while the descriptor FIFO and the open RRDY
-  // count keep a place for every word whose credit is out, this one included
+  // A credit is granted only while the descriptor FIFO and the flow-control
+  // FIFO keep a place for every word whose credit is out, this one included
   logic [CREDIT_WIDTH-1:0] outstanding;
-  logic [RRDY_WIDTH:0]     rrdy_reserved;
   logic                    grant;
 
-  assign rrdy_reserved = {1'b0, open_rrdy} + (RRDY_WIDTH+1)'(outstanding);
-  assign grant         = ((CREDIT_WIDTH)'(descriptor_count) + outstanding < CREDIT_WIDTH'(DESCRIPTOR_DEPTH))
-                         && (rrdy_reserved < (RRDY_WIDTH+1)'({RRDY_WIDTH{1'b1}}));
+  assign grant = (CREDIT_WIDTH'(descriptor_count) + outstanding < CREDIT_WIDTH'(DESCRIPTOR_DEPTH))
+                 && (CREDIT_WIDTH'(flow_used) + outstanding < CREDIT_WIDTH'(FLOW_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -574,22 +543,14 @@ module physalis_rx_lane (
   logic [31:0] flow_dword;
 
   always_comb begin
-    if (due_acknowledge) begin
-      flow_dword = acknowledge_dword[acknowledge_read[ACKNOWLEDGE_INDEX-1:0]];
-    end else if (due_rrdy) begin
+    if (head_rrdy) begin
       flow_dword = PRIMITIVE_RRDY_NORMAL;
-    end else begin
+    end else if (head_blocked) begin
       flow_dword = PRIMITIVE_CREDIT_BLOCKED;
+    end else begin
+      flow_dword = acknowledge_dword[acknowledge_read[ACKNOWLEDGE_INDEX-1:0]];
     end
   end
-
-  // A group's loss flag leaves on its first flow-control word, or on the
-  // PRIM or EVENT that closes the group when none is left
-  logic descriptor_word_loss;
-  logic input_word_loss;
-
-  assign descriptor_word_loss = descriptor_loss[descriptor_head] || (head_boundary && due_loss);
-  assign input_word_loss      = input_loss || ((input_boundary || input_flow) && due_loss);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -599,8 +560,10 @@ module physalis_rx_lane (
     end
   end
 
-  // The spine word holds until the next load. Primitive and event words
-  // leave with the upper dword cleared.
+  // The spine word holds until the next load, so the data select needs only
+  // the source: with no flow-control primitive due, a load with descriptors
+  // stored takes the head descriptor, and otherwise the input word.
+  // Primitive and event words leave with the upper dword cleared.
   logic spine_clock;
 
   physalis_clock_gate u_clock_gate_spine (
@@ -615,15 +578,15 @@ module physalis_rx_lane (
       spine_word      <= {read_loss, read_one ? TYPE_FRAME_ONE[2:0] : TYPE_FRAME[2:0], 4'h0, buffer_read_data};
       spine_primitive <= 1'b0;
     end else if (flow_eligible) begin
-      spine_word      <= {due_loss, TYPE_PRIM_FLOW[2:0], 4'h0, 32'h0, flow_dword};
+      spine_word      <= {flow_loss[flow_head], TYPE_PRIM_FLOW[2:0], 4'h0, 32'h0, flow_dword};
       spine_primitive <= 1'b1;
-    end else if (send_descriptor) begin
-      spine_word      <= {descriptor_word_loss, descriptor_type[descriptor_head], descriptor_info[descriptor_head],
-                          32'h0, descriptor_dword[descriptor_head]};
+    end else if (!descriptor_empty) begin
+      spine_word      <= {descriptor_loss[descriptor_head], descriptor_type[descriptor_head],
+                          descriptor_info[descriptor_head], 32'h0, descriptor_dword[descriptor_head]};
       spine_primitive <= 1'b1;
     end else begin
-      spine_word      <= {input_word_loss, input_type[2:0], input_info,
-                          input_data ? input_word[63:32] : 32'h0, input_dword};
+      spine_word      <= {input_loss, input_type[2:0], input_info, input_data ? input_word[63:32] : 32'h0,
+                          input_dword};
       spine_primitive <= !input_data;
     end
   end
@@ -639,7 +602,7 @@ module physalis_rx_lane (
       reserved_dropped <= 1'b0;
     end else begin
       link_down        <= input_ordered && (input_type == TYPE_EVENT) && (input_info == EVENT_LINK_DOWN);
-      word_dropped     <= acknowledge_dropped || frame_dropped;
+      word_dropped     <= flow_dropped || frame_dropped;
       reserved_dropped <= input_reserved;
     end
   end
