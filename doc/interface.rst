@@ -306,7 +306,9 @@ Receive credit rule             A FRAME or FRAME_ONE word that finds the receive
                                 buffer full is dropped, and the EOF that closes
                                 its frame leaves with status bit 2 set.
 More than 4 unacknowledged      An ACK or NAK word that finds 4 ACK or NAK words
-frames                          of its lane waiting is dropped.
+frames                          of its lane waiting is dropped. Flow-control
+                                dwords other than the normal RRDY and
+                                CREDIT_BLOCKED count as ACK or NAK here.
 ==============================  ================================================
 
 Every word that arrives with the loss flag leaves ``pe_rx`` with
