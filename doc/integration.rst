@@ -142,28 +142,22 @@ Receive credit (RRDY)         ``132 x C - P <= 256``, with C the credits granted
                               have not yet passed ``pe_rx`` up to their EOF word and P the words
                               of those frames already passed on (Physalis-LL Specification,
                               section 3.3)
-``pe_rx_ready`` budget        at most the low cycles of the table below in any window of the
-                              stated length (Physalis-LL Specification, section 3.4)
+``pe_rx_ready`` budget        at most 64 low cycles in any window of 512 core cycles, with the
+                              lane traffic limits stated there (Physalis-LL Interface
+                              Specification, section 5.2)
 Transmit readiness            a word moves when ``pe_tx_valid`` and ``pe_tx_ready[pe_tx_lane]``
                               are 1. Each lane has its own ready, so a full lane never blocks
                               the others (Physalis-LL Interface Specification, section 2.3)
-Unacknowledged frames         at most 4 on a lane, the depth of the lane's ACK and NAK FIFO
-                              (Physalis-LL Specification, section 3.5)
+Unacknowledged frames         at most 4 on a lane (Physalis-LL Interface Specification,
+                              section 5.2)
 ============================  ===================================================================
 
-The ``pe_rx_ready`` budget is being revised with the receive flow, so its
-figures are left for the integrator to enter from the Physalis-LL
-Specification, section 3.4, of the release that is integrated.
-
-================================  ==================
-Figure                            Value
-================================  ==================
-Low cycles allowed in one window  ______ core cycles
-Window length                     ______ core cycles
-================================  ==================
-
-A word that finds its store full is dropped and counted in the lane's
-RX_DROPPED register, so a breach of the budget shows there.
+Within the budget no received word is lost. Beyond it, a lane's words wait
+in the partition's receive staging FIFO, and a word that finds that FIFO
+full is dropped there: a lost frame word aborts the EOF of its frame, and a
+lost delimiter or primitive sets the loss flag (``pe_rx_type[3]``) on the
+lane's next word and counts in RXQ_DROPS (Physalis-LL Interface
+Specification, section 5.3).
 
 The protocol engine must also:
 

@@ -83,15 +83,16 @@ EOF is the CRC. It is checked and stripped, and the result is reported in the
 status of the EOF word. Primitives are classified by the table of section 2.6.
 
 Receive words are sent to the top only after the partition has reported link
-up. The top drains every lane's staging FIFO in every cycle, whatever
-``pe_rx_ready`` does. Frame words go to the lane's receive frame buffer,
-ordered items (SOF, EOF, PRIM and EVENT words) to its descriptor FIFO, and
-flow-control primitives to its flow-control FIFO (section 3.5). When the
-buffer and the descriptor FIFO are empty and the stream has room, words pass
-the SRAM through a bypass register, so that received primitives, EOF
-included, meet the 14-cycle budget. Receive frames are forwarded cut-through, with their status
-in the EOF word. The stream merges the four lanes by round robin with
-primitives first.
+up. The top takes a lane's words against credit, which it grants only while
+the lane's stores keep a place for every word in flight (section 3.5). Frame
+words go to the lane's receive frame buffer, SOF, EOF, PRIM and EVENT words to
+its descriptor FIFO, and flow-control primitives to its flow-control FIFO.
+While ``pe_rx_ready`` stays low and those FIFOs fill, the lane's later words
+wait in the partition's staging FIFO. When the buffer and the descriptor FIFO are empty and the stream has
+room, words pass the SRAM through a bypass register, so that received
+primitives, EOF included, meet the 14-cycle budget. Receive frames are
+forwarded cut-through, with their status in the EOF word. The stream merges
+the four lanes by round robin with primitives first.
 
 2.3 Transmit path
 -----------------
@@ -249,19 +250,19 @@ reader is faster than the writer and the same sizes hold.
 longest read wait at the fastest consumption of the lane.
 
 On receive, a word sent in cycle 0 is in the partition's output flop in cycle
-1 and in the top's input flop in cycle 2. Because the top takes every word at
-once, that flop drives ``rxq_credit``, the partition's input flop holds the
-credit in cycle 3, and its count allows a send in cycle 4. The round trip is
-therefore 4 cycles. A lane produces at most one word per dword (4 cycles at 12
+1 and in the top's input flop in cycle 2. The top decides in that cycle whether
+to return the credit, its ``rxq_credit`` flop holds the credit in cycle 3, the
+partition's input flop in cycle 4, and its count allows a send in cycle 5. The
+round trip is therefore 5 cycles. A lane produces at most one word per dword (4 cycles at 12
 Gb/s), except that a FRAME_ONE and its EOF, and an event, can follow in the
-next cycles, so at most 3 words are in flight in any 4 cycles. The receive
-floor is 3 entries.
+next cycles, so at most 4 words are in flight in any 5 cycles. The receive
+floor is 4 entries.
 
 The partition's receive credit count starts at ``RXQ_CREDITS`` = 8, a package
 constant, rather than at the FIFO depth. Credit is the top's to grant, and 8
-covers a round trip of up to 8 cycles at one word a cycle, which leaves room
-for a top that registers its credit decision. While credit lasts, words pass
-the FIFO by its bypass. The FIFO keeps its last place for an EOF, so that a
+covers the round trip of 5 cycles at one word a cycle with 3 to spare, so a
+lane whose top stores have room moves a word every cycle. While credit lasts,
+words pass the FIFO by its bypass. The FIFO keeps its last place for an EOF, so that a
 frame that lost words while the FIFO was full still ends, and its EOF carries
 the damage (Interface Specification, section 5.3).
 
@@ -313,61 +314,101 @@ leave about 50 ns, less than the round trip of a 6 m cable.
 The rule guarantees that frame words never find the buffer full, however long
 ``pe_rx_ready`` stays low.
 
-3.4 Longest pe_rx_ready low time
---------------------------------
+3.4 pe_rx_ready budget
+----------------------
 
-While ``pe_rx_ready`` is low the top keeps taking every word. Frame words are
-bounded by the credit rule. The other words of a lane wait in the stores of
-section 3.5, and the smallest of them sets the limit: a PRIM word is stored
-only while fewer than 4 entries of the lane's descriptor FIFO are in use. A
-lane delivers at most one primitive word per dword, 4 cycles at 12 Gb/s, so
-from an empty FIFO, which the high time below restores,
+The protocol engine may hold ``pe_rx_ready`` low for at most 64 cycles in any
+window of 512 consecutive cycles (Interface Specification, section 5.2). The
+figures come from the places that a lane's words can take while the stream
+stands, and from the stream capacity left over for recovery.
 
-    4 entries x 4 cycles = 16 cycles
+While ``pe_rx_ready`` is low, frame words go to the receive buffer, whose room
+the credit rule of section 3.3 guarantees. Every other word takes a place: the
+lane's spine register (1), the descriptor FIFO or the flow-control FIFO (8
+each, credits in flight included, a run of RRDYs taking one), and, once the
+top withholds credit because either FIFO is full, the partition's receive
+staging FIFO (15 of its 16 places, the last being kept for an EOF). Once
+credit stops, frame words also wait in staging, so at least 24 places are
+counted against every word that the lane delivers. The highest rate of
+connection primitives assumed is that of the line, one per dword, which is
+also the most words that a lane delivers. In 64 cycles at 12 Gb/s a lane
+delivers at most 17 dwords, and a FRAME_ONE word with the EOF behind it, or an
+event, can add one word, so at most 18 words arrive. This leaves 6 places, or
+24 cycles at the line rate, for the words that a previous low period left and
+for the merge's turn among the lanes.
 
-pass before a PRIM can find no room. Each lane's spine register and the
-merge's own registers hold a few more words, which are kept as margin.
-``pe_rx_ready`` may therefore stay low for at most 16 consecutive core cycles
-(13.3 ns).
+After a low period the backlog must drain before the next one. The four lanes
+together deliver at most 0.51 words per cycle (four lanes of maximum frames at
+12 Gb/s, 134 words and an ACK and an RRDY per 1,072 cycles each), which leaves
+0.49 words per cycle of the stream for the backlog. With at most N low cycles
+in any window of W, the backlog stays bounded when N is at most 0.49 W, and it
+then never exceeds the words that arrive during N cycles. At W = 512 this
+allows 251 low cycles, four times the 64 chosen. A single lane is further
+limited by its own spine: it moves a primitive at most every 3 cycles and a
+frame word from the buffer at most every 4. At the line rate a lane's words
+need at most 3 of every 4 cycles, so its spare share is 0.25, which allows 128
+low cycles in 512, twice the 64 chosen.
 
-After a low period up to about 5 words per lane and 3 in the merge wait, some
-23 words in all. With frame traffic, which brings at most one word in two
-cycles for the four lanes together, they drain at half a word per cycle, so
-``pe_rx_ready`` must then stay high for at least 48 cycles before it falls
-again. Primitive-only traffic on all four lanes at 12 Gb/s fills the stream
-with no room to drain. A word that finds its store full is dropped and counted
-in the lane's RX_DROPPED register.
+Beyond the budget a lane's words wait in the staging FIFO, and those that find
+it full are lost there with the outcomes of the Interface Specification,
+section 5.3. The top itself drops a word only when the engine breaks the
+credit rule or the limit of 4 unacknowledged frames (section 3.5).
 
 3.5 Frame buffers and their stores
 ----------------------------------
 
-The receive buffer holds frame words only. Each ordered item (SOF, EOF with
-its status, PRIM, EVENT) goes to the lane's receive descriptor FIFO of 8
-entries with the buffer position it follows and the odd-dword flag of the
-frame before it, and leaves when the read pointer reaches that position. The
-credit rule allows at most two frames of a lane at one time, four entries for
-their SOF and EOF, and a PRIM is stored only while fewer than 4 entries are in
-use, so frame delimiters always find room.
+The receive buffer holds frame words only. The other words of a lane wait in
+the stores listed below.
 
-Flow-control primitives that cannot leave at once wait in the lane's
-flow-control FIFO of 8 entries. Each entry is tagged with the number of
-ordered items stored in the descriptor FIFO before it. The head entry leaves
-as soon as that many have left, ahead of any frame word still in the buffer,
-and no later ordered item leaves before it. An RRDY is added to the last entry
-when that entry holds RRDYs with the same tag, fewer than 63 of them, and is
-not leaving in the same cycle. Otherwise it takes a new entry, so a run of
-RRDYs with no ordered item or other flow-control primitive between them takes
-one entry and loses no credit. CREDIT_BLOCKED, ACK and NAK take an entry each.
-The dwords of ACK and NAK also wait in a FIFO of 4 entries, in order, so the
-protocol engine may keep at most 4 frames unacknowledged on a lane.
+=====================  =======  ==================================================
+Store                  Entries  Holds
+=====================  =======  ==================================================
+Descriptor FIFO        8        SOF, EOF with its status, PRIM, EVENT, and a mark
+                                for a frame word that arrived with the loss flag,
+                                each with the buffer position it follows, the
+                                odd-dword flag of the frame before it and its loss
+                                flag
+Flow-control FIFO      8        RRDY (a run of up to 63 in one entry),
+                                CREDIT_BLOCKED, ACK and NAK, each with its loss
+                                flag and a tag
+ACK and NAK FIFO       4        the dwords of ACK, NAK and the other flow-control
+                                variants, in order
+=====================  =======  ==================================================
 
-From empty stores, which the high time of section 3.4 restores, a lane
-delivers at most 4 primitive words in the longest ``pe_rx_ready`` low time,
-and about 5 words of a lane wait after it. Each takes at most one entry, so
-the 8 entries leave a margin of 3, and the flow-control FIFO never sets the
-limit of section 3.4. A flow-control primitive that finds the FIFO full, or an
-ACK or NAK that finds its dword FIFO full, is dropped and counted in the
-lane's RX_DROPPED register.
+A descriptor leaves when the buffer's read pointer reaches its position. A
+loss mark leaves without a word and sets the loss flag of the frame word read
+next, which is its own. Each flow-control entry is tagged with the number of
+descriptors stored before it. The head entry leaves as soon as that many have
+left, ahead of any frame word still in the buffer, and no later descriptor
+leaves before it. An RRDY is added to the last entry when that entry holds
+RRDYs with the same tag, fewer than 63 of them and no loss flag, and is not
+leaving in the same cycle. Otherwise it takes a new entry, so a run of RRDYs
+with no ordered item or other flow-control primitive between them takes one
+entry and loses no credit, and a flagged RRDY keeps its flag on its own word.
+CREDIT_BLOCKED, ACK and NAK take an entry each. This gives the order of
+section 6.1.
+
+The top counts the credits that it has granted and whose words have not yet
+reached its input flop (8 after core reset). It grants another only while
+
+    descriptor entries in use + credits out < 8 and
+    flow-control entries in use + credits out < 8,
+
+so every word in flight finds a place in either FIFO. With both FIFOs empty
+the whole pool of 8 can be out, which covers the round trip of 5 cycles
+(section 3.2). The ACK and NAK FIFO is bounded by the engine's limit of 4
+unacknowledged frames per lane. An ACK or NAK beyond it is dropped and counted
+in RX_DROPPED, and so is a frame word that finds the buffer full, which only a
+breach of the credit rule of section 3.3 can cause. That frame's EOF then
+leaves with status bit 2 set.
+
+The plan describes these stores as an RRDY count, a CREDIT_BLOCKED flag, an
+ACK and NAK FIFO and a connection-primitive FIFO whose entries save the count,
+flag and ACK position at their write. The tagged FIFO keeps the same bounds
+(no store overflows within the engine's obligations, and credit stops when a
+store is full) and an order inside the plan's (flow-control primitives pass
+frame words, never an earlier PRIM), with wire order kept also against SOF,
+EOF and other flow-control primitives (section 6.1).
 
 The transmit buffer holds a frame's SOF, data and EOF words, 134 words for a
 maximum frame, and each PRIM in one word. Its descriptor FIFO of 8 entries
@@ -415,40 +456,54 @@ the protocol engine interleaves.
 -------------
 
 The plan estimated the top's own logic at 14,000 cells. The flow's synthesis
-of run 20 gave 24,270 cells. To place that figure by unit, the top was
+of run 20 gave 24,270 cells. To place that figure by unit, the top is
 synthesized again with its hierarchy kept (the flow's synthesis with
 ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``, mapped at SS, with
-``physalis_phy`` as a black box and the SRAMs as macros). This gives 24,883
-cells. The 613 cells above the flat figure are mostly logic that synthesis
-cannot share or simplify across the kept unit boundaries. The counts of that
-synthesis are listed below, the instances of a unit added up.
+``physalis_phy`` as a black box and the SRAMs as macros). Such a synthesis
+gives a few hundred cells more than the flat one, mostly logic that cannot be
+shared or simplified across the kept unit boundaries. The counts of that
+synthesis on the receive credit flow of section 3.5 are listed below, the
+instances of a unit added up.
 
 ===============================  =========  ======  =====  ============
 Unit                             Instances  Cells   Flops  Share, cells
 ===============================  =========  ======  =====  ============
-``physalis_rx_lane``             4          13,431  3,240  54.0%
-``physalis_tx_lane``             4          8,081   2,368  32.5%
-``physalis_top_registers``       1          1,301   230    5.2%
-``physalis_rx_merge``            1          1,233   235    5.0%
-``physalis_ring_master``         1          462     168    1.9%
-``physalis_tx_input``            1          316     146    1.3%
-Resets, clock muxes, glue        6          59      18     0.2%
-Total                                       24,883  6,405  100%
+``physalis_rx_lane``             4          14,175  3,336  55.5%
+``physalis_tx_lane``             4          7,999   2,368  31.3%
+``physalis_top_registers``       1          1,299   230    5.1%
+``physalis_rx_merge``            1          1,233   235    4.8%
+``physalis_ring_master``         1          462     168    1.8%
+``physalis_tx_input``            1          316     146    1.2%
+Resets, clock muxes, glue        7          63      18     0.2%
+Total                                       25,547  6,501  100%
 ===============================  =========  ======  =====  ============
 
-The receive lanes hold more than half of the cells. Each has 810 flops, most
-of them in the descriptor FIFO of 8 entries of 49 bits (392, the ordered
-item's dword, type, status, buffer position and odd-dword flag), the ACK and
-NAK dword FIFO of 4 entries (128), the flow-control FIFO of 8 entries of 12
-bits (96), and the registered 72-bit input and spine words with their valids
-(147), the rest in pointers and flags. About 2,500 further cells per lane are
-the 8-to-1 selects of the descriptor head, the compare of each item's position
-with the read pointer, the 4-to-1 select of the 72-bit spine word and the
+The receive lanes hold more than half of the cells. Each has 834 flops, most
+of them in the descriptor FIFO of 8 entries of 50 bits (400, the ordered
+item's dword, type, status, buffer position, odd-dword flag and loss flag),
+the ACK and NAK dword FIFO of 4 entries (128), the flow-control FIFO of 8
+entries of 13 bits (104), and the registered 72-bit input and spine words with
+their valids (147), the rest in pointers, flags and the credit count. About
+2,700 further cells per lane are the 8-to-1 selects of the descriptor and
+flow-control heads, the compare of each item's position with the read pointer
+and of each entry's tag, the 4-to-1 select of the 72-bit spine word and the
 buffers that these wide selects need. The descriptor FIFO is needed because
 the SRAM words cannot hold a frame's delimiters, status and primitives, the
-flow-control and dword FIFOs because received primitives keep their wire order
-(section 6.1), and the registered words because every partition port is
+flow-control and dword FIFOs because received primitives keep their wire
+order (section 6.1), and the registered words because every partition port is
 registered on both sides and the spine is pipelined.
+
+The credit flow added 24 flops and about 190 cells to each receive lane
+against the design that returned every credit at once (13,431 cells for the
+four lanes in the same synthesis): the loss flags of the descriptor and
+flow-control entries, the loss mark, the credit count and its compares. The
+grouped stores that the plan describes (section 3.5) were also built and
+synthesized, at 12,607 cells for the four lanes, because a group needs no
+per-entry tag compare. They were not kept because they reorder flow-control
+primitives against SOF, EOF and each other, which the review's cover of the
+receive order checks against wire order. The transmit lanes, which did not
+change, differ by up to 127 cells between such runs, which gives the scatter
+of these comparisons.
 
 The transmit lanes hold a third. Each has 592 flops, mostly the two-word
 intake (136), the flow-control FIFO of 4 entries of 36 bits (144), the capture
@@ -631,12 +686,19 @@ have no order. In detail:
   flow-control primitive may pass the frame words (FRAME and FRAME_ONE) that
   wait in the receive buffer. No other word passes an earlier one.
 
+The receive order is stricter than the plan requires, which lets a
+flow-control primitive pass SOF and EOF words too. Keeping wire order among
+all primitives and delimiters gives the engine one order to check, and it
+costs latency only under contention: with the buffer empty and the stream
+ready, an EOF and the ACK behind it both take the bypass and meet the 14-cycle
+budget.
+
 For example, an OPEN_ACCEPT followed by an RRDY reaches the wire, and the
 ``pe_rx`` stream, in that order, even at 1.5 Gb/s where both wait a whole
 dword, so a connection never starts with credit that the peer has not seen.
 In the same way, an RRDY received ahead of a DONE reaches ``pe_rx`` ahead of
-it, even while ``pe_rx_ready`` is low and frame words of the lane wait in the
-receive buffer.
+it, and an RRDY received after the DONE reaches it after the DONE, even while
+``pe_rx_ready`` is low and frame words of the lane wait in the receive buffer.
 
 6.2 Link loss
 -------------
@@ -943,19 +1005,6 @@ release.
 
 The points below are not settled by a document available to the project:
 
-* The receive staging FIFO is idle. The top returns receive credit for every
-  word at once (section 2.2), so the FIFO never holds a word, and its write
-  pointer and drop logic are never exercised, which leaves two mutants of the
-  partition alive. The receive credit flow that makes the FIFO hold a lane's
-  words, where the top grants credit only for a free place in the lane's
-  stores and the protocol engine's obligation on ``pe_rx_ready`` becomes a
-  budget of low cycles in a window, is not built. Its partition half is in
-  place (the credit pool, the EOF place and the loss marking of section 3.2).
-  Its top half changes the outcome that the testbench's back-pressure run
-  checks: a run of PRIM words with ``pe_rx_ready`` low would wait in staging
-  instead of being dropped and counted in RX_DROPPED, so that run would fail
-  by design until it checks the new outcome.
-
 * The primitive encodings of section 2.6, except ALIGN(0), have not been
   checked against the SAS-3 standard.
 * The byte order in which the CRC and the scrambler pattern meet the
@@ -1001,4 +1050,9 @@ Commit        Change                                                      Reason
 at merge      "Receive staging: keep the last place for an EOF, mark      review findings B1 and B3: credit that the
               staging losses in the word, start credit at a pool of 8";   top withholds must not lose words uncounted
               the receive staging FIFO and ``physalis_pkg``               or leave a damaged frame with good status
+at merge      "Receive lane: grant credit only for free places in the     review findings B1 and B4: a top that
+              descriptor and flow-control FIFOs, carry the loss flag";    drains every staging FIFO at once leaves
+              the receive lane's credit, its store admission and the      the FIFO idle and sets the engine a low
+              loss flag through the buffer (section 3.5)                  time that does not bound its backlog; B3:
+                                                                          a loss flag must reach the stream
 ============  ==========================================================  ==========================================

@@ -36,12 +36,12 @@ module physalis_rx_lane (
 
   localparam int DESCRIPTOR_DEPTH  = 8;
   localparam int DESCRIPTOR_INDEX  = 3;
-  localparam int PRIMITIVE_LIMIT   = 4;
   localparam int FLOW_DEPTH        = 8;
   localparam int FLOW_INDEX        = 3;
   localparam int ACKNOWLEDGE_DEPTH = 4;
   localparam int ACKNOWLEDGE_INDEX = 2;
   localparam int RRDY_WIDTH        = 6;
+  localparam int CREDIT_WIDTH      = 4;
 
   // A flow-control entry names its primitive by kind only. The dwords of
   // ACK, NAK and any other flow-control variant wait whole in the
@@ -66,10 +66,8 @@ module physalis_rx_lane (
     input_word <= rxq_data;
   end
 
-  // Every word is taken in the cycle it arrives
-  assign rxq_credit = input_valid;
-
   logic [3:0]  input_type;
+  logic        input_loss;
   logic [3:0]  input_info;
   logic [31:0] input_dword;
   logic        input_data;
@@ -79,29 +77,24 @@ module physalis_rx_lane (
   logic        input_rrdy;
   logic        input_blocked;
   logic        input_acknowledge;
-  logic        input_primitive;
 
-  assign input_type  = input_word[71:68];
-  assign input_info  = input_word[67:64];
+  // Bit 71 is the loss flag, so the type is read from bits 70 to 68
+  assign input_type  = {1'b0, input_word[70:68]};
+  assign input_loss  = input_word[WORD_LOSS];
   assign input_dword = input_word[31:0];
 
   always_comb begin
-    input_data      = 1'b0;
-    input_ordered   = 1'b0;
-    input_flow      = 1'b0;
-    input_reserved  = 1'b0;
-    input_primitive = 1'b0;
+    input_data     = 1'b0;
+    input_ordered  = 1'b0;
+    input_flow     = 1'b0;
+    input_reserved = 1'b0;
     if (input_valid) begin
       case (input_type)
         TYPE_FRAME, TYPE_FRAME_ONE: begin
           input_data = 1'b1;
         end
-        TYPE_SOF, TYPE_EOF, TYPE_EVENT: begin
+        TYPE_SOF, TYPE_EOF, TYPE_PRIM, TYPE_EVENT: begin
           input_ordered = 1'b1;
-        end
-        TYPE_PRIM: begin
-          input_ordered   = 1'b1;
-          input_primitive = 1'b1;
         end
         TYPE_PRIM_FLOW: begin
           input_flow = 1'b1;
@@ -117,6 +110,16 @@ module physalis_rx_lane (
   assign input_blocked     = input_flow & (input_dword == PRIMITIVE_CREDIT_BLOCKED);
   assign input_acknowledge = input_flow & !input_rrdy & !input_blocked;
 
+  // A frame word dropped on a full buffer aborts the EOF of its frame
+  logic frame_damaged;
+
+  always_comb begin
+    input_info = input_word[67:64];
+    if ((input_type == TYPE_EOF) && frame_damaged) begin
+      input_info[EOF_ABORTED] = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
@@ -126,9 +129,12 @@ module physalis_rx_lane (
   logic [8:0] read_pointer;
   logic       read_pending;
   logic       read_one;
+  logic       read_loss;
   logic       last_write_one;
+  logic       marked_loss;
 
-  // Descriptor FIFO: ordered items with the buffer position they follow
+  // Descriptor FIFO: ordered items with the buffer position they follow. A
+  // FRAME entry marks a frame word that arrived with the loss flag.
   logic [DESCRIPTOR_INDEX:0]   descriptor_write;
   logic [DESCRIPTOR_INDEX:0]   descriptor_read;
   wire [2:0]  descriptor_type [DESCRIPTOR_DEPTH];
@@ -136,6 +142,7 @@ module physalis_rx_lane (
   wire [31:0] descriptor_dword [DESCRIPTOR_DEPTH];
   wire [8:0]  descriptor_position [DESCRIPTOR_DEPTH];
   wire        descriptor_odd [DESCRIPTOR_DEPTH];
+  wire        descriptor_loss [DESCRIPTOR_DEPTH];
 
   // Flow-control FIFO in wire order. Each entry is tagged with the count of
   // ordered items stored before it and leaves once that many have left.
@@ -143,6 +150,7 @@ module physalis_rx_lane (
   logic [FLOW_INDEX:0]         flow_read;
   wire                         flow_rrdy [FLOW_DEPTH];
   wire                         flow_blocked [FLOW_DEPTH];
+  wire                         flow_loss [FLOW_DEPTH];
   wire [DESCRIPTOR_INDEX:0]    flow_tag [FLOW_DEPTH];
   wire [RRDY_WIDTH-1:0]        flow_count [FLOW_DEPTH];
   logic [ACKNOWLEDGE_INDEX:0]  acknowledge_write;
@@ -159,6 +167,7 @@ module physalis_rx_lane (
   logic [DESCRIPTOR_INDEX:0]   descriptor_count;
   logic                        descriptor_empty;
   logic                        descriptor_due;
+  logic                        head_marker;
   logic                        buffer_empty;
   logic                        buffer_full;
   logic [8:0]                  read_next;
@@ -167,7 +176,6 @@ module physalis_rx_lane (
   logic [FLOW_INDEX-1:0]       flow_last;
   logic [FLOW_INDEX:0]         flow_used;
   logic                        flow_empty;
-  logic                        flow_full;
   logic                        flow_eligible;
   logic                        head_rrdy;
   logic                        head_blocked;
@@ -179,6 +187,7 @@ module physalis_rx_lane (
   assign descriptor_count = descriptor_write - descriptor_read;
   assign descriptor_empty = descriptor_write == descriptor_read;
   assign descriptor_due   = !descriptor_empty && (descriptor_position[descriptor_head] == read_pointer);
+  assign head_marker      = descriptor_type[descriptor_head] == TYPE_FRAME[2:0];
   assign buffer_empty     = write_pointer == read_pointer;
   assign buffer_full      = (write_pointer[8] != read_pointer[8]) && (write_pointer[7:0] == read_pointer[7:0]);
 
@@ -193,7 +202,6 @@ module physalis_rx_lane (
   assign flow_last        = flow_write[FLOW_INDEX-1:0] - 1'b1;
   assign flow_used        = flow_write - flow_read;
   assign flow_empty       = flow_write == flow_read;
-  assign flow_full        = flow_used == FLOW_DEPTH[FLOW_INDEX:0];
   assign head_rrdy        = flow_rrdy[flow_head];
   assign head_blocked     = flow_blocked[flow_head];
   assign head_count       = flow_count[flow_head];
@@ -212,6 +220,7 @@ module physalis_rx_lane (
   logic send_flow;
   logic send_input_flow;
   logic send_descriptor;
+  logic pop_marker;
   logic bypass;
   logic spine_load;
   logic write_now;
@@ -225,10 +234,15 @@ module physalis_rx_lane (
   // nothing older is stored.
   assign send_flow       = spine_free && flow_eligible;
   assign send_input_flow = spine_free && flow_empty && descriptor_empty && input_flow;
-  assign send_descriptor = spine_free && !flow_eligible && descriptor_due;
+  assign send_descriptor = spine_free && !flow_eligible && descriptor_due && !head_marker;
   assign bypass          = spine_free && !flow_eligible && buffer_empty && descriptor_empty
                            && (input_data || input_ordered);
   assign spine_load      = send_flow || send_input_flow || send_descriptor || bypass;
+
+  // A loss mark needs no spine slot. It arms the flag for the read of its
+  // own word, which comes next because the mark holds back every read. It
+  // waits for a due flow-control entry, whose tag it would otherwise pass.
+  assign pop_marker = descriptor_due && head_marker && !flow_eligible;
 
   logic send_rrdy;
   logic send_acknowledge;
@@ -259,35 +273,28 @@ module physalis_rx_lane (
   logic store_acknowledge;
   logic store_descriptor;
   logic flow_dropped;
-  logic descriptor_dropped;
 
   // An RRDY joins the last entry when it holds RRDYs and no ordered item has
-  // been stored since, unless that entry is full or leaves in this cycle
+  // been stored since, unless that entry is full or leaves in this cycle. An
+  // RRDY with the loss flag takes an entry of its own and none joins it, so
+  // the flag stays on its own word.
   assign last_open = !flow_empty
+                     && !input_loss
+                     && !flow_loss[flow_last]
                      && flow_rrdy[flow_last]
                      && (flow_tag[flow_last] == descriptor_write)
                      && (last_count != '1)
                      && !(flow_pop && (flow_used == {{FLOW_INDEX{1'b0}}, 1'b1}));
 
   assign merge_rrdy        = input_rrdy && !send_input_flow && last_open;
-  assign store_flow        = input_flow && !send_input_flow && !merge_rrdy && !flow_full
+  assign store_flow        = input_flow && !send_input_flow && !merge_rrdy
                              && !(input_acknowledge && acknowledge_full);
   assign store_acknowledge = store_flow && input_acknowledge;
   assign flow_dropped      = input_flow && !send_input_flow && !merge_rrdy && !store_flow;
 
-  // Other primitives leave room for frame delimiters and events
-  always_comb begin
-    store_descriptor   = 1'b0;
-    descriptor_dropped = 1'b0;
-    if (input_ordered && !bypass) begin
-      if (input_primitive) begin
-        store_descriptor = descriptor_count < PRIMITIVE_LIMIT[DESCRIPTOR_INDEX:0];
-      end else begin
-        store_descriptor = descriptor_count != DESCRIPTOR_DEPTH[DESCRIPTOR_INDEX:0];
-      end
-      descriptor_dropped = !store_descriptor;
-    end
-  end
+  // The credit rule keeps a place in the descriptor FIFO and the
+  // flow-control FIFO for every word in flight, so neither can overflow
+  assign store_descriptor = (input_ordered && !bypass) || (write_now && input_loss);
 
   // ---------------------------------------------------------------------------
   // Frame buffer pointers
@@ -299,6 +306,8 @@ module physalis_rx_lane (
       read_pointer   <= '0;
       read_pending   <= 1'b0;
       last_write_one <= 1'b0;
+      marked_loss    <= 1'b0;
+      frame_damaged  <= 1'b0;
     end else begin
       read_pending <= read_issue;
       if (write_now) begin
@@ -310,12 +319,23 @@ module physalis_rx_lane (
       if (read_issue) begin
         read_pointer <= read_next;
       end
+      if (pop_marker) begin
+        marked_loss <= 1'b1;
+      end else if (read_issue) begin
+        marked_loss <= 1'b0;
+      end
+      if (frame_dropped) begin
+        frame_damaged <= 1'b1;
+      end else if ((input_type == TYPE_EOF || input_type == TYPE_SOF) && input_ordered) begin
+        frame_damaged <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      read_one <= read_next_one;
+      read_one  <= read_next_one;
+      read_loss <= marked_loss;
     end
   end
 
@@ -331,7 +351,7 @@ module physalis_rx_lane (
       if (store_descriptor) begin
         descriptor_write <= descriptor_write + 1'b1;
       end
-      if (send_descriptor) begin
+      if (send_descriptor || pop_marker) begin
         descriptor_read <= descriptor_read + 1'b1;
       end
     end
@@ -345,6 +365,7 @@ module physalis_rx_lane (
     logic [31:0] entry_dword;
     logic [8:0]  entry_position;
     logic        entry_odd;
+    logic        entry_loss;
 
     physalis_clock_gate u_clock_gate (
       .clk         (clk),
@@ -359,6 +380,7 @@ module physalis_rx_lane (
       entry_dword    <= input_dword;
       entry_position <= write_pointer;
       entry_odd      <= last_write_one;
+      entry_loss     <= input_loss;
     end
 
     assign descriptor_type[entry]     = entry_type;
@@ -366,6 +388,7 @@ module physalis_rx_lane (
     assign descriptor_dword[entry]    = entry_dword;
     assign descriptor_position[entry] = entry_position;
     assign descriptor_odd[entry]      = entry_odd;
+    assign descriptor_loss[entry]     = entry_loss;
   end
 
   // ---------------------------------------------------------------------------
@@ -394,6 +417,7 @@ module physalis_rx_lane (
     logic                      count_clock;
     logic                      entry_rrdy;
     logic                      entry_blocked;
+    logic                      entry_loss;
     logic [DESCRIPTOR_INDEX:0] entry_tag;
     logic [RRDY_WIDTH-1:0]     entry_count;
 
@@ -411,6 +435,7 @@ module physalis_rx_lane (
     always_ff @(posedge entry_clock) begin
       entry_rrdy    <= input_rrdy;
       entry_blocked <= input_blocked;
+      entry_loss    <= input_loss;
       entry_tag     <= descriptor_write;
     end
 
@@ -434,6 +459,7 @@ module physalis_rx_lane (
 
     assign flow_rrdy[entry]    = entry_rrdy;
     assign flow_blocked[entry] = entry_blocked;
+    assign flow_loss[entry]    = entry_loss;
     assign flow_tag[entry]     = entry_tag;
     assign flow_count[entry]   = entry_count;
   end
@@ -472,6 +498,28 @@ module physalis_rx_lane (
     end
 
     assign acknowledge_dword[entry] = entry_dword;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Receive credit
+  // ---------------------------------------------------------------------------
+
+  // A credit is granted only while the descriptor FIFO and the flow-control
+  // FIFO keep a place for every word whose credit is out, this one included
+  logic [CREDIT_WIDTH-1:0] outstanding;
+  logic                    grant;
+
+  assign grant = (CREDIT_WIDTH'(descriptor_count) + outstanding < CREDIT_WIDTH'(DESCRIPTOR_DEPTH))
+                 && (CREDIT_WIDTH'(flow_used) + outstanding < CREDIT_WIDTH'(FLOW_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= CREDIT_WIDTH'(RXQ_CREDITS);
+      rxq_credit  <= 1'b0;
+    end else begin
+      outstanding <= outstanding - CREDIT_WIDTH'(input_valid) + CREDIT_WIDTH'(grant);
+      rxq_credit  <= grant;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -527,17 +575,18 @@ module physalis_rx_lane (
 
   always_ff @(posedge spine_clock) begin
     if (read_pending) begin
-      spine_word      <= {read_one ? TYPE_FRAME_ONE : TYPE_FRAME, 4'h0, buffer_read_data};
+      spine_word      <= {read_loss, read_one ? TYPE_FRAME_ONE[2:0] : TYPE_FRAME[2:0], 4'h0, buffer_read_data};
       spine_primitive <= 1'b0;
     end else if (flow_eligible) begin
-      spine_word      <= {TYPE_PRIM_FLOW, 4'h0, 32'h0, flow_dword};
+      spine_word      <= {flow_loss[flow_head], TYPE_PRIM_FLOW[2:0], 4'h0, 32'h0, flow_dword};
       spine_primitive <= 1'b1;
     end else if (!descriptor_empty) begin
-      spine_word      <= {1'b0, descriptor_type[descriptor_head], descriptor_info[descriptor_head],
-                          32'h0, descriptor_dword[descriptor_head]};
+      spine_word      <= {descriptor_loss[descriptor_head], descriptor_type[descriptor_head],
+                          descriptor_info[descriptor_head], 32'h0, descriptor_dword[descriptor_head]};
       spine_primitive <= 1'b1;
     end else begin
-      spine_word      <= {input_type, input_info, input_data ? input_word[63:32] : 32'h0, input_dword};
+      spine_word      <= {input_loss, input_type[2:0], input_info, input_data ? input_word[63:32] : 32'h0,
+                          input_dword};
       spine_primitive <= !input_data;
     end
   end
@@ -553,7 +602,7 @@ module physalis_rx_lane (
       reserved_dropped <= 1'b0;
     end else begin
       link_down        <= input_ordered && (input_type == TYPE_EVENT) && (input_info == EVENT_LINK_DOWN);
-      word_dropped     <= flow_dropped || descriptor_dropped || frame_dropped;
+      word_dropped     <= flow_dropped || frame_dropped;
       reserved_dropped <= input_reserved;
     end
   end
