@@ -46,6 +46,11 @@ export PDN_TCL       = $(PROJECT_ROOT)/flow/physalis_phy/pdn.tcl
 
 export PLACE_DENSITY_LB_ADDON = 0.10
 
+# Slew is repaired to 70% of Liberty's limit, as at the top. In run 21 the
+# flow's estimate passed the receive staging FIFO's read pointer nets (126
+# loads a buffer), which sign-off read at up to 0.40 ns against 0.32.
+export SLEW_MARGIN = 30
+
 export MAX_ROUTING_LAYER = M5
 
 # ------------------------------------------------------------------------------
