@@ -91,3 +91,164 @@ dict for { name arrivals } $gated {
 }
 global_connect
 utl::info FLW 962 "Gate balance: $added buffers added ahead of clock gates."
+
+# -----------------------------------------------------------------------------
+# Partition clock pins
+# -----------------------------------------------------------------------------
+
+# Each partition clock pin is balanced so that the partition's flops, at the
+# pin's arrival plus the insertion that its timing view gives, sit in the
+# middle of the top's own flops. The tree builder balances the pins against
+# the view too, but through whole delay buffers of about 30 ps on branches
+# shared between pins: in run 20 the pins arrived 52 ps apart at SS. A pin
+# that is late moves above a delay buffer that drives it alone, and a pin
+# that is early gets buffers ahead of it. Arrivals are judged at SS and
+# reported at FF.
+
+# Insertion of a clock pin in a partition's view: the middle of its rising
+# min and max clock tree paths, in ps
+proc ::physalis_view_insertion { files cell pin } {
+  foreach file $files {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set start [string first "cell (\"$cell\")" $text]
+    if { $start < 0 } { set start [string first "cell(\"$cell\")" $text] }
+    if { $start < 0 } { continue }
+    set start [string first "pin(\"$pin\")" $text $start]
+    if { $start < 0 } { continue }
+    set end [string first "pin(\"" $text [expr { $start + 1 }]]
+    if { $end < 0 } { set end [string length $text] }
+    set body [string range $text $start $end]
+    set paths {}
+    foreach side { min max } {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $side]
+      if { [regexp $pattern $body -> value] } {
+        lappend paths $value
+      }
+    }
+    if { [llength $paths] == 2 } {
+      return [expr { ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }]
+    }
+  }
+  return ""
+}
+
+proc ::physalis_arrival_at { scene pin } {
+  sta::with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if { [regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival] } {
+    return $arrival
+  }
+  return ""
+}
+
+# Middle of the late arrivals at the top's own flops
+proc ::physalis_own_middle { scene } {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
+    if { [[$inst findITerm CLK] getNet] eq "NULL" } { continue }
+    set arrival [physalis_arrival_at $scene [get_pins [$inst getName]/CLK]]
+    if { $arrival ne "" } { lappend arrivals $arrival }
+  }
+  if { [llength $arrivals] == 0 } {
+    utl::error FLW 963 "No core_clk flop of the top found at $scene."
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  return [list [expr { ($low + $high) / 2.0 }] $low $high]
+}
+
+# Partition clock pins on core_clk, with their views' insertion
+set view_files(slow) [lsearch -all -inline -glob $::env(ADDITIONAL_SLOW_LIBS) *.lib]
+set view_files(fast) [lsearch -all -inline -glob $::env(ADDITIONAL_FAST_LIBS) *.lib]
+estimate_parasitics -placement
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeram_256x64" } { continue }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
+    if { [[$iterm getNet] getSigType] ne "CLOCK" } { continue }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if { [physalis_arrival_at slow [get_pins $name]] eq "" } { continue }
+    set cell [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    foreach scene { slow fast } {
+      set ::physalis_insertion($name,$scene) [physalis_view_insertion $view_files($scene) $cell $pin]
+      if { $::physalis_insertion($name,$scene) eq "" } {
+        utl::error FLW 964 "No clock tree path for $cell/$pin in the $scene views ($view_files($scene))."
+      }
+    }
+    lappend partition_pins $iterm
+  }
+}
+if { [llength $partition_pins] == 0 } {
+  utl::error FLW 965 "No partition clock pin on core_clk."
+}
+
+lassign [physalis_own_middle slow] target low high
+utl::info FLW 966 [format "Partition balance: own flops %.1f to %.1f ps at SS, target %.1f ps." $low $high $target]
+
+# Error of a partition pin: its flops' arrival less the target
+proc ::physalis_pin_error { iterm scene target } {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [expr { [physalis_arrival_at $scene [get_pins $name]] + $::physalis_insertion($name,$scene) - $target }]
+}
+
+set moved 0
+set padded 0
+foreach iterm $partition_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set error [physalis_pin_error $iterm slow $target]
+  set start $error
+
+  # Late pins move above buffers that drive them alone
+  while { $error > $buffer_delay / 2 } {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } { break }
+    set buffer [$driver getInst]
+    if { ![regexp {^(BUF|CLKBUF|HB)} [[$buffer getMaster] getName]] } { break }
+    set above [[$buffer findITerm A] getNet]
+    set saved [expr { [physalis_arrival_at slow [get_pins [$buffer getName]/Y]] \
+                    - [physalis_arrival_at slow [get_pins [$buffer getName]/A]] }]
+    if { abs($error - $saved) >= abs($error) } { break }
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $iterm connect $above
+    estimate_parasitics -placement
+    set error [physalis_pin_error $iterm slow $target]
+    incr moved
+  }
+
+  # Early pins get buffers ahead of them
+  set box [$iterm getBBox]
+  for { set index 1 } { $error < -$buffer_delay / 2 && $index <= 8 } { incr index } {
+    set net [$iterm getNet]
+    set suffix [string map {/ _} $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${suffix}_balance_$index]
+    set delayed [odb::dbNet_create $block ${suffix}_balanced_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $delayed
+    estimate_parasitics -placement
+    set error [physalis_pin_error $iterm slow $target]
+    incr padded
+  }
+
+  utl::info FLW 967 [format "Partition balance: %s from %+.1f to %+.1f ps at SS." $name $start $error]
+}
+global_connect
+
+lassign [physalis_own_middle fast] target low high
+utl::info FLW 966 [format "Partition balance: own flops %.1f to %.1f ps at FF, target %.1f ps." $low $high $target]
+foreach iterm $partition_pins {
+  utl::info FLW 967 [format "Partition balance: %s at %+.1f ps at FF." \
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [physalis_pin_error $iterm fast $target]]
+}
+utl::info FLW 968 "Partition balance: $moved buffers removed, $padded added."

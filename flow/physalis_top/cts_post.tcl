@@ -5,6 +5,7 @@
 
 set here [file dirname [info script]]
 source [file join $here cts_balance.tcl]
+source [file join $here scan_restitch.tcl]
 
 # Hold repair at the top needs more buffers than the repair's default cap of
 # 20% of the cells: in run 16 it stopped at 5,212 with hold still 107 ps

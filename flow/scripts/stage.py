@@ -55,6 +55,7 @@ SCRIPTS = {
     ("physalis_top", "gplace"): [ROOT / "flow" / "scripts" / "scan_stitch.tcl",
                                  ROOT / "flow" / "physalis_top" / "port_buffers.tcl"],
     ("physalis_top", "cts"): [ROOT / "flow" / "physalis_top" / "cts_balance.tcl",
+                              ROOT / "flow" / "physalis_top" / "scan_restitch.tcl",
                               ROOT / "flow" / "scripts" / "cts_post.tcl"],
 }
 

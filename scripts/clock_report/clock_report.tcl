@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] .. flat_timing session.tcl]
 # Latency of each sink from the source pin, early and late. Skew is the
 # spread of the sinks on one side, insertion the latest late latency.
 proc tree { label clock source sinks limits } {
+  if { [llength $limits] == 0 } {
+    set limits {- -}
+  }
   lassign $limits insertion_limit skew_limit
   set unreached {}
   foreach side { min max } {
@@ -40,14 +43,35 @@ proc tree { label clock source sinks limits } {
   set late_low [tcl::mathfunc::min {*}$latencies(max)]
   set late_high [tcl::mathfunc::max {*}$latencies(max)]
   set skew [expr { max($late_high - $late_low, $early_high - $early_low) }]
-  set verdict [expr { $late_high <= $insertion_limit && $skew <= $skew_limit ? "pass" : "FAIL" }]
+
+  # Trees without a specified limit are reported only
+  if { $insertion_limit eq "-" } {
+    set verdict "report"
+  } else {
+    set verdict [expr { $late_high <= $insertion_limit && $skew <= $skew_limit ? "pass" : "FAIL" }]
+  }
   report [format "%-12s %6d %8.1f %8.1f %6s %7.1f %6s  %s" $label [llength $sinks] \
     $early_low $late_high $insertion_limit $skew $skew_limit $verdict]
-  if { $late_high > $insertion_limit } {
+  if { $insertion_limit ne "-" && $late_high > $insertion_limit } {
     miss [format "%s: insertion %.1f ps over %s ps" $label $late_high $insertion_limit]
   }
-  if { $skew > $skew_limit } {
+  if { $skew_limit ne "-" && $skew > $skew_limit } {
     miss [format "%s: skew %.1f ps over %s ps" $label $skew $skew_limit]
+  }
+  set ::tree_latencies [list $sinks $latencies(min) $latencies(max)]
+}
+
+# Late latency range of the sinks in each group, from the last tree
+proc tree_groups { groups } {
+  lassign $::tree_latencies sinks early late
+  foreach { label pattern } $groups {
+    set selected {}
+    foreach sink $sinks latency $late {
+      if { [regexp $pattern [get_full_name $sink]] } { lappend selected $latency }
+    }
+    if { [llength $selected] == 0 } { continue }
+    report [format "  %-20s %6d sinks, late %6.1f to %6.1f ps" $label [llength $selected] \
+      [tcl::mathfunc::min {*}$selected] [tcl::mathfunc::max {*}$selected]]
   }
 }
 
@@ -95,91 +119,116 @@ run_checked clock_report {
       Limit Skew Limit Verdict]
 
     # -------------------------------------------------------------------------
-    # core_clk, flops and SRAM clock pins of every instance
+    # Test clock in mode shift, reported only
     # -------------------------------------------------------------------------
 
-    set sinks [register_clock_pins core_clk]
-    tree core_clk core_clk [sta::get_port_pin [get_ports core_clk]] $sinks [setting CORE_CLK_LIMITS_PS]
+    if { [setting MEASURE_MODE] eq "shift" } {
+      set sinks [register_clock_pins scan_clk]
+      tree scan_clk scan_clk [sta::get_port_pin [get_ports scan_clk]] $sinks {}
+    } else {
 
-    # Each partition copy and each SRAM must be among the sinks
-    set names [names $sinks]
-    foreach partition $partitions {
-      set count [llength [lsearch -all -glob $names "$partition/*"]]
-      report "  $partition: $count core_clk sinks"
-      if { $count == 0 } {
-        miss "core_clk reaches no register of $partition"
+      # -----------------------------------------------------------------------
+      # core_clk, flops and SRAM clock pins of every instance
+      # -----------------------------------------------------------------------
+
+      set sinks [register_clock_pins core_clk]
+      tree core_clk core_clk [sta::get_port_pin [get_ports core_clk]] $sinks [setting CORE_CLK_LIMITS_PS]
+
+      # Own registers and each partition copy apart
+      set groups [list own {^[^/]+/[^/]+$}]
+      foreach partition $partitions {
+        lappend groups $partition "^$partition/"
       }
-    }
-    set srams [get_cells -hierarchical -filter "ref_name == $sram_cell"]
-    set sram_sinks 0
-    foreach sink $sinks {
-      if { [get_property [$sink instance] ref_name] eq $sram_cell } { incr sram_sinks }
-    }
-    report "  $sram_cell: $sram_sinks of [llength $srams] clock pins on core_clk"
-    if { $sram_sinks != [llength $srams] } {
-      miss "$sram_sinks of [llength $srams] $sram_cell clock pins are core_clk sinks"
-    }
+      tree_groups $groups
 
-    # -------------------------------------------------------------------------
-    # Receive clocks, from the pin to every flop of the lane
-    # -------------------------------------------------------------------------
-
-    foreach lane $lanes {
-      set clock rx_clk$lane
-      tree $clock $clock [sta::get_port_pin [get_ports $clock]] [register_clock_pins $clock] \
-        [setting RX_CLK_LIMITS_PS]
-    }
-
-    # -------------------------------------------------------------------------
-    # Transmit clocks, from the lane's clock gate to its launch flops
-    # -------------------------------------------------------------------------
-
-    foreach lane $lanes {
-      set label tx_clk$lane
-      set gates {}
-      foreach cell [get_fanin -to [get_ports tx_clk$lane] -flat -only_cells] {
-        if { [string match $gate_cells [get_property $cell ref_name]] } { lappend gates $cell }
-      }
-      if { [llength $gates] != 1 } {
-        miss "$label: [llength $gates] clock gates ($gate_cells) drive the forwarded clock, expected 1"
-        continue
-      }
-      set gate [lindex $gates 0]
-      set gate_input ""
-      foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
-        if { [sta::is_clock $pin] } { set gate_input $pin }
-      }
-      if { $gate_input eq "" } {
-        miss "$label: no clock reaches [get_full_name $gate]"
-        continue
-      }
-
-      set outputs [get_ports "tx_data$lane* tx_valid$lane tx_idle$lane tx_rate$lane*"]
-      set launch {}
-      set other {}
-      foreach start [get_fanin -to $outputs -flat -startpoints_only] {
-        if { [get_property $start is_register_clock] } {
-          lappend launch $start
-        } else {
-          lappend other [get_full_name $start]
+      # Each partition copy and each SRAM must be among the sinks
+      set names [names $sinks]
+      foreach partition $partitions {
+        set count [llength [lsearch -all -glob $names "$partition/*"]]
+        report "  $partition: $count core_clk sinks"
+        if { $count == 0 } {
+          miss "core_clk reaches no register of $partition"
         }
       }
-      if { [llength $other] > 0 } {
-        report "  $label: outputs also reached from [lrange $other 0 4]"
+      set srams [get_cells -hierarchical -filter "ref_name == $sram_cell"]
+      set sram_sinks 0
+      foreach sink $sinks {
+        if { [get_property [$sink instance] ref_name] eq $sram_cell } { incr sram_sinks }
+      }
+      report "  $sram_cell: $sram_sinks of [llength $srams] clock pins on core_clk"
+      if { $sram_sinks != [llength $srams] } {
+        miss "$sram_sinks of [llength $srams] $sram_cell clock pins are core_clk sinks"
       }
 
-      # The launch flops must hang below the same gate as the forwarded clock
-      set outside {}
-      foreach pin $launch {
-        if { ![below_gate $pin $gate] } {
-          lappend outside [get_full_name $pin]
+      # -----------------------------------------------------------------------
+      # Ring clock, reported only
+      # -----------------------------------------------------------------------
+
+      if { [llength [get_clocks -quiet ring_clk]] > 0 } {
+        tree ring_clk ring_clk [sta::get_port_pin [get_ports ring_clk]] [register_clock_pins ring_clk] {}
+      }
+
+      # -----------------------------------------------------------------------
+      # Receive clocks, from the pin to every flop of the lane
+      # -----------------------------------------------------------------------
+
+      foreach lane $lanes {
+        set clock rx_clk$lane
+        tree $clock $clock [sta::get_port_pin [get_ports $clock]] [register_clock_pins $clock] \
+          [setting RX_CLK_LIMITS_PS]
+      }
+
+      # -----------------------------------------------------------------------
+      # Transmit clocks, from the lane's clock gate to its launch flops
+      # -----------------------------------------------------------------------
+
+      foreach lane $lanes {
+        set label tx_clk$lane
+        set gates {}
+        foreach cell [get_fanin -to [get_ports tx_clk$lane] -flat -only_cells] {
+          if { [string match $gate_cells [get_property $cell ref_name]] } { lappend gates $cell }
         }
+        if { [llength $gates] != 1 } {
+          miss "$label: [llength $gates] clock gates ($gate_cells) drive the forwarded clock, expected 1"
+          continue
+        }
+        set gate [lindex $gates 0]
+        set gate_input ""
+        foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+          if { [sta::is_clock $pin] } { set gate_input $pin }
+        }
+        if { $gate_input eq "" } {
+          miss "$label: no clock reaches [get_full_name $gate]"
+          continue
+        }
+
+        set outputs [get_ports "tx_data$lane* tx_valid$lane tx_idle$lane tx_rate$lane*"]
+        set launch {}
+        set other {}
+        foreach start [get_fanin -to $outputs -flat -startpoints_only] {
+          if { [get_property $start is_register_clock] } {
+            lappend launch $start
+          } else {
+            lappend other [get_full_name $start]
+          }
+        }
+        if { [llength $other] > 0 } {
+          report "  $label: outputs also reached from [lrange $other 0 4]"
+        }
+
+        # The launch flops must hang below the same gate as the forwarded clock
+        set outside {}
+        foreach pin $launch {
+          if { ![below_gate $pin $gate] } {
+            lappend outside [get_full_name $pin]
+          }
+        }
+        if { [llength $outside] > 0 } {
+          miss "$label: [llength $outside] launch flops not below [get_full_name $gate]: [lrange $outside 0 4]"
+        }
+        tree $label core_clk $gate_input $launch [setting TX_CLK_LIMITS_PS]
+        report "  $label: gate [get_full_name $gate], [llength $launch] launch flops"
       }
-      if { [llength $outside] > 0 } {
-        miss "$label: [llength $outside] launch flops not below [get_full_name $gate]: [lrange $outside 0 4]"
-      }
-      tree $label core_clk $gate_input $launch [setting TX_CLK_LIMITS_PS]
-      report "  $label: gate [get_full_name $gate], [llength $launch] launch flops"
     }
   }
 }
