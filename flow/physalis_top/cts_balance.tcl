@@ -40,21 +40,30 @@ proc ::physalis_gate_above { net } {
 }
 
 # Flop arrivals, free and behind each gate
-set free {}
-set gated [dict create]
-foreach inst [$block getInsts] {
-  if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
-  set clock [$inst findITerm CLK]
-  if { [$clock getNet] eq "NULL" } { continue }
-  set arrival [physalis_late_arrival [get_pins [$inst getName]/CLK]]
-  if { $arrival eq "" } { continue }
-  set gate [physalis_gate_above [$clock getNet]]
-  if { $gate eq "NULL" } {
-    lappend free $arrival
-  } else {
-    dict lappend gated [$gate getName] $arrival
+proc ::physalis_gated_arrivals { } {
+  set free {}
+  set gated [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
+    set clock [$inst findITerm CLK]
+    if { [$clock getNet] eq "NULL" } { continue }
+    set arrival [physalis_late_arrival [get_pins [$inst getName]/CLK]]
+    if { $arrival eq "" } { continue }
+    set gate [physalis_gate_above [$clock getNet]]
+    if { $gate eq "NULL" } {
+      lappend free $arrival
+    } else {
+      dict lappend gated [$gate getName] $arrival
+    }
   }
+  return [list $free $gated]
 }
+
+proc ::physalis_mean { values } {
+  expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values] }
+}
+
+lassign [physalis_gated_arrivals] free gated
 if { [llength $free] == 0 } {
   utl::error FLW 960 "No free core_clk flop found for the gate balance."
 }
@@ -67,8 +76,9 @@ utl::info FLW 961 [format "Gate balance: %d free flops, median %.1f ps at SS, %d
 # the netlist writer puts both in one namespace, and a cell named like a net
 # stopped Yosys from reading run 18's final netlist.
 set added 0
+set chains [dict create]
 dict for { name arrivals } $gated {
-  set mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals] }]
+  set mean [physalis_mean $arrivals]
   set count [expr { int(round(($target - $mean) / $buffer_delay)) }]
   if { $count <= 0 } { continue }
   set gate [$block findInst $name]
@@ -88,9 +98,38 @@ dict for { name arrivals } $gated {
   $input disconnect
   $input connect $net
   incr added $count
+  dict set chains $name $count
+}
+
+# A buffer delays more than the estimate where the gate's input is long, so
+# chains that now overshoot the target by more than half their last
+# buffer's delay lose that buffer.
+estimate_parasitics -placement
+lassign [physalis_gated_arrivals] free gated
+set removed 0
+dict for { name count } $chains {
+  set mean [physalis_mean [dict get $gated $name]]
+  set gate [$block findInst $name]
+  while { $count > 0 } {
+    set buffer [$block findInst ${name}_balance_$count]
+    set delay [expr { [physalis_late_arrival [get_pins [$buffer getName]/Y]]
+                    - [physalis_late_arrival [get_pins [$buffer getName]/A]] }]
+    if { $mean - $target <= $delay / 2 } { break }
+    set input [$gate findITerm CLK]
+    set delayed [$input getNet]
+    set net [[$buffer findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+    $input connect $net
+    set mean [expr { $mean - $delay }]
+    incr count -1
+    incr removed
+  }
 }
 global_connect
-utl::info FLW 962 "Gate balance: $added buffers added ahead of clock gates."
+estimate_parasitics -placement
+utl::info FLW 962 "Gate balance: [expr { $added - $removed }] buffers added ahead of clock gates, $removed of them taken back."
 
 # -----------------------------------------------------------------------------
 # Partition clock pins
@@ -237,7 +276,16 @@ foreach iterm $partition_pins {
     $iterm disconnect
     $iterm connect $delayed
     estimate_parasitics -placement
-    set error [physalis_pin_error $iterm slow $target]
+    set next [physalis_pin_error $iterm slow $target]
+    if { abs($next) >= abs($error) } {
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set error $next
     incr padded
   }
 
