@@ -135,17 +135,18 @@ utl::info FLW 962 "Gate balance: [expr { $added - $removed }] buffers added ahea
 # Partition clock pins
 # -----------------------------------------------------------------------------
 
-# Each partition clock pin is balanced so that the partition's flops, at the
-# pin's arrival plus the insertion that its timing view gives, sit in the
-# middle of the top's own flops. The tree builder balances the pins against
-# the view too, but through whole delay buffers of about 30 ps on branches
-# shared between pins: in run 20 the pins arrived 52 ps apart at SS. A pin
-# that is late moves above a delay buffer that drives it alone, and a pin
-# that is early gets buffers ahead of it. Arrivals are judged at SS and
-# reported at FF.
+# Each partition clock pin is balanced so that the partition's latest flop,
+# at the pin's arrival plus the insertion that its timing view gives, sits
+# in the middle of the top's own flops. The tree builder balances the pins
+# against the view too, but through whole delay buffers of about 30 ps on
+# branches shared between pins: in run 20 the partitions' flops spread over
+# 65 ps flat at SS. A pin that is late moves above a delay buffer that
+# drives it alone, and a pin that is early gets buffers ahead of it.
+# Arrivals are judged at SS and reported at FF.
 
-# Insertion of a clock pin in a partition's view: the middle of its rising
-# min and max clock tree paths, in ps
+# Late insertion of a clock pin in a partition's view: its rising max clock
+# tree path in ps. The view holds it without the constraints' late derate,
+# which flat timing applies inside the partition too.
 proc ::physalis_view_insertion { files cell pin } {
   foreach file $files {
     set handle [open $file]
@@ -159,18 +160,21 @@ proc ::physalis_view_insertion { files cell pin } {
     set end [string first "pin(\"" $text [expr { $start + 1 }]]
     if { $end < 0 } { set end [string length $text] }
     set body [string range $text $start $end]
-    set paths {}
-    foreach side { min max } {
-      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $side]
-      if { [regexp $pattern $body -> value] } {
-        lappend paths $value
-      }
-    }
-    if { [llength $paths] == 2 } {
-      return [expr { ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }]
+    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+    if { [regexp $pattern $body -> value] } {
+      return [expr { $value * $::physalis_late_derate }]
     }
   }
   return ""
+}
+
+# Late cell derate of the flow's constraints
+set ::physalis_late_derate 1.0
+foreach file $::env(FLOW_SDC_SOURCES) {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  regexp {set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)} $text -> ::physalis_late_derate
 }
 
 proc ::physalis_arrival_at { scene pin } {
@@ -226,7 +230,8 @@ if { [llength $partition_pins] == 0 } {
 }
 
 lassign [physalis_own_middle slow] target low high
-utl::info FLW 966 [format "Partition balance: own flops %.1f to %.1f ps at SS, target %.1f ps." $low $high $target]
+utl::info FLW 966 [format "Partition balance: own flops %.1f to %.1f ps at SS, target %.1f ps, late derate %.2f." \
+  $low $high $target $::physalis_late_derate]
 
 # Error of a partition pin: its flops' arrival less the target
 proc ::physalis_pin_error { iterm scene target } {
