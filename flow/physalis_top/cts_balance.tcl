@@ -140,8 +140,8 @@ utl::info FLW 962 "Gate balance: [expr { $added - $removed }] buffers added ahea
 # in the middle of the top's own flops. The tree builder balances the pins
 # against the view too, but through whole delay buffers of about 30 ps on
 # branches shared between pins: in run 20 the partitions' flops spread over
-# 65 ps flat at SS. A pin that is late moves above a delay buffer that
-# drives it alone, and a pin that is early gets buffers ahead of it.
+# 65 ps flat at SS. A pin that is late moves above the buffer that drives
+# it, and a pin that is early gets buffers ahead of it.
 # Arrivals are judged at SS and reported at FF.
 
 # Late insertion of a clock pin in a partition's view: its rising max clock
@@ -246,23 +246,30 @@ foreach iterm $partition_pins {
   set error [physalis_pin_error $iterm slow $target]
   set start $error
 
-  # Late pins move above buffers that drive them alone
+  # Late pins move above the buffer that drives them, which goes when it is
+  # left without loads. A move stands only if it brings the pin closer.
   while { $error > $buffer_delay / 2 } {
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } { break }
+    if { $driver eq "NULL" || [llength [$net getBTerms]] != 0 } { break }
     set buffer [$driver getInst]
     if { ![regexp {^(BUF|CLKBUF|HB)} [[$buffer getMaster] getName]] } { break }
     set above [[$buffer findITerm A] getNet]
-    set saved [expr { [physalis_arrival_at slow [get_pins [$buffer getName]/Y]] \
-                    - [physalis_arrival_at slow [get_pins [$buffer getName]/A]] }]
-    if { abs($error - $saved) >= abs($error) } { break }
     $iterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
     $iterm connect $above
     estimate_parasitics -placement
-    set error [physalis_pin_error $iterm slow $target]
+    set next [physalis_pin_error $iterm slow $target]
+    if { abs($next) >= abs($error) } {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    if { [llength [$net getITerms]] == 1 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set error $next
     incr moved
   }
 
@@ -304,4 +311,4 @@ foreach iterm $partition_pins {
   utl::info FLW 967 [format "Partition balance: %s at %+.1f ps at FF." \
     "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [physalis_pin_error $iterm fast $target]]
 }
-utl::info FLW 968 "Partition balance: $moved buffers removed, $padded added."
+utl::info FLW 968 "Partition balance: pins moved up $moved levels, $padded buffers added."
