@@ -92,7 +92,9 @@ export MAX_ROUTING_LAYER = M7
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The top balances its clock gates' branches before the shared steps
+# The top balances its clock gates' branches and the partitions' clock pins
+# to its own flops, and restitches its scan chains by leaf net, before the
+# shared steps and their hold repair
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/physalis_top/cts_post.tcl
 
 # ------------------------------------------------------------------------------

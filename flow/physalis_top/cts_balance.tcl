@@ -137,7 +137,9 @@ utl::info FLW 962 "Gate balance: [expr { $added - $removed }] buffers added ahea
 
 # Each partition clock pin is balanced so that the partition's latest flop,
 # at the pin's arrival plus the insertion that its timing view gives, sits
-# in the middle of the top's own flops. The tree builder balances the pins
+# at the mean arrival of the top's own flops. The partitions' flops then
+# lie inside the top's own spread, and flat timing takes the port budgets
+# from about the same mean arrival as the top alone. The tree builder balances the pins
 # against the view too, but through whole delay buffers of about 30 ps on
 # branches shared between pins: in run 20 the partitions' flops spread over
 # 65 ps flat at SS. A pin that is late moves above the buffer that drives
@@ -185,8 +187,8 @@ proc ::physalis_arrival_at { scene pin } {
   return ""
 }
 
-# Middle of the late arrivals at the top's own flops
-proc ::physalis_own_middle { scene } {
+# Mean, earliest and latest late arrival at the top's own flops
+proc ::physalis_own_arrivals { scene } {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
@@ -197,9 +199,7 @@ proc ::physalis_own_middle { scene } {
   if { [llength $arrivals] == 0 } {
     utl::error FLW 963 "No core_clk flop of the top found at $scene."
   }
-  set low [tcl::mathfunc::min {*}$arrivals]
-  set high [tcl::mathfunc::max {*}$arrivals]
-  return [list [expr { ($low + $high) / 2.0 }] $low $high]
+  return [list [physalis_mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # Partition clock pins on core_clk, with their views' insertion
@@ -229,7 +229,7 @@ if { [llength $partition_pins] == 0 } {
   utl::error FLW 965 "No partition clock pin on core_clk."
 }
 
-lassign [physalis_own_middle slow] target low high
+lassign [physalis_own_arrivals slow] target low high
 utl::info FLW 966 [format "Partition balance: own flops %.1f to %.1f ps at SS, target %.1f ps, late derate %.2f." \
   $low $high $target $::physalis_late_derate]
 
@@ -305,7 +305,7 @@ foreach iterm $partition_pins {
 }
 global_connect
 
-lassign [physalis_own_middle fast] target low high
+lassign [physalis_own_arrivals fast] target low high
 utl::info FLW 966 [format "Partition balance: own flops %.1f to %.1f ps at FF, target %.1f ps." $low $high $target]
 foreach iterm $partition_pins {
   utl::info FLW 967 [format "Partition balance: %s at %+.1f ps at FF." \
