@@ -4,13 +4,13 @@
 # =============================================================================
 
 # The chains are stitched by location at global placement, before the tree
-# exists, so that neighbours in a chain sit on different leaf nets. In run
-# 20 hold repair then put 4,304 buffers on scan inputs. Here the top's own
-# chains keep their flops and their ends, and are stitched again: flops on
-# one leaf net stay together, and leaf nets follow each other from late to
-# early clock arrival, so that a shift step mostly launches on a later edge
-# than it captures. Leaves that arrive within one bin are taken nearest
-# first, to keep the scan wires short.
+# exists, and neighbours in a chain then sit on different leaf nets: in run
+# 20 hold repair put 4,304 buffers on scan inputs. The top's own chains keep
+# their flops and their ends here, and are stitched again. Flops on one leaf
+# net stay together, and leaf nets follow each other from late to early
+# clock arrival, so that a shift step mostly launches on a later edge than
+# it captures. Leaves that arrive within one bin are taken nearest first, to
+# keep the scan wires short.
 
 set block [ord::get_db_block]
 set arrival_bin 6.0

@@ -28,8 +28,5 @@ foreach library [[ord::get_db] getLibs] {
 file mkdir $::env(ESTIMATE_DIR)
 write_verilog -remove_cells $physical $::env(ESTIMATE_DIR)/netlist.v
 
-# Global routing parasitics need the guides of the stage
-if { $::env(ESTIMATE_SOURCE) eq "global_routing" } {
-  read_guides $::env(ESTIMATE_GUIDES)
-}
+# Global routing parasitics read the guides that the database holds
 estimate_parasitics -$::env(ESTIMATE_SOURCE) -spef_file $::env(ESTIMATE_DIR)/estimate.spef
