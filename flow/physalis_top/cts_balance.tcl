@@ -39,6 +39,89 @@ proc ::physalis_gate_above { net } {
   return NULL
 }
 
+# -----------------------------------------------------------------------------
+# Late register leaves
+# -----------------------------------------------------------------------------
+
+# The tree builder can hang a leaf buffer on a parent net more than 100 um
+# away: in run 20 the leaves of lane 2's input words ended 60 ps after the
+# median free leaf at SS, and set the top's own skew. A leaf that is late
+# by more than two buffers moves to whichever of the three parent nets
+# nearest to it brings it earliest. The tree builder's dummy loads
+# (CKINVDC) do not count as loads of a leaf.
+
+set free_leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } { continue }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } { continue }
+  set inst [$driver getInst]
+  if { ![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] } { continue }
+  set flops 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set load [[[$iterm getInst] getMaster] getName]
+    if { [regexp {^S?DF} $load] } {
+      incr flops
+    } elseif { ![regexp {^CKINVDC} $load] } {
+      incr others
+    }
+  }
+  if { $flops == 0 || $others > 0 } { continue }
+  if { [physalis_gate_above $net] ne "NULL" } { continue }
+  lappend free_leaves $inst
+}
+
+set leaf_arrivals {}
+set parents [dict create]
+foreach leaf $free_leaves {
+  set arrival [physalis_late_arrival [get_pins [$leaf getName]/Y]]
+  if { $arrival eq "" } { continue }
+  lappend leaf_arrivals [list $leaf $arrival]
+  set parent [[$leaf findITerm A] getNet]
+  set driver [$parent getFirstOutput]
+  if { $driver ne "NULL" } {
+    dict set parents [$parent getName] [[$driver getInst] getLocation]
+  }
+}
+set sorted [lsort -real -index 1 $leaf_arrivals]
+set leaf_target [lindex [lindex $sorted [expr { [llength $sorted] / 2 }]] 1]
+
+set moved_leaves 0
+foreach entry [lreverse $sorted] {
+  lassign $entry leaf arrival
+  if { $arrival <= $leaf_target + 2 * $buffer_delay } { break }
+  set input [$leaf findITerm A]
+  set current [$input getNet]
+  lassign [$leaf getLocation] x y
+  set candidates {}
+  dict for { name location } $parents {
+    if { $name eq [$current getName] } { continue }
+    lappend candidates [list $name [expr { abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) }]]
+  }
+  set best $current
+  set best_arrival $arrival
+  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 2] {
+    set net [$block findNet [lindex $candidate 0]]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set trial [physalis_late_arrival [get_pins [$leaf getName]/Y]]
+    if { $trial < $best_arrival - $buffer_delay / 4 } {
+      set best $net
+      set best_arrival $trial
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  if { $best ne $current } { incr moved_leaves }
+  utl::info FLW 969 [format "Leaf %s: %.1f to %.1f ps at SS, median leaf %.1f ps, on %s." \
+    [$leaf getName] $arrival $best_arrival $leaf_target [$best getName]]
+}
+utl::info FLW 971 "Late register leaves: $moved_leaves moved."
+
 # Flop arrivals, free and behind each gate
 proc ::physalis_gated_arrivals { } {
   set free {}
