@@ -1,14 +1,7 @@
 # =============================================================================
 # cts_balance.tcl
-# Top clock gate branches balanced to the register tree
+# Top register leaves, clock gates and partition pins balanced
 # =============================================================================
-
-# The tree builder treats each clock gate as a macro sink, and the flops
-# behind the top's 172 gates came out 70 to 110 ps ahead of the median free
-# flop at SS (432 against 505 ps), which broke hold on the paths from gated
-# flops to late free ones. Each gate whose flops are early by more than one
-# buffer gets a chain of buffers at its clock input, sized by the measured
-# difference. Arrivals are read at SS alone.
 
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -121,6 +114,17 @@ foreach entry [lreverse $sorted] {
     [$leaf getName] $arrival $best_arrival $leaf_target [$best getName]]
 }
 utl::info FLW 971 "Late register leaves: $moved_leaves moved."
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# The tree builder treats each clock gate as a macro sink, and the flops
+# behind the top's 172 gates came out 70 to 110 ps ahead of the median free
+# flop at SS (432 against 505 ps), which broke hold on the paths from gated
+# flops to late free ones. Each gate whose flops are early by more than one
+# buffer gets a chain of buffers at its clock input, sized by the measured
+# difference. Arrivals are read at SS alone.
 
 # Flop arrivals, free and behind each gate
 proc ::physalis_gated_arrivals { } {
