@@ -1,14 +1,7 @@
 # =============================================================================
 # cts_balance.tcl
-# Top clock gate branches balanced to the register tree
+# Top register leaves, clock gates and partition pins balanced
 # =============================================================================
-
-# The tree builder treats each clock gate as a macro sink, and the flops
-# behind the top's 172 gates came out 70 to 110 ps ahead of the median free
-# flop at SS (432 against 505 ps), which broke hold on the paths from gated
-# flops to late free ones. Each gate whose flops are early by more than one
-# buffer gets a chain of buffers at its clock input, sized by the measured
-# difference. Arrivals are read at SS alone.
 
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -39,22 +32,125 @@ proc ::physalis_gate_above { net } {
   return NULL
 }
 
-# Flop arrivals, free and behind each gate
-set free {}
-set gated [dict create]
-foreach inst [$block getInsts] {
-  if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
-  set clock [$inst findITerm CLK]
-  if { [$clock getNet] eq "NULL" } { continue }
-  set arrival [physalis_late_arrival [get_pins [$inst getName]/CLK]]
+# -----------------------------------------------------------------------------
+# Late register leaves
+# -----------------------------------------------------------------------------
+
+# The tree builder can hang a leaf buffer on a parent net more than 100 um
+# away: in run 20 the leaves of lane 2's input words ended 60 ps after the
+# median free leaf at SS, and set the top's own skew. A leaf that is late
+# by more than two buffers moves to whichever of the three parent nets
+# nearest to it brings it earliest. The tree builder's dummy loads
+# (CKINVDC) do not count as loads of a leaf.
+
+set free_leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } { continue }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } { continue }
+  set inst [$driver getInst]
+  if { ![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] } { continue }
+  set flops 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set load [[[$iterm getInst] getMaster] getName]
+    if { [regexp {^S?DF} $load] } {
+      incr flops
+    } elseif { ![regexp {^CKINVDC} $load] } {
+      incr others
+    }
+  }
+  if { $flops == 0 || $others > 0 } { continue }
+  if { [physalis_gate_above $net] ne "NULL" } { continue }
+  lappend free_leaves $inst
+}
+
+set leaf_arrivals {}
+set parents [dict create]
+foreach leaf $free_leaves {
+  set arrival [physalis_late_arrival [get_pins [$leaf getName]/Y]]
   if { $arrival eq "" } { continue }
-  set gate [physalis_gate_above [$clock getNet]]
-  if { $gate eq "NULL" } {
-    lappend free $arrival
-  } else {
-    dict lappend gated [$gate getName] $arrival
+  lappend leaf_arrivals [list $leaf $arrival]
+  set parent [[$leaf findITerm A] getNet]
+  set driver [$parent getFirstOutput]
+  if { $driver ne "NULL" } {
+    dict set parents [$parent getName] [[$driver getInst] getLocation]
   }
 }
+set sorted [lsort -real -index 1 $leaf_arrivals]
+set leaf_target [lindex [lindex $sorted [expr { [llength $sorted] / 2 }]] 1]
+
+set moved_leaves 0
+foreach entry [lreverse $sorted] {
+  lassign $entry leaf arrival
+  if { $arrival <= $leaf_target + 2 * $buffer_delay } { break }
+  set input [$leaf findITerm A]
+  set current [$input getNet]
+  lassign [$leaf getLocation] x y
+  set candidates {}
+  dict for { name location } $parents {
+    if { $name eq [$current getName] } { continue }
+    lappend candidates [list $name [expr { abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) }]]
+  }
+  set best $current
+  set best_arrival $arrival
+  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 2] {
+    set net [$block findNet [lindex $candidate 0]]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set trial [physalis_late_arrival [get_pins [$leaf getName]/Y]]
+    if { $trial < $best_arrival - $buffer_delay / 4 } {
+      set best $net
+      set best_arrival $trial
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  if { $best ne $current } { incr moved_leaves }
+  utl::info FLW 969 [format "Leaf %s: %.1f to %.1f ps at SS, median leaf %.1f ps, on %s." \
+    [$leaf getName] $arrival $best_arrival $leaf_target [$best getName]]
+}
+utl::info FLW 971 "Late register leaves: $moved_leaves moved."
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# The tree builder treats each clock gate as a macro sink, and the flops
+# behind the top's 172 gates came out 70 to 110 ps ahead of the median free
+# flop at SS (432 against 505 ps), which broke hold on the paths from gated
+# flops to late free ones. Each gate whose flops are early by more than one
+# buffer gets a chain of buffers at its clock input, sized by the measured
+# difference. Arrivals are read at SS alone.
+
+# Flop arrivals, free and behind each gate
+proc ::physalis_gated_arrivals { } {
+  set free {}
+  set gated [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
+    set clock [$inst findITerm CLK]
+    if { [$clock getNet] eq "NULL" } { continue }
+    set arrival [physalis_late_arrival [get_pins [$inst getName]/CLK]]
+    if { $arrival eq "" } { continue }
+    set gate [physalis_gate_above [$clock getNet]]
+    if { $gate eq "NULL" } {
+      lappend free $arrival
+    } else {
+      dict lappend gated [$gate getName] $arrival
+    }
+  }
+  return [list $free $gated]
+}
+
+proc ::physalis_mean { values } {
+  expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values] }
+}
+
+lassign [physalis_gated_arrivals] free gated
 if { [llength $free] == 0 } {
   utl::error FLW 960 "No free core_clk flop found for the gate balance."
 }
@@ -67,8 +163,9 @@ utl::info FLW 961 [format "Gate balance: %d free flops, median %.1f ps at SS, %d
 # the netlist writer puts both in one namespace, and a cell named like a net
 # stopped Yosys from reading run 18's final netlist.
 set added 0
+set chains [dict create]
 dict for { name arrivals } $gated {
-  set mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals] }]
+  set mean [physalis_mean $arrivals]
   set count [expr { int(round(($target - $mean) / $buffer_delay)) }]
   if { $count <= 0 } { continue }
   set gate [$block findInst $name]
@@ -88,6 +185,217 @@ dict for { name arrivals } $gated {
   $input disconnect
   $input connect $net
   incr added $count
+  dict set chains $name $count
+}
+
+# A buffer delays more than the estimate where the gate's input is long, so
+# chains that now overshoot the target by more than half their last
+# buffer's delay lose that buffer.
+estimate_parasitics -placement
+lassign [physalis_gated_arrivals] free gated
+set removed 0
+dict for { name count } $chains {
+  set mean [physalis_mean [dict get $gated $name]]
+  set gate [$block findInst $name]
+  while { $count > 0 } {
+    set buffer [$block findInst ${name}_balance_$count]
+    set delay [expr { [physalis_late_arrival [get_pins [$buffer getName]/Y]]
+                    - [physalis_late_arrival [get_pins [$buffer getName]/A]] }]
+    if { $mean - $target <= $delay / 2 } { break }
+    set input [$gate findITerm CLK]
+    set delayed [$input getNet]
+    set net [[$buffer findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+    $input connect $net
+    set mean [expr { $mean - $delay }]
+    incr count -1
+    incr removed
+  }
 }
 global_connect
-utl::info FLW 962 "Gate balance: $added buffers added ahead of clock gates."
+estimate_parasitics -placement
+utl::info FLW 962 "Gate balance: [expr { $added - $removed }] buffers added ahead of clock gates, $removed of them taken back."
+
+# -----------------------------------------------------------------------------
+# Partition clock pins
+# -----------------------------------------------------------------------------
+
+# Each partition clock pin is balanced so that the partition's latest flop,
+# at the pin's arrival plus the insertion that its timing view gives, sits
+# at the mean arrival of the top's own flops. The partitions' flops then
+# lie inside the top's own spread, and flat timing takes the port budgets
+# from about the same mean arrival as the top alone. The tree builder balances the pins
+# against the view too, but through whole delay buffers of about 30 ps on
+# branches shared between pins: in run 20 the partitions' flops spread over
+# 65 ps flat at SS. A pin that is late moves above the buffer that drives
+# it, and a pin that is early gets buffers ahead of it.
+# Arrivals are judged at SS and reported at FF.
+
+# Late insertion of a clock pin in a partition's view: its rising max clock
+# tree path in ps. The view holds it without the constraints' late derate,
+# which flat timing applies inside the partition too.
+proc ::physalis_view_insertion { files cell pin } {
+  foreach file $files {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set start [string first "cell (\"$cell\")" $text]
+    if { $start < 0 } { set start [string first "cell(\"$cell\")" $text] }
+    if { $start < 0 } { continue }
+    set start [string first "pin(\"$pin\")" $text $start]
+    if { $start < 0 } { continue }
+    set end [string first "pin(\"" $text [expr { $start + 1 }]]
+    if { $end < 0 } { set end [string length $text] }
+    set body [string range $text $start $end]
+    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+    if { [regexp $pattern $body -> value] } {
+      return [expr { $value * $::physalis_late_derate }]
+    }
+  }
+  return ""
+}
+
+# Late cell derate of the flow's constraints
+set ::physalis_late_derate 1.0
+foreach file $::env(FLOW_SDC_SOURCES) {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  regexp {set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)} $text -> ::physalis_late_derate
+}
+
+proc ::physalis_arrival_at { scene pin } {
+  sta::with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if { [regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival] } {
+    return $arrival
+  }
+  return ""
+}
+
+# Mean, earliest and latest late arrival at the top's own flops
+proc ::physalis_own_arrivals { scene } {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
+    if { [[$inst findITerm CLK] getNet] eq "NULL" } { continue }
+    set arrival [physalis_arrival_at $scene [get_pins [$inst getName]/CLK]]
+    if { $arrival ne "" } { lappend arrivals $arrival }
+  }
+  if { [llength $arrivals] == 0 } {
+    utl::error FLW 963 "No core_clk flop of the top found at $scene."
+  }
+  return [list [physalis_mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Partition clock pins on core_clk, with their views' insertion
+set view_files(slow) [lsearch -all -inline -glob $::env(ADDITIONAL_SLOW_LIBS) *.lib]
+set view_files(fast) [lsearch -all -inline -glob $::env(ADDITIONAL_FAST_LIBS) *.lib]
+estimate_parasitics -placement
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeram_256x64" } { continue }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
+    if { [[$iterm getNet] getSigType] ne "CLOCK" } { continue }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if { [physalis_arrival_at slow [get_pins $name]] eq "" } { continue }
+    set cell [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    foreach scene { slow fast } {
+      set ::physalis_insertion($name,$scene) [physalis_view_insertion $view_files($scene) $cell $pin]
+      if { $::physalis_insertion($name,$scene) eq "" } {
+        utl::error FLW 964 "No clock tree path for $cell/$pin in the $scene views ($view_files($scene))."
+      }
+    }
+    lappend partition_pins $iterm
+  }
+}
+if { [llength $partition_pins] == 0 } {
+  utl::error FLW 965 "No partition clock pin on core_clk."
+}
+
+lassign [physalis_own_arrivals slow] target low high
+utl::info FLW 966 [format "Partition balance: own flops %.1f to %.1f ps at SS, target %.1f ps, late derate %.2f." \
+  $low $high $target $::physalis_late_derate]
+
+# Error of a partition pin: its flops' arrival less the target
+proc ::physalis_pin_error { iterm scene target } {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [expr { [physalis_arrival_at $scene [get_pins $name]] + $::physalis_insertion($name,$scene) - $target }]
+}
+
+set moved 0
+set padded 0
+foreach iterm $partition_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set error [physalis_pin_error $iterm slow $target]
+  set start $error
+
+  # Late pins move above the buffer that drives them, which goes when it is
+  # left without loads. A move stands only if it brings the pin closer.
+  while { $error > $buffer_delay / 2 } {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [llength [$net getBTerms]] != 0 } { break }
+    set buffer [$driver getInst]
+    if { ![regexp {^(BUF|CLKBUF|HB)} [[$buffer getMaster] getName]] } { break }
+    set above [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $above
+    estimate_parasitics -placement
+    set next [physalis_pin_error $iterm slow $target]
+    if { abs($next) >= abs($error) } {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    if { [llength [$net getITerms]] == 1 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set error $next
+    incr moved
+  }
+
+  # Early pins get buffers ahead of them
+  set box [$iterm getBBox]
+  for { set index 1 } { $error < -$buffer_delay / 2 && $index <= 8 } { incr index } {
+    set net [$iterm getNet]
+    set suffix [string map {/ _} $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${suffix}_balance_$index]
+    set delayed [odb::dbNet_create $block ${suffix}_balanced_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $delayed
+    estimate_parasitics -placement
+    set next [physalis_pin_error $iterm slow $target]
+    if { abs($next) >= abs($error) } {
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set error $next
+    incr padded
+  }
+
+  utl::info FLW 967 [format "Partition balance: %s from %+.1f to %+.1f ps at SS." $name $start $error]
+}
+global_connect
+
+lassign [physalis_own_arrivals fast] target low high
+utl::info FLW 966 [format "Partition balance: own flops %.1f to %.1f ps at FF, target %.1f ps." $low $high $target]
+foreach iterm $partition_pins {
+  utl::info FLW 967 [format "Partition balance: %s at %+.1f ps at FF." \
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [physalis_pin_error $iterm fast $target]]
+}
+utl::info FLW 968 "Partition balance: pins moved up $moved levels, $padded buffers added."
