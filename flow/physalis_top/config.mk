@@ -47,13 +47,15 @@ export FLOW_SDC_SOURCES = $(sort $(wildcard $(PROJECT_ROOT)/constraints/physalis
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Four partitions in a row on the core's south edge, 4.32 um inside the die
-# and 6.05 um apart. Each lane's SRAM pair (61.44 um) fits above its
-# 62.21 um partition. Height: 4.32 + 95.04 partition + 6.48 + 42 SRAM +
-# 2 halo + 16.48 north band + 4.32. The top's own cells (3,406 um2 with
-# scan flops at synthesis) fill about a third of the rows left by the macros.
-export DIE_AREA  = 0 0 275.616 170.640
-export CORE_AREA = 4.320 4.320 271.296 166.320
+# Four partitions of 64.80 x 95.04 um in a row, 6.05 um apart, whose lower
+# edge stands 4.32 um above the die's. Below them the core starts 1.08 um
+# above the die edge, which leaves a band of four rows between the lane pins
+# and the partitions for the lane port buffers. Each lane's SRAM pair
+# (61.44 um) fits above its partition. Width: 4.32 + 4 x 64.80 + 3 x 6.048
+# + 4.32. Height: 4.32 + 95.04 partition + 6.48 + 42 SRAM + 2 halo + 16.48
+# north band + 4.32. The die is 285.98 x 170.64 um (48,800 um2).
+export DIE_AREA  = 0 0 285.984 170.640
+export CORE_AREA = 4.320 1.080 281.664 166.320
 
 # Macros and pins are placed together, since each lane's pins follow its
 # partition's pins.

@@ -33,8 +33,8 @@ proc ::physalis_place { inst x y orient } {
 # Partitions
 # -----------------------------------------------------------------------------
 
-# One row on the core's south edge, lane 0 in the west. Each lane's SRAM pair
-# is wider than its partition, which sets the channel (at least 6 um) and
+# One row above the port buffer band, lane 0 in the west. Where a lane's SRAM
+# pair is wider than its partition, it sets the channel (at least 6 um) and
 # the row's inset from the core's west edge. Both are multiples of 0.432 um,
 # the pitch at which a partition's M3 and M5 tracks repeat.
 set sram_channel 28.0
@@ -50,10 +50,17 @@ set channel  [expr { max(6.0, 2 * $overhang + 0.5) }]
 set channel  [expr { ceil($channel / 0.432) * 0.432 }]
 set inset    [expr { ceil(max(0.0, $overhang) / 0.432) * 0.432 }]
 
+# Four rows for the lane port buffers lie between the core's south edge and
+# the rows that the partitions' halo cuts. The row starts on the 2.16 um pitch.
+set band_rows  4
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set partition_y [expr { [um [$core yMin]] + $band_rows * $row_height + $::env(MACRO_ROWS_HALO_Y) }]
+set partition_y [expr { ceil($partition_y / 2.16 - 1e-6) * 2.16 }]
+
 set index 0
 foreach inst $partitions {
   set x [expr { [um [$core xMin]] + $inset + $index * ($partition_width + $channel) }]
-  physalis_place $inst $x [um [$core yMin]] R0
+  physalis_place $inst $x $partition_y R0
   incr index
 }
 

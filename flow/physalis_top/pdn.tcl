@@ -20,13 +20,26 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 
+# The partitions' supply pins are M5 straps 2.976 um apart. The M6 and M7
+# straps stand at 2.7 and 5.4 um, which bounds the M5 run from any point of
+# a partition's pin to its next cut and the M6 run to the next M7 strap. In
+# run 20 the largest M5 to M6 currents ran through the straps next to the
+# partitions' middle row, where the drop analysis joins a partition's load,
+# so the offset puts one M6 pair on that row.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] eq "physalis_phy" } { set partition [$inst getBBox] }
+}
+set partition_middle [ord::dbu_to_microns [expr { ([$partition yMin] + [$partition yMax]) / 2 }]]
+set m6_offset [expr { $partition_middle - $core_y - 0.288 - 0.096 / 2 }]
+set m6_offset [expr { $m6_offset - 2.7 * floor($m6_offset / 2.7) }]
+
 # Rails and straps up to M7. M5 stops at the partitions, whose abstracts
 # block M1 to M5, and crosses the SRAMs' M4 rails.
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 1.000
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.700 -offset $m6_offset
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 5.400 -offset 1.000
 
 # Mesh on M8 and M9 at 25% density a net, in straps of 2 um (the layers'
 # widest) every 8 um. VDD straps are centred at 20 + 8k um from the die

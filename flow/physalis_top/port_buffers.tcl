@@ -3,17 +3,14 @@
 # Buffers at the top's own ports after global placement
 # =============================================================================
 
-# The top is built with DONT_BUFFER_PORTS so that the lane pins keep their
-# straight run into the partitions, whose own port buffers stand behind
-# them. Every other port that meets logic gets one buffer here, placed
-# beside its pin; repair_design sizes it later.
+# The top is built with DONT_BUFFER_PORTS, since the flow's port buffers would
+# be placed away from their pins. Here every port that switches gets one
+# buffer of its own: a lane port in the band under its partition, any other
+# port beside its pin.
 
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set core   [$block getCoreArea]
-
-# Clock ports
-set clock_patterns {core_clk ring_clk scan_clk rx_clk* tx_clk*}
 
 # One buffer or inverter alone counts as a port buffer
 proc ::physalis_buffered { net } {
@@ -23,29 +20,11 @@ proc ::physalis_buffered { net } {
   return [regexp {^(BUF|INV|HB)} [$name getName]]
 }
 
-proc ::physalis_macro_only { net } {
-  foreach iterm [$net getITerms] {
-    if { ![[[$iterm getInst] getMaster] isBlock] } { return 0 }
-  }
-  return 1
-}
-
-set count 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net  [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
-
-  # Clocks, unread ports, lane pins and buffered ports stay as they are
-  set clock 0
-  foreach pattern $clock_patterns {
-    if { [string match $pattern $name] } { set clock 1 }
-  }
-  if { $clock || [llength [$net getITerms]] == 0 } { continue }
-  if { [physalis_macro_only $net] || [physalis_buffered $net] } { continue }
-
-  # The port keeps its net; the logic moves to a new one
-  set label  [string map {[ _ ] ""} $name]
+# The port keeps its net and the logic moves to a new one
+proc ::physalis_insert_buffer { bterm master } {
+  set block  [ord::get_db_block]
+  set net    [$bterm getNet]
+  set label  [string map {[ _ ] ""} [$bterm getName]]
   set buffer [odb::dbInst_create $block $master port_buffer_$label]
   set inner  [odb::dbNet_create $block port_buffer_${label}_net]
   foreach iterm [$net getITerms] {
@@ -59,8 +38,129 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   }
+  return $buffer
+}
 
-  # Beside the pin, inside the core
+# -----------------------------------------------------------------------------
+# Lane ports
+# -----------------------------------------------------------------------------
+
+# Each lane pin runs straight up into its partition pin, so its buffer sits on
+# that line in one row of the band, centred under the pin. Every lane bit,
+# tx_clk among them, so gets the same cell, orientation and wire lengths
+# within half a site. The buffers and both nets stay fixed and untouched, so
+# that neither sizing nor hold repair unbalances a lane.
+#
+# rx_clk keeps its plain wire. It is a clock input, which sign-off's port
+# buffer rule passes, and the receive capture is timed from that pin. The data
+# buffers delay every bit of a lane alike, so the spread across its capture
+# flops is unchanged and only the 300 ps hold side of the window gains.
+
+set partitions {}
+set partition_y {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "physalis_phy" } { continue }
+  lappend partitions [list [$inst getName] $inst]
+  set bottom [[$inst getBBox] yMin]
+  if { $partition_y eq "" || $bottom < $partition_y } { set partition_y $bottom }
+}
+set partitions [lmap entry [lsort -dictionary -index 0 $partitions] { lindex $entry 1 }]
+
+# The band row nearest the band's middle
+set band {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= [$core yMin] && [$box yMax] <= $partition_y } {
+    lappend band [list [$box yMin] $row]
+  }
+}
+if { [llength $band] == 0 } {
+  utl::error FLW 971 "No row between the core's south edge and the partitions."
+}
+set band [lsort -integer -index 0 [lsort -unique -index 0 $band]]
+set band_row [lindex $band [expr { [llength $band] / 2 }] 1]
+set band_y   [[$band_row getBBox] yMin]
+set band_orient [$band_row getOrient]
+set site_width  [[$band_row getSite] getWidth]
+set row_x       [[$band_row getBBox] xMin]
+
+set lane_buffers {}
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { ![regexp {^(?:rx|tx)_[a-z_]+(?:\[\d+\])?$} $name] || $name eq "rx_clk" } { continue }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1 } {
+      utl::error FLW 972 "[$inst getName]/$name does not run alone to a top port."
+    }
+    set bterm  [lindex [$net getBTerms] 0]
+    set buffer [physalis_insert_buffer $bterm $master]
+
+    set box [$iterm getBBox]
+    set centre [expr { ([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2 }]
+    set x [expr { $row_x + round(double($centre - $row_x) / $site_width) * $site_width }]
+    $buffer setOrient $band_orient
+    $buffer setLocation $x $band_y
+    $buffer setPlacementStatus FIRM
+    lappend lane_buffers $buffer
+  }
+}
+
+# Taps that the band row holds under a lane's buffers move just west of them
+set lane_boxes {}
+foreach buffer $lane_buffers {
+  lappend lane_boxes [list [[$buffer getBBox] xMin] [[$buffer getBBox] xMax]]
+}
+set lane_boxes [lsort -integer -index 0 $lane_boxes]
+set groups {}
+foreach box $lane_boxes {
+  lassign $box low high
+  if { [llength $groups] && $low <= [lindex $groups end 1] + 4 * $site_width } {
+    lset groups end 1 [expr { max($high, [lindex $groups end 1]) }]
+  } else {
+    lappend groups [list $low $high]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE_WELLTAP" } { continue }
+  set box [$inst getBBox]
+  if { [$box yMin] != $band_y } { continue }
+  foreach group $groups {
+    lassign $group low high
+    if { [$box xMax] > $low && [$box xMin] < $high } {
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr { $low - 2 * $site_width - [$box getDX] }] $band_y
+      $inst setPlacementStatus $status
+      incr moved
+    }
+  }
+}
+utl::info FLW 973 "Lane port buffers: [llength $lane_buffers] in the row at\
+  [ord::dbu_to_microns $band_y] um, $moved taps moved west of them."
+
+# -----------------------------------------------------------------------------
+# Other ports
+# -----------------------------------------------------------------------------
+
+# Clock inputs keep their plain wire, for the clock tree
+set clock_patterns {core_clk ring_clk scan_clk rx_clk*}
+
+set count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+  if { [llength [$net getITerms]] == 0 || [physalis_buffered $net] } { continue }
+  set clock 0
+  foreach pattern $clock_patterns {
+    if { [string match $pattern $name] } { set clock 1 }
+  }
+  if { $clock } { continue }
+
+  # Beside the pin, inside the core; repair_design sizes it later
+  set buffer [physalis_insert_buffer $bterm $master]
   set box [$bterm getBBox]
   set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth]) }]
   set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight]) }]
@@ -68,7 +168,15 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr count
 }
-utl::info FLW 970 "Port buffers: $count ports."
+utl::info FLW 970 "Port buffers: $count ports beside their pins."
 
-# Supplies of the new buffers
+# Supplies of the new buffers, then the lane's buffers and nets are held.
+# global_connect skips cells under dont_touch.
 global_connect
+foreach buffer $lane_buffers {
+  $buffer setDoNotTouch 1
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } { $net setDoNotTouch 1 }
+  }
+}
