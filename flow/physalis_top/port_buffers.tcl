@@ -177,6 +177,6 @@ foreach buffer $lane_buffers {
   $buffer setDoNotTouch 1
   foreach iterm [$buffer getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } { $net setDoNotTouch 1 }
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } { $net setDoNotTouch 1 }
   }
 }
