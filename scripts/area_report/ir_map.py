@@ -4,10 +4,8 @@
 # PNG map of static IR drop from sign-off's voltages
 # =============================================================================
 
-# Reads ir/VDD.voltage.csv and ir/VSS.voltage.csv of a sign-off run and draws
-# both rails side by side, each bin coloured by the worst drop of the pins in
-# it, from white (none) through yellow to red at the limit and black beyond.
-# A hardened block is reported as one pin, so it is drawn as a larger square.
+# Sign-off reports a hardened block as one pin, so it is drawn as a larger
+# square. Drops beyond the limit are black.
 
 import argparse
 import csv
