@@ -46,15 +46,16 @@ proc ::physalis_insert_buffer { bterm master } {
 # -----------------------------------------------------------------------------
 
 # Each lane pin runs straight up into its partition pin, so its buffer sits on
-# that line in one row of the band, centred under the pin. Every lane bit,
-# tx_clk among them, so gets the same cell, orientation and wire lengths
-# within half a site. The buffers and both nets stay fixed and untouched, so
-# that neither sizing nor hold repair unbalances a lane.
+# that line in one row of the band, centred under the pin. Every bit of a
+# lane, tx_clk among them, so sees the same cell, orientation and wire
+# lengths within half a site. The buffers and both nets stay fixed and
+# untouched, so that neither sizing nor hold repair unbalances a lane.
 #
 # rx_clk keeps its plain wire. It is a clock input, which sign-off's port
 # buffer rule passes, and the receive capture is timed from that pin. The data
 # buffers delay every bit of a lane alike, so the spread across its capture
-# flops is unchanged and only the 300 ps hold side of the window gains.
+# flops is unchanged, and the one buffer delay comes off the setup side of
+# the receive window, which has ample slack.
 
 set partitions {}
 set partition_y {}
