@@ -340,6 +340,7 @@ package physalis_bench_pkg;
   localparam int FAULT_NONE      = 0;
   localparam int FAULT_CODE      = 1;
   localparam int FAULT_DISPARITY = 2;
+  localparam int FAULT_SUBBLOCKS = 3;
 
   // Expected stream word, with the time of the first character at the pin
   typedef struct {

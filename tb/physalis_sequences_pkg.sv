@@ -742,6 +742,7 @@ package physalis_sequences_pkg;
 
       // One fault of each kind in a frame, good frames around it
       peer_frame(0, 20, 5, FAULT_CODE);
+      peer_frame(0, 12, 3, FAULT_SUBBLOCKS);
       peer_frame(1, 20, 6, FAULT_DISPARITY);
       peer_frame(2, 21, -1, FAULT_NONE, 1'b1);
       for (int lane = 0; lane < 3; lane++) begin
@@ -819,8 +820,8 @@ package physalis_sequences_pkg;
       for (int lane = 0; lane < LANES; lane++) peer_squelch_force[lane] = 1'b0;
       wait_quiet(20000.0, "line errors");
 
-      expect_counter(lane_select(0), REG_CODE_ERRORS, 1, "CODE_ERRORS");
-      expect_counter(lane_select(0), REG_CRC_ERRORS, 1, "CRC_ERRORS");
+      expect_counter(lane_select(0), REG_CODE_ERRORS, 2, "CODE_ERRORS");
+      expect_counter(lane_select(0), REG_CRC_ERRORS, 2, "CRC_ERRORS");
       expect_counter(lane_select(1), REG_DISPARITY, 1, "DISPARITY_ERRORS");
       expect_counter(lane_select(1), REG_CRC_ERRORS, 1, "CRC_ERRORS");
       expect_counter(lane_select(2), REG_CRC_ERRORS, 1, "CRC_ERRORS");

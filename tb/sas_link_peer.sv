@@ -167,6 +167,12 @@ module sas_link_peer
     if (current_fault_char == char_index && current_fault_kind == FAULT_DISPARITY) begin
       code = running_disparity ? 10'b1001110100 : 10'b0110001011;
     end
+    // Each sub-block is in the table, but the 4b block does not turn the
+    // disparity that the 6b block leaves (D0's 6b block with an x.0 4b block
+    // of the wrong polarity)
+    if (current_fault_char == char_index && current_fault_kind == FAULT_SUBBLOCKS) begin
+      code = running_disparity ? 10'b0110000100 : 10'b1001111011;
+    end
     running_disparity = disparity_after(code, running_disparity);
     line = line_order(code);
 
