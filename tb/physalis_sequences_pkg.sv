@@ -1746,6 +1746,8 @@ package physalis_sequences_pkg;
           for (int i = 0; i < 2; i++) peer_line_q[lane].push_back(line_data(32'h0));
         end
         wait_quiet(5000.0, $sformatf("lane %0d alone with ready high", lane), 1 << lane);
+        $display("%t lane %0d alone: worst %.1f cycles from the pin, bound %.1f", $realtime, lane,
+                 receive_latency_worst[lane], receive_latency_limit[lane]);
         receive_latency_limit[lane] = 1.0e9;
       end
 
