@@ -490,9 +490,10 @@ package physalis_bench_pkg;
   int           engine_ready_low     = 16;
   int           engine_ready_high    = 48;
 
-  // Longest pe_rx_ready low time and the high time after it
-  localparam int PE_RX_READY_LOW_MAX  = 16;
-  localparam int PE_RX_READY_HIGH_MIN = 48;
+  // pe_rx_ready budget: low for at most 64 cycles in any window of 512. A
+  // pattern of low L and high 8L cycles, repeated, keeps to it exactly.
+  localparam int PE_RX_READY_LOW_BUDGET = 64;
+  localparam int PE_RX_READY_WINDOW     = 512;
 
   // Register ring, counted at the pins
   int          ring_outstanding = 0;

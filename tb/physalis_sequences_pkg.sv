@@ -1323,9 +1323,7 @@ package physalis_sequences_pkg;
 
       // Lane 1 at 12 Gb/s, receive: OPEN_ACCEPT and RRDY arrive while
       // pe_rx_ready is low
-      engine_ready_mode = 3;
-      engine_ready_low  = PE_RX_READY_LOW_MAX;
-      engine_ready_high = PE_RX_READY_HIGH_MIN;
+      ready_at_budget(16);
       for (int i = 0; i < 12; i++) begin
         peer_prim(1, PRIM_OPEN_ACCEPT);
         peer_prim(1, PRIM_RRDY);
@@ -1438,6 +1436,14 @@ package physalis_sequences_pkg;
       engine_prim(lane, PRIM_CREDIT_BLOCKED);
       engine_prim(lane, PRIM_DONE);
       wait_quiet(5000.0, $sformatf("lane %0d flow-control primitives between PRIM words", lane), 1 << lane);
+    endtask
+
+    // pe_rx_ready low for runs of the given length, each followed by the
+    // high run that keeps every window at the budget
+    task automatic ready_at_budget(int low_run);
+      engine_ready_mode = 3;
+      engine_ready_low  = low_run;
+      engine_ready_high = low_run * PE_RX_READY_WINDOW / PE_RX_READY_LOW_BUDGET - low_run;
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1610,13 +1616,14 @@ package physalis_sequences_pkg;
       for (int i = int'($urandom_range(0, idle_most)); i > 0; i--) peer_line_q[lane].push_back(line_data(32'h0));
     endtask
 
-    // One wire-order case on every lane at once, with pe_rx_ready low from
-    // the given offset for its longest run: RRDY, DONE and RRDY, or a short
+    // One wire-order case on every lane at once, with pe_rx_ready low for 32
+    // cycles from the given offset: RRDY, DONE and RRDY, or a short
     // frame with an ACK right after its EOF. The items reach the pins a dword
     // apart. A case counts as held on a lane when its last two items are
     // taken at pe_rx less than a dword apart, so that the later one waited
     // beside the earlier one and could have passed it.
     int order_cases_held [LANES] = '{default: 0};
+    localparam int ORDER_CASE_LOW = 32;
 
     task automatic order_case(bit ack_after_eof, int offset);
       int tags [LANES][2];
@@ -1633,7 +1640,7 @@ package physalis_sequences_pkg;
       end
       wait_cycles(offset);
       engine_ready_mode = 1;
-      wait_cycles(PE_RX_READY_LOW_MAX);
+      wait_cycles(ORDER_CASE_LOW);
       engine_ready_mode = 0;
       wait_quiet(3000.0, ack_after_eof ? "ACK after EOF with ready low" : "RRDY, DONE, RRDY with ready low");
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1643,7 +1650,7 @@ package physalis_sequences_pkg;
           order_cases_held[lane]++;
         end
       end
-      wait_cycles(PE_RX_READY_HIGH_MIN);
+      wait_cycles(ORDER_CASE_LOW * (PE_RX_READY_WINDOW / PE_RX_READY_LOW_BUDGET - 1));
     endtask
 
     task automatic test_rx_order();
@@ -1673,11 +1680,9 @@ package physalis_sequences_pkg;
         rx_flow_held[lane]     = 0;
       end
 
-      // The longest low time the specification allows, the lane clocks
-      // offset so that arrivals sweep the ready pattern
-      engine_ready_mode = 3;
-      engine_ready_low  = PE_RX_READY_LOW_MAX;
-      engine_ready_high = PE_RX_READY_HIGH_MIN;
+      // Ready at the budget in short low runs, the lane clocks offset so that
+      // arrivals sweep the ready pattern
+      ready_at_budget(16);
       peer_ppm = '{2500.0, -1200.0, 1200.0, -2500.0};
       stop = $realtime + 9000.0;
       while ($realtime < stop) begin
@@ -1716,15 +1721,19 @@ package physalis_sequences_pkg;
       return real'(3 * strobe_cycles(rate) + 22);
     endfunction
 
-    // A burst of primitives, a frame with a flow-control primitive inside,
-    // and idle dwords. With 6 idle dwords or more a lane brings at most one
-    // word in every two dwords, the frame traffic that the budget assumes.
+    // Traffic at the limits that the budget assumes, repeated every 128
+    // dwords on a lane: 24 primitives at the line rate, a frame and idle
+    // dwords, 65 words in all, or 64 on a lane whose clock runs fast. Any
+    // window of 128 dwords then holds at most 65 words of the lane, so the
+    // four lanes bring at most 261 words in any 512 cycles.
     task automatic budget_traffic(int lane);
-      int length = int'($urandom_range(1, 24));
-      prim_burst(lane, int'($urandom_range(1, 4)));
-      peer_frame(lane, length, -1, FAULT_NONE, 1'b0, 1'b0, (length > 2) ? PRIM_RRDY : 32'h0,
-                 int'($urandom_range(0, length - 1)));
-      for (int i = int'($urandom_range(6, 12)); i > 0; i--) peer_line_q[lane].push_back(line_data(32'h0));
+      logic [31:0] mix [8];
+      int          length = (peer_ppm[lane] > 0.0) ? 76 : 78;
+      mix = '{PRIM_OPEN_ACCEPT, PRIM_RRDY, PRIM_DONE, PRIM_CREDIT_BLOCKED, PRIM_CLOSE, PRIM_RRDY, PRIM_BREAK,
+              PRIM_RRDY};
+      for (int i = 0; i < 24; i++) peer_prim(lane, (i == 11) ? PRIM_ACK : mix[i % 8]);
+      peer_frame(lane, length);
+      for (int i = 128 - 24 - (length + 3); i > 0; i--) peer_line_q[lane].push_back(line_data(32'h0));
     endtask
 
     task automatic test_rx_budget();
@@ -1751,25 +1760,26 @@ package physalis_sequences_pkg;
         receive_latency_limit[lane] = 1.0e9;
       end
 
-      // The budget's edge: its longest low run, each followed by its shortest
-      // high run, with frames and primitives on every lane and the lane
-      // clocks offset so that arrivals sweep the ready pattern
-      engine_ready_mode = 3;
-      engine_ready_low  = PE_RX_READY_LOW_MAX;
-      engine_ready_high = PE_RX_READY_HIGH_MIN;
-      peer_ppm = '{2500.0, -2500.0, 1200.0, -1200.0};
-      stop = $realtime + 8000.0;
-      while ($realtime < stop) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (peer_line_q[lane].size() < 8) budget_traffic(lane);
+      // The budget's edge with traffic at its limits on every lane: low runs
+      // of 64 and then of 16 cycles, each followed by the high run that
+      // keeps every window at 64 low cycles. The lane clocks are offset, so
+      // that arrivals sweep the ready pattern.
+      peer_ppm = '{2500.0, 1200.0, -1200.0, -2500.0};
+      for (int phase = 0; phase < 2; phase++) begin
+        ready_at_budget(phase == 0 ? PE_RX_READY_LOW_BUDGET : 16);
+        stop = $realtime + 5000.0;
+        while ($realtime < stop) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (peer_line_q[lane].size() < 8) budget_traffic(lane);
+          end
+          #(10.0);
         end
-        #(20.0);
       end
       wait_quiet(10000.0, "ready at the budget's edge");
 
-      // Runs of flow-control primitives alone under the same pattern, so that
-      // new ones arrive while earlier ones wait in the stores
-      stop = $realtime + 4000.0;
+      // Runs of flow-control primitives alone, so that new ones arrive while
+      // earlier ones wait in the stores
+      stop = $realtime + 3000.0;
       while ($realtime < stop) begin
         for (int lane = 0; lane < LANES; lane++) begin
           if (peer_line_q[lane].size() < 4) begin
@@ -1786,23 +1796,42 @@ package physalis_sequences_pkg;
         expect_counter(TOP, REG_RX_DROPPED + 4 * lane, 0, $sformatf("RX_DROPPED%0d", lane));
         expect_counter(lane_select(lane), REG_RXQ_DROPS, 0, "RXQ_DROPS");
         expect_events(lane, 32'h80, 32'h0, "ready at the budget's edge");
-        check(rx_frames_checked[lane] >= 60,
+        check(rx_frames_checked[lane] >= 20,
               $sformatf("lane %0d: only %0d frames at the budget's edge", lane, rx_frames_checked[lane]));
       end
     endtask
 
-    // Primitives rotating through eight different dwords, so that a lost
-    // primitive is seldom confused with another of its kind, around one
-    // frame. One frame in flight keeps to the receive credit rule however
-    // long pe_rx_ready stays low.
+    // A primitive of its own for each step, K28.5 D21.2 and a count, which
+    // the partition passes as a PRIM word like any primitive not in its table
+    function automatic logic [31:0] counted_prim(int lane, int step);
+      return {8'(step), 8'(lane), 8'h55, CHAR_K28_5};
+    endfunction
+
+    // Counted primitives between flow-control primitives, so that a lost
+    // primitive is not confused with another, around one frame. One frame in
+    // flight keeps to the receive credit rule however long pe_rx_ready stays
+    // low, and the ACK and NAK slots take counted primitives after the
+    // fourth, to keep to the limit of 4 unacknowledged frames while nothing
+    // drains.
     int overload_step [LANES] = '{default: 0};
 
     task automatic overload_traffic(int lane, int leading, int length, int trailing);
-      logic [31:0] mix [8];
-      mix = '{PRIM_OPEN_ACCEPT, PRIM_RRDY, PRIM_DONE, PRIM_ACK, PRIM_CLOSE, PRIM_NAK, PRIM_BREAK, PRIM_CREDIT_BLOCKED};
+      logic [31:0] value;
+      int          acknowledgements = 0;
       for (int i = 0; i < leading + trailing; i++) begin
+        int step = overload_step[lane];
         if (i == leading && length > 0) peer_frame(lane, length);
-        peer_prim(lane, mix[overload_step[lane] % 8]);
+        case (step % 8)
+          1, 7:    value = PRIM_RRDY;
+          3:       value = ((step / 8) % 2) ? PRIM_NAK : PRIM_ACK;
+          5:       value = PRIM_CREDIT_BLOCKED;
+          default: value = counted_prim(lane, step);
+        endcase
+        if (value == PRIM_ACK || value == PRIM_NAK) begin
+          acknowledgements++;
+          if (acknowledgements > 4) value = counted_prim(lane, step);
+        end
+        peer_prim(lane, value);
         overload_step[lane]++;
       end
     endtask
@@ -1851,12 +1880,16 @@ package physalis_sequences_pkg;
       int           lost = 0;
       int           sync_seen = 0;
       int           flags_seen = 0;
-      bit           lost_since_kept = 1'b0;
+      bit           lost_since_kept = loss_carried[lane];
       bit           frame_damaged = 1'b0;
       logic [31:0]  store_drops;
       logic [31:0]  staging_drops;
       logic [31:0]  events;
       string        where = $sformatf("lane %0d %s", lane, what);
+      logic [71:0]  wire_taken [$];
+      bit           wire_flag [$];
+      int           reach [$];
+      int           path_parent [int];
 
       rx_record[lane] = 1'b0;
       foreach (rx_ordered_q[lane][i]) sent.push_back(rx_ordered_q[lane][i]);
@@ -1868,44 +1901,89 @@ package physalis_sequences_pkg;
         taken.push_back('0);
       end
 
-      // Match, a flagged word to the first candidate with a SOF, EOF or
-      // primitive skipped before it where there is one
+      // Frame words first, each of them unique, in order
       foreach (rx_record_q[lane][d]) begin
         logic [71:0] word = rx_record_q[lane][d];
-        bit          flag = word[RX_LOSS_FLAG];
-        bit          framed;
-        int          from;
         int          found = -1;
-        bit          skipped = 1'b0;
         word[RX_LOSS_FLAG] = 1'b0;
-        framed = frame_word(word);
-        if (word[71:68] == TYPE_EVENT && (word[67:64] == EVENT_SYNC_LOST || word[67:64] == EVENT_SYNC_FOUND)) begin
-          sync_seen++;
-          continue;
-        end
-        flags_seen += int'(flag);
-        from = framed ? frame_next : wire_next;
-        for (int j = from; j < sent.size(); j++) begin
-          if (frame_word(sent[j].word) != framed) continue;
-          if (same_word(sent[j].word, word)) begin
-            if (found < 0) found = j;
-            if (!flag || skipped) begin
-              found = j;
-              break;
-            end
-          end
-          if (!framed && !sent[j].uncounted) skipped = 1'b1;
+        if (!frame_word(word)) continue;
+        flags_seen += int'(rx_record_q[lane][d][RX_LOSS_FLAG]);
+        for (int j = frame_next; j < sent.size() && found < 0; j++) begin
+          if (sent[j].word == word) found = j;
         end
         if (found < 0) begin
-          fail_check($sformatf("%s: word %018h taken at pe_rx was not sent, or not in wire order", where,
+          fail_check($sformatf("%s: frame word %018h taken at pe_rx was not sent, or not in order", where,
                                rx_record_q[lane][d]));
           continue;
         end
         kept[found]    = 1'b1;
-        flagged[found] = flag;
+        flagged[found] = rx_record_q[lane][d][RX_LOSS_FLAG];
         taken[found]   = word;
-        if (framed) frame_next = found + 1;
-        else        wire_next  = found + 1;
+        frame_next     = found + 1;
+      end
+
+      // Then the wire items in wire order. Equal flow-control dwords can be
+      // told apart only by the loss flags around them, so the match is a
+      // path, found by search, on which each word's flag agrees with the
+      // losses skipped since the previous word kept. With no such path each
+      // word takes its first candidate.
+      foreach (rx_record_q[lane][d]) begin
+        logic [71:0] word = rx_record_q[lane][d];
+        word[RX_LOSS_FLAG] = 1'b0;
+        if (frame_word(word)) continue;
+        if (word[71:68] == TYPE_EVENT && (word[67:64] == EVENT_SYNC_LOST || word[67:64] == EVENT_SYNC_FOUND)) begin
+          sync_seen++;
+          continue;
+        end
+        flags_seen += int'(rx_record_q[lane][d][RX_LOSS_FLAG]);
+        wire_taken.push_back(word);
+        wire_flag.push_back(rx_record_q[lane][d][RX_LOSS_FLAG]);
+      end
+      reach.push_back(-1);
+      for (int i = 0; i < wire_taken.size() && reach.size() > 0; i++) begin
+        int next [$];
+        bit seen [int];
+        foreach (reach[r]) begin
+          bit pending = (reach[r] < 0) ? loss_carried[lane] : 1'b0;
+          for (int k = reach[r] + 1; k < sent.size(); k++) begin
+            if (frame_word(sent[k].word)) begin
+              if (kept[k]) pending = 1'b0;
+              continue;
+            end
+            if (same_word(sent[k].word, wire_taken[i]) && wire_flag[i] == pending && !seen.exists(k)) begin
+              seen[k] = 1'b1;
+              next.push_back(k);
+              path_parent[i * 65536 + k] = reach[r];
+            end
+            if (!sent[k].uncounted) pending = 1'b1;
+          end
+        end
+        reach = next;
+      end
+      if (reach.size() > 0) begin
+        int k = reach[0];
+        for (int i = int'(wire_taken.size()) - 1; i >= 0; i--) begin
+          kept[k]    = 1'b1;
+          flagged[k] = wire_flag[i];
+          taken[k]   = wire_taken[i];
+          k = path_parent[i * 65536 + k];
+        end
+      end else begin
+        foreach (wire_taken[i]) begin
+          int found = -1;
+          for (int j = wire_next; j < sent.size() && found < 0; j++) begin
+            if (!frame_word(sent[j].word) && same_word(sent[j].word, wire_taken[i])) found = j;
+          end
+          if (found < 0) begin
+            fail_check($sformatf("%s: word %018h taken at pe_rx was not sent, or not in wire order", where,
+                                 wire_taken[i]));
+            continue;
+          end
+          kept[found]    = 1'b1;
+          flagged[found] = wire_flag[i];
+          taken[found]   = wire_taken[i];
+          wire_next      = found + 1;
+        end
       end
       rx_record_q[lane].delete();
 
@@ -1956,9 +2034,13 @@ package physalis_sequences_pkg;
       rx_ordered_q[lane].delete();
       rx_flow_q[lane].delete();
       overload_lost[lane] += lost;
+      loss_carried[lane]   = lost_since_kept;
     endtask
 
+    // Losses after the last word kept, whose flag the lane's next word kept
+    // carries, in the next recording
     int overload_lost [LANES] = '{default: 0};
+    bit loss_carried  [LANES] = '{default: 0};
 
     task automatic test_rx_overload();
       release_resets();
@@ -1967,8 +2049,8 @@ package physalis_sequences_pkg;
       bring_up(4'b1111);
       for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
 
-      // Ready held low far beyond its longest run, with primitives and
-      // frames arriving on every lane
+      // Ready held low far beyond the budget, with primitives and a frame
+      // arriving on every lane
       start_recording(4'b1111);
       @(negedge vif.core_clk);
       engine_ready_mode = 1;
@@ -1978,12 +2060,11 @@ package physalis_sequences_pkg;
       wait_cycles(500);
       for (int lane = 0; lane < LANES; lane++) account_losses(lane, "ready low for 500 cycles");
 
-      // Short high runs between low runs of the longest length: no low run
-      // is too long, but the windows are. Primitives only, the rate that
-      // the stream cannot drain.
+      // No low run longer than 16 cycles, but 16 in every 20, with
+      // primitives at the line rate
       start_recording(4'b1111);
       engine_ready_mode = 3;
-      engine_ready_low  = PE_RX_READY_LOW_MAX;
+      engine_ready_low  = 16;
       engine_ready_high = 4;
       for (int lane = 0; lane < LANES; lane++) overload_traffic(lane, 60, 31, 60);
       wait_cycles(600);
@@ -1992,6 +2073,30 @@ package physalis_sequences_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         account_losses(lane, "ready low 16 in every 20 cycles");
         check(overload_lost[lane] > 0, $sformatf("lane %0d: nothing lost beyond the budget", lane));
+      end
+
+      // Outside the engine's other obligations, with ready low: six ACK and
+      // NAK words waiting, two beyond the limit, and three maximum frames,
+      // one beyond the credit rule. The top drops and counts the words that
+      // find no place, with no loss flag, and the third frame's EOF carries
+      // status bit 2.
+      start_recording(4'b1111);
+      @(negedge vif.core_clk);
+      engine_ready_mode = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < 6; i++) peer_prim(lane, (i % 2) ? PRIM_NAK : PRIM_ACK);
+        for (int i = 0; i < 3; i++) peer_frame(lane, 263);
+      end
+      for (int lane = 0; lane < LANES; lane++) wait_lane_sent(lane, 5000.0);
+      wait_cycles(40);
+      engine_ready_mode = 0;
+      wait_cycles(1800);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int lost_before = overload_lost[lane];
+        account_losses(lane, "beyond the ACK limit and the credit rule");
+        check(overload_lost[lane] - lost_before > 2,
+              $sformatf("lane %0d: %0d words lost beyond the ACK limit and the credit rule", lane,
+                        overload_lost[lane] - lost_before));
       end
 
       // Back to normal
