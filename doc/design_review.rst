@@ -9,7 +9,9 @@ The implementation plan was reviewed before design work against the
 requirements alone. Each finding below was shown with a concrete failing case,
 and the plan was changed for every one. A second review of the plan added
 cases S1 to S6, and a review of the receive credit flow after the first full
-pass added B1 to B4. Testbench runs are named by their ``+test=`` plusarg. A cover
+pass added B1 to B4. Testbench tests are named by their ``+test=`` plusarg.
+Some runs join two tests with a full reset between them (for example
+``+test=rx_budget+rx_overload``), and a cover names the test. A cover
 marked "planned" names a check that does not exist yet.
 
 2 Findings
@@ -97,7 +99,7 @@ The findings of both reviews, their fixes and their covers are listed below.
      - Capture flops and launch flops each form a skew group of 10 ps. The
        partition's 40 ps share is split 10 clock, 20 data, 10 clock-to-Q.
      - Per-lane report of receive spread and transmit skew at SS and FF
-       (planned script)
+       (``make measure-lanes``, the lane table of the runs)
    * - R9
      - With 320 ps capture-clock insertion, hold at SS was -29 to -43 ps on
        every receive bit.
@@ -111,7 +113,8 @@ The findings of both reviews, their fixes and their covers are listed below.
      - Serious
      - The gate sits at the partition's ``core_clk`` root and the launch
        flops are balanced with the other core flops.
-     - Flat skew and insertion script for every tree (planned)
+     - Flat skew and insertion of every tree at SS and FF
+       (``make measure-clocks``)
    * - R11
      - A staging depth chosen by cell count alone could be 4 where a wait
        overruns it, or 16 where none needs it.
