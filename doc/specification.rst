@@ -912,7 +912,13 @@ multiple of 2.16 um, the pitch of rows and M4 tracks together.
 
 The four partitions stand in a row along the south edge, 6.05 um apart (limit
 10 um) and 4.32 um inside the die edge, so each lane's pins lie straight below
-its partition. Above each partition its two SRAMs stand side by side,
+its partition. The core reaches down to 1.08 um above the die edge, and the
+four rows between the lane pins and the partitions hold one buffer for each
+lane pin, each centred on its pin, so that every lane port of the block meets
+a buffer. The data, valid and forwarded clock buffers of a lane are the same
+cell in the same orientation, so they add equal delay to every bit of the
+lane. ``rx_clkN`` keeps its wire, since a buffer there would add to the
+capture insertion. Above each partition its two SRAMs stand side by side,
 mirrored so that their pin edges (M4, all on one side) face a 28 um channel
 between them. The channel carries the lane's spine, the SRAM wrappers, the
 buffer control and the hold buffers that the SRAM pins need. The pair is
@@ -922,8 +928,10 @@ centred on ``core_clk``.
 
 The top outline follows from the row of partitions and the column above it:
 
-    width  4.32 + 4 x 62.21 + 3 x 6.05 + 4.32 = 275.62 um
+    width  4.32 + 4 x 64.80 + 3 x 6.05 + 4.32 = 285.98 um
     height 4.32 + 95.04 + 6.48 + 42 + 2 (halo) + 16.48 (band) + 4.32 = 170.64 um
+
+The outline is 48,800 um2, against the goal of 50,000 um2.
 
 The top's own cells (3,406 um2 with scan flops at synthesis) fill about a third
 of the rows left by the macros. The outlines and layers of both levels are
@@ -932,9 +940,9 @@ listed below.
 ==================  =====================  =========================  ===================================
 Level or block      Outline                Signal layers              Power
 ==================  =====================  =========================  ===================================
-``physalis_phy``    62.21 x 95.04 um, 58%  M1 to M5, pins N/S on M5,  rails M1, straps M2 to M5,
+``physalis_phy``    64.80 x 95.04 um, 58%  M1 to M5, pins N/S on M5,  rails M1, straps M2 to M5,
                                            W/E on M4                  supply pins on M5
-``physalis_top``    275.62 x 170.64 um     M1 to M7                   straps up to M7, mesh on M8 and M9,
+``physalis_top``    285.98 x 170.64 um     M1 to M7                   straps up to M7, mesh on M8 and M9,
                                                                       fed by a bump array on M9
 ``fakeram_256x64``  16.72 x 42.0 um        pins on M4, one edge       3 mW counted for each
 ==================  =====================  =========================  ===================================
@@ -970,14 +978,28 @@ the current:
   partition and gives a mesh drop of about 0.6 mV, a margin of about 9 for
   the estimates above.
 
+Below the mesh the drop is set by the join to each partition's M5 supply
+pins, which stand 2.976 um apart. The top's M6 straps stand every 2.7 um and
+its M7 straps every 5.4 um, so that no point of a partition pin is more than
+one M6 pitch from a cut, and one M6 pair lies on each partition's middle row,
+where the analysis joins the partition's load. With straps twice as far
+apart, run 20's VSS dropped 1.672%, worst at partition 0's pins. The same
+routed database with the denser straps dropped 0.968% on VSS and 0.640% on
+VDD at sign-off.
+
 11 Test
 =======
 
 The design is full-scan with ten chains: two in each partition and two at the
 top (``scan_out`` bits 0 and 1 for the top, 2 + 2N and 3 + 2N for partition
 N). Flops are replaced by scan flops and stitched by location by the project's
-own scripts, each chain ordered by clock tree. The flow SDC leaves ``scan_en``
-free, so that shift paths get hold repair. Clock gates use ICGx cells with
+own scripts, each chain ordered by clock tree. At the top the chains are
+stitched again once the tree is built, with flops of one leaf net kept
+together and leaves ordered from late to early clock arrival, so that few
+neighbours in a chain sit on different branches. The chains keep their ends
+and lengths (two of 3,195 flops). In run 20, stitched in placement order,
+4,304 of the top's 7,915 hold buffers at the tree sat on scan inputs. The
+flow SDC leaves ``scan_en`` free, so that shift paths get hold repair. Clock gates use ICGx cells with
 their test enable on ``scan_en``. In mode ``shift``, ``scan_mode`` and
 ``scan_en`` are 1, every flop is clocked by ``scan_clk``, and synchronizer
 outputs and resets are held inactive. Synchronizer flops are the only non-scan
