@@ -24,9 +24,10 @@ set_clock_uncertainty -hold   8 [get_clocks {core_clk rx_clk}]
 
 # The window at the partition pins is the top pins' window (valid 300 ps
 # after the edge and 300 ps before the next one, 831 ps later), less the
-# 20 ps that the top route may add.
+# 20 ps that the top route may add: 280 and 551 ps. The maximum stays at the
+# 553 ps of the partition's locked limit, 2 ps beyond that.
 set_input_delay -clock rx_clk -min 280 $lane_rx
-set_input_delay -clock rx_clk -max 551 $lane_rx
+set_input_delay -clock rx_clk -max 553 $lane_rx
 
 # -----------------------------------------------------------------------------
 # Transmit lane
