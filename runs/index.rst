@@ -38,6 +38,8 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 18    physalis_top  routed     met          0.0         -27.5      0         0      4,796        33,467   -
 19    physalis_phy  routed     9.6          0.0         2.6        0         0      3,348        22,522   60.3%
 20    physalis_top  routed     9.5          0.0         2.2        0         0      4,857        34,259   -
+21    physalis_phy  routed     -            -           -          0         0      -            -        -
+22    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -62,3 +64,4 @@ The records are kept beside this table:
 - ``run-18-top-tree-and-routing.rst``: run 18, the top on run 17's views, routed, GDS and sign-off
 - ``run-19-partition-resignoff.rst``: run 19, the partition rebuilt on the RTL with the reset-guarded assertions, and its SIGNOFF PASS
 - ``run-20-top-routed-signoff.rst``: run 20, the top with its port buffers and flow relations on run 19's views, routed, GDS, sign-off and the flat scripts
+- ``run-21-partition-58-percent.rst``: runs 21 and 22, the partition sized at 58% with an SLVT tree, slew at sign-off, and its SIGNOFF PASS

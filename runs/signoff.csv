@@ -1,19 +1,19 @@
 name,figure,value
 physalis_phy,bench_lane_payload_permille,964
-physalis_phy,cell_area_um2,3347.82
-physalis_phy,core_area_um2,5597.32
-physalis_phy,die_area_um2,5912.25
+physalis_phy,cell_area_um2,3345.47
+physalis_phy,core_area_um2,5838.07
+physalis_phy,die_area_um2,6158.59
 physalis_phy,excepted_endpoints,134
 physalis_phy,exceptions,20
-physalis_phy,hold_slack_ns,0.002618
+physalis_phy,hold_slack_ns,0.003186
 physalis_phy,max_delays_ns,1.664
 physalis_phy,multicycles,-1
 physalis_phy,period_ns,0.833
-physalis_phy,power_mw,13.5087
-physalis_phy,setup_slack_ns,0.00961
-physalis_phy,synth_cells,22265
-physalis_phy,timed_endpoints,17191
-physalis_phy,wire_length_um,93052.8
+physalis_phy,power_mw,14.8424
+physalis_phy,setup_slack_ns,0.00922
+physalis_phy,synth_cells,22491
+physalis_phy,timed_endpoints,17265
+physalis_phy,wire_length_um,89754.1
 physalis_top,bench_lane_payload_permille,964
 physalis_top,cell_area_um2,4857.15
 physalis_top,core_area_um2,43250.1

@@ -50,22 +50,23 @@ for instance in top.each_inst():
     if instance.cell.name.startswith(macro_masters):
         top.shapes(macro_layer).insert(instance.bbox())
 view.add_missing_layers()
+framed = not top.shapes(macro_layer).is_empty()
 
 # Layers
-# Standard cell outlines show the placement. Signal wires are drawn faint,
-# M6 and M7 fainter, and the M8 and M9 supply mesh is left out, since it
-# would cover the whole die.
+# Standard cell outlines show the placement. Where macros are framed, signal
+# wires are drawn faint and M6 and M7 fainter, so that the frames read. The
+# M8 and M9 supply mesh is left out, since it would cover the whole die.
 colours = {
     "OUTLINE": 0x8890a8, "M1": 0x9aa7c0, "M2": 0x6fb06f, "M3": 0xd8c060,
     "M4": 0xe09050, "M5": 0xb070c0, "M6": 0x80a8e0, "M7": 0x70c0c0,
     "MACRO": 0xc01818,
 }
-faint = {"M2": 9, "M3": 9, "M4": 9, "M5": 9, "M6": 13, "M7": 13}
+faint = {"M2": 9, "M3": 9, "M4": 9, "M5": 9, "M6": 13, "M7": 13} if framed else {}
 for layer in view.each_layer():
     name = layer.source.split("@")[0].split(" ")[0]
     base = name.split(".")[0]
     layer.visible = base in colours and not name.endswith((".LABEL", ".OBS"))
-    if not routed and base in faint:
+    if not routed and base in ("M2", "M3", "M4", "M5", "M6", "M7"):
         layer.visible = base == "M5" and name.endswith(".PIN")
     if routed and base == "M1":
         layer.visible = False
@@ -91,6 +92,6 @@ for layer in view.each_layer():
 
 view.zoom_fit()
 box = top.dbbox()
-width = 1600
+width = 1600 if framed else 1000
 view.save_image(image, width, int(width * box.height() / box.width()) + 40)
 print(f"Layout picture in {image}")
