@@ -1069,12 +1069,12 @@ Commit        Change                                                      Reason
               assertions are also disabled while the asynchronous reset   (run 18) stopped at the first edge in every
               port is low; the transmit staging FIFO gains that port as   run, judging state from before reset
               an input for its assertions; the logic is unchanged
-at merge      "Receive staging: keep the last place for an EOF, mark      review findings B1 and B3: credit that the
-              staging losses in the word, start credit at a pool of 8";   top withholds must not lose words uncounted
-              the receive staging FIFO and ``physalis_pkg``               or leave a damaged frame with good status
-at merge      "Receive lane: grant credit only for free places in the     review findings B1 and B4: a top that
-              descriptor and flow-control FIFOs, carry the loss flag";    drains every staging FIFO at once leaves
-              the receive lane's credit, its store admission and the      the FIFO idle and sets the engine a low
-              loss flag through the buffer (section 3.5)                  time that does not bound its backlog; B3:
+``82162b9``   the receive staging FIFO keeps its last place for an EOF,   review findings B1 and B3: credit that the
+              marks its losses in the word and starts its credit at a     top withholds must not lose words uncounted
+              pool of 8 (the FIFO and ``physalis_pkg``)                   or leave a damaged frame with good status
+``e1a0270``   the receive lane grants credit only for free places in the  review findings B1 and B4: a top that
+              descriptor and flow-control FIFOs, and carries the loss     drains every staging FIFO at once leaves
+              flag through the buffer (section 3.5)                       the FIFO idle and sets the engine a low
+                                                                          time that does not bound its backlog; B3:
                                                                           a loss flag must reach the stream
 ============  ==========================================================  ==========================================

@@ -40,6 +40,9 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 20    physalis_top  routed     9.5          0.0         2.2        0         0      4,857        34,259   -
 21    physalis_phy  routed     -            -           -          0         0      -            -        -
 22    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
+23    physalis_top  groute     1.6          0.0         10.0       0         -      -            -        -
+24    physalis_top  groute     0.2          0.0         10.0       0         -      -            -        -
+25    physalis_top  routed     -            -           -          0         0      -            -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -65,3 +68,4 @@ The records are kept beside this table:
 - ``run-19-partition-resignoff.rst``: run 19, the partition rebuilt on the RTL with the reset-guarded assertions, and its SIGNOFF PASS
 - ``run-20-top-routed-signoff.rst``: run 20, the top with its port buffers and flow relations on run 19's views, routed, GDS, sign-off and the flat scripts
 - ``run-21-partition-58-percent.rst``: runs 21 and 22, the partition sized at 58% with an SLVT tree, slew at sign-off, and its SIGNOFF PASS
+- ``run-23-top-closure.rst``: runs 23 to 25, the top's tree balanced against the partitions and its chains restitched, the port buffer band and the denser grid, routed with the ECO stage

@@ -1,0 +1,131 @@
+==========================================================
+Runs 23 to 25: the top balanced, restitched, regridded
+==========================================================
+
+Run 20 left the top with four misses: static IR drop on VSS (1.672%
+against the top's 1.5%), sign-off's port buffer rule on the 122 ports that
+run by a wire into a partition pin, flat ``core_clk`` skew (114.6 ps at SS
+against 100 ps) and the flat setup of the ``pe_rx_ready`` paths (-8.2 ps).
+Half of its 7,915 hold buffers at the tree sat on scan inputs, and its
+detailed routing took 2 hours 8 minutes on 8 threads. Runs 23 and 24 judged
+the fixes at the tree and at global routing; run 25 built the top with all
+of them on the routed views of partition run 22.
+
+1 Trials at the tree and at global routing
+==========================================
+
+Two trials judged the top's flow changes before any detailed routing. Both
+started from the same synthesis as run 20 and stopped at global routing.
+
+Run 23 kept run 20's outline, placement and partition views (run 19) and
+changed the clock tree step only. The tree builder had put the partitions'
+clock pins on the macro tree, so their flops arrived up to 77 ps after the
+mean of the top's own flops, and the chains, stitched in placement order,
+sent thousands of scan paths across clock branches. Two steps were added
+after the tree and before its hold repair:
+
+- each partition's ``core_clk`` pin is balanced so that its latest flop
+  lands on the mean arrival of the top's own flops. The partition's
+  insertion is read from the ``max_clock_tree_path`` of its timing views,
+  scaled by the late derate of the constraints. A late pin moves above the
+  buffer that drives it, an early one gets a buffer ahead of it, and a step
+  stands only where it brings the pin closer. Late leaves of the top's own
+  register tree move to a nearer parent.
+- the top's two chains are stitched again, with their ends and lengths
+  kept, flops of one leaf net together and leaves ordered from late to
+  early clock arrival.
+
+Flat ``core_clk`` at the tree, with run 19's routed partition and the top's
+placement parasitics:
+
+=====================  ==========================  ==========================
+Figure                 Run 20                      Run 23
+=====================  ==========================  ==========================
+Tree, SS               369.7 to 528.0 ps, 103.5    369.9 to 499.8 ps, 75.4
+Tree, FF               213.2 to 318.6 ps, 75.7     213.2 to 308.4 ps, 65.5
+Global routing, SS     -                           381.0 to 513.0 ps, 76.7
+Global routing, FF     -                           219.5 to 325.2 ps, 75.5
+=====================  ==========================  ==========================
+
+Hold buffers at the tree, by the sink that each chain of them ends on:
+
+=============  ======  ======
+Sink           Run 20  Run 23
+=============  ======  ======
+Scan input     4,356   420
+Data input     1,360   1,340
+SRAM pin       1,612   1,757
+Other          587     563
+Total          7,915   4,080
+=============  ======  ======
+
+The top's own cells fell from 35,680 to 31,836 at the tree. At global
+routing the flat setup of the ``pe_rx_ready`` paths rose from -0.1 ps
+(run 20 at the tree) to +61.1 ps, since the mean arrival that their budget
+counts from now lies among the partitions' flops as well as the top's.
+
+Run 24 took the partition's new 64.80 um outline (from its placed views) and
+changed the floorplan and the grid:
+
+- the top grows to 285.98 x 170.64 um (48,800 um2), and its core reaches
+  down to 1.08 um above the south edge, which leaves four rows between the
+  lane pins and the partitions. Each of the 112 lane pins but ``rx_clkN``
+  gets a BUFx4 there, centred within 27 nm of its pin, fixed and kept from
+  repair, so every bit of a lane sees the same delay. The partitions' scan
+  pins get a buffer beside their top ports;
+- the M6 straps stand every 2.7 um and the M7 straps every 5.4 um, half the
+  pitch before, with one M6 pair on each partition's middle row.
+
+Sign-off's ``ir`` check needs routed nets, so the grid was judged on run
+20's routed database with its grid alone rebuilt: VSS fell from 1.672% to
+0.968% and VDD from 1.388% to 0.640% (worst at an SRAM and at partition 1).
+The drop maps before and after are ``physalis_top_ir_run20.png`` and
+``physalis_top_ir_grid.png``. At global routing run 24 had no overflow
+(10.8% of the resources) and the lane windows inside their budgets on
+global-routing parasitics (receive spread 3.4 ps, transmit data 4.1 to
+14.5 ps ahead of ``tx_clk`` at SS).
+
+2 Run 25: routed, with the ECO stage
+====================================
+
+Run 25 built the top from synthesis with the flow of commit ``594cc36``, on
+the views of partition run 22, with the receive credit RTL of ``e1a0270``.
+
+The tree step balanced the partitions' clock pins from +46.3, +87.0, +80.5
+and +34.0 ps after the target to +4.2, -14.3, -8.7 and +8.1 ps at SS, by
+moving the pins 10 tree levels up and adding no buffer, and restitched the
+two chains (3,243 flops each over 762 leaf nets):
+
+.. code-block:: text
+
+   [INFO FLW-0966] Partition balance: own flops 441.1 to 513.1 ps at SS, target 478.7 ps, late derate 1.05.
+   [INFO FLW-0968] Partition balance: pins moved up 10 levels, 0 buffers added.
+   [INFO FLW-0929] Scan chain 0 restitched: 3243 flops, 762 leaf nets in all.
+   [INFO RSZ-0032] Inserted 4289 hold buffers.
+
+======================================  =======================  =======================
+Figure                                  Run 25                   Run 20
+======================================  =======================  =======================
+Hold buffers at the tree                4,289                    7,915
+of them on scan inputs                  455                      4,356
+Hold buffers at global routing          401                      419
+Global routing usage, overflow          11.2%, 0                 10.5%, 0
+Global routing wirelength               269,954 um               259,182 um
+Detailed routing passes, violations     10,073, 1,218, 707,      10,133, 1,053, 694,
+                                        7, 2, 2, 0               29, 1, 1, 0
+Detailed routing time                   6,793 s, 10 threads      7,686 s, 8 threads
+======================================  =======================  =======================
+
+Detailed routing did not fall with the 3,600 fewer hold buffers: its first
+pass left as many violations as run 20's, and it took about as long per
+thread. The cause was not looked into.
+
+The flow's own extraction of the routed top gave 8.4 ps of setup at SS but
+0.9 ps of hold at FF, under the ECO stage's trigger of 5 ps, so the ECO
+stage ran for the first time in the flow:
+
+.. code-block:: text
+
+   [INFO FLW-0983] before (flow extraction)     slow  setup      8.4 ps  hold      8.9 ps
+   [INFO FLW-0983] before (flow extraction)     fast  setup    254.2 ps  hold      0.9 ps
+   [INFO FLW-0984] 116 cells added (116 buffers), 0 resized, 0 removed, 232 nets to route again.
