@@ -402,11 +402,11 @@ in RX_DROPPED, and so is a frame word that finds the buffer full, which only a
 breach of the credit rule of section 3.3 can cause. That frame's EOF then
 leaves with status bit 2 set.
 
-The plan describes these stores as an RRDY count, a CREDIT_BLOCKED flag, an
-ACK and NAK FIFO and a connection-primitive FIFO whose entries save the count,
+The receive flow was first laid out with these stores as an RRDY count, a
+CREDIT_BLOCKED flag, an ACK and NAK FIFO and a connection-primitive FIFO whose entries save the count,
 flag and ACK position at their write. The tagged FIFO keeps the same bounds
 (no store overflows within the engine's obligations, and credit stops when a
-store is full) and an order inside the plan's (flow-control primitives pass
+store is full) and an order inside that layout's (flow-control primitives pass
 frame words, never an earlier PRIM), with wire order kept also against SOF,
 EOF and other flow-control primitives (section 6.1).
 
@@ -497,7 +497,7 @@ The credit flow added 24 flops and about 190 cells to each receive lane
 against the design that returned every credit at once (13,431 cells for the
 four lanes in the same synthesis): the loss flags of the descriptor and
 flow-control entries, the loss mark, the credit count and its compares. The
-grouped stores that the plan describes (section 3.5) were also built and
+grouped stores of that first layout were also built and
 synthesized, at 12,607 cells for the four lanes, because a group needs no
 per-entry tag compare. They were not kept because they reorder flow-control
 primitives against SOF, EOF and each other, which the review's cover of the
@@ -686,7 +686,7 @@ have no order. In detail:
   flow-control primitive may pass the frame words (FRAME and FRAME_ONE) that
   wait in the receive buffer. No other word passes an earlier one.
 
-The receive order is stricter than the plan requires, which lets a
+The receive order is stricter than the credit flow needs, which would let a
 flow-control primitive pass SOF and EOF words too. Keeping wire order among
 all primitives and delimiters gives the engine one order to check, and it
 costs latency only under contention: with the buffer empty and the stream

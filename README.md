@@ -22,7 +22,7 @@ the M8 and M9 supply mesh is left out.
 ## Status
 
 The design is **not signed off**. The partition signs off: run 22, built
-on the RTL with the receive credit flow of the plan's section 5 and sized
+on the RTL with the new receive credit flow and sized
 at 58%, gives SIGNOFF PASS in modes `func` and `shift`
 (`signoff run signoff/physalis_phy.toml`), and every one of the project's
 own figures on it passes. The top (run 25, on run 22's views) is routed
@@ -92,9 +92,10 @@ the committed 553 ps (`97cac94`), see the record of run 22.
   which releases a lane reset one `rx_clk` edge early (not proved
   unobservable). The hot-plug timer check of `test=limits` is a lower
   bound: it shows no expiry within 6 us of a 3.5 ms timeout.
-- The receive order is stricter than the plan's: flow-control primitives
-  pass frame words but never an SOF or EOF (the specification's ordering
-  section gives the reason).
+- The receive order is stricter than the credit flow needs: flow-control
+  primitives pass frame words but never an SOF or EOF (the specification's
+  ordering section gives the reason). It costs the receive lanes about
+  1,500 cells against a version that lets them pass.
 - The partition of run 22 was built with a receive input delay of 551 ps,
   2 ps less strict than the 553 ps of its locked limit that the committed
   constraints and sign-off use; the next build uses 553 ps.
