@@ -406,9 +406,10 @@ The receive flow was first laid out with these stores as an RRDY count, a
 CREDIT_BLOCKED flag, an ACK and NAK FIFO and a connection-primitive FIFO whose
 entries save the count, flag and ACK position at their write. The tagged FIFO
 keeps the same bounds (no store overflows within the engine's obligations, and
-credit stops when a store is full) and an order inside that layout's (flow-
-control primitives pass frame words, never an earlier PRIM), with wire order
-kept also against SOF, EOF and other flow-control primitives (section 6.1).
+credit stops when a store is full) and an order inside that layout's
+(flow-control primitives pass frame words, never an earlier PRIM), with wire
+order kept also against SOF, EOF and other flow-control primitives (section
+6.1).
 
 The transmit buffer holds a frame's SOF, data and EOF words, 134 words for a
 maximum frame, and each PRIM in one word. Its descriptor FIFO of 8 entries
