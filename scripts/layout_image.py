@@ -54,8 +54,9 @@ framed = not top.shapes(macro_layer).is_empty()
 
 # Layers
 # Standard cell outlines show the placement. Where macros are framed, signal
-# wires are drawn faint and M6 and M7 fainter, so that the frames read. The
-# M8 and M9 supply mesh is left out, since it would cover the whole die.
+# wires are drawn faint so that the frames read, and M6 and M7, which carry
+# the top's dense supply straps and few signals, are left out with the M8 and
+# M9 mesh, since they would cover the whole die.
 colours = {
     "OUTLINE": 0x8890a8, "M1": 0x9aa7c0, "M2": 0x6fb06f, "M3": 0xd8c060,
     "M4": 0xe09050, "M5": 0xb070c0, "M6": 0x80a8e0, "M7": 0x70c0c0,
@@ -69,6 +70,8 @@ for layer in view.each_layer():
     if not routed and base in ("M2", "M3", "M4", "M5", "M6", "M7"):
         layer.visible = base == "M5" and name.endswith(".PIN")
     if routed and base == "M1":
+        layer.visible = False
+    if framed and base in ("M6", "M7"):
         layer.visible = False
     if base not in colours:
         continue
