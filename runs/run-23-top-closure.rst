@@ -129,3 +129,64 @@ stage ran for the first time in the flow:
    [INFO FLW-0983] before (flow extraction)     slow  setup      8.4 ps  hold      8.9 ps
    [INFO FLW-0983] before (flow extraction)     fast  setup    254.2 ps  hold      0.9 ps
    [INFO FLW-0984] 116 cells added (116 buffers), 0 resized, 0 removed, 232 nets to route again.
+
+The ECO stage's incremental routing left 1,266 violations after its first
+pass, against 417 a third of the way through it, so it disturbed far more
+than the 232 nets it had to route. It was still running an hour after it
+began.
+
+3 Sign-off of run 25 before its ECO stage
+=========================================
+
+Sign-off ran on a copy of run 25's routed database and GDS from before the
+ECO stage, with the top's configuration changed only in the two paths of
+its ``[files]`` table, and without ``--record``. The checks that had ended
+when this record was written:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 604 s
+   PASS  slack        42 of 42 items passed, 614 s
+   FAIL  clocks       11 of 13 items passed, 981 s
+         fail slew/func/TT: 76.79 ps (at most 60), u_rx_lane3.spine_word[9]$_DFF_P_/CLK; 10 of 6501 pins over
+   FAIL  crossings    7 of 8 items passed, 234 s
+         fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_master.ring_rsp_rdata[24] (ring_clk) to scan_out[1] (core_clk).
+   PASS  ir           2 of 2 items passed, 1644 s
+   PASS  bench        21 of 21 items passed, 1924 s
+
+Lock, placement, grid, size, structure, design, equivalence, parasitics,
+corners, LVS, power, exceptions, macros, constraints, SDC, routing, RTL
+and coverage passed too.
+
+==========================================  ==========================  ==========================
+Figure                                      Run 25, before the ECO      Run 20
+==========================================  ==========================  ==========================
+Setup slack, worst of both modes, SS, FF    7.0 ps                      9.5 ps
+Hold slack, worst of both modes, SS, FF     6.3 ps                      2.2 ps
+Static IR drop, VSS and VDD                 0.97%, 0.67%                1.672%, 1.388%
+Ports without a buffer (sign-off)           0                           122
+Flat setup, func SS (own script)            8.4 ps                      -8.2 ps
+Flat hold, func and shift FF (own script)   6.6 and 0.9 ps              0.7 ps
+Flat core_clk skew, SS and FF (own script)  75.2 and 70.3 ps            114.6 and 74.0 ps
+Flat core_clk insertion at SS (own script)  357.4 to 486.1 ps           334.5 to 500.0 ps
+==========================================  ==========================  ==========================
+
+The partitions' flops now arrive inside the range of the top's own
+(428.5 to 461.0 ps against 410.9 to 486.1 ps at SS), so the top's own tree
+sets the skew. The IR drop map is ``physalis_top_ir_run25.png``.
+
+The clock slew miss is on one gated branch of the fourth receive lane: the
+buffer ``clkbuf_3_0_0_u_rx_lane3.spine_clock`` stands at (216.5, 150.1)
+um beside a dummy load, and its 9 flops at (176 to 183, 115 to 119) um,
+about 70 um away. The crossing is the top's chain 1 ending on a ring
+response register, which the restitch by clock leaf brought to the chain's
+end; the crossing entry names it now, with its reason, and the check has
+not run again on it. The tree's buffer placement for that branch was not
+looked into.
+
+4 Not run
+=========
+
+At the time of this record, sign-off's gate simulation, mutants and DRC of
+the top had not ended, the lane and area reports of run 25 had not ended,
+and the top's scan shift simulation on run 25's netlist was running.

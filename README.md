@@ -22,17 +22,23 @@ the M8 and M9 supply mesh is left out.
 ## Status
 
 The design is **not signed off**. The partition signs off: run 22, built
-on the RTL with the new receive credit flow and sized
-at 58%, gives SIGNOFF PASS in modes `func` and `shift`
-(`signoff run signoff/physalis_phy.toml`), and every one of the project's
-own figures on it passes. The top (run 25, on run 22's views) is routed
-with no violation, with the port buffer band, the denser M6 and M7 grid,
-the tree balanced against the partitions' insertion and the chains stitched
-again after the tree. The ECO stage found 0.9 ps of hold at FF in the
-flow's extraction and added 116 hold buffers. Its sign-off had not ended
-when this commit was made, so the top's figures below are run 20's, except
-where run 25 is named. Every open item stands in `signoff/pending` with its
-figure and run.
+on the RTL with the new receive credit flow and sized at 58%, gives SIGNOFF
+PASS in modes `func` and `shift` (`signoff run signoff/physalis_phy.toml`),
+and every one of the project's own figures on it passes. The top (run 25,
+on run 22's views) is routed with no violation, with the port buffer band,
+the denser M6 and M7 grid, the tree balanced against the partitions'
+insertion and the chains stitched again after the tree. Its ECO stage found
+0.9 ps of hold at FF in the flow's extraction and started; its incremental
+routing had not converged when this commit was made (1,266 violations after
+its first pass). Sign-off therefore ran on run 25's routed database as it
+stood before the ECO stage, with the top's configuration pointed at a copy
+of it: of the checks that had ended, 22 pass (slack, IR drop and the port
+buffers among them) and two fail: clock slew at TT on 10 pins of one gated branch (76.8 ps against
+60 ps) and one unlisted crossing into `scan_out[1]`, whose entry was added
+after the run. Gate simulation, mutants and DRC of that sign-off had not
+ended when this commit was made. The project's flat timing and flat clock
+figures now pass on run 25. Every open item stands in `signoff/pending`
+with its figure and run.
 
 The RTL is frozen at commit `51eedcf`. The changes since are listed with
 their reasons in the specification's RTL freeze section: `f4fcdd3` and
@@ -61,27 +67,34 @@ the committed 553 ps (`97cac94`), see the record of run 22.
 | Top cells at synthesis, own logic | 28,000 ceiling | 24,270 (run 20); the specification's top logic section gives the count by unit | run 20 |
 | Partition utilization | 58% | 57.8% routed | `make measure-area`, run 22 |
 | Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 22 |
-| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; top 48,800 um2 | sign-off `goals`, run 22; run 25's floorplan |
+| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; top 48,800 um2 | sign-off `goals`, run 22; run 25's outline |
 | Channel between partitions | at most 10 um | 6.048 um | `make measure-area`, run 20 (run 25 keeps it) |
 | Setup and hold, both modes, SS and FF, partition | no negative slack | setup 9.2 ps, hold 3.2 ps | sign-off `slack`, run 22 |
-| Setup and hold, both modes, SS and FF, top | no negative slack | setup 9.5 ps, hold 2.2 ps (run 20) | sign-off `slack` |
-| Flat setup and hold across the hierarchy | no negative slack | run 20: setup -8.2 ps (func SS, 24 paths from `pe_rx_ready`); run 25 at global routing: setup +8.5 ps, hold +4.5 ps | `make measure-timing` |
+| Setup and hold, both modes, SS and FF, top | no negative slack | setup 7.0 ps, hold 6.3 ps | sign-off `slack`, run 25 before its ECO stage |
+| Flat setup and hold across the hierarchy | no negative slack | func: setup 8.4 ps (SS), hold 6.6 ps (FF); shift: hold 0.9 ps (FF) | `make measure-timing`, run 25 before its ECO stage (run 20: setup -8.2 ps) |
 | core_clk insertion and skew, partition's split | 250 ps, 40 ps | 231.5 ps, 18.9 ps at SS | `make measure-clocks`, run 22 |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | run 20: 500.0 ps, 114.6 ps at SS; run 25 at global routing 513.0 ps, 76.7 ps | `make measure-clocks` |
-| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 139.3 ps, 3.9 ps; tx 109.9 ps, 1.7 ps at SS, every lane | `make measure-clocks`, run 20 |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 486.1 ps, 75.2 ps at SS; 313.0 ps, 70.3 ps at FF | `make measure-clocks`, run 25 before its ECO stage (run 20: 114.6 ps skew at SS) |
+| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 121.7 ps, 7.0 ps; tx 98.0 ps, 1.7 ps at SS, every lane | `make measure-clocks`, run 25 |
 | Receive spread per lane, SS and FF | at most 60 ps | at most 1.7 ps at the top pins | `make measure-lanes`, run 20 |
 | Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | 6.8 to 17.0 ps ahead at the top pins | `make measure-lanes`, run 20 |
 | SLVT share of cells | at most 32% | 16.9% partition (run 22), 7.5% top (run 20) | `make measure-area` |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | 0.171% partition (VSS, run 22); top 1.672% VSS in run 20, 0.968% on run 20's routing with run 25's grid | sign-off `ir` |
-| Port buffers | a buffer at each port | partition: all; top: a buffer now stands at each lane pin and partition scan pin (run 25), sign-off's verdict pending | sign-off `electrical` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | 0.171% partition (VSS, run 22); top 0.97% VSS, 0.67% VDD (run 25; run 20: 1.672% VSS); sum 1.14% | sign-off `ir`, runs 22, 25 |
+| Port buffers | a buffer at each port | both levels: all (the top's lane pins meet a buffer band below the partitions) | sign-off `electrical`, runs 22, 25; `make measure-ports` |
 | DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | sign-off `drc`, `lvs`, runs 22, 20 |
 
 ## What is open
 
-- The top's sign-off of run 25, and with it the top rows of
-  `signoff/pending` (static IR drop, port buffers) and the project's flat
-  timing and flat clock figures, which run 20 missed: flat setup -8.2 ps
-  and flat `core_clk` skew 114.6 ps. At global routing run 25 met both.
+- The top's sign-off: run 25's ECO stage had not converged when this
+  commit was made, so sign-off ran on its routed database before the ECO.
+  Two checks fail there, both in `signoff/pending`: clock slew at TT on the
+  10 clock pins of one gated branch in `u_rx_lane3`, whose buffer the tree
+  left about 70 um from its flops, and one unlisted crossing into
+  `scan_out[1]`, since chain 1 now ends on a ring register after the
+  restitch (its entry is added, the check not yet run again). Its gate
+  simulation, mutants and DRC had not ended.
+- The ECO stage's incremental routing on the top: its first pass left
+  1,266 violations for 232 rerouted nets, and it ran for over an hour.
+  Whether it converges is not known at this commit.
 - The release run: `make signoff` from a clean checkout has not been run
   on this commit, and `make handoff` has run only on runs 19 and 20.
 - Three mutants of the partition survive (29 of 30 and 18 of 20 caught,
