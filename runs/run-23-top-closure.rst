@@ -180,8 +180,13 @@ buffer ``clkbuf_3_0_0_u_rx_lane3.spine_clock`` stands at (216.5, 150.1)
 um beside a dummy load, and its 9 flops at (176 to 183, 115 to 119) um,
 about 70 um away. The crossing is the top's chain 1 ending on a ring
 response register, which the restitch by clock leaf brought to the chain's
-end; the crossing entry names it now, with its reason, and the check has
-not run again on it. The tree's buffer placement for that branch was not
+end. The crossing entry names it now, with its reason, and the crossings
+check alone then passed on the same database:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 101 s
+ The tree's buffer placement for that branch was not
 looked into.
 
 4 Not run

@@ -35,7 +35,7 @@ stood before the ECO stage, with the top's configuration pointed at a copy
 of it: of the checks that had ended, 22 pass (slack, IR drop and the port
 buffers among them) and two fail: clock slew at TT on 10 pins of one gated branch (76.8 ps against
 60 ps) and one unlisted crossing into `scan_out[1]`, whose entry was added
-after the run. Gate simulation, mutants and DRC of that sign-off had not
+after the run (the crossings check alone then passed, 9 of 9). Gate simulation, mutants and DRC of that sign-off had not
 ended when this commit was made. The project's flat timing and flat clock
 figures now pass on run 25. Every open item stands in `signoff/pending`
 with its figure and run.
@@ -86,12 +86,12 @@ the committed 553 ps (`97cac94`), see the record of run 22.
 
 - The top's sign-off: run 25's ECO stage had not converged when this
   commit was made, so sign-off ran on its routed database before the ECO.
-  Two checks fail there, both in `signoff/pending`: clock slew at TT on the
-  10 clock pins of one gated branch in `u_rx_lane3`, whose buffer the tree
-  left about 70 um from its flops, and one unlisted crossing into
-  `scan_out[1]`, since chain 1 now ends on a ring register after the
-  restitch (its entry is added, the check not yet run again). Its gate
-  simulation, mutants and DRC had not ended.
+  Clock slew fails there at TT on the 10 clock pins of one gated branch in
+  `u_rx_lane3`, whose buffer the tree left about 70 um from its flops
+  (`signoff/pending`). One crossing into `scan_out[1]` was unlisted, since
+  chain 1 now ends on a ring register after the restitch; with its entry
+  added, the crossings check alone passes. Gate simulation, mutants and DRC
+  of that sign-off had not ended.
 - The ECO stage's incremental routing on the top: its first pass left
   1,266 violations for 232 rerouted nets, and it ran for over an hour.
   Whether it converges is not known at this commit.
