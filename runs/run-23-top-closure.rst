@@ -186,8 +186,8 @@ check alone then passed on the same database:
 .. code-block:: text
 
    PASS  crossings    9 of 9 items passed, 101 s
- The tree's buffer placement for that branch was not
-looked into.
+
+The tree's buffer placement for the slow branch was not looked into.
 
 4 Not run
 =========
