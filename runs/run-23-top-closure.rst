@@ -192,6 +192,12 @@ The tree's buffer placement for the slow branch was not looked into.
 4 Not run
 =========
 
+The lane report on the same database passes every lane: receive spread at
+most 3.1 ps at SS and 2.2 ps at FF, transmit outputs 4.5 to 14.2 ps ahead
+of ``tx_clk`` at SS and 5.3 to 11.4 ps at FF. The area report passes
+(channels 6.048 um, SLVT 9.1% of the top's 31,192 cells), and so does the
+port buffer script.
+
 At the time of this record, sign-off's gate simulation, mutants and DRC of
-the top had not ended, the lane and area reports of run 25 had not ended,
-and the top's scan shift simulation on run 25's netlist was running.
+the top had not ended, and the top's scan shift simulation on run 25's
+netlist was running.

@@ -68,16 +68,16 @@ the committed 553 ps (`97cac94`), see the record of run 22.
 | Partition utilization | 58% | 57.8% routed | `make measure-area`, run 22 |
 | Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 22 |
 | Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; top 48,800 um2 | sign-off `goals`, run 22; run 25's outline |
-| Channel between partitions | at most 10 um | 6.048 um | `make measure-area`, run 20 (run 25 keeps it) |
+| Channel between partitions | at most 10 um | 6.048 um | `make measure-area`, run 25 |
 | Setup and hold, both modes, SS and FF, partition | no negative slack | setup 9.2 ps, hold 3.2 ps | sign-off `slack`, run 22 |
 | Setup and hold, both modes, SS and FF, top | no negative slack | setup 7.0 ps, hold 6.3 ps | sign-off `slack`, run 25 before its ECO stage |
 | Flat setup and hold across the hierarchy | no negative slack | func: setup 8.4 ps (SS), hold 6.6 ps (FF); shift: hold 0.9 ps (FF) | `make measure-timing`, run 25 before its ECO stage (run 20: setup -8.2 ps) |
 | core_clk insertion and skew, partition's split | 250 ps, 40 ps | 231.5 ps, 18.9 ps at SS | `make measure-clocks`, run 22 |
 | core_clk insertion and skew, flat | 600 ps, 100 ps | 486.1 ps, 75.2 ps at SS; 313.0 ps, 70.3 ps at FF | `make measure-clocks`, run 25 before its ECO stage (run 20: 114.6 ps skew at SS) |
 | rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 121.7 ps, 7.0 ps; tx 98.0 ps, 1.7 ps at SS, every lane | `make measure-clocks`, run 25 |
-| Receive spread per lane, SS and FF | at most 60 ps | at most 1.7 ps at the top pins | `make measure-lanes`, run 20 |
-| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | 6.8 to 17.0 ps ahead at the top pins | `make measure-lanes`, run 20 |
-| SLVT share of cells | at most 32% | 16.9% partition (run 22), 7.5% top (run 20) | `make measure-area` |
+| Receive spread per lane, SS and FF | at most 60 ps | at most 3.1 ps (SS) and 2.2 ps (FF) at the top pins, every lane | `make measure-lanes`, run 25 before its ECO stage |
+| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | 4.5 to 14.2 ps ahead (SS), 5.3 to 11.4 ps (FF) at the top pins | `make measure-lanes`, run 25 before its ECO stage |
+| SLVT share of cells | at most 32% | 16.9% partition (run 22), 9.1% top (run 25) | `make measure-area` |
 | Static IR drop | 0.5% partition, 1.5% top, 2% together | 0.171% partition (VSS, run 22); top 0.97% VSS, 0.67% VDD (run 25; run 20: 1.672% VSS); sum 1.14% | sign-off `ir`, runs 22, 25 |
 | Port buffers | a buffer at each port | both levels: all (the top's lane pins meet a buffer band below the partitions) | sign-off `electrical`, runs 22, 25; `make measure-ports` |
 | DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | sign-off `drc`, `lvs`, runs 22, 20 |
