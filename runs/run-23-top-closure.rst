@@ -187,7 +187,11 @@ check alone then passed on the same database:
 
    PASS  crossings    9 of 9 items passed, 101 s
 
-The tree's buffer placement for the slow branch was not looked into.
+The tree stage's database shows the cause: all eight leaf buffers of the
+gated branch ``u_rx_lane3.spine_clock`` stand beside its root, north of the
+SRAMs at y 150 um, while the branch's flops lie along the spine in the SRAM
+channels below. The next run needs the tree's buffers placed with the SRAMs
+as obstructions, or its leaf buffers moved to their flops after the tree.
 
 4 Not run
 =========

@@ -87,7 +87,8 @@ the committed 553 ps (`97cac94`), see the record of run 22.
 - The top's sign-off: run 25's ECO stage had not converged when this
   commit was made, so sign-off ran on its routed database before the ECO.
   Clock slew fails there at TT on the 10 clock pins of one gated branch in
-  `u_rx_lane3`, whose buffer the tree left about 70 um from its flops
+  `u_rx_lane3`: the tree put all the branch's leaf buffers beside its root,
+  north of the SRAMs, about 70 um from the flops in the SRAM channels
   (`signoff/pending`). One crossing into `scan_out[1]` was unlisted, since
   chain 1 now ends on a ring register after the restitch; with its entry
   added, the crossings check alone passes. Gate simulation, mutants and DRC
