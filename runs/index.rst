@@ -42,7 +42,7 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 22    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
 23    physalis_top  groute     1.6          0.0         10.0       0         -      -            -        -
 24    physalis_top  groute     0.2          0.0         10.0       0         -      -            -        -
-25    physalis_top  routed     7.0          0.0         6.3        0         0      -            -        -
+25    physalis_top  routed     7.0          0.0         6.3        0         0      4,665        31,192   -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.

@@ -202,6 +202,32 @@ of ``tx_clk`` at SS and 5.3 to 11.4 ps at FF. The area report passes
 (channels 6.048 um, SLVT 9.1% of the top's 31,192 cells), and so does the
 port buffer script.
 
-At the time of this record, sign-off's gate simulation, mutants and DRC of
-the top had not ended, and the top's scan shift simulation on run 25's
-netlist was running.
+The rest of that sign-off ended later, and its verdict reads:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 3705 s
+   PASS  drc          3 of 3 items passed, 4742 s
+   PASS  mutants      2 of 2 items passed, 4862 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for preeco_top: run once with --record, and commit it
+   SIGNOFF FAIL preeco_top (not signed off): 27 passed; failed: crossings, clocks, record
+
+The record check fails because the copy of the configuration carries a
+name of its own, under which ``runs/signoff.csv`` has no row; the copy was
+run without ``--record`` on purpose, so that the project's record keeps
+only sign-off runs of its own configuration. Mutants: 28 of 30 and 19 of 20
+caught (survivors: a partition's OOB generator done flag stuck at 1, an
+inverted clock at one receive lane's clock gate, and a saturation flag of
+a partition's error counter stuck at 0). Power on the sustained workload is
+119.8 mW (TT).
+
+The scan shift simulation on run 25's netlist before the ECO flushed all
+ten chains (``make scan-shift LEVEL=physalis_top`` on that database): the
+top's two chains of 3,243 flops and the partitions' eight of 2,110.
+
+The ECO stage was still routing at the end of this record: 1,266
+violations after its first pass and 1,019 after its second. Its result has
+not been signed off.

@@ -29,16 +29,18 @@ on run 22's views) is routed with no violation, with the port buffer band,
 the denser M6 and M7 grid, the tree balanced against the partitions'
 insertion and the chains stitched again after the tree. Its ECO stage found
 0.9 ps of hold at FF in the flow's extraction and started; its incremental
-routing had not converged when this commit was made (1,266 violations after
-its first pass). Sign-off therefore ran on run 25's routed database as it
+routing had not converged when this commit was made (1,019 violations after
+its second pass). Sign-off therefore ran on run 25's routed database as it
 stood before the ECO stage, with the top's configuration pointed at a copy
-of it: of the checks that had ended, 22 pass (slack, IR drop and the port
-buffers among them) and two fail: clock slew at TT on 10 pins of one gated branch (76.8 ps against
-60 ps) and one unlisted crossing into `scan_out[1]`, whose entry was added
-after the run (the crossings check alone then passed, 9 of 9). Gate simulation, mutants and DRC of that sign-off had not
-ended when this commit was made. The project's flat timing and flat clock
-figures now pass on run 25. Every open item stands in `signoff/pending`
-with its figure and run.
+of it: 27 checks pass (slack, IR drop, the port buffers, DRC, LVS, gate
+simulation and mutants among them) and two fail: clock slew at TT on 10
+pins of one gated branch (76.8 ps against 60 ps), and one unlisted crossing
+into `scan_out[1]`, whose entry was added after the run (the crossings
+check alone then passed, 9 of 9). Its record check also fails, since that
+copy of the configuration has no row of its own in `runs/signoff.csv`. The
+project's flat timing, clock, lane, area, port and scan shift scripts pass
+on run 25. Every open item stands in `signoff/pending` with its figure and
+run.
 
 The RTL is frozen at commit `51eedcf`. The changes since are listed with
 their reasons in the specification's RTL freeze section: `f4fcdd3` and
@@ -58,13 +60,13 @@ the committed 553 ps (`97cac94`), see the record of run 22.
 | Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | bench `test=workload`, run 22, `594cc36` |
 | Bench (twelve runs) | all pass | all pass | sign-off `bench`, run 22, `97cac94` |
 | RTL line and branch coverage | 90% each | 98.0% and 97.9% | sign-off `coverage`, run 22 |
-| Mutants caught, all modules and control logic | 85% and 70% | partition 96.7% and 90%; top 93.3% and 90% (run 20) | sign-off `mutants`, runs 22, 20 |
-| RTL against the routed netlist | equal | equal | sign-off `rtl`, runs 22, 20 |
-| Gate simulation, synthesized and final netlists | all runs pass | all pass | sign-off `gatesim`, runs 22, 20 |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 96.7% and 90%; top 93.3% and 95% | sign-off `mutants`, runs 22, 25 |
+| RTL against the routed netlist | equal | equal | sign-off `rtl`, runs 22, 25 |
+| Gate simulation, synthesized and final netlists | all runs pass | all pass | sign-off `gatesim`, runs 22, 25 |
 | No control output unknown after reset | none | none, both levels | `make reset-sim`, `97cac94` |
-| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,110 flops (run 22); top: all 10 chains (run 20) | `make scan-shift SCAN_STAGE=final` |
+| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,110 flops (run 22); top: all 10 chains, 2 of 3,243 top flops and 8 of 2,110 (run 25 before its ECO) | `make scan-shift` |
 | Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 22,491 | run 22 |
-| Top cells at synthesis, own logic | 28,000 ceiling | 24,270 (run 20); the specification's top logic section gives the count by unit | run 20 |
+| Top cells at synthesis, own logic | 28,000 ceiling | 24,734; the specification's top logic section gives the count by unit | sign-off `size`, run 25 |
 | Partition utilization | 58% | 57.8% routed | `make measure-area`, run 22 |
 | Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 22 |
 | Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; top 48,800 um2 | sign-off `goals`, run 22; run 25's outline |
@@ -80,7 +82,7 @@ the committed 553 ps (`97cac94`), see the record of run 22.
 | SLVT share of cells | at most 32% | 16.9% partition (run 22), 9.1% top (run 25) | `make measure-area` |
 | Static IR drop | 0.5% partition, 1.5% top, 2% together | 0.171% partition (VSS, run 22); top 0.97% VSS, 0.67% VDD (run 25; run 20: 1.672% VSS); sum 1.14% | sign-off `ir`, runs 22, 25 |
 | Port buffers | a buffer at each port | both levels: all (the top's lane pins meet a buffer band below the partitions) | sign-off `electrical`, runs 22, 25; `make measure-ports` |
-| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | sign-off `drc`, `lvs`, runs 22, 20 |
+| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | sign-off `drc`, `lvs`, runs 22, 25 |
 
 ## What is open
 
@@ -91,11 +93,11 @@ the committed 553 ps (`97cac94`), see the record of run 22.
   north of the SRAMs, about 70 um from the flops in the SRAM channels
   (`signoff/pending`). One crossing into `scan_out[1]` was unlisted, since
   chain 1 now ends on a ring register after the restitch; with its entry
-  added, the crossings check alone passes. Gate simulation, mutants and DRC
-  of that sign-off had not ended.
+  added, the crossings check alone passes.
 - The ECO stage's incremental routing on the top: its first pass left
-  1,266 violations for 232 rerouted nets, and it ran for over an hour.
-  Whether it converges is not known at this commit.
+  1,266 violations for 232 rerouted nets and its second 1,019, and it ran
+  for over an hour and a half. Whether it converges is not known at this
+  commit.
 - The release run: `make signoff` from a clean checkout has not been run
   on this commit, and `make handoff` has run only on runs 19 and 20.
 - Three mutants of the partition survive (29 of 30 and 18 of 20 caught,
