@@ -100,6 +100,11 @@ the committed 553 ps (`97cac94`), see the record of run 22.
   commit.
 - The release run: `make signoff` from a clean checkout has not been run
   on this commit, and `make handoff` has run only on runs 19 and 20.
+- Three mutants of the top's draw survive (28 of 30 and 19 of 20 caught,
+  above the limits): a partition's OOB generator done flag stuck at 1, an
+  inverted clock at one receive lane's clock gate, and the saturation flag
+  of a partition's error counter stuck at 0. No test for them was written
+  in this round.
 - Three mutants of the partition survive (29 of 30 and 18 of 20 caught,
   above the limits): a synchronizer's scan bypass, whose effect in shift
   mode the bench does not reach, the transmit staging FIFO's fill count
