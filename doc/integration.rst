@@ -5,7 +5,7 @@ Physalis-LL Integration Notes
 1 Block
 =======
 
-Physalis-LL is delivered as the hard macro ``physalis_top``, 275.616 x
+Physalis-LL is delivered as the hard macro ``physalis_top``, 285.984 x
 170.640 um in ASAP7, with four instances of the hardened partition
 ``physalis_phy`` and eight ``fakeram_256x64`` frame buffers inside. It serves
 four SAS-3 lanes at up to 12 Gb/s, connects to the protocol engine over two
@@ -25,6 +25,10 @@ centred on ``core_clk``. The lane windows of section 3 hold at the block
 pins. The route between the block pins and the PHY adds its own skew, which
 the PHY's margin must cover, so the eleven transmit nets of a lane, and its
 eleven receive nets, should be routed as matched groups.
+
+The pin map below was generated from run 20's hand-off LEF, before the
+outline grew to 285.984 um; ``make handoff`` writes it again for the run
+that it hands off.
 
 .. include:: integration_pins.rst
 
@@ -77,15 +81,15 @@ Lane Windows, which ``make handoff`` writes among the run records.
 
 A chip clock tree must balance its own ``core_clk`` sinks against the
 block's insertion, which is measured from the block pin. The limits of the
-Physalis-LL Specification, section 8.2, and the flat figures of run 20 at SS
-are listed below.
+Physalis-LL Specification, section 8.2, and the flat figures of run 25 at SS
+(its routed database before the ECO stage) are listed below.
 
 ============  ===============  ==========  ====================================
-Tree          Insertion limit  Skew limit  Measured at SS, run 20
+Tree          Insertion limit  Skew limit  Measured at SS, run 25
 ============  ===============  ==========  ====================================
-``core_clk``  600 ps           100 ps      334.5 to 500.0 ps, skew 114.6 ps
-``rx_clkN``   350 ps           80 ps       139.3 ps, skew 3.9 ps
-``tx_clkN``   350 ps           80 ps       109.9 ps, skew 1.7 ps
+``core_clk``  600 ps           100 ps      357.4 to 486.1 ps, skew 75.2 ps
+``rx_clkN``   350 ps           80 ps       121.7 ps, skew 7.0 ps
+``tx_clkN``   350 ps           80 ps       98.0 ps, skew 1.7 ps
 ============  ===============  ==========  ====================================
 
 ``scan_mode`` is static in every mode and selects ``scan_clk`` on every clock
@@ -245,23 +249,25 @@ each SRAM. The static drops measured are listed below.
 ==============  ==============  ========================  =========
 Level           Share           Measured                  Run
 ==============  ==============  ========================  =========
-physalis_phy    0.5%            0.139% (0.97 mV)          19
-physalis_top    1.5%            VSS 1.672%, VDD 1.388%    20
-Both levels     2%              1.811%                    19 and 20
+physalis_phy    0.5%            VSS 0.171% (1.19 mV)      22
+physalis_top    1.5%            VSS 0.972%, VDD 0.670%    25
+Both levels     2%              1.143%                    22 and 25
 ==============  ==============  ========================  =========
 
-The top's VSS figure is over its share and stands in the block's list of open
-items. Its worst point is at ``u_phy0``'s supply pins. The sum of both levels
-stays within the 2% that the chip sees. With the sustained workload,
-sign-off reads 13.5 mW for a partition at its own sign-off and 114.1 mW for
+Both levels are within their shares. The top's worst points are an SRAM
+(VSS) and ``u_phy1``'s supply pins (VDD). With the sustained workload,
+sign-off reads 14.8 mW for a partition at its own sign-off and 119.8 mW for
 the whole block. The block's figure rests on the SRAMs' assumed 3 mW, so it
 is an estimate.
 
 9 Keep-outs and halos
 =====================
 
-The abstract obstructs M1 to M9 over the block from x = 2.257 um to 272.549
-um at full height, so no chip wire may cross the block on any layer. The
+The abstract of run 20's hand-off views (275.616 um wide) obstructs M1 to M9
+over the block from x = 2.257 um to 272.549 um at full height, so no chip
+wire may cross the block on any layer. ``make handoff`` writes these
+figures and the pin map above again from the views of the run that it
+hands off; the run 25 outline is 285.984 um wide. The
 signal pins are reached on M5 from outside the north and south edges, and the
 supply on M9. The 2.257 um strip along the west edge and the 3.067 um strip
 along the east edge carry no signal pins.
@@ -330,13 +336,13 @@ The views leave out the items below, which an integrator must allow for:
 11 Status
 =========
 
-The partition signs off (run 19, SIGNOFF PASS). The top (run 20) is routed
-without violation and gives SIGNOFF OPEN, with the top's static drop on VSS
-and the ports that run straight into partition pins as its open items. The
-project's flat timing misses setup by 8.2 ps on 24 paths from
-``pe_rx_ready``, and the flat ``core_clk`` skew of section 3 is over its
-limit. The block is not signed off until both levels pass with every lane
-inside its budget. The README's table of targets and ``signoff/pending`` give each
+The partition signs off (run 22, SIGNOFF PASS). The top (run 25) is routed
+without violation. Its sign-off, on its routed database before the ECO
+stage, passes slack, IR drop, the port buffer rule, DRC and LVS, and fails
+clock slew at TT on one gated branch inside the block (76.8 ps against 60
+ps on 10 pins). The project's flat timing, clock and lane figures pass.
+The block is not signed off until both levels pass with every lane inside
+its budget. The README's table of targets and ``signoff/pending`` give each
 open figure.
 
 The points below are not settled by a document available to the project:
