@@ -43,6 +43,7 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 23    physalis_top  groute     1.6          0.0         10.0       0         -      -            -        -
 24    physalis_top  groute     0.2          0.0         10.0       0         -      -            -        -
 25    physalis_top  routed     7.0          0.0         6.3        0         0      4,665        31,192   -
+26    physalis_top  tree       -            -           -          -         -      -            -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -68,4 +69,4 @@ The records are kept beside this table:
 - ``run-19-partition-resignoff.rst``: run 19, the partition rebuilt on the RTL with the reset-guarded assertions, and its SIGNOFF PASS
 - ``run-20-top-routed-signoff.rst``: run 20, the top with its port buffers and flow relations on run 19's views, routed, GDS, sign-off and the flat scripts
 - ``run-21-partition-58-percent.rst``: runs 21 and 22, the partition sized at 58% with an SLVT tree, slew at sign-off, and its SIGNOFF PASS
-- ``run-23-top-closure.rst``: runs 23 to 25, the top's tree balanced against the partitions and its chains restitched, the port buffer band and the denser grid, routed with the ECO stage
+- ``run-23-top-closure.rst``: runs 23 to 26, the top's tree balanced against the partitions and its chains restitched, the port buffer band and the denser grid, routed with the ECO stage

@@ -1,5 +1,5 @@
 ==========================================================
-Runs 23 to 25: the top balanced, restitched, regridded
+Runs 23 to 26: the top balanced, restitched, regridded
 ==========================================================
 
 Run 20 left the top with four misses: static IR drop on VSS (1.672%
@@ -231,3 +231,35 @@ top's two chains of 3,243 flops and the partitions' eight of 2,110.
 The ECO stage was still routing at the end of this record: 1,266
 violations after its first pass and 1,019 after its second. Its result has
 not been signed off.
+
+5 Run 26: leaf buffers beside their flops, judged at the tree
+=============================================================
+
+Run 26 repeated run 25 to the tree with one more step ahead of the tree's
+balance: a leaf buffer more than 20 um from the middle of its flops moves
+there, with the tree's dummy loads on its net, and the detailed placement
+of the shared steps legalizes it. Synthesis and placement came out as in
+run 25. The step moved 12 leaves, six of them in the gated spine branch of
+the fourth receive lane:
+
+.. code-block:: text
+
+   [INFO FLW-0974] Leaf clkbuf_3_0_0_u_rx_lane3.spine_clock: moved 70.9 um to the middle of its 9 flops.
+   [INFO FLW-0975] Leaf buffers beside their flops: 12 moved.
+   [INFO RSZ-0032] Inserted 4305 hold buffers.
+
+Clock slew at TT with placement parasitics, read on the tree's database of
+each run:
+
+=========================================  ======================  ======================
+Figure                                     Run 25                  Run 26
+=========================================  ======================  ======================
+Worst slew at a spine word flop            72.9 ps                 42.4 ps
+Clock pins over 60 ps                      10                      1
+Hold buffers at the tree                   4,289                   4,305
+=========================================  ======================  ======================
+
+The pin left over 60 ps in that estimate, ``u_tx_lane3.primitive_sent[2]``,
+reads 68.9 ps in both runs: its leaf also carries an SRAM clock pin 40 um
+away, and run 25's sign-off read it under the limit once routed. Run 26
+stopped at the tree, so the step is judged there only.

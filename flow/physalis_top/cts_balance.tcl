@@ -33,6 +33,64 @@ proc ::physalis_gate_above { net } {
 }
 
 # -----------------------------------------------------------------------------
+# Leaf buffers beside their flops
+# -----------------------------------------------------------------------------
+
+# The tree builder can leave a branch's leaf buffers beside the branch's
+# root, north of the SRAMs, while the flops sit in the channels below: in
+# run 25 one leaf of a gated spine branch drove its 9 flops over about 70 um
+# of wire, 76.8 ps of clock slew at TT against 60. A leaf buffer more than
+# 20 um from the middle of its flops moves there, with the tree's dummy
+# loads on its net, and the shared steps' detailed placement legalizes it.
+
+set leaf_moves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } { continue }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } { continue }
+  set buffer [$driver getInst]
+  if { ![regexp {^(BUF|CLKBUF)} [[$buffer getMaster] getName]] } { continue }
+  set xs {}
+  set ys {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set load [$iterm getInst]
+    if { [string match clkload* [$load getName]] } {
+      lappend dummies $load
+    } elseif { [regexp {^S?DF} [[$load getMaster] getName]] } {
+      set box [$load getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    } else {
+      set leaf 0
+      break
+    }
+  }
+  if { !$leaf || [llength $xs] == 0 } { continue }
+  set middle_x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set middle_y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  set box [$buffer getBBox]
+  set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $middle_x)
+                     + abs(([$box yMin] + [$box yMax]) / 2 - $middle_y) }]
+  if { [ord::dbu_to_microns $distance] <= 20.0 } { continue }
+  foreach cell [concat [list $buffer] $dummies] {
+    set cell_box [$cell getBBox]
+    $cell setLocation [expr { $middle_x - [$cell_box getDX] / 2 }] \
+                      [expr { $middle_y - [$cell_box getDY] / 2 }]
+    $cell setPlacementStatus PLACED
+  }
+  utl::info FLW 974 [format "Leaf %s: moved %.1f um to the middle of its %d flops." \
+    [$buffer getName] [ord::dbu_to_microns $distance] [llength $xs]]
+  incr leaf_moves
+}
+utl::info FLW 975 "Leaf buffers beside their flops: $leaf_moves moved."
+if { $leaf_moves > 0 } {
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
 # Late register leaves
 # -----------------------------------------------------------------------------
 

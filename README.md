@@ -91,7 +91,10 @@ the committed 553 ps (`97cac94`), see the record of run 22.
   Clock slew fails there at TT on the 10 clock pins of one gated branch in
   `u_rx_lane3`: the tree put all the branch's leaf buffers beside its root,
   north of the SRAMs, about 70 um from the flops in the SRAM channels
-  (`signoff/pending`). One crossing into `scan_out[1]` was unlisted, since
+  (`signoff/pending`). The tree step now moves such leaf buffers to their
+  flops; judged at the tree only (run 26), it takes that branch's worst
+  slew from 72.9 to 42.4 ps in the tree's estimate. Run 25 was built
+  before that step. One crossing into `scan_out[1]` was unlisted, since
   chain 1 now ends on a ring register after the restitch; with its entry
   added, the crossings check alone passes.
 - The ECO stage's incremental routing on the top: its first pass left
