@@ -53,7 +53,11 @@ The table gives the targets against what has been measured, with the run
 and the commit of the RTL, constraints and flow that made each figure.
 Partition run 22 and top run 25 were built from commit `594cc36` with the
 partition's receive input delay at 551 ps; the partition signed off with
-the committed 553 ps (`97cac94`), see the record of run 22.
+the committed 553 ps (`97cac94`), see the record of run 22. Later commits
+added a crossing entry to the top's sign-off configuration (run 25's
+crossings check passed with it) and a leaf buffer step to the top's tree
+(`fe0cbd1`, judged at the tree in run 26, not yet routed), so a build of
+this commit differs from run 25 in its clock tree.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
