@@ -33,11 +33,11 @@ routing had not converged when this commit was made (1,019 violations after
 its second pass). Sign-off therefore ran on run 25's routed database as it
 stood before the ECO stage, with the top's configuration pointed at a copy
 of it: 27 checks pass (slack, IR drop, the port buffers, DRC, LVS, gate
-simulation and mutants among them) and two fail: clock slew at TT on 10
-pins of one gated branch (76.8 ps against 60 ps), and one unlisted crossing
+simulation and mutants among them) and three fail: clock slew at TT on 10
+pins of one gated branch (76.8 ps against 60 ps), one unlisted crossing
 into `scan_out[1]`, whose entry was added after the run (the crossings
-check alone then passed, 9 of 9). Its record check also fails, since that
-copy of the configuration has no row of its own in `runs/signoff.csv`. The
+check alone then passed, 9 of 9), and the record check, since that copy of
+the configuration has no row of its own in `runs/signoff.csv`. The
 project's flat timing, clock, lane, area, port and scan shift scripts pass
 on run 25. Every open item stands in `signoff/pending` with its figure and
 run.
