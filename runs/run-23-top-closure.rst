@@ -228,9 +228,11 @@ The scan shift simulation on run 25's netlist before the ECO flushed all
 ten chains (``make scan-shift LEVEL=physalis_top`` on that database): the
 top's two chains of 3,243 flops and the partitions' eight of 2,110.
 
-The ECO stage was still routing at the end of this record: 1,266
-violations after its first pass and 1,019 after its second. Its result has
-not been signed off.
+The ECO stage's incremental routing did not converge: its passes left
+1,266, 1,019 and 2,282 violations over about two hours on 10 threads, and
+it was stopped, so run 25 has no ECO result. Its detailed routing reroutes
+far more than the 232 nets whose pins changed; the next attempt must
+confine it to them.
 
 5 Run 26: leaf buffers beside their flops, judged at the tree
 =============================================================

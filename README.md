@@ -29,8 +29,8 @@ on run 22's views) is routed with no violation, with the port buffer band,
 the denser M6 and M7 grid, the tree balanced against the partitions'
 insertion and the chains stitched again after the tree. Its ECO stage found
 0.9 ps of hold at FF in the flow's extraction and started; its incremental
-routing had not converged when this commit was made (1,019 violations after
-its second pass). Sign-off therefore ran on run 25's routed database as it
+routing did not converge (1,266, 1,019 and 2,282 violations after its
+first three passes) and was stopped. Sign-off therefore ran on run 25's routed database as it
 stood before the ECO stage, with the top's configuration pointed at a copy
 of it: 27 checks pass (slack, IR drop, the port buffers, DRC, LVS, gate
 simulation and mutants among them) and three fail: clock slew at TT on 10
@@ -90,8 +90,8 @@ this commit differs from run 25 in its clock tree.
 
 ## What is open
 
-- The top's sign-off: run 25's ECO stage had not converged when this
-  commit was made, so sign-off ran on its routed database before the ECO.
+- The top's sign-off: run 25's ECO stage did not converge, so sign-off ran
+  on its routed database before the ECO.
   Clock slew fails there at TT on the 10 clock pins of one gated branch in
   `u_rx_lane3`: the tree put all the branch's leaf buffers beside its root,
   north of the SRAMs, about 70 um from the flops in the SRAM channels
@@ -101,10 +101,11 @@ this commit differs from run 25 in its clock tree.
   before that step. One crossing into `scan_out[1]` was unlisted, since
   chain 1 now ends on a ring register after the restitch; with its entry
   added, the crossings check alone passes.
-- The ECO stage's incremental routing on the top: its first pass left
-  1,266 violations for 232 rerouted nets and its second 1,019, and it ran
-  for over an hour and a half. Whether it converges is not known at this
-  commit.
+- The ECO stage's incremental routing on the top does not converge: for
+  116 hold buffers and 232 rerouted nets its passes left 1,266, 1,019 and
+  2,282 violations over two hours, and it was stopped. The top's ECO needs
+  its routing confined to the nets it touches; until then `make signoff`
+  at the top stops in that stage whenever the flow's hold is under 5 ps.
 - The release run: `make signoff` from a clean checkout has not been run
   on this commit, and `make handoff` has run only on runs 19 and 20.
 - Three mutants of the top's draw survive (28 of 30 and 19 of 20 caught,
