@@ -105,7 +105,8 @@ this commit differs from run 25 in its clock tree.
   116 hold buffers and 232 rerouted nets its passes left 1,266, 1,019 and
   2,282 violations over two hours, and it was stopped. The top's ECO needs
   its routing confined to the nets it touches; until then `make signoff`
-  at the top stops in that stage whenever the flow's hold is under 5 ps.
+  may not get past that stage at the top when the flow's hold is under
+  5 ps.
 - The release run: `make signoff` from a clean checkout has not been run
   on this commit, and `make handoff` has run only on runs 19 and 20.
 - Three mutants of the top's draw survive (28 of 30 and 19 of 20 caught,
