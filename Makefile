@@ -96,18 +96,20 @@ early:
 # ------------------------------------------------------------------------------
 
 # Every level from its RTL to GDS and its ECO, then sign-off at each level
-# and the project's own measurements. The partition signs off first, since
-# the top's check of levels reads its result. Every step runs, and any
-# failure fails the target at the end.
+# and the project's own measurements. The partition signs off while the top
+# is built, since the top's check of levels reads its result. Each sign-off
+# writes its figures to runs/signoff.csv. Thread counts are pinned, since a
+# route repeats exactly only at the same count: 8 for the partition's flow,
+# 10 for the top's beside 4 for the partition's sign-off. Every step after
+# the partition's flow runs, and any failure fails the target at the end.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff
+.PHONY: signoff signoff-partition signoff-top-flow
 signoff:
 	$(MAKE) --no-print-directory eco views LEVEL=physalis_phy NUM_CORES=8
-	$(MAKE) --no-print-directory eco LEVEL=physalis_top NUM_CORES=8
 	@status=0; \
-	signoff run signoff/physalis_phy.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/physalis_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-partition signoff-top-flow || status=1; \
+	signoff run signoff/physalis_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory -k -j2 measure || status=1; \
 	for level in physalis_phy physalis_top; do \
 	  $(MAKE) --no-print-directory scan-shift LEVEL=$$level SCAN_STAGE=final || status=1; \
@@ -115,6 +117,16 @@ signoff:
 	done; \
 	test $$status -eq 0 && echo "signoff: every level and script passed" || \
 	  { echo "signoff: see the failures above"; exit 1; }
+
+# The partition's sign-off log is kept whole beside its folder, since it
+# runs beside the top's flow
+signoff-partition:
+	mkdir -p build/signoff
+	signoff run signoff/physalis_phy.toml -j 4 --record > build/signoff/physalis_phy.log 2>&1; \
+	  status=$$?; tail -n 40 build/signoff/physalis_phy.log; exit $$status
+
+signoff-top-flow:
+	$(MAKE) --no-print-directory eco LEVEL=physalis_top NUM_CORES=10
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -62,11 +62,16 @@ SCRIPTS = {
 }
 
 # The ECO after the final stage repairs to the flow's hold margin, and runs
-# only where a corner's hold slack is under the trigger or setup under 0 (ps).
-# Sign-off read the partition's hold 2.8 ps below the flow's extraction in
-# run 19 (2.6 against 5.4 ps at FF), so the trigger stands above that.
+# only where a corner's hold slack is under the level's trigger or setup
+# under 0 (ps). Sign-off read the partition's hold 2.8 ps below the flow's
+# extraction in run 19 (2.6 against 5.4 ps at FF), so its trigger stands
+# above that. At the top, sign-off read hold 5.4 ps above the flow (6.3
+# against 0.9 ps in run 25), and the ECO's detailed routing is not confined
+# to the nets that it touches: in run 25 its first pass took 33 minutes over
+# the whole top, as long as a full route. The top's ECO therefore runs only
+# on a miss in the flow's own extraction.
 ECO_HOLD_MARGIN = 10
-ECO_TRIGGER = 5
+ECO_TRIGGER = {"physalis_phy": 5, "physalis_top": 0}
 
 # Stable names in build/LEVEL for sign-off and the checks
 LINKS = {"synth": ("1_2_yosys.v", "synth.v"), "place": ("3_place.odb", "placed.odb"),
@@ -179,7 +184,7 @@ def eco_stage(level, cores, overrides):
     # takes the source variant's place only where it changed the level
     command = ["make", "--no-print-directory", "-f", str(ROOT / "scripts" / "eco.mk"),
                "eco-flow", f"LEVEL={level}", f"NUM_CORES={cores}",
-               f"ECO_HOLD_MARGIN={ECO_HOLD_MARGIN}", f"ECO_TRIGGER={ECO_TRIGGER}"] + overrides
+               f"ECO_HOLD_MARGIN={ECO_HOLD_MARGIN}", f"ECO_TRIGGER={ECO_TRIGGER[level]}"] + overrides
     environment = {name: value for name, value in os.environ.items()
                    if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     return subprocess.run(command, cwd=ROOT, env=environment).returncode
