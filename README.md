@@ -158,7 +158,7 @@ The project needs these installed tools, which it does not build:
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at sign-off, the reset simulation, the partition through placement with its constraint, floorplan and scan checks and the scan shift, and sign-off's early checks of both levels (about 21 minutes from a clean checkout on 15 cores) |
-| `make signoff` | both levels from the RTL to GDS with their ECO stage, the partition's views, `signoff run` at both levels and the project's own measurements (several hours) |
+| `make signoff` | both levels from the RTL to GDS with their ECO stage, the partition's views, `signoff run --record` at both levels (the partition's while the top is built) and the project's own measurements (about six hours on 15 cores) |
 | `make synth LEVEL=physalis_phy` | synthesis of a level (`physalis_phy` or `physalis_top`) |
 | `make place LEVEL=...` | floorplan, power grid, scan swap and stitch, placement |
 | `make cts`, `groute`, `route`, `final LEVEL=...` | clock tree with the lane groups and port budgets, global and detailed routing, fill, extraction and GDS |
@@ -167,7 +167,7 @@ The project needs these installed tools, which it does not build:
 | `make report LEVEL=...` | placed timing at the slow corner |
 | `make image` and `image-routed LEVEL=...` | a picture of the placed or the routed level |
 | `make measure` | flat timing, clock trees, lanes, area, IR sum and the port buffers behind the top's lane pins, on sign-off's netlists and extraction (`scripts/measure.mk`) |
-| `make eco LEVEL=...` | the timing ECO stage after the final stage: where a corner's hold slack from the flow's extraction is under 5 ps or its setup under 0, hold buffers and sizing to a 10 ps margin, incremental routing, and the result in the level's place (`scripts/eco.mk`; `make -f scripts/eco.mk eco ECO_SPEF_DIR=build/signoff/LEVEL/parasitics` runs it alone on sign-off's parasitics into an `eco` variant) |
+| `make eco LEVEL=...` | the timing ECO stage after the final stage: where a corner's hold slack from the flow's extraction is under 5 ps at the partition or under 0 at the top, or its setup under 0, hold buffers and sizing to a 10 ps margin, incremental routing, and the result in the level's place (`scripts/eco.mk`; `make -f scripts/eco.mk eco ECO_SPEF_DIR=build/signoff/LEVEL/parasitics` runs it alone on sign-off's parasitics into an `eco` variant) |
 | `make handoff` | both levels' databases, GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone SDC per mode in `build/handoff`, each read back in a fresh session, with a manifest, the pin map and the lane table |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain |
 | `signoff run signoff/physalis_top.toml` | sign-off of a level (`physalis_phy` first) |
