@@ -103,10 +103,10 @@ reason = "ring master four-phase handshake, acknowledge level from core_clk into
 
 [[crossing]]
 scheme = "other"
-from   = ["u_ring_master.ring_rsp_rdata*"]
+from   = ["*"]
 to     = ["scan_out*"]
 modes  = ["func"]
-reason = "the top's chain 1 ends on a ring response register once the chains are stitched by clock leaf after the tree; scan_out carries the chains only in mode shift, where every flop is on scan_clk, and no receiver reads it in mode func"
+reason = "a chain can end on a register of any clock once the chains are stitched by clock leaf after the tree (run 25 ended chain 1 on a ring response register); scan_out carries the chains only in mode shift, where every flop is on scan_clk, and no receiver reads it in mode func"
 
 # u_top_registers loads its entry_* registers only on launch_valid, so the
 # crossing stays qualified.
