@@ -646,6 +646,89 @@ package physalis_sequences_pkg;
       end
     endtask
 
+    // Burst and idle runs at a lane's transmit pins, in core cycles, from
+    // the call until the first burst too long for OOB (a speed negotiation
+    // window). The first run is the idle in progress at the call.
+    int oob_runs [LANES][$];
+
+    task automatic record_oob_runs(int lane, real timeout_ns, output bit ended);
+      realtime deadline = $realtime + timeout_ns;
+      bit      idle = 1'b1;
+      int      length = 0;
+      oob_runs[lane].delete();
+      ended = 1'b0;
+      while (!ended && $realtime < deadline) begin
+        @(posedge vif.core_clk);
+        if (vif.tx_idle[lane] != idle) begin
+          oob_runs[lane].push_back(length);
+          idle   = vif.tx_idle[lane];
+          length = 0;
+        end
+        length++;
+        if (!idle && length > 200) ended = 1'b1;
+      end
+    endtask
+
+    // Waits for the end of the next burst at the transmit pins
+    task automatic wait_burst_end(int lane);
+      do @(posedge vif.core_clk); while (vif.tx_idle[lane]);
+      do @(posedge vif.core_clk); while (!vif.tx_idle[lane]);
+    endtask
+
+    // COMSAS seen in SP1 is answered with a COMSAS of its own, and SNW-1
+    // starts only after that COMSAS has been sent whole: six bursts of 128
+    // cycles, five idles of 1,152 and the negation of 1,920. Before that the
+    // lane stays in SP0 while its COMINIT is on the line, and in SP4 or SP5
+    // while its COMSAS is, although the far end's COMSAS has completed.
+    task automatic oob_answer(int lane);
+      logic [31:0] status;
+      bit          ended;
+      int          bursts = 0;
+      string       where = $sformatf("lane %0d answering a COMSAS", lane);
+
+      enable_lane(lane);
+      fork
+        begin
+          wait_burst_end(lane);
+          ring_read(lane_select(lane), REG_STATUS, status);
+          check(status[8:4] == 5'd0, $sformatf("lane %0d: state %0d with its COMINIT on the line, expected SP0",
+                                               lane, status[8:4]));
+        end
+        begin
+          repeat (6) wait_burst_end(lane);
+          wait_cycles(700);
+        end
+      join
+      expect_state(lane, 1, "with its COMINIT sent to a silent far end");
+
+      fork
+        record_oob_runs(lane, 16000.0, ended);
+        begin
+          peer_oob(lane, 106.7, 960.0, 6, 1600.0);
+          ring_read(lane_select(lane), REG_STATUS, status);
+          check(status[8:4] == 5'd4 || status[8:4] == 5'd5,
+                $sformatf("%s: state %0d once the far end's COMSAS completed, with its own still on the line",
+                          where, status[8:4]));
+        end
+      join
+
+      check(ended, $sformatf("%s: no SNW-1 window within 16 us", where));
+      for (int i = 1; i + 1 < oob_runs[lane].size(); i += 2) begin
+        bursts++;
+        check(oob_runs[lane][i] == 128, $sformatf("%s: burst %0d of %0d cycles", where, bursts, oob_runs[lane][i]));
+        if (bursts < 6) begin
+          check(oob_runs[lane][i + 1] == 1152,
+                $sformatf("%s: idle %0d of %0d cycles", where, bursts, oob_runs[lane][i + 1]));
+        end else begin
+          check(oob_runs[lane][i + 1] >= 1920,
+                $sformatf("%s: SNW-1 began %0d cycles after the last COMSAS burst, within its negation of 1,920",
+                          where, oob_runs[lane][i + 1]));
+        end
+      end
+      check(bursts == 6, $sformatf("%s: COMSAS of %0d bursts ahead of SNW-1", where, bursts));
+      ring_write(lane_select(lane), REG_CONTROL, 32'h0);
+    endtask
+
     // OOB signals at the edges of the detection windows, too few or too
     // short bursts, and a COMWAKE. Lane 2 then comes up and carries traffic.
     task automatic test_oob();
@@ -654,6 +737,20 @@ package physalis_sequences_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         program_timers(lane);
         dut_max_rate[lane] = 3;
+      end
+      fork
+        oob_answer(0);
+        oob_answer(1);
+        oob_answer(2);
+        oob_answer(3);
+      join
+
+      // Every lane from SP0 again, with no OOB signal or event left over
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_write(lane_select(lane), REG_EVENTS, 32'h3FF);
+        oob_detected[lane].delete();
+        oob_detected_ns[lane].delete();
+        oob_completed[lane].delete();
         enable_lane(lane);
       end
       fork
