@@ -31,6 +31,10 @@ ECO_SPEF_DIR ?=
 ECO_HOLD_MARGIN ?= 10
 ECO_TRIGGER     ?= $(ECO_HOLD_MARGIN)
 
+# Slew at the slow corner in ps over which a clock pin's driver becomes SLVT,
+# or 0 for none
+ECO_CLOCK_SLEW ?= 0
+
 ECO_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
            WORK_HOME=$(abspath $(WORK_HOME)) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -53,7 +57,7 @@ eco:
 	rm -rf $(ECO_FOLDERS)
 	cd $(WORK_HOME) && $(ECO_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-	  ECO_SOURCE=$(ECO_SOURCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TRIGGER=$(ECO_TRIGGER) \
+	  ECO_SOURCE=$(ECO_SOURCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TRIGGER=$(ECO_TRIGGER) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 	@if test -f $(ECO_RESULTS)/eco_not_needed; then \
 	  echo "eco: not needed"; cat $(ECO_RESULTS)/eco_not_needed; \

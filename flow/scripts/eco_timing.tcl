@@ -193,11 +193,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 set before [eco_slacks]
 eco_report_slacks "before ($parasitics)" $before
 
+set clock_slew_limit [expr { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] ? $::env(ECO_CLOCK_SLEW) : 0 }]
+if { ![string is double -strict $clock_slew_limit] } {
+  utl::error FLW 982 "ECO_CLOCK_SLEW must be a number of ps, not '$clock_slew_limit'."
+}
+
+proc ::eco_slow_clock_pins { limit } {
+  set pins {}
+  if { $limit <= 0 } { return $pins }
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [get_property $pin slew_max] > $limit } { lappend pins $pin }
+  }
+  return $pins
+}
+
 # Trigger
 # Within make's flow the ECO runs only where a corner's hold slack falls
-# under ECO_TRIGGER (ps) or its setup slack under 0, and then repairs to the
-# full margin. Otherwise it writes only a marker, and the routed database
-# stands as it is.
+# under ECO_TRIGGER (ps), its setup slack under 0, or a clock pin's slew over
+# ECO_CLOCK_SLEW, and then repairs to the full margin. Otherwise it writes
+# only a marker, and the routed database stands as it is.
 set trigger [expr { [env_var_exists_and_non_empty ECO_TRIGGER] ? $::env(ECO_TRIGGER) : $hold_margin }]
 if { ![string is double -strict $trigger] } {
   utl::error FLW 982 "ECO_TRIGGER must be a number of ps, not '$trigger'."
@@ -207,11 +221,99 @@ dict for { corner pair } $before {
   lassign $pair setup hold
   if { $setup < 0 || $hold < $trigger } { set needed 1 }
 }
+if { [llength [eco_slow_clock_pins $clock_slew_limit]] > 0 } { set needed 1 }
 if { !$needed } {
   utl::info FLW 989 "No corner has setup under 0 or hold under $trigger ps: no ECO."
   set marker [open $::env(RESULTS_DIR)/eco_not_needed w]
   puts $marker [join [lmap { corner pair } $before { format "%s setup %.1f hold %.1f" $corner {*}$pair }] "\n"]
   close $marker
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# -----------------------------------------------------------------------------
+
+# The kit's cells of each threshold voltage share footprint and pin shapes,
+# so a swap leaves every wire in place. These moves come first: setup repair
+# by swaps alone, and an SLVT driver for each clock pin whose slew at the
+# slow corner exceeds ECO_CLOCK_SLEW. Sign-off holds clock slew at TT, which
+# the flow does not load; run 27 read 81.4 ps at SS on the pin that sign-off
+# read at 62.9 ps at TT, so 75 ps at SS stands for its 60 ps. Where the swaps
+# close the level, it is written with its routing untouched.
+set vt_masters {}
+foreach inst [$block getInsts] {
+  dict set vt_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+foreach pin [eco_slow_clock_pins $clock_slew_limit] {
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [regsub {_75t_(L|R)$} $master {_75t_SL} faster] } {
+      utl::info FLW 990 [format "Clock pin %s: %.1f ps at SS, driver %s from %s to %s." \
+        [get_full_name $pin] [get_property $pin slew_max] [get_full_name $cell] $master $faster]
+      replace_cell [get_full_name $cell] $faster
+    }
+  }
+}
+
+# repair_timing's own swap move stops with a segmentation fault in the
+# global router's callback on a routed database (run 27), so the cells of
+# each failing path are swapped here, at most four rounds.
+proc ::eco_vt_swap_setup { block margin } {
+  set swapped 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$end path] pins] {
+      if { ![$pin is_driver] || [$pin instance] eq "NULL" } { continue }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if { $inst eq "NULL" || [[$inst getMaster] isSequential] } { continue }
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } { continue }
+      set master [[$inst getMaster] getName]
+      if { ![regsub {_75t_(L|R)$} $master {_75t_SL} faster] } { continue }
+      if { [[ord::get_db] findMaster $faster] eq "NULL" } { continue }
+      utl::info FLW 990 "Setup: [$inst getName] from $master to $faster."
+      replace_cell [$inst getName] $faster
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+for { set round 1 } { $round <= 4 } { incr round } {
+  set worst_setup [tcl::mathfunc::min {*}[lmap pair [dict values [eco_slacks]] { lindex $pair 0 }]]
+  if { $worst_setup >= $setup_margin } { break }
+  if { [eco_vt_swap_setup $block $setup_margin] == 0 } { break }
+}
+
+set vt_swapped 0
+set vt_moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $vt_masters $name] } { incr vt_moved; continue }
+  set previous [dict get $vt_masters $name]
+  set master [[$inst getMaster] getName]
+  if { $previous eq $master } { continue }
+  regsub {_75t_(L|R|SL)$} $previous {} previous_base
+  regsub {_75t_(L|R|SL)$} $master {} base
+  if { $previous_base eq $base } { incr vt_swapped } else { incr vt_moved }
+}
+set swapped_slacks [eco_slacks]
+eco_report_slacks "after threshold swaps" $swapped_slacks
+set closed [expr { $vt_moved == 0 && [llength [eco_slow_clock_pins $clock_slew_limit]] == 0 }]
+dict for { corner pair } $swapped_slacks {
+  lassign $pair setup hold
+  if { $setup < 0 || $hold < $trigger } { set closed 0 }
+}
+utl::info FLW 990 "Threshold swaps: $vt_swapped cells, $vt_moved other changes."
+if { $closed } {
+  utl::info FLW 990 "The threshold swaps close the level: routing is left as it stands."
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  eco_report_slacks "before ($parasitics)" $before
+  eco_report_slacks "after threshold swaps ($parasitics)" $swapped_slacks
   exit
 }
 

@@ -73,6 +73,10 @@ SCRIPTS = {
 ECO_HOLD_MARGIN = 10
 ECO_TRIGGER = {"physalis_phy": 5, "physalis_top": 0}
 
+# A clock pin over this slew at SS (ps) gets an SLVT driver in the ECO, as
+# the stand-in for sign-off's 60 ps at TT (flow/scripts/eco_timing.tcl)
+ECO_CLOCK_SLEW = 75
+
 # Stable names in build/LEVEL for sign-off and the checks
 LINKS = {"synth": ("1_2_yosys.v", "synth.v"), "place": ("3_place.odb", "placed.odb"),
          "cts": ("4_cts.odb", "cts.odb"), "groute": ("5_1_grt.odb", "groute.odb"),
@@ -184,7 +188,7 @@ def eco_stage(level, cores, overrides):
     # takes the source variant's place only where it changed the level
     command = ["make", "--no-print-directory", "-f", str(ROOT / "scripts" / "eco.mk"),
                "eco-flow", f"LEVEL={level}", f"NUM_CORES={cores}",
-               f"ECO_HOLD_MARGIN={ECO_HOLD_MARGIN}", f"ECO_TRIGGER={ECO_TRIGGER[level]}"] + overrides
+               f"ECO_HOLD_MARGIN={ECO_HOLD_MARGIN}", f"ECO_TRIGGER={ECO_TRIGGER[level]}", f"ECO_CLOCK_SLEW={ECO_CLOCK_SLEW}"] + overrides
     environment = {name: value for name, value in os.environ.items()
                    if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     return subprocess.run(command, cwd=ROOT, env=environment).returncode
