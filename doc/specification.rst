@@ -19,8 +19,8 @@ speed negotiation sequencer, the receive and transmit paths and the staging
 FIFOs to the top. The top holds a receive and a transmit frame buffer for each
 lane.
 
-The main figures of the slice are listed below. Cell counts are those of
-synthesis and are replaced by the placed counts of the first complete layout.
+The main figures of the slice are listed below, with the counts of the
+release run (run 27) beside the plan's estimates.
 
 ==================================================  ==========================================
 Item                                                Value
@@ -31,9 +31,9 @@ Characters per core cycle, each lane and direction  1 at 12 Gb/s, 1 in 2, 4 or 8
 Sustained frame payload, lowest lane and direction  at least 900 permille of a byte per cycle
 Received primitive to ``pe_rx_*`` pins              at most 14 core cycles
 Transmit frame-buffer read to ``tx_dataN`` pins     at most 12 core cycles
-Partition size                                      22,443 cells at synthesis (planned 24,000)
-Top logic outside the partitions                    24,270 cells at synthesis (planned 14,000)
-Placed cells in total                               about 111,000 (planned 110,000)
+Partition size                                      22,491 cells at synthesis, 22,795 routed (planned 24,000)
+Top logic outside the partitions                    24,734 cells at synthesis, 31,349 routed (planned 14,000)
+Placed cells in total                               122,529 routed, four partitions and the top (planned 110,000)
 SRAMs                                               8 x ``fakeram_256x64``, single port
 Sign-off corners                                    SS 0.63 V 100 C with OCV, hold also at FF
 Static IR drop                                      2% per rail, shared between the levels
@@ -998,7 +998,7 @@ own scripts, each chain ordered by clock tree. At the top the chains are
 stitched again once the tree is built, with flops of one leaf net kept
 together and leaves ordered from late to early clock arrival, so that few
 neighbours in a chain sit on different branches. The chains keep their ends
-and lengths (two of 3,195 flops). In run 20, stitched in placement order,
+and lengths (two of 3,243 flops in run 27). In run 20, stitched in placement order,
 4,304 of the top's 7,915 hold buffers at the tree sat on scan inputs. The
 flow SDC leaves ``scan_en`` free, so that shift paths get hold repair. Clock gates use ICGx cells with
 their test enable on ``scan_en``. In mode ``shift``, ``scan_mode`` and
@@ -1041,11 +1041,10 @@ The points below are not settled by a document available to the project:
   that section 3.1 relies on should be confirmed against the SAS-3 clock skew
   management rules.
 
-The figures below rest on estimates: the cell counts of section 9, which come
-from synthesis and not yet from a placed design, the power and bump pitch of
-section 10, and the SRAM power, which comes from an abstract model rather than
-a characterized memory. The throughput of section 3.7 and the link round trip
-of section 3.3 are arithmetic, not yet measured by the workload run.
+The figures below rest on estimates: the power and bump pitch of section
+10, and the SRAM power and timing, which come from an abstract model with a
+typical view only rather than a characterized memory. The link round trip
+of section 3.3 is arithmetic; the bench's peer has no cable delay.
 
 15 RTL freeze
 =============
