@@ -213,3 +213,13 @@ from their reports.
   ``make signoff``.
 - ``signoff run --release`` was not run on the top, since its sign-off
   failed.
+- After the record, ``make eco LEVEL=physalis_top`` of the current commit
+  was started in the release checkout to sign the ECO's database off with
+  the committed configuration. The partition's changed ECO stage found
+  nothing to do, but its views stage ran again and wrote a slow-corner
+  Liberty view without the ``scan_clk`` setup and hold arcs that run 27's
+  view holds (the release's copy is in the hand-off folder; the new one
+  equals run 22's). The top's floorplan stage then started again, since it
+  hashes the views, and it was stopped. The views stage therefore does not
+  repeat exactly, for a reason not yet found, and that run did not take
+  place.

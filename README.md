@@ -67,10 +67,13 @@ run of the current commit includes these swaps as a stage of its own.
 The partition is signed off (runs 22 and 27 give the same figures). The
 top of the release is not, for the two misses above. Its ECO result closes
 them at sign-off but has not come out of one clean `make signoff`, so the
-top stays open until such a run. `signoff/pending` is empty: the flow
-repeats exactly (the partition's run 27 equals run 22 in every figure), so
-a clean run of the current commit reaches the same routed top, whose ECO
-closes both misses.
+top stays open until such a run. `signoff/pending` is empty, since the
+ECO's database passes every check that judges the design. A clean run of
+the current commit has not been made, and its outcome is not certain: the
+partition's run 27 matched run 22 in every figure, but rewriting its timing
+views in the release checkout afterwards gave a slow-corner view without
+the `scan_clk` arcs that the release's view holds, so the views stage does
+not repeat exactly, and the top built on them may differ from run 27.
 
 The RTL is frozen at commit `51eedcf`. The changes since are listed with
 their reasons in the specification's RTL freeze section: `f4fcdd3` and
@@ -131,6 +134,12 @@ The table gives the targets against the figures of run 27 (release commit
   on the partition clean with all other wires unchanged, but took as long
   as a full route there and was not tried on the top, so it is not in the
   flow.
+- The partition's views stage does not repeat exactly. Run after the
+  release in the same checkout, on the same routed partition and commit,
+  it wrote a slow-corner Liberty view without the `scan_clk` setup and hold
+  arcs that the release run's view holds (the LEF and the run 22 view are
+  equal to the new one). The top's stages hash the views, so its floorplan
+  stage started again and was stopped. The cause is not found.
 - The flat timing script's shift-mode view misses hold by 2.3 ps on four
   paths from `pe_tx_valid` and `pe_tx_data` into the top's input flops at
   FF. The script leaves `scan_en` free so that the clock gates pass
