@@ -97,24 +97,23 @@ early:
 
 # Every level from its RTL to GDS and its ECO, then sign-off at each level
 # and the project's own measurements. The partition signs off while the top
-# is built, since the top's check of levels reads its result. Each sign-off
-# writes its figures to runs/signoff.csv. Thread counts are pinned, since a
-# route repeats exactly only at the same count: 8 for the partition's flow,
-# 10 for the top's beside 4 for the partition's sign-off. Every step after
-# the partition's flow runs, and any failure fails the target at the end.
+# is built, since the top's check of levels reads its result; the reset
+# simulations and the partition's scan shift run beside them. The top's scan
+# shift runs beside the top's sign-off, and the measurements, which read
+# sign-off's netlists and parasitics, after it. Each sign-off writes its
+# figures to runs/signoff.csv. Thread counts are pinned, since a route
+# repeats exactly only at the same count: 8 for the partition's flow, 10 for
+# the top's beside 4 for the partition's sign-off. Every step after the
+# partition's flow runs, and any failure fails the target at the end.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-partition signoff-top-flow
+.PHONY: signoff signoff-partition signoff-top-flow signoff-partition-sims signoff-top signoff-top-shift
 signoff:
 	$(MAKE) --no-print-directory eco views LEVEL=physalis_phy NUM_CORES=8
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-partition signoff-top-flow || status=1; \
-	signoff run signoff/physalis_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-partition signoff-top-flow signoff-partition-sims || status=1; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-top signoff-top-shift || status=1; \
 	$(MAKE) --no-print-directory -k -j2 measure || status=1; \
-	for level in physalis_phy physalis_top; do \
-	  $(MAKE) --no-print-directory scan-shift LEVEL=$$level SCAN_STAGE=final || status=1; \
-	  $(MAKE) --no-print-directory reset-sim LEVEL=$$level || status=1; \
-	done; \
 	test $$status -eq 0 && echo "signoff: every level and script passed" || \
 	  { echo "signoff: see the failures above"; exit 1; }
 
@@ -127,6 +126,23 @@ signoff-partition:
 
 signoff-top-flow:
 	$(MAKE) --no-print-directory eco LEVEL=physalis_top NUM_CORES=10
+
+# One thread each, kept whole in their logs
+signoff-partition-sims:
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=physalis_phy SCAN_STAGE=final \
+	  > build/signoff/scan_shift_physalis_phy.log 2>&1 || status=1; \
+	for level in physalis_phy physalis_top; do \
+	  $(MAKE) --no-print-directory reset-sim LEVEL=$$level \
+	    > build/signoff/reset_sim_$$level.log 2>&1 || status=1; \
+	done; \
+	tail -n 5 build/signoff/scan_shift_physalis_phy.log build/signoff/reset_sim_*.log; exit $$status
+
+signoff-top:
+	signoff run signoff/physalis_top.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-top-shift:
+	$(MAKE) --no-print-directory scan-shift LEVEL=physalis_top SCAN_STAGE=final
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -167,8 +167,7 @@ proc load_design {} {
 
   # OpenSTA passes no clock edge through a clock gate whose test enable is
   # held at 1, which leaves the flops behind it untimed in mode shift. There
-  # scan_en is set free again. That also times the functional D paths in
-  # shift, which only adds checks.
+  # scan_en is set free again.
   # scan_en then keeps the specification's budget for scan ports, counted
   # like scan_in from the mean scan_clk arrival at the registers. Counted
   # from the clock's edge at the port instead, it reached the top's scan
@@ -180,6 +179,32 @@ proc load_design {} {
     set_input_delay -clock scan_clk -max 6500 [get_ports scan_en]
     report "Mode shift: scan_en left free so that clock gates pass scan_clk,\
       from the mean scan_clk arrival ([format %.1f $scan_enable_min] ps)"
+
+    # In shift every scan flop takes SI: its mux deselects D while scan_en
+    # is 1, and the kit's Liberty states the D checks only under !SE. The
+    # timer still applies the cell's unconditional D check, held at 1 or
+    # not, so a functional input that the tester holds still was timed into
+    # a deselected D (run 27: -2.3 ps hold at FF, pe_tx_valid into
+    # u_tx_input). The scan flops' D inputs are therefore not timed in shift;
+    # SI, scan enables, clock gates and every other flop's D still are.
+    # The scan shift simulation shifts every chain through SI with D free.
+    set deselected {}
+    foreach instance [sta::network_leaf_instances] {
+      set cell [$instance liberty_cell]
+      if { $cell eq "NULL" || ![string match "SDF*" [$cell name]] } { continue }
+      set pin [$instance find_pin D]
+      if { $pin eq "NULL" } {
+        miss "scan flop [get_full_name $instance] has no D pin"
+        continue
+      }
+      lappend deselected $pin
+    }
+    if { [llength $deselected] == 0 } {
+      miss "mode shift: no scan flop found"
+    } else {
+      set_false_path -to $deselected
+      report "Mode shift: D of [llength $deselected] scan flops not timed (SI selected)"
+    }
   }
 
   # A load set after the SPEF is timed wrongly until the SPEF is read again
