@@ -111,10 +111,43 @@ proc ::physalis_keep_sense { lines pin_name } {
   return $edited
 }
 
+# write_timing_model writes a pin's timing groups in an order that can
+# change from one run to the next on the same database (run 28: the
+# tx_clk groups of the fast view, same tables, the other way round). The
+# top's stages hash the views, so each run of timing groups is written in
+# the order of its text, which leaves the view's meaning unchanged.
+proc ::physalis_sort_timing { lines } {
+  set edited {}
+  set groups {}
+  set group {}
+  set depth 0
+  foreach text $lines {
+    if { [llength $group] == 0 && ![regexp {^\s*timing\(\)} $text] } {
+      if { [llength $groups] > 0 } {
+        foreach block [lsort $groups] { lappend edited {*}[split $block "\n"] }
+        set groups {}
+      }
+      lappend edited $text
+      continue
+    }
+    lappend group $text
+    incr depth [expr { [regexp -all {\{} $text] - [regexp -all {\}} $text] }]
+    if { $depth > 0 } { continue }
+    lappend groups [join $group "\n"]
+    set group {}
+  }
+  if { [llength $group] > 0 } {
+    error "write_views: unclosed timing group in the written view"
+  }
+  foreach block [lsort $groups] { lappend edited {*}[split $block "\n"] }
+  return $edited
+}
+
 set handle [open $library]
 set lines [split [read $handle] "\n"]
 close $handle
 set lines [physalis_keep_sense $lines tx_clk]
+set lines [physalis_sort_timing $lines]
 set handle [open $library w]
 puts -nonewline $handle [join $lines "\n"]
 close $handle
