@@ -20,7 +20,7 @@ FIFOs to the top. The top holds a receive and a transmit frame buffer for each
 lane.
 
 The main figures of the slice are listed below, with the counts of the
-release run (run 27) beside the plan's estimates.
+release run (run 28) beside the plan's estimates.
 
 ==================================================  ==========================================
 Item                                                Value
@@ -998,7 +998,7 @@ own scripts, each chain ordered by clock tree. At the top the chains are
 stitched again once the tree is built, with flops of one leaf net kept
 together and leaves ordered from late to early clock arrival, so that few
 neighbours in a chain sit on different branches. The chains keep their ends
-and lengths (two of 3,243 flops in run 27). In run 20, stitched in placement order,
+and lengths (two of 3,243 flops in runs 27 and 28). In run 20, stitched in placement order,
 4,304 of the top's 7,915 hold buffers at the tree sat on scan inputs. The
 flow SDC leaves ``scan_en`` free, so that shift paths get hold repair. Clock gates use ICGx cells with
 their test enable on ``scan_en``. In mode ``shift``, ``scan_mode`` and

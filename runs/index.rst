@@ -47,6 +47,8 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 27    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
 27    physalis_top  routed     -20.1        -23.3       6.3        0         0      4,677        31,349   -
 27    physalis_top  eco        3.4          0.0         6.3        0         0      4,677        31,349   -
+28    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
+28    physalis_top  eco        3.4          0.0         6.3        0         0      4,677        31,349   -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -74,3 +76,4 @@ The records are kept beside this table:
 - ``run-21-partition-58-percent.rst``: runs 21 and 22, the partition sized at 58% with an SLVT tree, slew at sign-off, and its SIGNOFF PASS
 - ``run-23-top-closure.rst``: runs 23 to 26, the top's tree balanced against the partitions and its chains restitched, the port buffer band and the denser grid, routed with the ECO stage
 - ``run-27-release.rst``: run 27, release 1.0, ``make signoff`` of both levels from a clean checkout, and the ECO stage's threshold-voltage swaps on its routed top
+- ``run-28-release.rst``: run 28, release 1.1, ``make signoff`` of both levels from a clean checkout with SIGNOFF PASS at both, the ECO stage's threshold-voltage swaps inside it, and the views written twice

@@ -24,8 +24,8 @@ physalis_top,hold_slack_ns,0.006291
 physalis_top,max_delays_ns,1.664
 physalis_top,multicycles,-1
 physalis_top,period_ns,0.833
-physalis_top,power_mw,119.833
-physalis_top,setup_slack_ns,-0.020079
+physalis_top,power_mw,119.835
+physalis_top,setup_slack_ns,0.003351
 physalis_top,synth_cells,24734
 physalis_top,timed_endpoints,28966
 physalis_top,wire_length_um,217538
