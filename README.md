@@ -31,8 +31,8 @@ commit:
 
 - `physalis_phy`: SIGNOFF PASS (27 checks), and SIGNOFF PASS under the
   release bars (`signoff run --release`, 28 checks).
-- `physalis_top`: SIGNOFF PASS (29 checks). Its run under the release bars was still
-  going when this was written.
+- `physalis_top`: SIGNOFF PASS (29 checks), and SIGNOFF PASS under the
+  release bars (30 checks).
 - Own scripts on run 28: flat timing in both modes at SS and FF, clock
   trees, lanes, area and channels, IR sum, port buffers, scan shift of
   every chain and the reset simulation at both levels: all pass.
@@ -49,9 +49,11 @@ Liberty at SS, TT and FF, netlists, SPEF and the stand-alone SDC of each
 mode) into `build/handoff` and reads each back. The readback log and the
 lane table of run 28 are committed under `runs/`.
 
-Commits after `2ae4ec8` change no result of run 28: `34d2223` writes the
-timing groups of each pin in the views in a fixed order (section "What is
-open"), and the rest are documents and run records.
+After `2ae4ec8`, commit `34d2223` changes only the order in which the
+views list each pin's timing groups, not their content (section "What is
+open"); a build of it starts the top again from its floorplan, since the
+top's stages hash the views, and that build has not been run. The other
+later commits are documents and run records.
 
 Release 1.0 (commit `788eed6`, run 27) signed off the partition and not the
 top: setup missed by 20.1 ps and one clock pin had 62.9 ps of slew at TT,
