@@ -34,7 +34,7 @@ physalis_top  synth 76, floorplan 170, gplace 567, place 105, cts    10
               778, groute 872, route 7,335, final 217, eco 302
 ============  =====================================================  ==========
 
-The partition's sign-off took 43 minutes on 4 threads beside the top's
+The partition's sign-off took 49 minutes on 4 threads beside the top's
 flow, and the top's 52 minutes on 8 threads beside the top's scan
 shift. Some stages took up to a fifth longer than in run 27: an unplanned
 second run of the partition's flow, on 8 threads in another folder, shared
