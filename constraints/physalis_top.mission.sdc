@@ -68,6 +68,11 @@ if { !$timing_view } {
   # the pin. Setup and hold are both checked against the edge that launched
   # the data (multicycle 0, -1).
   # -max -60 lets data arrive up to 60 ps after that edge, -min 60 from 60 ps before it.
+  # The multicycle stays inside tx_clk's own edge, so two checks prove it:
+  # sign-off's port budget on these outputs in mode func at SS and FF, and
+  # the lane report (scripts/lane_report), which times each lane's outputs
+  # against its tx_clk edge at the pins, flat, at SS and FF, and fails any
+  # bit outside the window.
   foreach lane $lanes {
     set lane_ports [get_ports "tx_data$lane* tx_valid$lane tx_idle$lane tx_rate$lane*"]
     set_output_delay -clock tx_clk$lane -max -60 $lane_ports
