@@ -24,6 +24,25 @@ source [file join $constraints physalis_top.scan.sdc]
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks -quiet {core_clk ring_clk rx_clk* tx_clk*}]
 
 # -----------------------------------------------------------------------------
+# Scan flops' data inputs
+# -----------------------------------------------------------------------------
+
+# scan_clk clocks shift alone (the specification's clocks), and in shift
+# every scan flop takes SI, so its D input has no scan_clk relation. Mode
+# shift at sign-off and the flat timing script leave these inputs untimed
+# as well. Timed here, they cost run 28 about 1,100 hold buffers on capture
+# paths, most from the ring tree into the core tree, which no mode has.
+# The scan shift simulation shifts every chain through SI with D free.
+set scan_data {}
+foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
+  set pin [$cell find_pin D]
+  if { $pin ne "NULL" } { lappend scan_data $pin }
+}
+if { [llength $scan_data] > 0 } {
+  set_false_path -from [get_clocks scan_clk] -to $scan_data
+}
+
+# -----------------------------------------------------------------------------
 # Scan controls
 # -----------------------------------------------------------------------------
 

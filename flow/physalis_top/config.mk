@@ -94,6 +94,13 @@ export MAX_ROUTING_LAYER = M7
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# Leaf clusters of at most 12 sinks within 25 um. With the builder's 20
+# sinks and 50 um, run 28 had leaves of 33 fF with 65 to 94 ps of delay
+# and slew at SS, which set the top's skew, its slowest clock pin and many
+# of its hold paths.
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 25
+
 # The top balances its clock gates' branches and the partitions' clock pins
 # to its own flops, and restitches its scan chains by leaf net, before the
 # shared steps and their hold repair

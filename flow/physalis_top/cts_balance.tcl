@@ -248,7 +248,12 @@ dict for { name arrivals } $gated {
 
 # A buffer delays more than the estimate where the gate's input is long, so
 # chains that now overshoot the target by more than half their last
-# buffer's delay lose that buffer.
+# buffer's delay lose that buffer. They are judged where legalization puts
+# them.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
 estimate_parasitics -placement
 lassign [physalis_gated_arrivals] free gated
 set removed 0
@@ -275,6 +280,102 @@ dict for { name count } $chains {
 global_connect
 estimate_parasitics -placement
 utl::info FLW 962 "Gate balance: [expr { $added - $removed }] buffers added ahead of clock gates, $removed of them taken back."
+
+# -----------------------------------------------------------------------------
+# Ring tree under scan_clk
+# -----------------------------------------------------------------------------
+
+# ring_clk reaches the ring master's 98 flops through a tree of its own,
+# about 270 ps shorter at SS than the core_clk tree (run 28: 180 against
+# 410 to 486 ps). Under scan_clk, which passes both test clock muxes, the
+# ring flops then launched that much ahead of the core flops, into the
+# chains' crossings and the ring outputs' shift budget, and hold repair
+# buffered each such path. A chain of buffers behind the ring's test clock
+# mux brings the ring flops' mean scan_clk arrival to the core flops' at SS.
+# ring_clk meets core_clk only through the ring master's handshake, whose
+# bounds ignore latency, so mode func loses nothing.
+
+proc ::physalis_clock_late { scene pin clock } {
+  sta::with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if { [regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival] } {
+    return $arrival
+  }
+  return ""
+}
+
+# Clock pins of the flops that the named clock reaches
+proc ::physalis_flops_of { scene clock } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if { $pin ne "" && [physalis_clock_late $scene $pin $clock] ne "" } { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc ::physalis_scan_mean { scene pins } {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [physalis_clock_late $scene $pin scan_clk]
+    if { $arrival ne "" } { lappend arrivals $arrival }
+  }
+  if { [llength $arrivals] == 0 } { return "" }
+  return [physalis_mean $arrivals]
+}
+
+set ring_port [$block findBTerm ring_clk]
+set ring_mux NULL
+if { $ring_port ne "NULL" } {
+  foreach iterm [[$ring_port getNet] getITerms] {
+    if { [regexp {^AO\d+x} [[[$iterm getInst] getMaster] getName]] } { set ring_mux [$iterm getInst] }
+  }
+}
+if { $ring_mux eq "NULL" } {
+  utl::error FLW 976 "No test clock mux found on ring_clk."
+}
+set ring_flops [physalis_flops_of slow ring_clk]
+set ring_mean [physalis_scan_mean slow $ring_flops]
+set core_flops [physalis_flops_of slow core_clk]
+set core_mean [physalis_scan_mean slow $core_flops]
+if { $ring_mean eq "" || $core_mean eq "" } {
+  utl::error FLW 977 "No scan_clk arrival at the ring or core flops."
+}
+set ring_start [expr { $ring_mean - $core_mean }]
+
+# Each new buffer goes between the mux and the chain so far
+set ring_net [[$ring_mux getFirstOutput] getNet]
+set ring_chain 0
+set ring_error $ring_start
+for { set index 1 } { $ring_error < -$buffer_delay / 2 && $index <= 24 } { incr index } {
+  set buffer [odb::dbInst_create $block $buffer_master ring_clk_balance_$index]
+  set net [odb::dbNet_create $block ring_clk_balanced_$index]
+  $net setSigType CLOCK
+  set output [$ring_mux getFirstOutput]
+  $output disconnect
+  $output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $ring_net
+  set location [$ring_mux getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set next [expr { [physalis_scan_mean slow $ring_flops] - $core_mean }]
+  if { abs($next) >= abs($ring_error) } {
+    $output disconnect
+    $output connect $ring_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    break
+  }
+  set ring_net $net
+  incr ring_chain
+  set ring_error $next
+}
+global_connect
+utl::info FLW 978 [format "Ring tree: scan_clk mean %+.1f ps from the core flops' at SS before, %+.1f ps after, %d buffers." \
+  $ring_start $ring_error $ring_chain]
 
 # -----------------------------------------------------------------------------
 # Partition clock pins
@@ -457,3 +558,163 @@ foreach iterm $partition_pins {
     "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [physalis_pin_error $iterm fast $target]]
 }
 utl::info FLW 968 "Partition balance: pins moved up $moved levels, $padded buffers added."
+
+# -----------------------------------------------------------------------------
+# Partition scan clock pins
+# -----------------------------------------------------------------------------
+
+# Under scan_clk the partitions' flops hang on their scan_clk pins, which
+# the tree builder balanced against its own macro sinks only. In run 28
+# flat timing in mode shift read the mean scan_clk arrival 8.4 ps earlier
+# than the top alone did (272.4 against 280.8 ps at FF), and the scan
+# inputs' hold 0.9 ps there, where the flow had repaired to 10. Each
+# partition scan_clk pin is balanced as its core_clk pin is, to the top
+# flops' mean scan_clk arrival at SS.
+proc ::physalis_scan_pin_error { iterm target } {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [expr { [physalis_clock_late slow [get_pins $name] scan_clk] + $::physalis_insertion($name,slow) - $target }]
+}
+
+estimate_parasitics -placement
+set scan_target [physalis_scan_mean slow $core_flops]
+set scan_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeram_256x64" } { continue }
+  set iterm [$inst findITerm scan_clk]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { continue }
+  set name "[$inst getName]/scan_clk"
+  if { [physalis_clock_late slow [get_pins $name] scan_clk] eq "" } { continue }
+  set ::physalis_insertion($name,slow) [physalis_view_insertion $view_files(slow) [[$inst getMaster] getName] scan_clk]
+  if { $::physalis_insertion($name,slow) eq "" } {
+    utl::error FLW 981 "No clock tree path for scan_clk in the slow views."
+  }
+  lappend scan_pins $iterm
+}
+set scan_moved 0
+set scan_padded 0
+foreach iterm $scan_pins {
+  set name "[[$iterm getInst] getName]/scan_clk"
+  set error [physalis_scan_pin_error $iterm $scan_target]
+  set start $error
+  while { $error > $buffer_delay / 2 } {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [llength [$net getBTerms]] != 0 } { break }
+    set buffer [$driver getInst]
+    if { ![regexp {^(BUF|CLKBUF|HB)} [[$buffer getMaster] getName]] } { break }
+    set above [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $above
+    estimate_parasitics -placement
+    set next [physalis_scan_pin_error $iterm $scan_target]
+    if { abs($next) >= abs($error) } {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    if { [llength [$net getITerms]] == 1 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set error $next
+    incr scan_moved
+  }
+  set box [$iterm getBBox]
+  for { set index 1 } { $error < -$buffer_delay / 2 && $index <= 12 } { incr index } {
+    set net [$iterm getNet]
+    set suffix [string map {/ _} $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${suffix}_balance_$index]
+    set delayed [odb::dbNet_create $block ${suffix}_balanced_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $delayed
+    estimate_parasitics -placement
+    set next [physalis_scan_pin_error $iterm $scan_target]
+    if { abs($next) >= abs($error) } {
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set error $next
+    incr scan_padded
+  }
+  utl::info FLW 983 [format "Scan balance: %s from %+.1f to %+.1f ps at SS, target %.1f ps." $name $start $error $scan_target]
+}
+global_connect
+utl::info FLW 984 "Scan balance: pins moved up $scan_moved levels, $scan_padded buffers added."
+
+# -----------------------------------------------------------------------------
+# Early launch flops
+# -----------------------------------------------------------------------------
+
+# The rx lanes' read pointers (descriptor_read, flow_read, flow_write) fan
+# out to about 100 mux selects and reach the clock gates of the lanes'
+# descriptor, flow and spine registers through some 600 ps of logic, while
+# each gate's clock pin sits about 100 ps ahead of its flops. In run 28
+# these paths set the flow's setup at SS (-20.1 ps before the ECO). A flop
+# that launches a path with less than the margin below at SS, and whose
+# own inputs keep at least twice that, moves from its leaf net to the net
+# above, a tree stage earlier. Paths to ports and partition pins are left
+# out, since their budgets count from the mean arrival.
+set early_margin 40.0
+
+proc ::physalis_setup_slack { pins } {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -scene slow -to $pins -group_path_count 1] {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } { set worst $slack }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set early_flops [dict create]
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 400 \
+                -endpoint_path_count 1 -slack_max $early_margin] {
+  if { [get_name [get_property $path startpoint_clock]] ne "core_clk" } { continue }
+  # Ports and partition pins keep their budgets' relation
+  set end_pin [get_property $path endpoint]
+  if { ![string match */* [get_full_name $end_pin]] } { continue }
+  set end_cell [get_cells -quiet -of_objects $end_pin]
+  if { $end_cell eq "" } { continue }
+  set end_inst [sta::sta_to_db_inst $end_cell]
+  if { [[$end_inst getMaster] isBlock] } { continue }
+  set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if { $start_cell eq "" } { continue }
+  set inst [sta::sta_to_db_inst $start_cell]
+  if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
+  set name [$inst getName]
+  dict set early_flops $name $inst
+}
+
+set early_moved 0
+dict for { name inst } $early_flops {
+  set clock [$inst findITerm CLK]
+  set leaf [$clock getNet]
+  set driver [$leaf getFirstOutput]
+  if { $driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]] } { continue }
+  if { [physalis_gate_above $leaf] ne "NULL" } { continue }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set inputs [concat [get_pins -quiet $name/D] [get_pins -quiet $name/SI]]
+  if { [llength $inputs] == 0 } {
+    utl::error FLW 985 "Launch flop $name has no D or SI pin."
+  }
+  set own [physalis_setup_slack $inputs]
+  if { $own ne "" && $own < 2 * $early_margin } { continue }
+  set before [physalis_late_arrival [get_pins $name/CLK]]
+  $clock disconnect
+  $clock connect $parent
+  incr early_moved
+  utl::info FLW 979 [format "Early launch: %s from %s to %s, %.1f ps at SS before." \
+    $name [$leaf getName] [$parent getName] $before]
+}
+estimate_parasitics -placement
+utl::info FLW 980 "Early launch: $early_moved of [dict size $early_flops] launch flops moved a tree stage up."

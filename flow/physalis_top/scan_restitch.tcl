@@ -13,11 +13,15 @@
 # keep the scan wires short.
 
 set block [ord::get_db_block]
-set arrival_bin 6.0
+set arrival_bin 4.0
 
-# Latest scan_clk arrival at a pin at SS, or of any clock without scan_clk
+# Latest scan_clk arrival at a pin at FF, or of any clock without scan_clk.
+# FF is the hold corner: a shift step there has about 9 ps between the
+# flop's clock-to-output and the hold check with the repair's margin, and
+# at SS about 30. Ordered by SS arrival as up to run 28, gated branches,
+# balanced at SS, came up to 40 ps out of order at FF.
 proc ::physalis_shift_arrival { pin } {
-  sta::with_output_to_variable text [list report_arrival -scene slow $pin]
+  sta::with_output_to_variable text [list report_arrival -scene fast $pin]
   set scan {}
   set other {}
   foreach line [split $text \n] {

@@ -134,33 +134,130 @@ if { [llength $launch] > 0 } {
 # SRAM clock pins (top)
 # -----------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the leaf net of the nearest flop below the net
-# that it was taken from, so it is clocked with the flops around it. Clock
-# gates are passed over, since some sit on the partitions' branch.
-foreach entry $::physalis_sram_clocks {
-  lassign $entry iterm root_name
-  set box [[$iterm getInst] getBBox]
-  set pin_x [[$iterm getBBox] xMin]
-  set pin_y [expr { ([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2 }]
-  set best NULL
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
-    set clock [$inst findITerm CLK]
-    if { $clock eq "NULL" || [$clock getNet] eq "NULL" } { continue }
-    if { ![physalis_below [$clock getNet] $root_name] } { continue }
-    set location [$inst getLocation]
-    set distance [expr { abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y) }]
-    if { $best eq "NULL" || $distance < $best_distance } {
-      set best $clock
-      set best_distance $distance
+# An SRAM input holds 50 ps after the clock at every corner (its timing
+# model), against a launch flop's clock-to-output of about 30 ps at FF.
+# Clocked with the flops beside it, as up to run 28, each SRAM input took
+# about four hold buffers (1,757 in all), while its setup kept about 600 ps
+# at SS. Each SRAM clock pin joins instead the tree net whose late arrival
+# at FF comes closest to, and not after, the earliest launch flop's early
+# arrival less a lead. Clock gates are passed over, since some sit on the
+# partitions' branch. The SRAM's read data then leaves earlier too.
+set sram_lead 25.0
+set sram_reach 60.0
+
+proc ::physalis_clock_time { scene pin side } {
+  sta::with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if { [regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr { $side eq "early" ? $early : $late }]
+  }
+  return ""
+}
+
+if { [llength $::physalis_sram_clocks] > 0 } {
+  # Candidate nets: buffered tree nets that feed only buffers and flops,
+  # outside the gates' balance chains, since a wire added ahead of a clock
+  # gate or a partition pin would move that whole branch
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [string match *_balanced_* [$net getName]] } { continue }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![physalis_is_buffer [$driver getInst]] } { continue }
+    set plain 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set load [$iterm getInst]
+      if { ![physalis_is_buffer $load] && ![regexp {^(S?DF|CKINVDC)} [[$load getMaster] getName]] } {
+        set plain 0
+        break
+      }
     }
+    if { $plain } { lappend tree_nets $net }
   }
-  if { $best eq "NULL" } {
-    utl::error FLW 945 "No register near [[$iterm getInst] getName]."
+
+  # Targets and candidates of every SRAM, read before any pin joins
+  set srams {}
+  foreach entry $::physalis_sram_clocks {
+    lassign $entry iterm root_name
+    if { [$block findNet $root_name] eq "NULL" } {
+      utl::error FLW 945 "SRAM clock net $root_name is gone."
+    }
+    set name [[$iterm getInst] getName]
+    set data {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if { ![string match */clk [get_full_name $pin]] } { lappend data $pin }
+    }
+    set earliest ""
+    foreach cell [get_fanin -to $data -startpoints_only -only_cells -flat] {
+      if { ![string match "*DF*" [get_property $cell ref_name]] } { continue }
+      set time [physalis_clock_time fast [get_pins [get_full_name $cell]/CLK] early]
+      if { $time ne "" && ($earliest eq "" || $time < $earliest) } { set earliest $time }
+    }
+    if { $earliest eq "" } {
+      utl::error FLW 952 "No launch flop found for $name."
+    }
+    set target [expr { $earliest - $sram_lead }]
+
+    # Nets near the pin, latest first among those early enough
+    set pin_x [[$iterm getBBox] xMin]
+    set pin_y [expr { ([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2 }]
+    set reach [ord::microns_to_dbu $sram_reach]
+    set candidates {}
+    foreach net $tree_nets {
+      if { ![physalis_below $net $root_name] } { continue }
+      set driver [$net getFirstOutput]
+      lassign [[$driver getInst] getLocation] x y
+      if { abs($x - $pin_x) + abs($y - $pin_y) > $reach } { continue }
+      set time [physalis_clock_time fast [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] late]
+      if { $time eq "" || $time > $target } { continue }
+      lappend candidates $net
+    }
+    if { [llength $candidates] == 0 } {
+      utl::error FLW 953 [format "No core_clk tree net within %.0f um of %s/clk arrives by %.1f ps at FF." \
+        $sram_reach $name $target]
+    }
+    lappend srams [list $iterm $name $earliest $target [lrange [lsort -real -decreasing -index 1 \
+      [lmap net $candidates { list $net [physalis_clock_time fast [get_pins [[[$net getFirstOutput] getInst] getName]/Y] late] }]] 0 3]]
   }
-  $iterm connect [$best getNet]
-  utl::info FLW 946 "[[$iterm getInst] getName]/clk on [[$best getNet] getName]."
+
+  # The wire to the pin adds delay. Every SRAM takes its latest candidate,
+  # and those that arrive after their target take the next one, up to four
+  # rounds; each keeps the net that came closest.
+  set best [dict create]
+  set pending [lmap sram $srams { lindex $sram 1 }]
+  for { set round 0 } { $round < 4 && [llength $pending] > 0 } { incr round } {
+    foreach sram $srams {
+      lassign $sram iterm name earliest target candidates
+      if { $name ni $pending || $round >= [llength $candidates] } { continue }
+      if { [$iterm getNet] ne "NULL" } { $iterm disconnect }
+      $iterm connect [lindex [lindex $candidates $round] 0]
+    }
+    estimate_parasitics -placement
+    set next {}
+    foreach sram $srams {
+      lassign $sram iterm name earliest target candidates
+      if { $name ni $pending } { continue }
+      set arrival [physalis_clock_time fast [get_pins $name/clk] late]
+      if { $arrival eq "" } {
+        utl::error FLW 954 "No core_clk arrival at $name/clk."
+      }
+      if { ![dict exists $best $name] || $arrival < [lindex [dict get $best $name] 1] } {
+        dict set best $name [list [$iterm getNet] $arrival]
+      }
+      if { $arrival > $target && $round + 1 < [llength $candidates] } { lappend next $name }
+    }
+    set pending $next
+  }
+  foreach sram $srams {
+    lassign $sram iterm name earliest target candidates
+    lassign [dict get $best $name] net arrival
+    if { [$iterm getNet] ne $net } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 946 [format "%s/clk on %s: %.1f ps at FF, earliest launch flop %.1f ps." \
+      $name [$net getName] $arrival $earliest]
+  }
+  estimate_parasitics -placement
 }
 
 # -----------------------------------------------------------------------------

@@ -239,8 +239,8 @@ if { !$needed } {
 # by swaps alone, and an SLVT driver for each clock pin whose slew at the
 # slow corner exceeds ECO_CLOCK_SLEW. Sign-off holds clock slew at TT, which
 # the flow does not load; run 27 read 81.4 ps at SS on the pin that sign-off
-# read at 62.9 ps at TT, so 75 ps at SS stands for its 60 ps. Where the swaps
-# close the level, it is written with its routing untouched.
+# read at 62.9 ps at TT (ECO_CLOCK_SLEW is set from that ratio). Where the
+# swaps close the level, it is written with its routing untouched.
 set vt_masters {}
 foreach inst [$block getInsts] {
   dict set vt_masters [$inst getName] [[$inst getMaster] getName]

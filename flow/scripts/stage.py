@@ -73,9 +73,11 @@ SCRIPTS = {
 ECO_HOLD_MARGIN = 10
 ECO_TRIGGER = {"physalis_phy": 5, "physalis_top": 0}
 
-# A clock pin over this slew at SS (ps) gets an SLVT driver in the ECO, as
-# the stand-in for sign-off's 60 ps at TT (flow/scripts/eco_timing.tcl)
-ECO_CLOCK_SLEW = 75
+# A clock pin over this slew at SS (ps) gets an SLVT driver in the ECO. Run
+# 27 read 81.4 ps at SS where sign-off read 62.9 ps at TT, so 68 ps at SS
+# stands for about 53 ps at TT, under the 55 ps that the top keeps against
+# sign-off's 60 (flow/scripts/eco_timing.tcl)
+ECO_CLOCK_SLEW = 68
 
 # Stable names in build/LEVEL for sign-off and the checks
 LINKS = {"synth": ("1_2_yosys.v", "synth.v"), "place": ("3_place.odb", "placed.odb"),
