@@ -90,6 +90,9 @@ export SLEW_MARGIN = 30
 
 export MAX_ROUTING_LAYER = M7
 
+# Global routing keeps further off M2 and M3 in the top's dense rows
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/physalis_top/grt_layers.tcl
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
