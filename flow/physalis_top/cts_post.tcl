@@ -17,6 +17,7 @@ detailed_placement
 estimate_parasitics -placement
 
 source [file join $here scan_restitch.tcl]
+source [file join $here sram_clocks.tcl]
 
 # Hold repair at the top needs more buffers than the repair's default cap of
 # 20% of the cells: in run 16 it stopped at 5,212 with hold still 107 ps

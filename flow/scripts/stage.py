@@ -58,6 +58,7 @@ SCRIPTS = {
                                  ROOT / "flow" / "physalis_top" / "port_buffers.tcl"],
     ("physalis_top", "cts"): [ROOT / "flow" / "physalis_top" / "cts_balance.tcl",
                               ROOT / "flow" / "physalis_top" / "scan_restitch.tcl",
+                              ROOT / "flow" / "physalis_top" / "sram_clocks.tcl",
                               ROOT / "flow" / "scripts" / "cts_post.tcl"],
 }
 
