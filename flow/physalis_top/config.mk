@@ -88,6 +88,11 @@ export DONT_BUFFER_PORTS = 1
 # passed ring nets that sign-off read at up to 0.469 ns against 0.32.
 export SLEW_MARGIN = 30
 
+# Setup repair after the tree and at global routing aims 15 ps above zero.
+# Repaired to zero, run 28 read +0.0 ps at global routing and -20.1 ps on
+# the routed top, which the ECO stage's swaps then had to buy back.
+export SETUP_SLACK_MARGIN = 15
+
 export MAX_ROUTING_LAYER = M7
 
 # Global routing keeps further off M2 and M3 in the top's dense rows

@@ -209,8 +209,8 @@ proc ::eco_slow_clock_pins { limit } {
 
 # Trigger
 # Within make's flow the ECO runs only where a corner's hold slack falls
-# under ECO_TRIGGER (ps), its setup slack under 0, or a clock pin's slew over
-# ECO_CLOCK_SLEW, and then repairs to the full margin. Otherwise it writes
+# under ECO_TRIGGER (ps), its setup slack under SETUP_SLACK_MARGIN, or a
+# clock pin's slew over ECO_CLOCK_SLEW, and then repairs to the full margin. Otherwise it writes
 # only a marker, and the routed database stands as it is.
 set trigger [expr { [env_var_exists_and_non_empty ECO_TRIGGER] ? $::env(ECO_TRIGGER) : $hold_margin }]
 if { ![string is double -strict $trigger] } {
@@ -219,11 +219,11 @@ if { ![string is double -strict $trigger] } {
 set needed 0
 dict for { corner pair } $before {
   lassign $pair setup hold
-  if { $setup < 0 || $hold < $trigger } { set needed 1 }
+  if { $setup < $setup_margin || $hold < $trigger } { set needed 1 }
 }
 if { [llength [eco_slow_clock_pins $clock_slew_limit]] > 0 } { set needed 1 }
 if { !$needed } {
-  utl::info FLW 989 "No corner has setup under 0 or hold under $trigger ps: no ECO."
+  utl::info FLW 989 "No corner has setup under $setup_margin or hold under $trigger ps: no ECO."
   set marker [open $::env(RESULTS_DIR)/eco_not_needed w]
   puts $marker [join [lmap { corner pair } $before { format "%s setup %.1f hold %.1f" $corner {*}$pair }] "\n"]
   close $marker

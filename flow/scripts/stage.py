@@ -64,7 +64,7 @@ SCRIPTS = {
 
 # The ECO after the final stage repairs to the flow's hold margin, and runs
 # only where a corner's hold slack is under the level's trigger or setup
-# under 0 (ps). Sign-off read the partition's hold 2.8 ps below the flow's
+# under the level's SETUP_SLACK_MARGIN (ps). Sign-off read the partition's hold 2.8 ps below the flow's
 # extraction in run 19 (2.6 against 5.4 ps at FF), so its trigger stands
 # above that. At the top, sign-off read hold 5.4 ps above the flow (6.3
 # against 0.9 ps in run 25), and the ECO's detailed routing is not confined
