@@ -820,8 +820,16 @@ Tree          Insertion  Split                                       Skew    Spl
 ============  =========  ==========================================  ======  ==============================
 
 The top's own flops are balanced to the partitions' flops, not to their clock
-pins. SRAM clock pins are taken off the macro tree and hung on the register
-tree. The transmit clock gate sits at the partition's ``core_clk`` root and
+pins. SRAM clock pins are taken off the macro tree and hung, once the tree is
+built, on a tree net that reaches them ahead of their earliest write flop at
+FF, since the SRAM model holds its inputs 50 ps after the clock; each keeps
+60 ps of setup at SS on its inputs. Leaf clusters hold at most 12 sinks
+within 25 um. The ring tree gets a buffer chain behind its test clock mux,
+so that under ``scan_clk`` the ring flops arrive with the core flops, and
+the partitions' ``scan_clk`` pins are balanced to the top flops' mean
+``scan_clk`` arrival as their ``core_clk`` pins are to its mean ``core_clk``
+arrival. The receive lanes' pointer registers that launch the paths to the
+clock gate enables hang a tree stage above their leaves. The transmit clock gate sits at the partition's ``core_clk`` root and
 the launch flops are balanced with the other core flops, so they stay inside
 the ``core_clk`` limits.
 
@@ -996,11 +1004,13 @@ top (``scan_out`` bits 0 and 1 for the top, 2 + 2N and 3 + 2N for partition
 N). Flops are replaced by scan flops and stitched by location by the project's
 own scripts, each chain ordered by clock tree. At the top the chains are
 stitched again once the tree is built, with flops of one leaf net kept
-together and leaves ordered from late to early clock arrival, so that few
-neighbours in a chain sit on different branches. The chains keep their ends
+together and leaves ordered from late to early clock arrival at FF, the hold
+corner, so that few neighbours in a chain sit on different branches. The chains keep their ends
 and lengths (two of 3,243 flops in runs 27 and 28). In run 20, stitched in placement order,
 4,304 of the top's 7,915 hold buffers at the tree sat on scan inputs. The
-flow SDC leaves ``scan_en`` free, so that shift paths get hold repair. Clock gates use ICGx cells with
+flow SDC leaves ``scan_en`` free, so that shift paths get hold repair, and
+leaves the scan flops' D inputs untimed under ``scan_clk``, which clocks
+shift alone. Clock gates use ICGx cells with
 their test enable on ``scan_en``. In mode ``shift``, ``scan_mode`` and
 ``scan_en`` are 1, every flop is clocked by ``scan_clk``, and synchronizer
 outputs and resets are held inactive. Synchronizer flops are the only non-scan
