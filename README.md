@@ -60,6 +60,23 @@ top: setup missed by 20.1 ps and one clock pin had 62.9 ps of slew at TT,
 since its ECO stage then had no repair without a new route of the whole
 top. Its record is `runs/run-27-release.rst`.
 
+## Since release 1.1
+
+Commits `9c239b4` to `a23e1b9` change the top's flow after the clock tree,
+its global routing and its setup margin (recorded in
+`runs/run-29-top-tree-trials.rst`): the SRAM clock pins join the tree ahead
+of their write flops, the scan flops' D inputs are left untimed under
+`scan_clk` in the flow's constraints, the ring tree and the partitions'
+`scan_clk` pins are balanced to the core flops, the chains are ordered at
+FF, leaf clusters are smaller, the receive lanes' pointer registers hang a
+tree stage higher, global routing keeps off M2 and M3, and setup repair
+aims at 15 ps. Trials on run 28's placement (run 29) took the top's hold
+buffers at the tree from 4,305 to 1,149 and at global routing from 535 to
+110; the first detailed routing pass left 7,282 violations where run 28's
+left 9,609. A `make signoff` of `a23e1b9` from a clean checkout (run 30)
+has started and has not finished at this commit; until it has, the signed
+off state is release 1.1 and the figures below are run 28's.
+
 ## Status
 
 Both levels are signed off by run 28 (release 1.1), and every own script
