@@ -9,11 +9,13 @@
 # Clocked with the flops beside it, as up to run 28, each SRAM input took
 # about four hold buffers (1,640 at the tree in all). Each SRAM clock pin
 # joins instead the tree net whose arrival at FF comes closest to, and not
-# after, its earliest launch flop's less a lead. Its read data then leaves
-# earlier too. Its inputs keep 60 ps of setup at SS on placement
-# parasitics: in a trial without that guard, an SRAM clocked 38 ps ahead
-# of its launch flops at FF left its chip enable 37 ps short at SS on
-# global routing.
+# after, its earliest launch flop's less a lead, as far as its inputs and
+# its read data both keep 60 ps of setup at SS on placement parasitics, and
+# never later than the leaf net of the flop nearest to it. In a trial
+# without the guard, an SRAM clocked 38 ps ahead of its launch flops at FF
+# left its chip enable 37 ps short at SS on global routing; guarded on its
+# inputs alone (run 30), the receive SRAMs took nets up to 120 ps after
+# their launch flops at FF.
 
 set block [ord::get_db_block]
 set sram_lead 25.0
@@ -41,6 +43,15 @@ proc ::physalis_clock_time { scene pin side } {
     return [expr { $side eq "early" ? $early : $late }]
   }
   return ""
+}
+
+proc ::physalis_sram_read_setup { clock } {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -scene slow -from $clock -group_path_count 1] {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } { set worst $slack }
+  }
+  return $worst
 }
 
 proc ::physalis_sram_setup { pins } {
@@ -117,7 +128,32 @@ foreach entry $::physalis_sram_clocks {
   if { [llength $candidates] == 0 } {
     utl::error FLW 953 [format "No core_clk tree net within %.0f um of %s/clk." $sram_reach $name]
   }
-  set candidates [lsort -real -decreasing -index 1 $candidates]
+  # The leaf net of the nearest flop below the same root, as up to run 28,
+  # is the latest net that an SRAM may take
+  set nearest NULL
+  set nearest_distance 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
+    set clock [$inst findITerm CLK]
+    if { $clock eq "NULL" || [$clock getNet] eq "NULL" } { continue }
+    if { ![physalis_sram_below [$clock getNet] $root_name] } { continue }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $nearest eq "NULL" || $distance < $nearest_distance } {
+      set nearest [$clock getNet]
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest eq "NULL" } {
+    utl::error FLW 958 "No register below $root_name near $name."
+  }
+  set nearest_time [physalis_clock_time fast [get_pins [[[$nearest getFirstOutput] getInst] getName]/Y] late]
+  set earlier {}
+  foreach candidate $candidates {
+    lassign $candidate net time
+    if { $time <= $nearest_time && $net ne $nearest } { lappend earlier $candidate }
+  }
+  set candidates [linsert [lsort -real -decreasing -index 1 $earlier] 0 [list $nearest $nearest_time]]
   set start 0
   while { $start < [llength $candidates] - 1 && [lindex $candidates $start 1] > $target } { incr start }
   dict set srams $name [dict create iterm $iterm data $data earliest $earliest target $target \
@@ -125,10 +161,13 @@ foreach entry $::physalis_sram_clocks {
 }
 
 # Rounds: every open SRAM joins its current candidate and is judged at once.
-# An SRAM short of setup moves to a net later by the deficit (taken at FF as
-# 0.6 of its SS figure), one that arrives after its target to a net earlier
-# by the excess unless setup sent it there. Of the nets tried, the earliest
-# that kept setup stands, else the one with the most setup.
+# Moving an SRAM's clock later gives its inputs setup and takes it from its
+# read data. An SRAM whose inputs are short of setup, while its read data
+# keeps the margin, moves to a net later by the deficit (taken at FF as 0.6
+# of its SS figure); one that arrives after its target moves to a net
+# earlier by the excess unless setup sent it later. Of the nets tried, the
+# earliest that keeps the margin both ways stands, else the one with the
+# most setup.
 proc ::physalis_sram_index { candidates time later } {
   # Candidates run from the latest arrival to the earliest
   set count [llength $candidates]
@@ -160,12 +199,13 @@ for { set round 0 } { $round < 6 } { incr round } {
     set driver_time [lindex $candidates $index 1]
     set arrival [physalis_clock_time fast [get_pins $name/clk] late]
     set setup [physalis_sram_setup [dict get $sram data]]
-    if { $arrival eq "" || $setup eq "" } {
+    set read [physalis_sram_read_setup [get_pins $name/clk]]
+    if { $arrival eq "" || $setup eq "" || $read eq "" } {
       utl::error FLW 954 "No core_clk arrival or setup path at $name."
     }
-    dict set srams $name tried [concat [dict get $sram tried] [list [list $index $arrival $setup]]]
+    dict set srams $name tried [concat [dict get $sram tried] [list [list $index $arrival [expr { min($setup, $read) }]]]]
     set next $index
-    if { $setup < $sram_setup_margin } {
+    if { $setup < $sram_setup_margin && $read >= $sram_setup_margin } {
       set next [physalis_sram_index $candidates [expr { $driver_time + 0.6 * ($sram_setup_margin - $setup) }] 1]
       if { $next >= $index } { set next [expr { $index - 1 }] }
       dict set srams $name later 1
@@ -190,7 +230,7 @@ dict for { name sram } $srams {
   }
   if { $kept eq "" } {
     set kept $best_setup
-    utl::warn FLW 956 [format "%s: no tree net near it keeps %.0f ps of setup at SS." $name $sram_setup_margin]
+    utl::warn FLW 956 [format "%s: no tree net near it keeps %.0f ps of setup at SS both ways." $name $sram_setup_margin]
   }
   lassign $kept index arrival setup
   set iterm [dict get $sram iterm]
@@ -199,7 +239,7 @@ dict for { name sram } $srams {
     $iterm disconnect
     $iterm connect $net
   }
-  utl::info FLW 946 [format "%s/clk on %s: %.1f ps at FF against its earliest launch flop's %.1f, setup %.1f ps at SS." \
+  utl::info FLW 946 [format "%s/clk on %s: %.1f ps at FF against its earliest launch flop's %.1f, setup %.1f ps at SS both ways." \
     $name [$net getName] $arrival [dict get $sram earliest] $setup]
 }
 estimate_parasitics -placement
