@@ -95,8 +95,9 @@ export SETUP_SLACK_MARGIN = 15
 
 export MAX_ROUTING_LAYER = M7
 
-# Global routing keeps further off M2 and M3 in the top's dense rows
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/physalis_top/grt_layers.tcl
+# Global routing keeps further off M2 and M3 in the top's dense rows, and
+# its hold repair may spend setup down to zero
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/physalis_top/grt_pre.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -19,16 +19,5 @@ estimate_parasitics -placement
 source [file join $here scan_restitch.tcl]
 source [file join $here sram_clocks.tcl]
 
-# Hold repair at the top needs more buffers than the repair's default cap of
-# 20% of the cells: in run 16 it stopped at 5,212 with hold still 107 ps
-# short, and in run 18 it stopped the flow (RSZ-0060). The shared steps'
-# hold pass gets a cap of 40% here.
-rename ::repair_timing_helper ::physalis_repair_timing_stock
-proc ::repair_timing_helper { args } {
-  if { "-hold" in $args } {
-    lappend args -max_buffer_percent 40
-  }
-  ::physalis_repair_timing_stock {*}$args
-}
-
+source [file join $here repair_margins.tcl]
 source [file join $here .. scripts cts_post.tcl]

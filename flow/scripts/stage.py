@@ -56,9 +56,12 @@ SCRIPTS = {
     "views": [ROOT / "flow" / "scripts" / "write_views.tcl"],
     ("physalis_top", "gplace"): [ROOT / "flow" / "scripts" / "scan_stitch.tcl",
                                  ROOT / "flow" / "physalis_top" / "port_buffers.tcl"],
+    ("physalis_top", "groute"): [ROOT / "flow" / "physalis_top" / "grt_layers.tcl",
+                                 ROOT / "flow" / "physalis_top" / "repair_margins.tcl"],
     ("physalis_top", "cts"): [ROOT / "flow" / "physalis_top" / "cts_balance.tcl",
                               ROOT / "flow" / "physalis_top" / "scan_restitch.tcl",
                               ROOT / "flow" / "physalis_top" / "sram_clocks.tcl",
+                              ROOT / "flow" / "physalis_top" / "repair_margins.tcl",
                               ROOT / "flow" / "scripts" / "cts_post.tcl"],
 }
 
