@@ -342,7 +342,8 @@ if { $worst_setup < 0 } {
     -sequence "unbuffer,sizeup,swap,vt_swap" -verbose
 }
 if { $worst_hold < $hold_margin } {
-  log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  # Hold may spend setup down to zero, as after the tree
+  log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 }
 
 set added {}
