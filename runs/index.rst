@@ -52,6 +52,9 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 29a   physalis_top  groute     0.3          0.0         10.0       0         -      -            -        -
 29b   physalis_top  groute     0.6          0.0         10.0       0         -      -            -        -
 29c   physalis_top  groute     0.5          0.0         10.0       0         -      -            -        -
+30    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
+30    physalis_top  tree       15.2         0.0         -33.9      -         -      -            -        -
+31    physalis_top  groute     15.1         0.0         10.0       0         -      -            -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -81,3 +84,4 @@ The records are kept beside this table:
 - ``run-27-release.rst``: run 27, release 1.0, ``make signoff`` of both levels from a clean checkout, and the ECO stage's threshold-voltage swaps on its routed top
 - ``run-28-release.rst``: run 28, release 1.1, ``make signoff`` of both levels from a clean checkout with SIGNOFF PASS at both, the ECO stage's threshold-voltage swaps inside it, and the views written twice
 - ``run-29-top-tree-trials.rst``: run 29, the causes of the top's hold buffers, setup before the ECO and detailed routing time, read from run 28's databases, and three trials judged at the tree, at global routing and on one detailed routing pass
+- ``run-30-top-rebuild.rst``: runs 30 and 31, ``make signoff`` of the new tree steps stopped at the top's tree (hold repair held back by the setup margin, late receive SRAM clocks), and the top again from its tree

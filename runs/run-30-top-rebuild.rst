@@ -1,0 +1,85 @@
+================================================================
+Runs 30 and 31: make signoff of the new tree steps, and the top
+================================================================
+
+1 Run 30: make signoff of a23e1b9, stopped at the top's tree
+=============================================================
+
+Run 30 was ``make signoff`` of commit ``a23e1b9`` from a fresh clone with an
+empty build folder, started at 02:07 on 15 cores. The partition's flow and
+sign-off repeated run 28 exactly: SIGNOFF PASS with 27 checks, setup 9.22 ps
+and hold 3.19 ps, 14.842 mW, and the same stage results (synth 78 s,
+floorplan 144, gplace 287, place 91, cts 200, groute 269, route 1,644,
+final 203, eco 102, views 178 on 8 threads, beside CI and a trial's
+detailed routing pass). The top's synthesis and placement equalled run 28's
+and the trials' (the same partition balance figures as trial 29b).
+
+The top's tree step took 2,067 s on 10 threads, against 778 s in run 28:
+the new steps each time the whole design (two detailed placements, the SRAM
+rounds, the early launch and the scan balance). It ended with
+
+.. code-block:: text
+
+   [INFO FLW-0946] u_rxbuf0.u_ram/clk on clknet_leaf_21_core_clock_regs: 353.4 ps at FF against its earliest launch flop's 233.4, setup 113.5 ps at SS.
+   [INFO FLW-0946] u_rxbuf3.u_ram/clk on clknet_leaf_96_core_clock_regs: 325.2 ps at FF against its earliest launch flop's 230.4, setup 62.4 ps at SS.
+   [INFO RSZ-0094] Found 287 endpoints with setup violations.
+       final |       0 |     212 |        0 |      0 |    15 |    +0.0% |   15.176 |        0.0 |        0.0 |      0 | u_rx_merge.merge_word\[...
+   [INFO RSZ-0046] Found 1011 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 38 hold buffers.
+   worst slack min -33.90
+
+Two faults of the new steps, both found here and not in the trials:
+
+- The SRAM step guarded only the SRAM inputs' setup, and its step to a
+  later net overshot: the four receive SRAMs took nets 70 to 120 ps after
+  their earliest launch flops at FF, later than run 28's leaf nets, which
+  costs hold at their inputs and setup on their read data. Since commit
+  ``044c39e`` each SRAM keeps 60 ps of setup at SS both on its inputs and on
+  its read data, and takes its nearest flop's leaf net as the latest
+  candidate.
+- With SETUP_SLACK_MARGIN at 15 ps, ORFS hands the same margin to hold
+  repair, which then buffers no path with less setup than that: setup
+  reached +15.2 ps, and hold repair stopped after 38 buffers at -33.9 ps.
+  Since commit ``1bfbc10`` the top runs setup and hold repair as two
+  passes, the hold pass with a setup margin of 0 (and the ECO stage's hold
+  repair likewise since ``8e2c080``).
+
+Run 30 was stopped at the top's global routing.
+
+2 Run 31: the top again from its tree
+=====================================
+
+Run 31 is ``make eco LEVEL=physalis_top`` of commit ``1bfbc10`` in run 30's
+build folder: the partition's stages and the top's synthesis and placement
+were up to date (their inputs are unchanged between the two commits), so
+the top ran again from its tree, at 10 threads. The SRAM step of
+``044c39e`` still put the four receive SRAMs 70 to 120 ps after their
+earliest launch flops at FF: nearer nets cost their inputs or their read
+data the 60 ps of setup (``u_rxbuf3.u_ram`` kept 39.5 ps on the nearest
+flop's leaf, the latest candidate). The transmit SRAMs sit 23 to 56 ps
+ahead of theirs.
+
+At the tree, setup repair met its 15 ps margin (+15.2 ps, 216 cells
+resized) and hold repair, in its own pass with setup down to zero, started
+from 1,002 endpoints and -10.2 ns of TNS. At global routing setup was
+-34.9 ps before repair and +15.1 ps after it, hold repair added the rest,
+and routing used 11.81% of the resources without overflow.
+
+Hold buffers by class, from the databases
+(``scripts/clock_report/hold_buffers.tcl``):
+
+===================  ==================  ==================
+Class                Run 28              Run 31
+===================  ==================  ==================
+Scan input           479                 485
+Data input           1,911               997
+SRAM pin             1,678               476
+Other                772                 412
+Total                4,840               2,370
+===================  ==================  ==================
+
+Run 28's figures are at its final database, run 31's at global routing;
+the top adds none after global routing unless its ECO stage repairs hold
+with a new route. The repair's log counts fewer (1,346 at the tree, 123 at
+global routing) than the database's cells named ``hold*``; the table gives
+the database's count.

@@ -62,20 +62,42 @@ top. Its record is `runs/run-27-release.rst`.
 
 ## Since release 1.1
 
-Commits `9c239b4` to `a23e1b9` change the top's flow after the clock tree,
-its global routing and its setup margin (recorded in
-`runs/run-29-top-tree-trials.rst`): the SRAM clock pins join the tree ahead
-of their write flops, the scan flops' D inputs are left untimed under
-`scan_clk` in the flow's constraints, the ring tree and the partitions'
-`scan_clk` pins are balanced to the core flops, the chains are ordered at
-FF, leaf clusters are smaller, the receive lanes' pointer registers hang a
-tree stage higher, global routing keeps off M2 and M3, and setup repair
-aims at 15 ps. Trials on run 28's placement (run 29) took the top's hold
-buffers at the tree from 4,305 to 1,149 and at global routing from 535 to
-110; the first detailed routing pass left 7,282 violations where run 28's
-left 9,609. A `make signoff` of `a23e1b9` from a clean checkout (run 30)
-has started and has not finished at this commit; until it has, the signed
-off state is release 1.1 and the figures below are run 28's.
+Commits `9c239b4` to `8e2c080` change the top's flow after its clock tree,
+its global routing and its setup repair; the records are
+`runs/run-29-top-tree-trials.rst` and `runs/run-30-top-rebuild.rst`.
+
+- The SRAM clock pins join the tree ahead of their write flops where
+  their inputs and read data keep 60 ps of setup at SS, and never later
+  than the nearest flop's leaf (`flow/physalis_top/sram_clocks.tcl`).
+- The flow's constraints leave the scan flops' D inputs untimed under
+  `scan_clk`, which clocks shift alone.
+- The ring tree and the partitions' `scan_clk` pins are balanced to the
+  core flops' mean `scan_clk` arrival; the chains are ordered by arrival at
+  FF after the balance buffers are legalized; leaf clusters hold 12 sinks
+  within 25 um; the receive lanes' pointer registers hang a tree stage
+  higher.
+- Global routing keeps further off M2 and M3; setup repair aims at 15 ps,
+  and hold repair may spend setup down to zero; the ECO stage swaps
+  threshold voltages up to the 15 ps.
+
+Figures so far, on the flow's own estimates (not sign-off):
+
+| Figure | Release 1.1 (run 28) | Since (run, stage) |
+|---|---|---|
+| Hold buffers at the top, tree and global routing | 4,840 | 2,370 (run 31, global routing) |
+| by class: scan, data, SRAM, other | 479, 1,911, 1,678, 772 | 485, 997, 476, 412 |
+| Setup at global routing before repair, SS | -33.3 ps | -34.9 ps (run 31) |
+| Setup at global routing after repair, SS | +0.0 ps | +15.1 ps (run 31) |
+| Global routing usage, overflow | 11.25%, 0 | 11.81%, 0 (run 31) |
+| First detailed routing pass, 6 threads | 9,609 violations, 51:38 | 7,282 violations, 42:31 (run 29c) |
+
+Run 30, `make signoff` of `a23e1b9` from a clean checkout, signed off the
+partition again (SIGNOFF PASS, 27 checks, run 28's figures) and was
+stopped at the top's tree, whose hold repair the 15 ps setup margin held
+back (fixed in `1bfbc10`). Run 31 built the top again from its tree on
+`1bfbc10`; at this commit it is in detailed routing, and the top of these
+commits is not signed off. The signed-off state is release 1.1 and the
+table under "Status" gives run 28's figures.
 
 ## Status
 
@@ -122,6 +144,21 @@ The table gives the targets against the figures of run 28 (release commit
 
 ## What is open
 
+- The top built by the commits since release 1.1 has not been routed to
+  the end, signed off or measured by the project's scripts, so its setup
+  before and after the ECO stage, its clock slew at TT, the flat shift
+  hold, its detailed routing time and its power are not known yet; a
+  `make signoff` of one commit from a clean checkout is the next step.
+  Known weaknesses of these steps: the four receive SRAMs keep clocks 70 to
+  120 ps after their write flops at FF, since nearer nets cost their inputs
+  or read data the 60 ps of setup (476 hold buffers end on SRAM pins); the
+  tree step takes 34 minutes on 10 threads, against 13 in run 28; the
+  hold-buffer class script counts a buffer that feeds both a D and the
+  next chain's SI as a scan input; the repair's log counts fewer hold
+  buffers than the database holds (1,346 against 2,247 at run 31's tree);
+  and the first detailed routing pass takes about 4.5 times the
+  partition's CPU time for 1.5 times its nets, which the violation figures
+  do not explain.
 - Thin margins at run 28: the top's setup at SS is 3.4 ps (sign-off and
   flat), its slowest clock pin 59.4 ps against 60 ps at TT, and flat
   shift-mode hold at FF 0.9 ps (`scan_in[1]` into
