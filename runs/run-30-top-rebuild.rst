@@ -83,3 +83,25 @@ the top adds none after global routing unless its ECO stage repairs hold
 with a new route. The repair's log counts fewer (1,346 at the tree, 123 at
 global routing) than the database's cells named ``hold*``; the table gives
 the database's count.
+
+On run 31's global-routed database (the flow's estimate, after repair) the
+SRAMs read:
+
+==============  ======================  ======================  ===================
+SRAM            Input setup, SS (ps)    Read setup, SS (ps)     Input hold, FF (ps)
+==============  ======================  ======================  ===================
+u_rxbuf0        65.1                    348.3                   11.4
+u_rxbuf1        99.8                    442.0                   10.1
+u_rxbuf2        64.1                    423.9                   13.4
+u_rxbuf3        156.6                   306.4                   12.1
+u_txbuf0        43.6                    561.4                   50.3
+u_txbuf1        68.8                    656.1                   63.3
+u_txbuf2        70.1                    614.1                   60.0
+u_txbuf3        106.2                   613.3                   32.7
+==============  ======================  ======================  ===================
+
+The receive SRAMs' inputs kept 64 to 157 ps of setup after repair, where
+the SRAM step had judged them against 60 ps on placement parasitics before
+repair: that guard is about 45 ps stricter than the repair needs, and the
+receive SRAMs could take nets some 25 ps earlier at FF. The transmit SRAMs'
+inputs hold with 33 to 63 ps to spare. Neither has been tried.
