@@ -105,3 +105,24 @@ the SRAM step had judged them against 60 ps on placement parasitics before
 repair: that guard is about 45 ps stricter than the repair needs, and the
 receive SRAMs could take nets some 25 ps earlier at FF. The transmit SRAMs'
 inputs hold with 33 to 63 ps to spare. Neither has been tried.
+
+Run 31's detailed routing, 10 threads, against run 28's:
+
+=====================  ======================  ======================
+Pass                   Run 28                  Run 31
+=====================  ======================  ======================
+1                      31:13, 9,609 left       30:15, 7,340 left
+2                      41:52, 1,135            40:53, 737
+3                      25:17, 684              16:44, 374
+4                      13:23, 6                10:12, 1
+5 and on               5:01 in three, 0        0:25, 0
+Stage                  7,335 s                 6,225 s
+Wire (um)              218,800                 212,084
+=====================  ======================  ======================
+
+The route is 15% shorter and leaves fewer violations after each pass, but
+the first two passes take as long as run 28's: the passes' time is not set
+by the violations' count. The target of one hour on 10 threads is missed
+by 44 minutes; two attempts are in this run (about 2,500 fewer hold
+buffers in the top's rows, and global routing kept off M2 and M3), and no
+third has been made.
