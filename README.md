@@ -90,13 +90,15 @@ Figures so far, on the flow's own estimates (not sign-off):
 | Setup at global routing after repair, SS | +0.0 ps | +15.1 ps (run 31) |
 | Global routing usage, overflow | 11.25%, 0 | 11.81%, 0 (run 31) |
 | First detailed routing pass, 6 threads | 9,609 violations, 51:38 | 7,282 violations, 42:31 (run 29c) |
+| Detailed routing of the top, 10 threads | 7,335 s, 7 passes | 6,225 s, 5 passes (run 31) |
 
 Run 30, `make signoff` of `a23e1b9` from a clean checkout, signed off the
 partition again (SIGNOFF PASS, 27 checks, run 28's figures) and was
 stopped at the top's tree, whose hold repair the 15 ps setup margin held
 back (fixed in `1bfbc10`). Run 31 built the top again from its tree on
-`1bfbc10`; at this commit it is in detailed routing, and the top of these
-commits is not signed off. The signed-off state is release 1.1 and the
+`1bfbc10` and routed it clean in 6,225 s, against the target of one hour;
+its ECO stage and sign-off had not finished at this commit, and the top of
+these commits is not signed off. The signed-off state is release 1.1 and the
 table under "Status" gives run 28's figures.
 
 ## Status
@@ -147,7 +149,8 @@ The table gives the targets against the figures of run 28 (release commit
 - The top built by the commits since release 1.1 has not been routed to
   the end, signed off or measured by the project's scripts, so its setup
   before and after the ECO stage, its clock slew at TT, the flat shift
-  hold, its detailed routing time and its power are not known yet; a
+  hold and its power are not known yet, and its detailed routing took
+  6,225 s on 10 threads against the target of one hour (run 31); a
   `make signoff` of one commit from a clean checkout is the next step.
   Known weaknesses of these steps: the four receive SRAMs keep clocks 70 to
   120 ps after their write flops at FF, since nearer nets cost their inputs
