@@ -146,8 +146,9 @@ The table gives the targets against the figures of run 28 (release commit
 
 ## What is open
 
-- The top built by the commits since release 1.1 has not been routed to
-  the end, signed off or measured by the project's scripts, so its setup
+- The top built by the commits since release 1.1 (run 31) is routed but
+  has not been through its ECO stage, signed off or measured by the
+  project's scripts, so its setup
   before and after the ECO stage, its clock slew at TT, the flat shift
   hold and its power are not known yet, and its detailed routing took
   6,225 s on 10 threads against the target of one hour (run 31); a
