@@ -126,3 +126,10 @@ by the violations' count. The target of one hour on 10 threads is missed
 by 44 minutes; two attempts are in this run (about 2,500 fewer hold
 buffers in the top's rows, and global routing kept off M2 and M3), and no
 third has been made.
+
+Run 31's final stage took 269 s. Its ECO stage then spent over 15 minutes
+in reading the top's flow constraints, where run 28's whole ECO stage took
+302 s, and it had not reported its figures when this record was written.
+The likeliest cause is the new false path on the D inputs of 6,400 scan
+flops (each later timing update of the session matches it); this is not
+confirmed. The tree step's 34 minutes may share the cause.

@@ -160,9 +160,12 @@ The table gives the targets against the figures of run 28 (release commit
   hold-buffer class script counts a buffer that feeds both a D and the
   next chain's SI as a scan input; the repair's log counts fewer hold
   buffers than the database holds (1,346 against 2,247 at run 31's tree);
-  and the first detailed routing pass takes about 4.5 times the
-  partition's CPU time for 1.5 times its nets, which the violation figures
-  do not explain.
+  the first detailed routing pass takes about 4.5 times the partition's
+  CPU time for 1.5 times its nets, which the violation figures do not
+  explain; and run 31's ECO stage spent over 15 minutes reading the top's
+  flow constraints, where run 28's whole ECO stage took 302 s. The
+  likeliest cause is the new false path on the D inputs of 6,400 scan
+  flops, which is not confirmed.
 - Thin margins at run 28: the top's setup at SS is 3.4 ps (sign-off and
   flat), its slowest clock pin 59.4 ps against 60 ps at TT, and flat
   shift-mode hold at FF 0.9 ps (`scan_in[1]` into
