@@ -133,3 +133,14 @@ in reading the top's flow constraints, where run 28's whole ECO stage took
 The likeliest cause is the new false path on the D inputs of 6,400 scan
 flops (each later timing update of the session matches it); this is not
 confirmed. The tree step's 34 minutes may share the cause.
+
+Run 31's routed top, read apart from the ECO stage on the flow's own
+extraction (``6_final.odb`` with ``6_final.spef``, the file that the ECO
+stage reads for both corners, and ``6_final.sdc``): worst setup +13.9 ps at
+SS, on ``u_rx_lane2.u_clock_gate_spine.u_icg/ENA`` (then 20.0, 20.8, 25.3
+and 27.4 ps on other clock gate enables of the receive lanes), against
+run 28's -20.1 ps before its ECO (its ECO stage's log); worst hold -1.2 ps
+at FF against run 28's 2.4 ps, which would have the ECO stage repair hold
+with a new route. These figures come from a session of their own that
+read the written ``6_final.sdc``, not from the ECO stage. Sign-off has not read
+this top.

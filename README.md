@@ -91,6 +91,8 @@ Figures so far, on the flow's own estimates (not sign-off):
 | Global routing usage, overflow | 11.25%, 0 | 11.81%, 0 (run 31) |
 | First detailed routing pass, 6 threads | 9,609 violations, 51:38 | 7,282 violations, 42:31 (run 29c) |
 | Detailed routing of the top, 10 threads | 7,335 s, 7 passes | 6,225 s, 5 passes (run 31) |
+| Routed setup before the ECO, flow's extraction, SS | -20.1 ps | +13.9 ps (run 31) |
+| Routed hold before the ECO, flow's extraction, FF | 2.4 ps | -1.2 ps (run 31) |
 
 Run 30, `make signoff` of `a23e1b9` from a clean checkout, signed off the
 partition again (SIGNOFF PASS, 27 checks, run 28's figures) and was
@@ -148,9 +150,10 @@ The table gives the targets against the figures of run 28 (release commit
 
 - The top built by the commits since release 1.1 (run 31) is routed but
   has not been through its ECO stage, signed off or measured by the
-  project's scripts, so its setup
-  before and after the ECO stage, its clock slew at TT, the flat shift
-  hold and its power are not known yet, and its detailed routing took
+  project's scripts, so its setup and
+  hold at sign-off (the flow's own extraction reads +13.9 ps of setup at
+  SS and -1.2 ps of hold at FF on the routed top), its clock slew at TT,
+  the flat shift hold and its power are not known yet, and its detailed routing took
   6,225 s on 10 threads against the target of one hour (run 31); a
   `make signoff` of one commit from a clean checkout is the next step.
   Known weaknesses of these steps: the four receive SRAMs keep clocks 70 to
