@@ -144,3 +144,20 @@ at FF against run 28's 2.4 ps, which would have the ECO stage repair hold
 with a new route. These figures come from a session of their own that
 read the written ``6_final.sdc``, not from the ECO stage. Sign-off has not read
 this top.
+
+The ECO stage's own reading came in at 07:00, after about 25 minutes of
+its constraint read:
+
+.. code-block:: text
+
+   [INFO FLW-0983] before (flow extraction)     slow  setup     13.9 ps  hold     -3.5 ps
+   [INFO FLW-0983] before (flow extraction)     fast  setup    271.4 ps  hold      1.0 ps
+   [INFO FLW-0990] Clock pin u_reset_sync_core.assert_stage[1]$_DFF_P_/CLK: 75.6 ps at SS, driver clkbuf_leaf_21_core_clock_regs ...
+   [INFO FLW-0990] Clock pin u_tx_lane2.decision_flow$_SDFF_PN0_/CLK: 74.2 ps at SS, driver clkbuf_leaf_54_core_clock_regs ...
+
+Hold is short at SS (-3.5 ps), so the stage goes on to a hold repair with
+a new route of the top, which had not ended when the session stopped. The
+two slow clock pins sit on the leaf nets that also carry
+``u_rxbuf0.u_ram/clk`` (leaf 21) and ``u_rxbuf2.u_ram/clk`` (leaf 54): the
+receive SRAMs hung on their nearest flop's leaf slow that leaf, as the
+-20.1 ps path of run 28 showed on leaf 118.
