@@ -24,25 +24,6 @@ source [file join $constraints physalis_top.scan.sdc]
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks -quiet {core_clk ring_clk rx_clk* tx_clk*}]
 
 # -----------------------------------------------------------------------------
-# Scan flops' data inputs
-# -----------------------------------------------------------------------------
-
-# scan_clk clocks shift alone (the specification's clocks), and in shift
-# every scan flop takes SI, so its D input has no scan_clk relation. Mode
-# shift at sign-off and the flat timing script leave these inputs untimed
-# as well. Timed here, they cost run 28 about 1,100 hold buffers on capture
-# paths, most from the ring tree into the core tree, which no mode has.
-# The scan shift simulation shifts every chain through SI with D free.
-set scan_data {}
-foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
-  set pin [$cell find_pin D]
-  if { $pin ne "NULL" } { lappend scan_data $pin }
-}
-if { [llength $scan_data] > 0 } {
-  set_false_path -from [get_clocks scan_clk] -to $scan_data
-}
-
-# -----------------------------------------------------------------------------
 # Scan controls
 # -----------------------------------------------------------------------------
 
@@ -71,6 +52,24 @@ set_input_delay -clock scan_clk -min $scan_enable_min [get_ports {scan_mode scan
 set_false_path -from [get_ports scan_mode]
 
 # -----------------------------------------------------------------------------
+# Scan inputs' hold in the flow
+# -----------------------------------------------------------------------------
+
+# Each chain starts at its latest clock leaf (scan_restitch.tcl), so the
+# scan input, which counts from the mean arrival, has the least hold of the
+# chain at its first flop, across a long wire from the port buffer. Run 31
+# read scan_in[1] into u_rx_lane3.gen_descriptor[2].entry_dword[30]'s SI at
+# -3.5 ps at SS on the routed top, with the flop clocked 54 to 62 ps after the
+# mean. Global routing's estimate had that wire at 29.8 fF and 123 ps of
+# slew, against 20.6 fF and 88 ps extracted, and read the path 22.5 ps
+# better than the routed top (27.2 against 4.7 ps, with the mean taken
+# without parasitics in both), so its repair, to a 10 ps margin, left it.
+# The flow's repair holds the scan inputs 25 ps before the mean, which
+# leaves such a path about 12 ps at the routed top. Sign-off's shift mode
+# keeps the budget of 0 (physalis_top.scan.sdc).
+set_input_delay {*}$scan_mean -min -25 $scan_inputs
+
+# -----------------------------------------------------------------------------
 # Functional inputs in shift
 # -----------------------------------------------------------------------------
 
@@ -94,4 +93,29 @@ set_output_delay {*}$scan_mean -min 0 -add_delay [concat $engine_out $ring_out]
 foreach sram [get_cells -quiet -filter "ref_name == fakeram_256x64" *] {
   set_clock_uncertainty -hold  18 [get_pins [get_full_name $sram]/clk]
   set_clock_uncertainty -setup 25 [get_pins [get_full_name $sram]/clk]
+}
+
+# -----------------------------------------------------------------------------
+# Scan flops' data inputs
+# -----------------------------------------------------------------------------
+
+# scan_clk clocks shift alone (the specification's clocks), and in shift
+# every scan flop takes SI, so its D input has no scan_clk relation. Mode
+# shift at sign-off and the flat timing script leave these inputs untimed
+# as well. Timed here, they cost run 28 about 1,100 hold buffers on capture
+# paths, most from the ring tree into the core tree, which no mode has.
+# The scan shift simulation shifts every chain through SI with D free.
+# This exception comes last, since it changes no clock arrival: with it in
+# place, the mean clock arrivals that the constraints above measure took
+# minutes each. On run 31's routed top and its extraction, the constraints
+# read in 87 s with the exception last, and had not been read after 9.9
+# minutes with it ahead of the scan controls (the ECO stage's read of run
+# 31 took about 25 minutes).
+set scan_data {}
+foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
+  set pin [$cell find_pin D]
+  if { $pin ne "NULL" } { lappend scan_data $pin }
+}
+if { [llength $scan_data] > 0 } {
+  set_false_path -from [get_clocks scan_clk] -to $scan_data
 }
