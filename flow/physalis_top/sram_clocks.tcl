@@ -10,17 +10,23 @@
 # about four hold buffers (1,640 at the tree in all). Each SRAM clock pin
 # joins instead the tree net whose arrival at FF comes closest to, and not
 # after, its earliest launch flop's less a lead, as far as its inputs and
-# its read data both keep 60 ps of setup at SS on placement parasitics, and
+# its read data both keep a guard of setup at SS on placement parasitics, and
 # never later than the leaf net of the flop nearest to it. In a trial
 # without the guard, an SRAM clocked 38 ps ahead of its launch flops at FF
 # left its chip enable 37 ps short at SS on global routing; guarded on its
 # inputs alone (run 30), the receive SRAMs took nets up to 120 ps after
-# their launch flops at FF.
+# their launch flops at FF. With 60 ps (run 31), three of the four
+# receive SRAMs still went to the nearest flop's leaf, 70 to 120 ps after
+# their launch flops at FF; 476 hold buffers ended on SRAM pins, two of
+# those leaves read 74 and 76 ps of clock slew at SS on the routed top, and
+# the SRAMs' inputs kept 64 to 157 ps of setup after global routing's
+# repair. The guard is therefore 25 ps: 10 ps above the 15 ps that setup
+# repair after the tree aims at.
 
 set block [ord::get_db_block]
 set sram_lead 25.0
 set sram_reach 60.0
-set sram_setup_margin 60.0
+set sram_setup_margin 25.0
 
 proc ::physalis_sram_is_buffer { inst } {
   regexp {^(BUF|CLKBUF|HB)} [[$inst getMaster] getName]
