@@ -160,6 +160,11 @@ def file_digest(path, cache):
 
 def stage_inputs(level, stage, orfs_stage, names, values, previous, cache):
     inputs = {"stage": stage, "previous": previous}
+    if stage == "eco":
+        # The ECO's own settings, which this script hands to scripts/eco.mk
+        inputs["eco settings"] = {"ECO_HOLD_MARGIN": ECO_HOLD_MARGIN,
+                                  "ECO_TRIGGER": ECO_TRIGGER[level],
+                                  "ECO_CLOCK_SLEW": ECO_CLOCK_SLEW}
     for path in SCRIPTS.get(stage, []) + SCRIPTS.get((level, stage), []):
         inputs[f"file {path}"] = file_digest(path, cache)
     for name, stages in names.items():
