@@ -85,3 +85,4 @@ The records are kept beside this table:
 - ``run-28-release.rst``: run 28, release 1.1, ``make signoff`` of both levels from a clean checkout with SIGNOFF PASS at both, the ECO stage's threshold-voltage swaps inside it, and the views written twice
 - ``run-29-top-tree-trials.rst``: run 29, the causes of the top's hold buffers, setup before the ECO and detailed routing time, read from run 28's databases, and three trials judged at the tree, at global routing and on one detailed routing pass
 - ``run-30-top-rebuild.rst``: runs 30 and 31, ``make signoff`` of the new tree steps stopped at the top's tree (hold repair held back by the setup margin, late receive SRAM clocks), and the top again from its tree
+- ``run-32-top-release.rst``: runs 32 to 34, the flow constraints' read time, the scan inputs' hold and the SRAMs' setup guard, trial 32 to global routing, cell padding at placement, and release 1.2
