@@ -696,6 +696,7 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 40
 }
 
 set early_moved 0
+set early_leaves [dict create]
 dict for { name inst } $early_flops {
   set clock [$inst findITerm CLK]
   set leaf [$clock getNet]
@@ -713,8 +714,30 @@ dict for { name inst } $early_flops {
   $clock disconnect
   $clock connect $parent
   incr early_moved
+  dict set early_leaves $name $leaf
   utl::info FLW 979 [format "Early launch: %s from %s to %s, %.1f ps at SS before." \
     $name [$leaf getName] [$parent getName] $before]
 }
 estimate_parasitics -placement
+
+# A net a stage up spans its leaves, so a flop on it may see a slow edge:
+# run 34 read 121 to 146 ps at SS on placement parasitics at the four flops
+# moved onto one such net, which also carried an SRAM pin, and trial 39,
+# with the SRAMs on buffers of their own, 63 to 69 ps at six of thirteen.
+# A flop whose clock slew at SS then exceeds early_slew_limit goes back to
+# its leaf.
+set early_slew_limit 55.0
+set early_back 0
+dict for { name leaf } $early_leaves {
+  set slew [get_property [get_pins $name/CLK] slew_max]
+  if { $slew <= $early_slew_limit } { continue }
+  set clock [[$block findInst $name] findITerm CLK]
+  $clock disconnect
+  $clock connect $leaf
+  incr early_moved -1
+  incr early_back
+  utl::info FLW 937 [format "Early launch: %s back to %s, %.1f ps of clock slew at SS a stage up." \
+    $name [$leaf getName] $slew]
+}
+if { $early_back > 0 } { estimate_parasitics -placement }
 utl::info FLW 980 "Early launch: $early_moved of [dict size $early_flops] launch flops moved a tree stage up."

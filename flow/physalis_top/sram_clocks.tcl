@@ -22,11 +22,38 @@
 # the SRAMs' inputs kept 64 to 157 ps of setup after global routing's
 # repair. The guard is therefore 25 ps: 10 ps above the 15 ps that setup
 # repair after the tree aims at.
+#
+# An SRAM's clock pin loads 25 fF (its timing model), as much as some forty
+# flops. Hung straight on a tree net, run 34 read 58 to 140 ps of slew at
+# SS on placement parasitics at the SRAM pins and up to 146 ps on the flops
+# of the same nets, against sign-off's 60 ps at TT. Each SRAM pin is
+# therefore driven by a buffer of its own, placed on the row nearest to the
+# pin, and only that buffer's input joins the tree net. A net whose slew at
+# SS, at any of its sinks or at the SRAM pin, exceeds sram_slew_limit is not
+# kept: the ECO stage's 68 ps at SS on the routed level stands for about
+# 53 ps at TT, and the limit here leaves room for routing. Nets that read
+# within sram_slew_margin of the limit before the SRAM joins are no
+# candidates (trial 37: the net that gave u_rxbuf0's inputs their setup
+# read 74 ps).
+#
+# The SRAM's own buffer takes away the wire delay that the 25 fF load had
+# added behind a long stub, about 100 ps at FF in run 34: the latest tree
+# net near u_rxbuf0 then left its inputs 43.8 ps short at SS (trial 35).
+# Where even the latest candidate leaves the inputs short while the read
+# data keep the guard, delay stages (sram_stage_master, about
+# sram_stage_delay ps each at SS) go ahead of the SRAM's buffer, as many as
+# the deficit asks and the read data allow, at most sram_stage_limit.
 
 set block [ord::get_db_block]
 set sram_lead 25.0
 set sram_reach 60.0
 set sram_setup_margin 25.0
+set sram_slew_limit 55.0
+set sram_slew_margin 5.0
+set sram_buffer_master BUFx12_ASAP7_75t_L
+set sram_stage_master BUFx4_ASAP7_75t_L
+set sram_stage_delay 15.0
+set sram_stage_limit 8
 
 proc ::physalis_sram_is_buffer { inst } {
   regexp {^(BUF|CLKBUF|HB)} [[$inst getMaster] getName]
@@ -67,6 +94,37 @@ proc ::physalis_sram_setup { pins } {
     if { $worst eq "" || $slack < $worst } { set worst $slack }
   }
   return $worst
+}
+
+# The worst clock slew at SS over the clock pins that a net reaches
+# directly (its buffers' inputs aside), in ps
+proc ::physalis_sram_net_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [physalis_sram_is_buffer [$iterm getInst]] } { continue }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { [llength $pin] == 0 } { continue }
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst } { set worst $slew }
+  }
+  return $worst
+}
+
+# The point of the nearest row to a location, in database units
+proc ::physalis_sram_row_point { block x y width } {
+  set best {}
+  set best_distance 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set px [expr { min(max($x, [$box xMin]), [$box xMax] - $width) }]
+    set py [$box yMin]
+    set distance [expr { abs($px - $x) + abs($py - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 if { [llength $::physalis_sram_clocks] == 0 } {
@@ -154,16 +212,97 @@ foreach entry $::physalis_sram_clocks {
     utl::error FLW 958 "No register below $root_name near $name."
   }
   set nearest_time [physalis_clock_time fast [get_pins [[[$nearest getFirstOutput] getInst] getName]/Y] late]
+  # Nets whose own clock pins already read within sram_slew_margin of the
+  # slew limit are left out, since the buffer's stub adds to them
   set earlier {}
   foreach candidate $candidates {
     lassign $candidate net time
-    if { $time <= $nearest_time && $net ne $nearest } { lappend earlier $candidate }
+    if { $time > $nearest_time || $net eq $nearest } { continue }
+    if { [physalis_sram_net_slew $net] > $sram_slew_limit - $sram_slew_margin } { continue }
+    lappend earlier $candidate
   }
-  set candidates [linsert [lsort -real -decreasing -index 1 $earlier] 0 [list $nearest $nearest_time]]
+  set candidates [lsort -real -decreasing -index 1 $earlier]
+  if { [physalis_sram_net_slew $nearest] <= $sram_slew_limit - $sram_slew_margin || [llength $candidates] == 0 } {
+    set candidates [linsert $candidates 0 [list $nearest $nearest_time]]
+  }
   set start 0
   while { $start < [llength $candidates] - 1 && [lindex $candidates $start 1] > $target } { incr start }
   dict set srams $name [dict create iterm $iterm data $data earliest $earliest target $target \
     candidates $candidates index $start done 0 tried {}]
+}
+
+# A buffer of its own for each SRAM's clock pin, on the row nearest to it
+set buffer_master [[ord::get_db] findMaster $sram_buffer_master]
+set stage_master [[ord::get_db] findMaster $sram_stage_master]
+if { $buffer_master eq "NULL" || $stage_master eq "NULL" } {
+  utl::error FLW 957 "No cell $sram_buffer_master or $sram_stage_master for the SRAM clock buffers."
+}
+
+proc ::physalis_sram_signal_iterms { inst } {
+  set input NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ne "SIGNAL" } { continue }
+    if { [$iterm isOutputSignal] } { set output $iterm }
+    if { [$iterm isInputSignal] } { set input $iterm }
+  }
+  return [list $input $output]
+}
+
+# Join an SRAM's buffer to a tree net through a number of delay stages,
+# each beside the SRAM's buffer; the stages of the last join are removed.
+# Returns the SRAM's entry with its new stages. (ORFS sources this file
+# inside a procedure, so the procedures here take what they use.)
+proc ::physalis_sram_join { block stage_master name sram net stages } {
+  foreach inst [dict get $sram stages] {
+    lassign [physalis_sram_signal_iterms $inst] input output
+    set between [$output getNet]
+    odb::dbInst_destroy $inst
+    if { $between ne "NULL" } { odb::dbNet_destroy $between }
+  }
+  set input [dict get $sram input]
+  if { [$input getNet] ne "NULL" } { $input disconnect }
+  set created {}
+  set feed $net
+  set base [string map {. _} $name]
+  lassign [[dict get $sram buffer] getLocation] x y
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set inst [odb::dbInst_create $block $stage_master ${base}_clock_stage_$stage]
+    set out [odb::dbNet_create $block ${base}_clock_stage_$stage]
+    $out setSigType CLOCK
+    lassign [physalis_sram_signal_iterms $inst] stage_input stage_output
+    $stage_input connect $feed
+    $stage_output connect $out
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend created $inst
+    set feed $out
+  }
+  $input connect $feed
+  dict set sram stages $created
+  dict set sram stage_count $stages
+  return $sram
+}
+dict for { name sram } $srams {
+  set iterm [dict get $sram iterm]
+  set base [string map {. _} $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_clock_buffer]
+  set net [odb::dbNet_create $block ${base}_clock]
+  $net setSigType CLOCK
+  if { [$iterm getNet] ne "NULL" } { $iterm disconnect }
+  $iterm connect $net
+  foreach buffer_iterm [$buffer getITerms] {
+    if { [$buffer_iterm getSigType] ne "SIGNAL" } { continue }
+    if { [$buffer_iterm isOutputSignal] } { $buffer_iterm connect $net }
+    if { [$buffer_iterm isInputSignal] } { dict set srams $name input $buffer_iterm }
+  }
+  set box [$iterm getBBox]
+  set point [physalis_sram_row_point $block [$box xMin] [expr { ([$box yMin] + [$box yMax]) / 2 }] [$buffer_master getWidth]]
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  dict set srams $name buffer $buffer
+  dict set srams $name stages {}
+  dict set srams $name stage_count 0
 }
 
 # Rounds: every open SRAM joins its current candidate and is judged at once.
@@ -187,16 +326,16 @@ proc ::physalis_sram_index { candidates time later } {
   return $index
 }
 
-for { set round 0 } { $round < 6 } { incr round } {
+for { set round 0 } { $round < 12 } { incr round } {
   set open 0
   dict for { name sram } $srams {
     if { [dict get $sram done] } { continue }
-    set iterm [dict get $sram iterm]
-    if { [$iterm getNet] ne "NULL" } { $iterm disconnect }
-    $iterm connect [lindex [dict get $sram candidates] [dict get $sram index] 0]
+    dict set srams $name [physalis_sram_join $block $stage_master $name $sram \
+      [lindex [dict get $sram candidates] [dict get $sram index] 0] [dict get $sram stage_count]]
     incr open
   }
   if { $open == 0 } { break }
+  global_connect
   estimate_parasitics -placement
   dict for { name sram } $srams {
     if { [dict get $sram done] } { continue }
@@ -209,9 +348,24 @@ for { set round 0 } { $round < 6 } { incr round } {
     if { $arrival eq "" || $setup eq "" || $read eq "" } {
       utl::error FLW 954 "No core_clk arrival or setup path at $name."
     }
-    dict set srams $name tried [concat [dict get $sram tried] [list [list $index $arrival [expr { min($setup, $read) }]]]]
+    set slew [expr { max([physalis_sram_net_slew [lindex $candidates $index 0]], \
+                         [get_property [get_pins $name/clk] slew_max]) }]
+    set stages [dict get $sram stage_count]
+    utl::info FLW 938 [format "%s round %d: net %d of %d, %d stages, %.1f ps at FF, setup %.1f ps in and %.1f ps out at SS, slew %.1f ps." \
+      $name $round $index [llength $candidates] $stages $arrival $setup $read $slew]
+    dict set srams $name tried [concat [dict get $sram tried] [list [list $index $arrival [expr { min($setup, $read) }] $slew $stages]]]
     set next $index
-    if { $setup < $sram_setup_margin && $read >= $sram_setup_margin } {
+    if { $setup < $sram_setup_margin && $read >= $sram_setup_margin && $index == 0 } {
+      # No later net: delay stages, as the read data allow
+      set more [expr { int(ceil(($sram_setup_margin - $setup) / $sram_stage_delay)) }]
+      set room [expr { int(floor(($read - $sram_setup_margin) / $sram_stage_delay)) }]
+      set more [expr { min($more, $room, $sram_stage_limit - $stages) }]
+      dict set srams $name later 1
+      if { $more > 0 } {
+        dict set srams $name stage_count [expr { $stages + $more }]
+        continue
+      }
+    } elseif { $setup < $sram_setup_margin && $read >= $sram_setup_margin } {
       set next [physalis_sram_index $candidates [expr { $driver_time + 0.6 * ($sram_setup_margin - $setup) }] 1]
       if { $next >= $index } { set next [expr { $index - 1 }] }
       dict set srams $name later 1
@@ -229,23 +383,29 @@ for { set round 0 } { $round < 6 } { incr round } {
 dict for { name sram } $srams {
   set kept {}
   set best_setup {}
+  set least_slew {}
   foreach trial [dict get $sram tried] {
-    lassign $trial index arrival setup
+    lassign $trial index arrival setup slew
+    if { $slew > $sram_slew_limit } {
+      if { $least_slew eq "" || $slew < [lindex $least_slew 3] } { set least_slew $trial }
+      continue
+    }
     if { $setup >= $sram_setup_margin && ($kept eq "" || $arrival < [lindex $kept 1]) } { set kept $trial }
     if { $best_setup eq "" || $setup > [lindex $best_setup 2] } { set best_setup $trial }
   }
-  if { $kept eq "" } {
+  if { $kept eq "" && $best_setup ne "" } {
     set kept $best_setup
     utl::warn FLW 956 [format "%s: no tree net near it keeps %.0f ps of setup at SS both ways." $name $sram_setup_margin]
   }
-  lassign $kept index arrival setup
-  set iterm [dict get $sram iterm]
-  set net [lindex [dict get $sram candidates] $index 0]
-  if { [$iterm getNet] ne $net } {
-    $iterm disconnect
-    $iterm connect $net
+  if { $kept eq "" } {
+    set kept $least_slew
+    utl::warn FLW 959 [format "%s: no tree net tried keeps its clock slew within %.0f ps at SS." $name $sram_slew_limit]
   }
-  utl::info FLW 946 [format "%s/clk on %s: %.1f ps at FF against its earliest launch flop's %.1f, setup %.1f ps at SS both ways." \
-    $name [$net getName] $arrival [dict get $sram earliest] $setup]
+  lassign $kept index arrival setup slew stages
+  set net [lindex [dict get $sram candidates] $index 0]
+  dict set srams $name [physalis_sram_join $block $stage_master $name $sram $net $stages]
+  utl::info FLW 946 [format "%s/clk by %s and %d delay stages on %s: %.1f ps at FF against its earliest launch flop's %.1f, setup %.1f ps at SS both ways, slew %.1f ps at SS." \
+    $name [[dict get $sram buffer] getName] $stages [$net getName] $arrival [dict get $sram earliest] $setup $slew]
 }
+global_connect
 estimate_parasitics -placement
