@@ -1,6 +1,6 @@
-=====================================================================
-Runs 32 to 34: the top's constraint read, cell padding, release 1.2
-=====================================================================
+=========================================================================
+Runs 32 to 35: the top's constraint read, SRAM clock buffers, release 1.2
+=========================================================================
 
 1 The flow constraints' read time
 =================================
@@ -78,8 +78,8 @@ without overflow. Hold buffers by class (``hold_buffers.tcl``) at global
 routing: scan input 486, data input 974, SRAM pin 421, other 476, total
 2,357, against run 31's 2,370 (485, 997, 476, 412).
 
-5 Cell padding (trials 32p and 34p)
-===================================
+5 Cell padding: trial 32p
+========================
 
 A third attempt at the detailed routing time spreads the top's cells at
 placement. With one site of padding at both global and detail placement,
@@ -107,3 +107,169 @@ threads, with 2,203 hold buffers at the tree (scan 460, data 896, SRAM
 with 2,978 violations after 15:20 when the session ended and stopped it.
 No figure of run 33 after that exists.
 
+
+7 Run 34: make signoff of ``3a03d3d``
+===================================
+
+Run 34 was ``make signoff`` of commit ``3a03d3d`` again, from a fresh clone
+with an empty build folder, started at 14:11 on a new machine of the same
+kind (15 cores, 48 GB). The partition's stages repeated run 33's results
+(and run 28's: SIGNOFF PASS with 27 checks, 14.842 mW), but took synth
+30 s, floorplan 60, gplace 97, place 35, cts 78, groute 100, route 649,
+final 63, eco 29 and views 50 on 8 threads: this machine routed the same
+partition in 649 s where run 33's took 1,577 s, so times from run 34 on
+are not comparable with earlier runs' times. The top's stages took synth
+31 s, floorplan 60, gplace 153, place 36, cts 363, groute 194 and route
+2,005 s on 10 threads. The top's tree and global routing repeated trial
+32 figure for figure (the same SRAM nets and arrivals, 142 hold endpoints
+and 154 buffers at global routing, 2,357 hold buffers).
+
+Detailed routing of the top, 10 threads (``5_2_route.log``):
+
+=====  =======  ==========  ===========
+Pass   Time     Violations  CPU time
+=====  =======  ==========  ===========
+0      9:17     7,326       1:26:25
+1      13:18    713         2:04:36
+2      5:34     372         0:46:56
+3      2:50     7           0:20:14
+4 to 6 0:42     0           0:03:40
+Stage  33:25                4:41:54
+=====  =======  ==========  ===========
+
+The first pass's violations lie where run 28's did: on M2, 1,780 recheck,
+1,755 end-of-line keep-out, 447 shorts, 233 end-of-line and 160 spacing;
+on M3, 1,063 recheck, 365 spacing and 143 end-of-line keep-out. Wire:
+211,970 um, 240 um of it on M7.
+
+The routed top on the flow's extraction, before the ECO stage: setup
+22.7 ps at SS and 260.3 ps at FF, hold 5.2 ps at SS and -3.5 ps at FF.
+The ECO stage swapped two clock drivers to SLVT for clock pins over its
+68 ps at SS:
+
+.. code-block:: text
+
+   [INFO FLW-0990] Clock pin u_rx_lane0.descriptor_read[0]$_SDFFE_PN0P_/CLK: 131.7 ps at SS, driver clkbuf_4_4__f_core_clock_regs from BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL.
+   [INFO FLW-0990] Clock pin u_rx_lane2.flow_read[0]$_SDFFE_PN0P_/CLK: 76.2 ps at SS, driver clkbuf_leaf_81_core_clock_regs from BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL.
+   [INFO FLW-0984] 105 cells added (105 buffers), 0 resized, 0 removed, 210 nets to route again.
+
+The 131.7 ps pin sits on ``clknet_4_4__leaf_core_clock_regs``, a net a
+tree stage above the leaves, which carried four early launch flops, eleven
+leaf buffers and ``u_rxbuf0.u_ram/clk``. A session of its own on run 34's
+tree database (``4_cts.odb``, placement parasitics) read the clock slew at
+the SRAM pins and the worst flop clock pins:
+
+==========  ======================================  ==========
+SRAM        Net                                     Slew, SS
+==========  ======================================  ==========
+u_rxbuf0    clknet_4_4__leaf_core_clock_regs        139.9 ps
+u_rxbuf1    clknet_2_0_0_core_clock_regs            58.5 ps
+u_rxbuf2    clknet_4_14__leaf_core_clock_regs       128.6 ps
+u_rxbuf3    clknet_leaf_81_core_clock_regs          119.8 ps
+u_txbuf0    delaynet_16_core_clk                    103.3 ps
+u_txbuf1    clknet_0_core_clock_regs                79.2 ps
+u_txbuf2    clknet_leaf_37_core_clock               65.3 ps
+u_txbuf3    clknet_leaf_35_core_clock               70.9 ps
+==========  ======================================  ==========
+
+and 120.9 to 146.2 ps at the four early launch flops of
+``clknet_4_4__leaf_core_clock_regs``. An SRAM's clock pin loads 25 fF in
+its timing model, as much as some forty flops, and the SRAM step of
+commits ``9c239b4`` to ``06b408c`` hung it straight on tree nets whose
+drivers stand up to 60 um away (``u_rxbuf0`` at the die's west edge, on a
+net driven from 64 um east and 44 um north). The stub's wire delay also
+set the late SRAM arrivals of runs 31 and 34 (``u_rxbuf0`` 334.4 ps at FF
+against its launch flop's 233.4). Sign-off holds clock-pin slew to 60 ps
+at TT, and the ECO stage's slew check reads flop clock pins only. This is
+a fault of the SRAM step since run 31, which no earlier run reached
+sign-off with.
+
+Hold buffers at run 34's global routing, read by where their chains end
+(a session of its own on ``5_1_grt.odb``): 814 on flop D inputs, 443 on
+scan inputs, 79 on transmit SRAM read data ahead of ``OA21x2`` gates
+(the transmit SRAMs then clocked 20 to 58 ps ahead of their launch flops
+at FF), about 180 ahead of other gates' inputs, and the rest on SRAM
+inputs.
+
+8 Cell padding: trial 34p
+=========================
+
+Trial 34p repeated the padding of trial 32p on run 34's placement (its
+``3_2_place_iop.odb``, commit ``3a03d3d``): one site at global placement,
+none at detail placement, then the tree and global routing, on 3 threads
+beside run 34. At the tree, hold repair started from 978 endpoints, worst
+-105.7 ps and -6.1 ns in all (run 34: 1,055, -143.5 ps, -10.1 ns); at
+global routing, setup +15.9 ps and hold +10.01 ps after repair, 11.88%
+usage (M2 25.22%, M3 26.90%) without overflow, and 1,367 hold buffers
+(scan 452, data 673, SRAM 204, other 38). Its SRAM pins read 60 to 120 ps
+of clock slew at SS, the same fault as run 34's.
+
+Its first detailed routing pass, on 4 threads beside run 34's ECO, left
+7,134 violations in 1:28:47 of CPU time, against run 34's 7,326 in
+1:26:25, with the same mix (M2: 1,848 end-of-line keep-out, 1,691
+recheck, 422 shorts). Padding spreads the cells and leaves the router's
+work as it was, so the first pass's cost is not local cell density. It
+is not in the flow: its fewer hold buffers came with a different tree,
+and trial 32p's padding had saved 241 (2,129 against 2,370), so the gain
+is not traced to the padding.
+
+9 Trials 35 to 39: SRAM clock buffers
+=====================================
+
+Commit ``cae9e39`` gives each SRAM clock pin a buffer of its own
+(``BUFx12_ASAP7_75t_L``, on the row nearest to the pin), so that only the
+buffer's input joins the tree net that the SRAM step chooses. Each trial
+ran the top's tree and global routing from run 34's placement on 3 or 4
+threads, beside run 34; trials 35, 36 and 38 were stopped once their SRAM
+step had been read, for the next change.
+
+- Trials 35 and 36: with the buffer, every SRAM pin read 28 to 34 ps of
+  slew at SS. Without the stub's wire delay, the latest candidate net for
+  ``u_rxbuf0`` (225.3 ps at FF, against its launch flop's 233.4) left its
+  inputs 43.8 ps short at SS. The step therefore adds delay stages
+  (``BUFx4_ASAP7_75t_L``) ahead of the SRAM's buffer where the latest net
+  leaves the inputs short and the read data keep the guard.
+- Trial 37 logged each round (FLW-0938): ``u_rxbuf0`` moved to a net that
+  gave its inputs 96.7 ps of setup but read 74.0 ps of slew at its own
+  flops, and the step then kept no net. Nets whose own clock pins read
+  within 5 ps of the 55 ps limit before the SRAM joins are no longer
+  candidates.
+- Trial 39 adds the early launch flops' slew check: a flop moved a tree
+  stage up whose clock slew at SS exceeds 55 ps goes back to its leaf.
+  Six of the thirteen went back (63.3 to 69.3 ps a stage up).
+
+Trial 39's SRAM step:
+
+==========  =======================================  ======  =================  ===========  ==========
+SRAM        Net                                      Stages  Clock, FF (launch)  Setup, SS   Slew, SS
+==========  =======================================  ======  =================  ===========  ==========
+u_rxbuf0    delaynet_13_core_clk                     0       240.5 (241.3)      32.0 ps     28.3 ps
+u_rxbuf1    clknet_1_0_0_core_clock_regs             0       214.3 (226.0)      26.2 ps     28.3 ps
+u_rxbuf2    clknet_3_6_0_core_clock_regs             0       257.7 (228.5)      39.1 ps     28.3 ps
+u_rxbuf3    clknet_leaf_93_core_clock_regs           1       327.0 (230.4)      43.3 ps     28.2 ps
+u_txbuf0    delaynet_16_core_clk                     0       212.0 (247.3)      140.0 ps    28.5 ps
+u_txbuf1    delaynet_16_core_clk                     0       208.9 (245.7)      152.7 ps    28.5 ps
+u_txbuf2    clknet_leaf_37_core_clock                0       197.8 (243.3)      120.5 ps    28.4 ps
+u_txbuf3    delaynet_3_core_clk                      0       222.8 (247.3)      118.6 ps    28.8 ps
+==========  =======================================  ======  =================  ===========  ==========
+
+At global routing, setup read -23.8 ps before repair (run 34: -42.8) and
++15.0 ps after it, hold repair mended 157 endpoints and ended at
++10.02 ps, and routing used 11.68% of the resources without overflow.
+Hold buffers by class on ``5_1_grt.odb``:
+
+===================  ==================  ==================  ==================
+Class                Run 28 (final)      Run 34              Trial 39
+===================  ==================  ==================  ==================
+Scan input           479                 486                 441
+Data input           1,911               974                 699
+SRAM pin             1,678               421                 231
+Other                772                 476                 38
+Total                4,840               2,357               1,409
+===================  ==================  ==================  ==================
+
+The SRAM clocks now follow the tree nets' own arrivals, without the
+stubs' 50 to 100 ps of wire delay, so the transmit SRAMs no longer launch
+their read data early into the gates behind them (79 hold buffers in run
+34), and the receive SRAMs' inputs need fewer buffers. Commit ``cae9e39``
+is the code of trial 39, with one comment changed.
