@@ -14,7 +14,7 @@ MEASURE_DIR     ?= build/measure
 MEASURE_TIMEOUT ?= 3600
 
 .PHONY: measure measure-timing measure-clocks measure-lanes measure-area measure-ir measure-ports \
-        measure-limits
+        measure-power measure-limits
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -254,9 +254,27 @@ measure-ports:
 	  --clock-inputs 'rx_clk*' --output $(MEASURE_DIR)/port_buffers.txt
 
 # ------------------------------------------------------------------------------
+# Power split
+# ------------------------------------------------------------------------------
+
+# Sign-off's power of each level from its per-instance table, split into
+# SRAMs, partitions, the clock tree and the level's other cells, with the
+# leakage of each (scripts/clock_report/power_split.tcl)
+measure-power:
+	@mkdir -p $(MEASURE_DIR)
+	@status=0; for level in physalis_phy physalis_top; do \
+	  POWER_ODB=build/signoff/$$level/layout/final.odb \
+	  POWER_TABLE=build/signoff/$$level/power/instances.tsv \
+	  MEASURE_REPORT=$(MEASURE_DIR)/power_$$level.txt \
+	  openroad -no_init -exit scripts/clock_report/power_split.tcl \
+	    > $(MEASURE_DIR)/power_$$level.log 2>&1 || status=1; \
+	  tail -n 7 $(MEASURE_DIR)/power_$$level.log; \
+	done; exit $$status
+
+# ------------------------------------------------------------------------------
 # Everything
 # ------------------------------------------------------------------------------
 
-measure: measure-timing measure-clocks measure-lanes measure-area measure-ir measure-ports
+measure: measure-timing measure-clocks measure-lanes measure-area measure-ir measure-ports measure-power
 
 .DEFAULT_GOAL := $(MEASURE_GOAL)
