@@ -191,6 +191,14 @@ scan inputs, 79 on transmit SRAM read data ahead of ``OA21x2`` gates
 at FF), about 180 ahead of other gates' inputs, and the rest on SRAM
 inputs.
 
+The ECO stage's detailed routing of the 105 hold buffers stopped with
+DRT-1231 on two nets (``u_tx_lane0.primitive_pushed[0]`` and
+``u_rx_lane1.write_pointer[4]``), which lost their wires and were routed
+again. Run 34 was stopped at 16:22 in that second routing, once commit
+``cae9e39`` had been built from a clean checkout (run 35), to keep memory
+and cores for run 35. The top of ``3a03d3d`` was not signed off; its
+partition was (SIGNOFF PASS, 27 checks).
+
 8 Cell padding: trial 34p
 =========================
 
