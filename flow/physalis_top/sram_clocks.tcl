@@ -251,6 +251,9 @@ proc ::physalis_sram_signal_iterms { inst } {
 
 # Join an SRAM's buffer to a tree net through a number of delay stages,
 # each beside the SRAM's buffer; the stages of the last join are removed.
+# Cells and nets get different names (_stage_ and _staged_), since a
+# Verilog netlist cannot declare both under one name (run 35's scan shift
+# simulation stopped on it).
 # Returns the SRAM's entry with its new stages. (ORFS sources this file
 # inside a procedure, so the procedures here take what they use.)
 proc ::physalis_sram_join { block stage_master name sram net stages } {
@@ -268,7 +271,7 @@ proc ::physalis_sram_join { block stage_master name sram net stages } {
   lassign [[dict get $sram buffer] getLocation] x y
   for { set stage 0 } { $stage < $stages } { incr stage } {
     set inst [odb::dbInst_create $block $stage_master ${base}_clock_stage_$stage]
-    set out [odb::dbNet_create $block ${base}_clock_stage_$stage]
+    set out [odb::dbNet_create $block ${base}_clock_staged_$stage]
     $out setSigType CLOCK
     lassign [physalis_sram_signal_iterms $inst] stage_input stage_output
     $stage_input connect $feed
