@@ -111,10 +111,22 @@ foreach sram [get_cells -quiet -filter "ref_name == fakeram_256x64" *] {
 # read in 87 s with the exception last, and had not been read after 9.9
 # minutes with it ahead of the scan controls (the ECO stage's read of run
 # 31 took about 25 minutes).
+#
+# The D pins that a functional input reaches keep their scan_clk relation,
+# so that the shift relation of those inputs above keeps its hold repair.
+# With every D pin excepted, run 35's sign-off read hold at -4.2 ps in mode
+# shift at FF on 44 such pins (ring_cmd_wdata[0] into
+# u_ring_master.launch_data[0], on the ring tree 43 ps after the mean
+# scan_clk arrival), which the flow had not seen.
+set port_reached [dict create]
+foreach pin [get_fanout -from [concat $engine_in $ring_in] -endpoints_only -flat] {
+  dict set port_reached [get_full_name $pin] 1
+}
 set scan_data {}
 foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
   set pin [$cell find_pin D]
-  if { $pin ne "NULL" } { lappend scan_data $pin }
+  if { $pin eq "NULL" || [dict exists $port_reached [get_full_name $pin]] } { continue }
+  lappend scan_data $pin
 }
 if { [llength $scan_data] > 0 } {
   set_false_path -from [get_clocks scan_clk] -to $scan_data
