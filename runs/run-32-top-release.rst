@@ -281,3 +281,54 @@ stubs' 50 to 100 ps of wire delay, so the transmit SRAMs no longer launch
 their read data early into the gates behind them (79 hold buffers in run
 34), and the receive SRAMs' inputs need fewer buffers. Commit ``cae9e39``
 is the code of trial 39, with one comment changed.
+
+10 Run 35: make signoff of ``cae9e39``
+======================================
+
+Run 35 was ``make signoff`` of commit ``cae9e39`` from a fresh clone with
+an empty build folder, started at 15:59. The partition signed off as in
+run 34 (SIGNOFF PASS, 27 checks). The top's tree and global routing
+repeated trial 39 figure for figure; the top's stages took synth 30 s,
+floorplan 62, gplace 168, place 37, cts 281, groute 172, route 2,053,
+final 104 and eco 154 on 10 threads.
+
+Detailed routing, 10 threads: the first pass left 7,634 violations in
+9:06 (M2: 1,908 end-of-line keep-out, 1,700 recheck, 444 shorts), then
+850 (13:16), 320 (6:53), 1 (3:03) and 0; 34:00 for the stage, CPU time
+4:46:08, 209,908 um of wire.
+
+The routed top on the flow's extraction read setup 2.1 ps at SS and hold
+2.4 ps at FF before the ECO stage. The worst setup path runs from
+``u_rx_lane3.spine_valid`` into ``u_rx_merge.merge_word[34]``: global
+routing's estimate had left it at the repair's 15 ps, and on the routed
+wires ``_23730_`` (``AOI21x1``) drives 15.3 fF with 244 ps of slew at SS.
+The ECO stage swapped seven cells of that path and one clock driver to
+SLVT, read 30.9 ps of setup at SS, and left the routing as it stood.
+
+Sign-off of the top (``signoff run``, 8 jobs) ended SIGNOFF FAIL:
+
+- ``rtl``, ``structure``, ``crossings``, ``equiv``, ``power``, ``ir`` and
+  ``gatesim`` could not read the netlist (Yosys: cannot add cell
+  ``u_rxbuf3_u_ram_clock_stage_0`` because a signal with the same name
+  exists), and ``parasitics`` found that net without parasitics: the SRAM
+  step named a delay stage's cell and its output net alike. The top's scan
+  shift simulation stopped on the same name. Fixed in commit ``8b5eec8``.
+- ``slack``: hold -4.2 ps in mode shift at FF, ``ring_cmd_wdata[0]`` to
+  ``u_ring_master.launch_data[0]``, 44 of 14,279 endpoints. The flow's
+  constraints give the functional inputs a shift relation so that the
+  flow repairs their hold, and the later false path from ``scan_clk`` to
+  every scan flop's D input undid it; the ring flops sit 43 ps after the
+  mean ``scan_clk`` arrival at FF. Fixed in commit ``afef3c8``, which
+  keeps the 207 D pins that functional inputs reach timed (read on run
+  35's routed top in 41 s, where the flow then sees that path at
+  -10.6 ps at FF).
+
+Its other figures: setup 7.0 ps (mode func at SS, ``u_phy0`` to
+``tx_data0[4]``, a transmit lane output against ``tx_clk0``), clock slew
+57.2 ps at TT (``u_rx_lane2.flow_write[1]``, an early launch flop on
+``clknet_4_12__leaf_core_clock_regs``; a session of its own on sign-off's
+TT parasitics read ``u_rx_lane2.flow_read[2]`` on the same net at 55.4 ps,
+and the partition pin ``u_phy0/core_clk`` at 58.9 ps), clocks, DRC, LVS,
+routing, bench, coverage and mutants passing. Run 35 was the base for the
+two fixes, and run 36 (``8b5eec8``) was stopped in its partition's flow
+for the second.
