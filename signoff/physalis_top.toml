@@ -101,12 +101,12 @@ to     = ["u_ring_master.u_sync_acknowledge.sync_stage*"]
 stages = 2
 reason = "ring master four-phase handshake, acknowledge level from core_clk into ring_clk"
 
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out*"]
-modes  = ["func"]
-reason = "a chain can end on a register of any clock once the chains are stitched by clock leaf after the tree (run 25 ended chain 1 on a ring response register); scan_out carries the chains only in mode shift, where every flop is on scan_clk, and no receiver reads it in mode func"
+# No [[crossing]] entry for the scan outputs. A chain can end on a
+# register of any clock once the chains are stitched by clock leaf after
+# the tree (run 25 ended chain 1 on a ring response register, and an entry
+# from "*" to "scan_out*" served runs 25 to 28), but run 37's chains all end
+# on core_clk registers, and sign-off fails an entry that matches nothing.
+# A chain order that ends on another clock again needs the entry back.
 
 # u_top_registers loads its entry_* registers only on launch_valid, so the
 # crossing stays qualified.
