@@ -55,6 +55,10 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 30    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
 30    physalis_top  tree       15.2         0.0         -33.9      -         -      -            -        -
 31    physalis_top  groute     15.1         0.0         10.0       0         -      -            -        -
+34    physalis_top  groute     15.1         0.0         10.0       0         -      -            -        -
+35    physalis_top  routed     7.0          0.0         -4.2       0         0      4,416        27,821   -
+37    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
+37    physalis_top  routed     7.0          0.0         3.3        0         0      4,423        27,913   -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.

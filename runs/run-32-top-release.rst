@@ -332,3 +332,67 @@ and the partition pin ``u_phy0/core_clk`` at 58.9 ps), clocks, DRC, LVS,
 routing, bench, coverage and mutants passing. Run 35 was the base for the
 two fixes, and run 36 (``8b5eec8``) was stopped in its partition's flow
 for the second.
+
+11 Run 37: make signoff of ``afef3c8``
+======================================
+
+Run 37 was ``make signoff`` of commit ``afef3c8`` from a fresh clone with
+an empty build folder, started at 17:57 and ended at 19:41 with
+"signoff: see the failures above". The partition: SIGNOFF PASS (27
+checks), 14.842 mW, setup 9.2 ps and hold 3.2 ps, as in run 28; its scan
+shift (2 chains of 2,110 flops) and both reset simulations pass.
+
+The top's stages: synth 32 s, floorplan 62, gplace about 160, place 36,
+cts 284, groute 178, route 2,139 (detailed routing 35:22 on 10 threads),
+final 129 and eco 56. The SRAM step placed the SRAMs as in trial 39. At
+global routing setup read -24.7 ps before repair and +15.2 ps after it,
+hold repair ended at +10.02 ps, routing used 11.70% without overflow, and
+the top held 1,503 hold buffers (scan input 441, data input 792, SRAM pin
+231, other 39); the ECO stage added none.
+
+Detailed routing, 10 threads: the first pass left 7,370 violations in
+9:15, then 844 (13:29), 326 (7:00), 9 (3:32) and 0; 35:22 for the step,
+CPU time 4:54:38, 210,092 um of wire.
+
+The ECO stage read the routed top on the flow's extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0983] before (flow extraction)     slow  setup     27.8 ps  hold     14.1 ps
+   [INFO FLW-0983] before (flow extraction)     fast  setup    235.5 ps  hold      2.6 ps
+   [INFO FLW-0989] No corner has setup under 15 or hold under 0 ps: no ECO.
+
+Sign-off of the top: SIGNOFF FAIL with 28 checks passed and one failed,
+``crossings``, on its entry from ``*`` to ``scan_out*``, which matched no
+crossing: no chain of run 37 ends on a register of another clock. Commit
+``ca2ea12`` removes the entry. Its figures: setup 7.0 ps (mode func at SS,
+``u_phy0`` to ``tx_data0[4]``), hold 3.3 ps (FF, both modes), clock slew
+53.5 ps at TT (``u_rx_lane2.flow_write[1]``), clock skew 72.2 ps, IR drop
+0.970%, power 119.3 mW, DRC, LVS, bench, coverage and mutants passing.
+A session of its own on sign-off's TT parasitics read the partition pin
+``u_phy0/core_clk`` at 58.9 ps, which sign-off's clock slew figure does
+not count.
+
+The project's scripts (``make measure``): flat timing passes in both
+modes at SS and FF (func: setup 21.4 ps at SS, hold 3.3 ps at FF; shift:
+setup 625.0 ps at SS, hold 3.3 ps at FF, ``u_tx_lane3.capture_word[1]``
+into the SI of ``u_rx_lane3.input_word[71]``); lanes pass (receive spread
+at most 2.9 ps, transmit outputs 4.5 to 14.2 ps ahead of ``tx_clk`` at
+SS); area passes (partition 57.8%, SLVT 16.9% and 10.0%); IR sum 1.141%;
+port buffers pass; the top's scan shift passes on all ten chains. The
+flat clock report fails: core_clk skew 211.3 ps at SS and 126.0 ps at FF
+against 100 ps, since it counts the eight SRAM clock pins, which the SRAM
+step now places apart from the flops (signoff/pending). Power split
+(``make measure-power``, sign-off's per-instance table of the top, which
+lists the partitions at zero): SRAMs 26.91 mW (leakage 1.03), clock tree
+3.92 mW over 1,305 cells, other cells 5.12 mW, 35.95 mW in the table
+against sign-off's 119.3 mW for the block; the partition's own table:
+clock tree 5.73 mW, other 9.12 mW, leakage 0.068 mW, 14.84 mW.
+
+12 Run 38: sign-off of ``ca2ea12`` in run 37's build folder
+==========================================================
+
+Run 38 is ``make signoff`` of commit ``ca2ea12`` in run 37's build folder,
+started at 19:50: every flow stage was up to date (the commit changes only
+the top's sign-off configuration and documents), so it ran the two
+sign-offs, the simulations and the measurements again.
