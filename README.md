@@ -60,53 +60,93 @@ top: setup missed by 20.1 ps and one clock pin had 62.9 ps of slew at TT,
 since its ECO stage then had no repair without a new route of the whole
 top. Its record is `runs/run-27-release.rst`.
 
-## Since release 1.1
+## Release 1.2: not declared
 
-Commits `9c239b4` to `8e2c080` change the top's flow after its clock tree,
-its global routing and its setup repair; the records are
-`runs/run-29-top-tree-trials.rst` and `runs/run-30-top-rebuild.rst`.
+Release 1.2 was to recover the top's hold buffers, setup margin and
+routing time at their causes, from one clean `make signoff`. It is not
+declared: commit `afef3c8` built both levels from a clean checkout with an
+empty build folder (run 37, 17:57 to 19:41 on 15 cores), and its top
+failed one sign-off check, `crossings`, on a scan-output entry that
+matched nothing; commit `ca2ea12` removes that entry and changes nothing
+that the flow reads. Four targets of the release stay open in
+`signoff/pending`, and one of the project's scripts fails (flat core_clk
+skew, below). The records are `runs/run-29-top-tree-trials.rst`,
+`runs/run-30-top-rebuild.rst` and `runs/run-32-top-release.rst`.
 
-- The SRAM clock pins join the tree ahead of their write flops where
-  their inputs and read data keep 60 ps of setup at SS, and never later
-  than the nearest flop's leaf (`flow/physalis_top/sram_clocks.tcl`).
-- The flow's constraints leave the scan flops' D inputs untimed under
-  `scan_clk`, which clocks shift alone.
+- `physalis_phy`: SIGNOFF PASS (27 checks) in run 37, equal to release 1.1.
+- `physalis_top`: SIGNOFF FAIL in run 37 (28 checks passed, `crossings`
+  failed); run 38, sign-off of `ca2ea12` in run 37's build folder, is
+  recorded in `runs/run-32-top-release.rst`.
+- Own scripts on run 37: flat timing in both modes at SS and FF, lanes,
+  area and channels, IR sum, port buffers, scan shift of all ten chains
+  and both reset simulations pass; the flat clock report fails on
+  core_clk skew (211.3 ps at SS, 126.0 ps at FF, against 100 ps), since it
+  counts the SRAM clock pins that the SRAM step now places apart from the
+  flops.
+
+Runs from run 34 on ran on a new machine of the same kind (15 cores),
+which routed the unchanged partition in 649 s where the machine of runs 28
+to 33 took 1,577 s: run times before and after run 34 are not comparable.
+`signoff run --release` was not run on these commits.
+
+The top's figures against release 1.1 and the release's targets:
+
+| Figure | Target | Release 1.1 (run 28) | Run 37 (`afef3c8`) |
+|---|---|---|---|
+| Hold buffers at the top, tree and global routing | at most 2,400 | 4,840 | 1,503 (ECO stage: none) |
+| by class: scan input, data input, SRAM pin, other | | 479, 1,911, 1,678, 772 | 441, 792, 231, 39 |
+| Setup at SS on the flow's extraction before the ECO stage | at least +10 ps | -20.1 ps | +27.8 ps (no ECO ran) |
+| Sign-off setup at the top | at least 10 ps | 3.4 ps | 7.0 ps, a transmit lane output (pending) |
+| Sign-off hold at the top | no negative slack | 6.3 ps | 3.3 ps |
+| Slowest clock pin at TT, sign-off's figure | at most 55 ps | 59.4 ps | 53.5 ps; partition pin `u_phy0/core_clk` 58.9 ps by a probe (pending) |
+| Flat shift-mode hold at FF | at least 5 ps | 0.9 ps | 3.3 ps (pending) |
+| Flat func setup at SS, hold at FF | no negative slack | 3.4 ps, 6.7 ps | 21.4 ps, 3.3 ps |
+| Detailed routing of the top, 10 threads | under one hour | 7,335 s, 7 passes (old machine) | 2,122 s, 5 passes (new machine) |
+| First detailed routing pass | | 9,609 violations, 31:13 | 7,370 violations, 9:15 |
+| Global routing usage, overflow | | 11.25%, 0 | 11.70%, 0 |
+| Block power at sign-off | | 119.8 mW | 119.3 mW |
+| Partition power | | 14.8 mW | 14.8 mW (unchanged partition) |
+| Top's own cells in sign-off's table: SRAMs, clock tree, other | | not measured | 26.91, 3.92, 5.12 mW |
+| Leakage: top's table, partition | | not measured | 1.09 mW (1.03 in SRAMs), 0.068 mW |
+| Partition's clock tree, other cells | | not measured | 5.73 mW, 9.12 mW |
+| Flat core_clk skew, SS and FF | 100 ps | 75.1 ps, 70.2 ps | 211.3 ps, 126.0 ps with the SRAM pins (fails) |
+
+The routing time meets its target on the new machine only: the design's
+own share is the run 31 figure on the old machine (6,225 s against run
+28's 7,335 s), and the three attempts at the first pass's work (fewer hold
+buffers in the top's rows, global routing kept off M2 and M3, cell padding
+at placement) left its violation count and CPU time about where they were
+(`runs/run-32-top-release.rst`, trial 34p). The power split comes from
+`make measure-power` on sign-off's per-instance tables, in which the top's
+table lists the partitions at zero, so the top's three parts do not add up
+to sign-off's block figure; release 1.1's databases were not at hand to
+split.
+
+What changed in the top's flow since release 1.1:
+
+- Each SRAM clock pin (25 fF in its timing model) hangs on a buffer of its
+  own on the row nearest to it, whose input joins the tree net that keeps
+  the SRAM's inputs and read data 25 ps of setup at SS and comes nearest
+  to its write flops at FF, with delay stages where even the latest net is
+  early; nets whose clock pins read over 50 ps at SS are no candidates
+  (`flow/physalis_top/sram_clocks.tcl`).
 - The ring tree and the partitions' `scan_clk` pins are balanced to the
   core flops' mean `scan_clk` arrival; the chains are ordered by arrival at
-  FF after the balance buffers are legalized; leaf clusters hold 12 sinks
-  within 25 um; the receive lanes' pointer registers hang a tree stage
-  higher.
+  FF; leaf clusters hold 12 sinks within 25 um; the receive lanes' pointer
+  flops hang a tree stage higher where their clock slew stays within 55 ps
+  at SS.
+- The flow's constraints leave the scan flops' D inputs untimed under
+  `scan_clk`, except where functional inputs reach them, read that
+  exception last, and hold the scan inputs 25 ps before the mean.
 - Global routing keeps further off M2 and M3; setup repair aims at 15 ps,
-  and hold repair may spend setup down to zero; the ECO stage swaps
-  threshold voltages up to the 15 ps.
-
-Figures so far, on the flow's own estimates (not sign-off):
-
-| Figure | Release 1.1 (run 28) | Since (run, stage) |
-|---|---|---|
-| Hold buffers at the top, tree and global routing | 4,840 | 2,370 (run 31, global routing) |
-| by class: scan, data, SRAM, other | 479, 1,911, 1,678, 772 | 485, 997, 476, 412 |
-| Setup at global routing before repair, SS | -33.3 ps | -34.9 ps (run 31) |
-| Setup at global routing after repair, SS | +0.0 ps | +15.1 ps (run 31) |
-| Global routing usage, overflow | 11.25%, 0 | 11.81%, 0 (run 31) |
-| First detailed routing pass, 6 threads | 9,609 violations, 51:38 | 7,282 violations, 42:31 (run 29c) |
-| Detailed routing of the top, 10 threads | 7,335 s, 7 passes | 6,225 s, 5 passes (run 31) |
-| Routed setup before the ECO, flow's extraction, SS | -20.1 ps | +13.9 ps (run 31) |
-| Routed hold before the ECO, flow's extraction, FF | 2.4 ps | -1.2 ps (run 31) |
-
-Run 30, `make signoff` of `a23e1b9` from a clean checkout, signed off the
-partition again (SIGNOFF PASS, 27 checks, run 28's figures) and was
-stopped at the top's tree, whose hold repair the 15 ps setup margin held
-back (fixed in `1bfbc10`). Run 31 built the top again from its tree on
-`1bfbc10` and routed it clean in 6,225 s, against the target of one hour;
-its ECO stage and sign-off had not finished at this commit, and the top of
-these commits is not signed off. The signed-off state is release 1.1 and the
-table under "Status" gives run 28's figures.
+  hold repair runs as its own pass and may spend setup down to zero; the
+  ECO stage swaps threshold voltages up to the 15 ps.
 
 ## Status
 
 Both levels are signed off by run 28 (release 1.1), and every own script
-passes on it. `signoff/pending` is empty. The RTL is frozen at commit
+passes on it. `signoff/pending` lists four targets of release 1.2 that
+run 37 misses. The RTL is frozen at commit
 `51eedcf`. The changes since are listed with their reasons in the
 specification's RTL freeze section: `f4fcdd3` and `f5c9c29` (form and
 assertions only), `82162b9` (the receive staging FIFO keeps its last place
@@ -148,27 +188,23 @@ The table gives the targets against the figures of run 28 (release commit
 
 ## What is open
 
-- The top built by the commits since release 1.1 (run 31) is routed but
-  has not been through its ECO stage, signed off or measured by the
-  project's scripts, so its setup and
-  hold at sign-off (the flow's own extraction reads +13.9 ps of setup at
-  SS and -1.2 ps of hold at FF on the routed top), its clock slew at TT,
-  the flat shift hold and its power are not known yet, and its detailed routing took
-  6,225 s on 10 threads against the target of one hour (run 31); a
-  `make signoff` of one commit from a clean checkout is the next step.
-  Known weaknesses of these steps: the four receive SRAMs keep clocks 70 to
-  120 ps after their write flops at FF, since nearer nets cost their inputs
-  or read data the 60 ps of setup (476 hold buffers end on SRAM pins); the
-  tree step takes 34 minutes on 10 threads, against 13 in run 28; the
-  hold-buffer class script counts a buffer that feeds both a D and the
-  next chain's SI as a scan input; the repair's log counts fewer hold
-  buffers than the database holds (1,346 against 2,247 at run 31's tree);
-  the first detailed routing pass takes about 4.5 times the partition's
-  CPU time for 1.5 times its nets, which the violation figures do not
-  explain; and run 31's ECO stage spent over 15 minutes reading the top's
-  flow constraints, where run 28's whole ECO stage took 302 s. The
-  likeliest cause is the new false path on the D inputs of 6,400 scan
-  flops, which is not confirmed.
+- Release 1.2 is not declared (section "Release 1.2: not declared"). Open
+  there: the top's sign-off at `ca2ea12` (run 38), a clean `make signoff`
+  of one commit that passes at both levels, and the four rows of
+  `signoff/pending`: sign-off setup at the top 7.0 ps (a transmit lane
+  output, set inside the partition), flat hold 3.3 ps at FF, flat core_clk
+  skew with the SRAM clock pins, and the partition clock pin
+  `u_phy0/core_clk` at 58.9 ps at TT by a probe.
+- Known weaknesses of the top's flow since release 1.1: the SRAM step
+  places u_rxbuf3 about 97 ps after its write flop at FF, with a delay
+  stage, and the transmit SRAMs 35 to 46 ps ahead, unbounded by the skew
+  limit; the early launch slew check reads placement parasitics, which
+  read under the routed figure (run 35: 57.2 ps at TT on a
+  flop that the check had passed); the specification's clock tree section
+  still describes the SRAM step of release 1.1 (60 ps of setup, no own
+  buffer); the hold-buffer class script counts a buffer that feeds both a
+  D and the next chain's SI as a scan input; and the cell padding trial's hold buffers
+  (1,367) were not traced to a cause.
 - Thin margins at run 28: the top's setup at SS is 3.4 ps (sign-off and
   flat), its slowest clock pin 59.4 ps against 60 ps at TT, and flat
   shift-mode hold at FF 0.9 ps (`scan_in[1]` into
@@ -264,7 +300,7 @@ The project needs these installed tools, which it does not build:
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at sign-off, the reset simulation, the partition through placement with its constraint, floorplan and scan checks and the scan shift, and sign-off's early checks of both levels (about 21 minutes from a clean checkout on 15 cores) |
-| `make signoff` | both levels from the RTL to GDS with their ECO stage, the partition's views, `signoff run --record` at both levels (the partition's while the top is built), the scan shift and reset simulations beside them, and the project's own measurements (4 h 53 min on 15 cores in run 28) |
+| `make signoff` | both levels from the RTL to GDS with their ECO stage, the partition's views, `signoff run --record` at both levels (the partition's while the top is built), the scan shift and reset simulations beside them, and the project's own measurements (4 h 53 min on 15 cores in run 28; 1 h 44 min in run 37 on the new machine) |
 | `make synth LEVEL=physalis_phy` | synthesis of a level (`physalis_phy` or `physalis_top`) |
 | `make place LEVEL=...` | floorplan, power grid, scan swap and stitch, placement |
 | `make cts`, `groute`, `route`, `final LEVEL=...` | clock tree with the lane groups and port budgets, global and detailed routing, fill, extraction and GDS |
@@ -272,7 +308,7 @@ The project needs these installed tools, which it does not build:
 | `make check LEVEL=...` | the placed design against the floorplan and scan targets |
 | `make report LEVEL=...` | placed timing at the slow corner |
 | `make image` and `image-routed LEVEL=...` | a picture of the placed or the routed level, the partition's with its cells coloured by unit and a key |
-| `make measure` | flat timing, clock trees, lanes, area, IR sum and the port buffers behind the top's lane pins, on sign-off's netlists and extraction (`scripts/measure.mk`) |
+| `make measure` | flat timing, clock trees, lanes, area, IR sum, the port buffers behind the top's lane pins and the power split, on sign-off's netlists, extraction and power tables (`scripts/measure.mk`) |
 | `make eco LEVEL=...` | the timing ECO stage after the final stage: where a corner's hold slack from the flow's extraction is under 5 ps at the partition or under 0 at the top, its setup under 0, or a clock pin's slew at SS over 75 ps, threshold-voltage swaps first (no wire changes, and the level is written as it stands where they close it), then hold buffers and sizing to a 10 ps margin, incremental routing, and the result in the level's place (`scripts/eco.mk`; `make -f scripts/eco.mk eco ECO_SPEF_DIR=build/signoff/LEVEL/parasitics` runs it alone on sign-off's parasitics into an `eco` variant) |
 | `make handoff` | both levels' databases, GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone SDC per mode in `build/handoff`, each read back in a fresh session, with a manifest, the pin map and the lane table |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain |
