@@ -13,13 +13,13 @@ five instances. The design is specified in `doc/specification.rst` and
 
 ![Routed top level](runs/physalis_top_routed.png)
 
-The picture shows the routed top level of run 28 (drawn from its final
-layout, and equal to run 27's picture, since the ECO of run 28 changed
-only threshold-voltage flavours): the four partitions along the south
-edge with the lane port buffers in a band below them, each lane's two
-SRAMs around the lane's channel above its partition, and the stream logic
-in the north band. Macros are framed, signal wires are drawn faint and the
-M8 and M9 supply mesh is left out.
+The picture shows the routed top level of run 37 (drawn from its final
+layout by `make image-routed`): the four partitions along the south edge
+with the lane port buffers in a band below them, each lane's two SRAMs
+around the lane's channel above its partition, and the stream logic in the
+north band. Macros are framed, signal wires are drawn faint and the M8 and
+M9 supply mesh is left out. Release 1.1's picture (run 28) showed the same
+floorplan.
 
 ## Release 1.1
 
