@@ -396,3 +396,11 @@ Run 38 is ``make signoff`` of commit ``ca2ea12`` in run 37's build folder,
 started at 19:50: every flow stage was up to date (the commit changes only
 the top's sign-off configuration and documents), so it ran the two
 sign-offs, the simulations and the measurements again.
+
+Results: ``SIGNOFF PASS physalis_phy: 27 passed`` and ``SIGNOFF PASS
+physalis_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record``, with run 37's figures (setup 7.0 ps, hold 3.3 ps, clock
+slew 53.5 ps at TT, power 119.3 mW). The top's scan shift passes on all
+ten chains. Both levels sign off at ``ca2ea12``, from a build folder that
+a clean checkout of ``afef3c8`` filled, not from a clean checkout of
+``ca2ea12`` itself.

@@ -75,8 +75,11 @@ skew, below). The records are `runs/run-29-top-tree-trials.rst`,
 
 - `physalis_phy`: SIGNOFF PASS (27 checks) in run 37, equal to release 1.1.
 - `physalis_top`: SIGNOFF FAIL in run 37 (28 checks passed, `crossings`
-  failed); run 38, sign-off of `ca2ea12` in run 37's build folder, is
-  recorded in `runs/run-32-top-release.rst`.
+  failed). Run 38, `make signoff` of `ca2ea12` in run 37's build folder
+  (every flow stage up to date), gave SIGNOFF PASS at both levels (27 and
+  29 checks) with run 37's figures: both levels sign off at `ca2ea12`,
+  but from a build that a clean checkout of `afef3c8` made, not of
+  `ca2ea12` itself.
 - Own scripts on run 37: flat timing in both modes at SS and FF, lanes,
   area and channels, IR sum, port buffers, scan shift of all ten chains
   and both reset simulations pass; the flat clock report fails on
@@ -189,8 +192,8 @@ The table gives the targets against the figures of run 28 (release commit
 ## What is open
 
 - Release 1.2 is not declared (section "Release 1.2: not declared"). Open
-  there: the top's sign-off at `ca2ea12` (run 38), a clean `make signoff`
-  of one commit that passes at both levels, and the four rows of
+  there: a clean `make signoff` of one commit that passes at both levels
+  (run 38 signed off `ca2ea12` in run 37's build folder), and the four rows of
   `signoff/pending`: sign-off setup at the top 7.0 ps (a transmit lane
   output, set inside the partition), flat hold 3.3 ps at FF, flat core_clk
   skew with the SRAM clock pins, and the partition clock pin
