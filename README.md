@@ -90,7 +90,10 @@ skew, below). The records are `runs/run-29-top-tree-trials.rst`,
 Runs from run 34 on ran on a new machine of the same kind (15 cores),
 which routed the unchanged partition in 649 s where the machine of runs 28
 to 33 took 1,577 s: run times before and after run 34 are not comparable.
-`signoff run --release` was not run on these commits.
+`signoff run --release` was not run on these commits. `make handoff` ran
+on run 37's databases (at `ca2ea12`): every view read back without error
+(`runs/handoff-readback-run37-run37.txt`), and `runs/lanes-table.rst` is
+run 37's lane table.
 
 The top's figures against release 1.1 and the release's targets:
 
