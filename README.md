@@ -46,8 +46,8 @@ The release holds the RTL, the constraints, the flow and its scripts, the
 sign-off configurations, the bench, the project's own checks and the
 documents. `make handoff` writes the views of run 28 (databases, GDS, LEF,
 Liberty at SS, TT and FF, netlists, SPEF and the stand-alone SDC of each
-mode) into `build/handoff` and reads each back. The readback log and the
-lane table of run 28 are committed under `runs/`.
+mode) into `build/handoff` and reads each back. The readback log of run
+28 is committed under `runs/`; the lane table there is now run 37's.
 
 After `2ae4ec8`, commit `34d2223` changes only the order in which the
 views list each pin's timing groups, not their content (section "What is
