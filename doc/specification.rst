@@ -820,11 +820,20 @@ Tree          Insertion  Split                                       Skew    Spl
 ============  =========  ==========================================  ======  ==============================
 
 The top's own flops are balanced to the partitions' flops, not to their clock
-pins. SRAM clock pins are taken off the macro tree and hung, once the tree is
-built, on a tree net that reaches them ahead of their earliest write flop at
-FF, since the SRAM model holds its inputs 50 ps after the clock; each keeps
-60 ps of setup at SS on its inputs. Leaf clusters hold at most 12 sinks
-within 25 um. The ring tree gets a buffer chain behind its test clock mux,
+pins. SRAM clock pins are taken off the macro tree and, once the tree is
+built, each is driven by a buffer of its own on the row nearest to its pin,
+whose input joins a tree net within 60 um. The SRAM pins count as
+``core_clk`` sinks in the 100 ps skew, so each SRAM's arrival stays inside a
+window below the latest flop (the top's own, and each partition's through
+its pin and its view's insertion) on placement parasitics: at most 85 ps
+before it at SS and 91 ps at FF, and at least 15 ps and 9 ps before it.
+Inside the window the net is the one that reaches the SRAM furthest ahead of
+its earliest write flop at FF, since the SRAM model holds its inputs 50 ps
+after the clock, while its inputs and read data keep 25 ps of setup at SS
+before repair; delay stages go ahead of the buffer where no net lands inside.
+Each partition's ``core_clk`` pin gets a repeater of its own, halfway from
+its driver, where its clock slew exceeds 55 ps at SS once it is balanced.
+Leaf clusters hold at most 12 sinks within 25 um. The ring tree gets a buffer chain behind its test clock mux,
 so that under ``scan_clk`` the ring flops arrive with the core flops, and
 the partitions' ``scan_clk`` pins are balanced to the top flops' mean
 ``scan_clk`` arrival as their ``core_clk`` pins are to its mean ``core_clk``

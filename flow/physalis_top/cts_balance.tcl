@@ -485,29 +485,27 @@ proc ::physalis_pin_error { iterm scene target } {
   return [expr { [physalis_arrival_at $scene [get_pins $name]] + $::physalis_insertion($name,$scene) - $target }]
 }
 
-set moved 0
-set padded 0
-foreach iterm $partition_pins {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Late pins move above the buffer that drives them, which goes when it is
+# left without loads. A move stands only if it brings the pin closer.
+# mover is the pin itself or the input of the pin's repeater; the error is
+# the pin's.
+proc ::physalis_pin_move_up { mover iterm target buffer_delay } {
   set error [physalis_pin_error $iterm slow $target]
-  set start $error
-
-  # Late pins move above the buffer that drives them, which goes when it is
-  # left without loads. A move stands only if it brings the pin closer.
+  set moves 0
   while { $error > $buffer_delay / 2 } {
-    set net [$iterm getNet]
+    set net [$mover getNet]
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" || [llength [$net getBTerms]] != 0 } { break }
     set buffer [$driver getInst]
     if { ![regexp {^(BUF|CLKBUF|HB)} [[$buffer getMaster] getName]] } { break }
     set above [[$buffer findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $above
+    $mover disconnect
+    $mover connect $above
     estimate_parasitics -placement
     set next [physalis_pin_error $iterm slow $target]
     if { abs($next) >= abs($error) } {
-      $iterm disconnect
-      $iterm connect $net
+      $mover disconnect
+      $mover connect $net
       estimate_parasitics -placement
       break
     }
@@ -516,7 +514,58 @@ foreach iterm $partition_pins {
       odb::dbNet_destroy $net
     }
     set error $next
-    incr moved
+    incr moves
+  }
+  return [list $error $moves]
+}
+
+# A pin moved up hangs on a net that spans a branch: run 37's u_phy0/core_clk
+# sat at the end of a delay buffer's net, 112.2 ps of slew at SS on
+# placement parasitics and 58.9 ps at TT on sign-off's extraction, against
+# the 55 ps at TT that every clock pin keeps. A pin over partition_slew_limit
+# at SS gets a repeater of its own (repeater_master) halfway along the wire
+# from its driver, and the repeater's input then moves up as the pin did.
+set partition_slew_limit 55.0
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+if { $repeater_master eq "NULL" } {
+  utl::error FLW 939 "No cell BUFx12_ASAP7_75t_L for the partition clock pin repeaters."
+}
+
+set moved 0
+set padded 0
+set repeated 0
+foreach iterm $partition_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set start [physalis_pin_error $iterm slow $target]
+  lassign [physalis_pin_move_up $iterm $iterm $target $buffer_delay] error moves
+  incr moved $moves
+
+  set slew [get_property [get_pins $name] slew_max]
+  if { $slew > $partition_slew_limit } {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      utl::error FLW 933 "Partition clock pin $name has no driver."
+    }
+    set suffix [string map {/ _} $name]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set box [$iterm getBBox]
+    set repeater [odb::dbInst_create $block $repeater_master ${suffix}_repeater]
+    set repeated_net [odb::dbNet_create $block ${suffix}_repeated]
+    $repeated_net setSigType CLOCK
+    $iterm disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated_net
+    $iterm connect $repeated_net
+    $repeater setLocation [expr { ($driver_x + [$box xMin]) / 2 }] [expr { ($driver_y + [$box yMin]) / 2 }]
+    $repeater setPlacementStatus PLACED
+    estimate_parasitics -placement
+    incr repeated
+    set after [get_property [get_pins $name] slew_max]
+    lassign [physalis_pin_move_up [$repeater findITerm A] $iterm $target $buffer_delay] error moves
+    incr moved $moves
+    utl::info FLW 934 [format "Partition balance: %s repeated, clock slew %.1f ps at SS before and %.1f after, %d levels up, %+.1f ps." \
+      $name $slew [get_property [get_pins $name] slew_max] $moves $error]
   }
 
   # Early pins get buffers ahead of them
@@ -557,7 +606,7 @@ foreach iterm $partition_pins {
   utl::info FLW 967 [format "Partition balance: %s at %+.1f ps at FF." \
     "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [physalis_pin_error $iterm fast $target]]
 }
-utl::info FLW 968 "Partition balance: pins moved up $moved levels, $padded buffers added."
+utl::info FLW 968 "Partition balance: pins moved up $moved levels, $padded buffers added, $repeated repeaters."
 
 # -----------------------------------------------------------------------------
 # Partition scan clock pins

@@ -42,7 +42,27 @@
 # Where even the latest candidate leaves the inputs short while the read
 # data keep the guard, delay stages (sram_stage_master, about
 # sram_stage_delay ps each at SS) go ahead of the SRAM's buffer, as many as
-# the deficit asks and the read data allow, at most sram_stage_limit.
+# the deficit asks and the read data allow, at most sram_stage_limit. Three
+# stages added 77.4 ps at SS and 44.9 ps at FF in trial 40 on placement
+# parasitics.
+#
+# The SRAM clock pins are core_clk sinks, and the skew to every sink stays
+# within the specification's 100 ps (make measure-clocks). Placed by setup
+# and hold alone, run 37's SRAM pins read 316.0 to 527.3 ps at SS flat,
+# against the flops' 410.6 to 490.3: 211.3 ps of skew at SS and 126.0 at
+# FF. Each SRAM's arrival therefore stays inside a window below the latest
+# flop (the top's own, and each partition pin's arrival plus its view's
+# insertion) at both SS and FF: no earlier than sram_skew_limit less a
+# guard, and no later than the latest flop less the guard. The guard,
+# sram_skew_guard at SS and 0.6 of it at FF, covers the drift between
+# placement parasitics and sign-off's: run 37's SRAM pins read 10 to 14 ps
+# earlier at FF on sign-off's extraction than at the tree, its flops about
+# 25 ps earlier. The window comes before the setup guard, which reads the
+# paths before the repair after the tree: run 37's u_rxbuf3 inputs read
+# 43.3 ps at SS there and 198.8 ps at sign-off. Tree nets near an SRAM lie
+# about a tree level (60 ps at SS) apart, so an SRAM short of the window's
+# early edge takes delay stages on its net where they land nearer the edge
+# than the next later net.
 
 set block [ord::get_db_block]
 set sram_lead 25.0
@@ -52,8 +72,10 @@ set sram_slew_limit 55.0
 set sram_slew_margin 5.0
 set sram_buffer_master BUFx12_ASAP7_75t_L
 set sram_stage_master BUFx4_ASAP7_75t_L
-set sram_stage_delay 15.0
+set sram_stage_delay 25.0
 set sram_stage_limit 8
+set sram_skew_limit 100.0
+set sram_skew_guard 15.0
 
 proc ::physalis_sram_is_buffer { inst } {
   regexp {^(BUF|CLKBUF|HB)} [[$inst getMaster] getName]
@@ -308,14 +330,54 @@ dict for { name sram } $srams {
   dict set srams $name stage_count 0
 }
 
+# Latest flop arrival at a corner: the top's own flops, and each partition
+# clock pin's arrival plus its view's late insertion (cts_balance.tcl)
+proc ::physalis_sram_latest_flop { scene } {
+  lassign [physalis_own_arrivals $scene] mean low high
+  set pins 0
+  foreach name [array names ::physalis_insertion "*,$scene"] {
+    set pin [lindex [split $name ,] 0]
+    set arrival [physalis_clock_time $scene [get_pins $pin] late]
+    # The partitions' scan_clk pins carry no core_clk
+    if { $arrival eq "" } { continue }
+    set high [expr { max($high, $arrival + $::physalis_insertion($name)) }]
+    incr pins
+  }
+  if { $pins == 0 } {
+    utl::error FLW 948 "No partition clock pin with core_clk and a view's insertion at $scene."
+  }
+  return $high
+}
+set latest(slow) [physalis_sram_latest_flop slow]
+set latest(fast) [physalis_sram_latest_flop fast]
+set window(slow) [list [expr { $latest(slow) - $sram_skew_limit + $sram_skew_guard }] \
+                       [expr { $latest(slow) - $sram_skew_guard }]]
+set window(fast) [list [expr { $latest(fast) - $sram_skew_limit + 0.6 * $sram_skew_guard }] \
+                       [expr { $latest(fast) - 0.6 * $sram_skew_guard }]]
+utl::info FLW 935 [format "SRAM clock window: %.1f to %.1f ps at SS, %.1f to %.1f ps at FF (latest flop %.1f and %.1f ps)." \
+  {*}$window(slow) {*}$window(fast) $latest(slow) $latest(fast)]
+
+# How far an SRAM's arrivals lie outside the window, in ps at FF (an SS
+# figure counts 0.6): below (too early) and above (too late), each negative
+# by the room left inside
+proc ::physalis_sram_outside { window_slow window_fast slow fast } {
+  lassign $window_slow slow_low slow_high
+  lassign $window_fast fast_low fast_high
+  return [list [expr { max($fast_low - $fast, 0.6 * ($slow_low - $slow)) }] \
+               [expr { max($fast - $fast_high, 0.6 * ($slow - $slow_high)) }]]
+}
+
 # Rounds: every open SRAM joins its current candidate and is judged at once.
 # Moving an SRAM's clock later gives its inputs setup and takes it from its
-# read data. An SRAM whose inputs are short of setup, while its read data
-# keeps the margin, moves to a net later by the deficit (taken at FF as 0.6
-# of its SS figure); one that arrives after its target moves to a net
-# earlier by the excess unless setup sent it later. Of the nets tried, the
-# earliest that keeps the margin both ways stands, else the one with the
-# most setup.
+# read data. An SRAM outside the window moves back into it by as much as it
+# lies outside (in ps at FF, an SS figure counting 0.6): to a later net or
+# through delay stages when early, to an earlier net or with fewer stages
+# when late. Inside it, an SRAM whose inputs are short of setup, while its
+# read data keeps the margin, moves later by the deficit, and one that
+# arrives after its target moves earlier by the excess unless setup sent it
+# later, either as far as the window leaves room. Of the nets tried inside
+# the window, the earliest that keeps the margin both ways stands, else the
+# one with the most setup; with none inside, the one nearest to it.
 proc ::physalis_sram_index { candidates time later } {
   # Candidates run from the latest arrival to the earliest
   set count [llength $candidates]
@@ -346,35 +408,82 @@ for { set round 0 } { $round < 12 } { incr round } {
     set index [dict get $sram index]
     set driver_time [lindex $candidates $index 1]
     set arrival [physalis_clock_time fast [get_pins $name/clk] late]
+    set arrival_slow [physalis_clock_time slow [get_pins $name/clk] late]
     set setup [physalis_sram_setup [dict get $sram data]]
     set read [physalis_sram_read_setup [get_pins $name/clk]]
-    if { $arrival eq "" || $setup eq "" || $read eq "" } {
+    if { $arrival eq "" || $arrival_slow eq "" || $setup eq "" || $read eq "" } {
       utl::error FLW 954 "No core_clk arrival or setup path at $name."
     }
     set slew [expr { max([physalis_sram_net_slew [lindex $candidates $index 0]], \
                          [get_property [get_pins $name/clk] slew_max]) }]
     set stages [dict get $sram stage_count]
-    utl::info FLW 938 [format "%s round %d: net %d of %d, %d stages, %.1f ps at FF, setup %.1f ps in and %.1f ps out at SS, slew %.1f ps." \
-      $name $round $index [llength $candidates] $stages $arrival $setup $read $slew]
-    dict set srams $name tried [concat [dict get $sram tried] [list [list $index $arrival [expr { min($setup, $read) }] $slew $stages]]]
+    lassign [physalis_sram_outside $window(slow) $window(fast) $arrival_slow $arrival] below above
+    utl::info FLW 938 [format "%s round %d: net %d of %d, %d stages, %.1f ps at FF and %.1f at SS (%+.1f early, %+.1f late of the window), setup %.1f ps in and %.1f ps out at SS, slew %.1f ps." \
+      $name $round $index [llength $candidates] $stages $arrival $arrival_slow $below $above $setup $read $slew]
+    dict set srams $name tried [concat [dict get $sram tried] \
+      [list [list $index $arrival [expr { min($setup, $read) }] $slew $stages $arrival_slow [expr { max($below, $above) }]]]]
     set next $index
-    if { $setup < $sram_setup_margin && $read >= $sram_setup_margin && $index == 0 } {
-      # No later net: delay stages, as the read data allow
-      set more [expr { int(ceil(($sram_setup_margin - $setup) / $sram_stage_delay)) }]
-      set room [expr { int(floor(($read - $sram_setup_margin) / $sram_stage_delay)) }]
-      set more [expr { min($more, $room, $sram_stage_limit - $stages) }]
-      dict set srams $name later 1
+    # Delay stages of sram_stage_delay at SS count 0.6 of it at FF
+    set stage_fast [expr { 0.6 * $sram_stage_delay }]
+    if { $below > 0 && $index == 0 } {
+      # Too early with no later net: delay stages
+      set more [expr { min(int(ceil($below / $stage_fast)), $sram_stage_limit - $stages) }]
       if { $more > 0 } {
         dict set srams $name stage_count [expr { $stages + $more }]
         continue
       }
-    } elseif { $setup < $sram_setup_margin && $read >= $sram_setup_margin } {
-      set next [physalis_sram_index $candidates [expr { $driver_time + 0.6 * ($sram_setup_margin - $setup) }] 1]
+    } elseif { $below > 0 } {
+      # A later net or delay stages on this one, whichever lands nearer the
+      # window's early edge: a tree level is about 60 ps at SS (trial 40)
+      set next [physalis_sram_index $candidates [expr { $driver_time + $below }] 1]
       if { $next >= $index } { set next [expr { $index - 1 }] }
-      dict set srams $name later 1
-    } elseif { $arrival > [dict get $sram target] && ![dict exists $sram later] } {
-      set next [physalis_sram_index $candidates [expr { $driver_time - ($arrival - [dict get $sram target]) }] 0]
+      set more [expr { min(int(ceil($below / $stage_fast)), $sram_stage_limit - $stages) }]
+      set past_net [expr { [lindex $candidates $next 1] - $driver_time - $below }]
+      set past_stages [expr { $more * $stage_fast - $below }]
+      if { $more > 0 && $past_stages >= 0 && $past_stages <= $past_net } {
+        dict set srams $name stage_count [expr { $stages + $more }]
+        continue
+      }
+    } elseif { $above > 0 && $stages > 0 } {
+      # Too late: fewer stages first, then earlier nets
+      dict set srams $name stage_count [expr { max(0, $stages - int(ceil($above / $stage_fast))) }]
+      dict set srams $name capped 1
+      continue
+    } elseif { $above > 0 } {
+      set next [physalis_sram_index $candidates [expr { $driver_time - $above }] 0]
       if { $next <= $index } { set next [expr { $index + 1 }] }
+      dict set srams $name capped 1
+    } elseif { $setup < $sram_setup_margin && $read >= $sram_setup_margin && ![dict exists $sram capped] } {
+      # Later by the deficit, as far as the window leaves room
+      set shift [expr { min(0.6 * ($sram_setup_margin - $setup), -$above) }]
+      if { $index == 0 } {
+        # No later net: delay stages, as the read data and the window allow
+        set more [expr { int(ceil($shift / $stage_fast)) }]
+        set room [expr { int(floor(($read - $sram_setup_margin) / $sram_stage_delay)) }]
+        set more [expr { min($more, $room, int(floor(-$above / $stage_fast)), $sram_stage_limit - $stages) }]
+        dict set srams $name later 1
+        if { $more > 0 } {
+          dict set srams $name stage_count [expr { $stages + $more }]
+          continue
+        }
+      } elseif { $shift > 0 } {
+        set next [physalis_sram_index $candidates [expr { $driver_time + $shift }] 1]
+        if { $next >= $index } { set next [expr { $index - 1 }] }
+        dict set srams $name later 1
+      }
+    } elseif { $arrival > [dict get $sram target] && ![dict exists $sram later] } {
+      # Earlier toward the target, as far as the window leaves room: fewer
+      # delay stages first, then earlier nets
+      set shift [expr { min($arrival - [dict get $sram target], -$below) }]
+      set fewer [expr { min($stages, int(floor($shift / $stage_fast))) }]
+      if { $fewer > 0 } {
+        dict set srams $name stage_count [expr { $stages - $fewer }]
+        continue
+      }
+      if { $stages == 0 && $shift > 0 } {
+        set next [physalis_sram_index $candidates [expr { $driver_time - $shift }] 0]
+        if { $next <= $index } { set next [expr { $index + 1 }] }
+      }
     }
     if { $next == $index || $next < 0 || $next >= [llength $candidates] } {
       dict set srams $name done 1
@@ -386,29 +495,36 @@ for { set round 0 } { $round < 12 } { incr round } {
 dict for { name sram } $srams {
   set kept {}
   set best_setup {}
+  set nearest_window {}
   set least_slew {}
   foreach trial [dict get $sram tried] {
-    lassign $trial index arrival setup slew
+    lassign $trial index arrival setup slew stages arrival_slow outside
     if { $slew > $sram_slew_limit } {
       if { $least_slew eq "" || $slew < [lindex $least_slew 3] } { set least_slew $trial }
       continue
     }
+    if { $nearest_window eq "" || $outside < [lindex $nearest_window 6] } { set nearest_window $trial }
+    if { $outside > 0 } { continue }
     if { $setup >= $sram_setup_margin && ($kept eq "" || $arrival < [lindex $kept 1]) } { set kept $trial }
     if { $best_setup eq "" || $setup > [lindex $best_setup 2] } { set best_setup $trial }
   }
   if { $kept eq "" && $best_setup ne "" } {
     set kept $best_setup
-    utl::warn FLW 956 [format "%s: no tree net near it keeps %.0f ps of setup at SS both ways." $name $sram_setup_margin]
+    utl::warn FLW 956 [format "%s: no tree net near it keeps %.0f ps of setup at SS both ways inside the clock window." $name $sram_setup_margin]
+  }
+  if { $kept eq "" && $nearest_window ne "" } {
+    set kept $nearest_window
+    utl::warn FLW 936 [format "%s: no tree net tried puts its clock inside the window; %.1f ps at FF outside." $name [lindex $kept 6]]
   }
   if { $kept eq "" } {
     set kept $least_slew
     utl::warn FLW 959 [format "%s: no tree net tried keeps its clock slew within %.0f ps at SS." $name $sram_slew_limit]
   }
-  lassign $kept index arrival setup slew stages
+  lassign $kept index arrival setup slew stages arrival_slow outside
   set net [lindex [dict get $sram candidates] $index 0]
   dict set srams $name [physalis_sram_join $block $stage_master $name $sram $net $stages]
-  utl::info FLW 946 [format "%s/clk by %s and %d delay stages on %s: %.1f ps at FF against its earliest launch flop's %.1f, setup %.1f ps at SS both ways, slew %.1f ps at SS." \
-    $name [[dict get $sram buffer] getName] $stages [$net getName] $arrival [dict get $sram earliest] $setup $slew]
+  utl::info FLW 946 [format "%s/clk by %s and %d delay stages on %s: %.1f ps at FF against its earliest launch flop's %.1f, %.1f ps at SS, setup %.1f ps at SS both ways, slew %.1f ps at SS." \
+    $name [[dict get $sram buffer] getName] $stages [$net getName] $arrival [dict get $sram earliest] $arrival_slow $setup $slew]
 }
 global_connect
 estimate_parasitics -placement
