@@ -59,6 +59,8 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 35    physalis_top  routed     7.0          0.0         -4.2       0         0      4,416        27,821   -
 37    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
 37    physalis_top  routed     7.0          0.0         3.3        0         0      4,423        27,913   -
+39    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
+39    physalis_top  eco        7.0          0.0         6.3        0         0      4,462        28,438   -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -89,4 +91,5 @@ The records are kept beside this table:
 - ``run-28-release.rst``: run 28, release 1.1, ``make signoff`` of both levels from a clean checkout with SIGNOFF PASS at both, the ECO stage's threshold-voltage swaps inside it, and the views written twice
 - ``run-29-top-tree-trials.rst``: run 29, the causes of the top's hold buffers, setup before the ECO and detailed routing time, read from run 28's databases, and three trials judged at the tree, at global routing and on one detailed routing pass
 - ``run-30-top-rebuild.rst``: runs 30 and 31, ``make signoff`` of the new tree steps stopped at the top's tree (hold repair held back by the setup margin, late receive SRAM clocks), and the top again from its tree
-- ``run-32-top-release.rst``: runs 32 to 34, the flow constraints' read time, the scan inputs' hold and the SRAMs' setup guard, trial 32 to global routing, cell padding at placement, and release 1.2
+- ``run-32-top-release.rst``: runs 32 to 38, the flow constraints' read time, the scan inputs' hold and the SRAMs' setup guard, trials 32 to 39, cell padding at placement, the SRAM clock buffers, and run 37, a clean build that failed one check and the flat clock report
+- ``run-39-release.rst``: run 39, release 1.2, ``make signoff`` of both levels from a clean checkout with every level and script passing, after the SRAM clock window and the partition clock pin repeaters (trial 40 at global routing)

@@ -15,17 +15,17 @@ physalis_phy,synth_cells,22491
 physalis_phy,timed_endpoints,17265
 physalis_phy,wire_length_um,89754.1
 physalis_top,bench_lane_payload_permille,964
-physalis_top,cell_area_um2,4422.68
+physalis_top,cell_area_um2,4461.93
 physalis_top,core_area_um2,45828.3
 physalis_top,die_area_um2,48800.3
 physalis_top,excepted_endpoints,428
 physalis_top,exceptions,20
-physalis_top,hold_slack_ns,0.00334
+physalis_top,hold_slack_ns,0.006291
 physalis_top,max_delays_ns,1.664
 physalis_top,multicycles,-1
 physalis_top,period_ns,0.833
-physalis_top,power_mw,119.315
+physalis_top,power_mw,119.372
 physalis_top,setup_slack_ns,0.007026
 physalis_top,synth_cells,24734
 physalis_top,timed_endpoints,28966
-physalis_top,wire_length_um,210092
+physalis_top,wire_length_um,211208
