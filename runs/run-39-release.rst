@@ -180,9 +180,9 @@ each carry the 5% OCV over the partition's own clock tree with no
 reconvergence credit inside the view. Moving the forwarded clock would
 give setup what it takes from hold.
 
-A session of its own on sign-off's TT parasitics (the routed database,
-every register, SRAM and partition clock pin) read the ten slowest clock
-pins at 55.7 ps down to 35.8 ps; the partition pins, 58.9 ps
+A session of its own on sign-off's TT parasitics (the top's routed
+database, with the clock pins of the top's registers and SRAMs and the
+partitions' clock pins) read the ten slowest at 55.7 ps down to 35.8 ps; the partition pins, 58.9 ps
 (``u_phy0/core_clk``) and 49.7 ps in run 37, are no longer among them.
 
 7 Run 39: the project's scripts
@@ -209,3 +209,14 @@ pins at 55.7 ps down to 35.8 ps; the partition pins, 58.9 ps
   0.068 mW, 14.84 mW.
 
 ``make signoff`` ended with "signoff: every level and script passed".
+
+8 Hand-off
+==========
+
+``make handoff HANDOFF_RUN=39`` in run 39's checkout wrote the views of
+both levels and read each back: ``readback: PASS``
+(``runs/handoff-readback-run39-run39.txt``, which names the commit as
+``092f77a``-modified, since ``make signoff`` had written run 39's figures
+into ``runs/signoff.csv`` there). ``runs/lanes-table.rst`` is run 39's lane
+table and ``runs/physalis_top_routed.png`` run 39's routed top (``make
+image-routed``).

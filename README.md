@@ -13,13 +13,13 @@ five instances. The design is specified in `doc/specification.rst` and
 
 ![Routed top level](runs/physalis_top_routed.png)
 
-The picture shows the routed top level of run 37 (drawn from its final
-layout by `make image-routed`): the four partitions along the south edge
-with the lane port buffers in a band below them, each lane's two SRAMs
-around the lane's channel above its partition, and the stream logic in the
-north band. Macros are framed, signal wires are drawn faint and the M8 and
-M9 supply mesh is left out. Release 1.1's picture (run 28) showed the same
-floorplan.
+The picture shows the routed top level of run 39, release 1.2 (drawn from
+its final layout by `make image-routed`): the four partitions along the
+south edge with the lane port buffers in a band below them, each lane's two
+SRAMs around the lane's channel above its partition, and the stream logic
+in the north band. Macros are framed, signal wires are drawn faint and the
+M8 and M9 supply mesh is left out. Release 1.1's picture (run 28) showed
+the same floorplan.
 
 ## Release 1.1
 
@@ -47,7 +47,7 @@ sign-off configurations, the bench, the project's own checks and the
 documents. `make handoff` writes the views of run 28 (databases, GDS, LEF,
 Liberty at SS, TT and FF, netlists, SPEF and the stand-alone SDC of each
 mode) into `build/handoff` and reads each back. The readback log of run
-28 is committed under `runs/`; the lane table there is now run 37's.
+28 is committed under `runs/`; the lane table there is now run 39's.
 
 After `2ae4ec8`, commit `34d2223` changes only the order in which the
 views list each pin's timing groups, not their content (section "What is
@@ -60,69 +60,80 @@ top: setup missed by 20.1 ps and one clock pin had 62.9 ps of slew at TT,
 since its ECO stage then had no repair without a new route of the whole
 top. Its record is `runs/run-27-release.rst`.
 
-## Release 1.2: not declared
+## Release 1.2
 
-Release 1.2 was to recover the top's hold buffers, setup margin and
-routing time at their causes, from one clean `make signoff`. It is not
-declared: commit `afef3c8` built both levels from a clean checkout with an
-empty build folder (run 37, 17:57 to 19:41 on 15 cores), and its top
-failed one sign-off check, `crossings`, on a scan-output entry that
-matched nothing; commit `ca2ea12` removes that entry and changes nothing
-that the flow reads. Four targets of the release stay open in
-`signoff/pending`, and one of the project's scripts fails (flat core_clk
-skew, below). The records are `runs/run-29-top-tree-trials.rst`,
-`runs/run-30-top-rebuild.rst` and `runs/run-32-top-release.rst`.
+Release 1.2 is commit `092f77a`. Its `make signoff` ran from a clean
+checkout with an empty build folder on 15 cores, from 22:05 to 00:10
+without a step run by hand (run 39, recorded in `runs/run-39-release.rst`),
+and ended with "signoff: every level and script passed". Both levels are
+**signed off** at that commit:
 
-- `physalis_phy`: SIGNOFF PASS (27 checks) in run 37, equal to release 1.1.
-- `physalis_top`: SIGNOFF FAIL in run 37 (28 checks passed, `crossings`
-  failed). Run 38, `make signoff` of `ca2ea12` in run 37's build folder
-  (every flow stage up to date), gave SIGNOFF PASS at both levels (27 and
-  29 checks) with run 37's figures: both levels sign off at `ca2ea12`,
-  but from a build that a clean checkout of `afef3c8` made, not of
-  `ca2ea12` itself.
-- Own scripts on run 37: flat timing in both modes at SS and FF, lanes,
-  area and channels, IR sum, port buffers, scan shift of all ten chains
-  and both reset simulations pass; the flat clock report fails on
-  core_clk skew (211.3 ps at SS, 126.0 ps at FF, against 100 ps), since it
-  counts the SRAM clock pins that the SRAM step now places apart from the
-  flops.
+- `physalis_phy`: SIGNOFF PASS (27 checks); its recorded sign-off figures
+  (`runs/signoff.csv`) equal release 1.1's.
+- `physalis_top`: SIGNOFF PASS (29 checks).
+- Own scripts on run 39: flat timing in both modes at SS and FF, clock
+  trees (flat core_clk skew 74.8 ps at SS and 51.0 ps at FF, the SRAM clock
+  pins counted), lanes, area and channels, IR sum, port buffers, scan shift
+  of all ten chains and both reset simulations: all pass.
 
+`signoff run --release` was not run on this commit. `make handoff` ran on
+run 39's databases; its readback excerpt is
+`runs/handoff-readback-run39-run39.txt` (it names the commit
+`092f77a`-modified, since `make signoff` had written run 39's figures into
+`runs/signoff.csv` of that checkout) and `runs/lanes-table.rst` is run
+39's lane table.
+
+Release 1.2 recovers the top's hold buffers and routing time at their
+causes and closes flat shift hold and the flat clock tree. Three of its
+targets are not met and stand in `signoff/pending`, each with its best
+figure, its cause and three attempts: sign-off setup at the top (7.0 ps
+against 10, on the transmit lane outputs, whose window the partition's
+views set), the flow's setup before the ECO stage (-1.8 ps against +10 in
+run 39, which run 37 met at +27.8 ps) and the slowest clock pin at TT
+(55.7 ps against 55, an early launch flop).
+
+An earlier clean build, run 37 of commit `afef3c8`, failed the top's
+`crossings` check on a scan-output entry that matched nothing (removed by
+`ca2ea12`) and the flat clock report (211.3 ps of core_clk skew at SS,
+with the SRAM pins placed apart from the flops); run 38 signed off
+`ca2ea12` in run 37's build folder. Their records are
+`runs/run-32-top-release.rst`, with the trials before them in
+`runs/run-29-top-tree-trials.rst` and `runs/run-30-top-rebuild.rst`.
 Runs from run 34 on ran on a new machine of the same kind (15 cores),
 which routed the unchanged partition in 649 s where the machine of runs 28
 to 33 took 1,577 s: run times before and after run 34 are not comparable.
-`signoff run --release` was not run on these commits. `make handoff` ran
-on run 37's databases (at `ca2ea12`): every view read back without error
-(`runs/handoff-readback-run37-run37.txt`), and `runs/lanes-table.rst` is
-run 37's lane table.
 
 The top's figures against release 1.1 and the release's targets:
 
-| Figure | Target | Release 1.1 (run 28) | Run 37 (`afef3c8`) |
+| Figure | Target | Release 1.1 (run 28) | Release 1.2 (run 39) |
 |---|---|---|---|
-| Hold buffers at the top, tree and global routing | at most 2,400 | 4,840 | 1,503 (ECO stage: none) |
-| by class: scan input, data input, SRAM pin, other | | 479, 1,911, 1,678, 772 | 441, 792, 231, 39 |
-| Setup at SS on the flow's extraction before the ECO stage | at least +10 ps | -20.1 ps | +27.8 ps (no ECO ran) |
+| Hold buffers at the top, tree and global routing | at most 2,400 | 4,840 | 2,012 (ECO stage: none) |
+| by class: scan input, data input, SRAM pin, other | | 479, 1,911, 1,678, 772 | 444, 854, 661, 53 |
+| Setup at SS on the flow's extraction before the ECO stage | at least +10 ps | -20.1 ps | -1.8 ps (pending; +24.7 ps after ten threshold-voltage swaps) |
 | Sign-off setup at the top | at least 10 ps | 3.4 ps | 7.0 ps, a transmit lane output (pending) |
-| Sign-off hold at the top | no negative slack | 6.3 ps | 3.3 ps |
-| Slowest clock pin at TT, sign-off's figure | at most 55 ps | 59.4 ps | 53.5 ps; partition pin `u_phy0/core_clk` 58.9 ps by a probe (pending) |
-| Flat shift-mode hold at FF | at least 5 ps | 0.9 ps | 3.3 ps (pending) |
-| Flat func setup at SS, hold at FF | no negative slack | 3.4 ps, 6.7 ps | 21.4 ps, 3.3 ps |
-| Detailed routing of the top, 10 threads | under one hour | 7,335 s, 7 passes (old machine) | 2,122 s, 5 passes (new machine) |
-| First detailed routing pass | | 9,609 violations, 31:13 | 7,370 violations, 9:15 |
-| Global routing usage, overflow | | 11.25%, 0 | 11.70%, 0 |
-| Block power at sign-off | | 119.8 mW | 119.3 mW |
+| Sign-off hold at the top | no negative slack | 6.3 ps | 6.3 ps at SS, 7.5 ps at FF |
+| Slowest clock pin at TT, sign-off's figure | at most 55 ps | 59.4 ps | 55.7 ps, an early launch flop (pending); partition pins under 36 ps by a probe |
+| Flat shift-mode hold at FF | at least 5 ps | 0.9 ps | 7.5 ps |
+| Flat func setup at SS, hold at FF | no negative slack | 3.4 ps, 6.7 ps | 21.4 ps, 7.5 ps |
+| Detailed routing of the top, 10 threads | under one hour | 7,335 s, 7 passes (old machine) | 2,536 s, 5 passes (new machine) |
+| First detailed routing pass | | 9,609 violations, 31:13 | 7,172 violations, 11:41 |
+| Global routing usage, overflow | | 11.25%, 0 | 11.76%, 0 |
+| Block power at sign-off | | 119.8 mW | 119.4 mW |
 | Partition power | | 14.8 mW | 14.8 mW (unchanged partition) |
-| Top's own cells in sign-off's table: SRAMs, clock tree, other | | not measured | 26.91, 3.92, 5.12 mW |
+| Top's own cells in sign-off's table: SRAMs, clock tree, other | | not measured | 26.91, 3.95, 5.14 mW |
 | Leakage: top's table, partition | | not measured | 1.09 mW (1.03 in SRAMs), 0.068 mW |
 | Partition's clock tree, other cells | | not measured | 5.73 mW, 9.12 mW |
-| Flat core_clk skew, SS and FF | 100 ps | 75.1 ps, 70.2 ps | 211.3 ps, 126.0 ps with the SRAM pins (fails) |
+| Flat core_clk skew, SS and FF | 100 ps | 75.1 ps, 70.2 ps | 74.8 ps, 51.0 ps |
 
 The routing time meets its target on the new machine only: the design's
 own share is the run 31 figure on the old machine (6,225 s against run
 28's 7,335 s), and the three attempts at the first pass's work (fewer hold
 buffers in the top's rows, global routing kept off M2 and M3, cell padding
 at placement) left its violation count and CPU time about where they were
-(`runs/run-32-top-release.rst`, trial 34p). The power split comes from
+(`runs/run-32-top-release.rst`, trial 34p). Run 39 routed in 2,536 s
+against run 37's 2,122 s with 509 more hold buffers (430 on SRAM pins, the
+cost of keeping the SRAM clocks inside the skew window); the router's
+later passes were not read for the cause. The power split comes from
 `make measure-power` on sign-off's per-instance tables, in which the top's
 table lists the partitions at zero, so the top's three parts do not add up
 to sign-off's block figure; release 1.1's databases were not at hand to
@@ -131,11 +142,16 @@ split.
 What changed in the top's flow since release 1.1:
 
 - Each SRAM clock pin (25 fF in its timing model) hangs on a buffer of its
-  own on the row nearest to it, whose input joins the tree net that keeps
-  the SRAM's inputs and read data 25 ps of setup at SS and comes nearest
-  to its write flops at FF, with delay stages where even the latest net is
-  early; nets whose clock pins read over 50 ps at SS are no candidates
-  (`flow/physalis_top/sram_clocks.tcl`).
+  own on the row nearest to it, whose input joins a tree net inside a
+  window below the latest flop (85 to 15 ps before it at SS, 91 to 9 ps at
+  FF), so that the SRAM pins stay within the 100 ps core_clk skew; inside
+  it, the net that keeps the SRAM's inputs and read data 25 ps of setup at
+  SS and comes nearest to its write flops at FF, with delay stages where no
+  net lands inside; nets whose clock pins read over 50 ps at SS are no
+  candidates (`flow/physalis_top/sram_clocks.tcl`).
+- A partition clock pin over 55 ps of clock slew at SS after the partition
+  balance gets a BUFx12 repeater of its own halfway from its driver
+  (`flow/physalis_top/cts_balance.tcl`).
 - The ring tree and the partitions' `scan_clk` pins are balanced to the
   core flops' mean `scan_clk` arrival; the chains are ordered by arrival at
   FF; leaf clusters hold 12 sinks within 25 um; the receive lanes' pointer
@@ -150,76 +166,74 @@ What changed in the top's flow since release 1.1:
 
 ## Status
 
-Both levels are signed off by run 28 (release 1.1), and every own script
-passes on it. `signoff/pending` lists four targets of release 1.2 that
-run 37 misses. The RTL is frozen at commit
+Both levels are signed off by run 39 (release 1.2), and every own script
+passes on it. `signoff/pending` lists three targets of release 1.2 that
+run 39 misses. The RTL is frozen at commit
 `51eedcf`. The changes since are listed with their reasons in the
 specification's RTL freeze section: `f4fcdd3` and `f5c9c29` (form and
 assertions only), `82162b9` (the receive staging FIFO keeps its last place
 for an EOF and marks its losses) and `e1a0270` (the top grants receive
 credit only for free places in its stores and carries the loss flag).
 
-The table gives the targets against the figures of run 28 (release commit
-`2ae4ec8`).
+The table gives the targets against the figures of run 39 (release commit
+`092f77a`).
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 28, sign-off `goals` |
-| Bench (twelve runs) | all pass | all pass, both levels | run 28, sign-off `bench` |
-| RTL line and branch coverage | 90% each | 98.1% and 98.1% (partition), 98.2% and 97.8% (top) | run 28, sign-off `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | partition 96.7% and 90%; top 96.7% and 95% | run 28, sign-off `mutants` |
-| RTL against the routed netlist | equal | equal, both levels | run 28, sign-off `rtl` |
-| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 28, sign-off `gatesim` |
-| No control output unknown after reset | none | none, both levels | run 28, `make reset-sim` |
-| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,110 flops; top: all 10 chains, 2 of 3,243 top flops and 8 of 2,110 | run 28, `make scan-shift` |
-| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 22,491 | run 28, sign-off `size` |
-| Top cells at synthesis, own logic | 28,000 ceiling | 24,734; the specification's top logic section gives the count by unit | run 28, sign-off `size` |
-| Partition utilization | 58% | 57.8% routed | run 28, `make measure-area` |
-| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 28, `make measure-area` |
-| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 28, sign-off `goals` |
-| Channel between partitions | at most 10 um | 6.048 um | run 28, `make measure-area` |
-| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 9.2 ps, hold 3.2 ps | run 28, sign-off `slack` |
-| Setup and hold, both modes, SS and FF, top | no negative slack | setup 3.4 ps, hold 6.3 ps | run 28, sign-off `slack` |
-| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 59.4 ps | run 28, sign-off `clocks` |
-| Flat setup and hold across the hierarchy | no negative slack | func: setup 3.4 ps (SS), hold 6.7 ps (FF); shift: setup 594.1 ps (SS), hold 0.9 ps (FF) | run 28, `make measure-timing` |
-| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 231.5 ps, 18.9 ps at SS | run 28, `make measure-clocks` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | 485.7 ps, 75.1 ps at SS; 312.6 ps, 70.2 ps at FF | run 28, `make measure-clocks` |
-| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 121.7 ps, 7.0 ps; tx 98.0 ps, 1.7 ps at SS, every lane | run 28, `make measure-clocks` |
-| Receive spread per lane, SS and FF | at most 60 ps | at most 3.1 ps (SS) and 2.2 ps (FF) at the top pins, every lane | run 28, `make measure-lanes` |
-| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | 4.5 to 14.2 ps ahead (SS), 5.3 to 11.4 ps (FF) at the top pins, every lane | run 28, `make measure-lanes` |
-| SLVT share of cells | at most 32% | 16.9% partition, 9.1% top | run 28, `make measure-area` |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.171%; top 0.972%; sum 1.143% | run 28, sign-off `ir`, `make measure-ir` |
-| Port buffers | a buffer at each port | both levels: all | run 28, sign-off `electrical`, `make measure-ports` |
-| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 28, sign-off `drc`, `lvs` |
+| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 39, sign-off `goals` |
+| Bench (twelve runs) | all pass | all pass, both levels | run 39, sign-off `bench` |
+| RTL line and branch coverage | 90% each | 98.1% and 98.1% (partition), 98.2% and 97.8% (top) | run 39, sign-off `coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 96.7% and 90%; top 96.7% and 95% | run 39, sign-off `mutants` |
+| RTL against the routed netlist | equal | equal, both levels | run 39, sign-off `rtl` |
+| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 39, sign-off `gatesim` |
+| No control output unknown after reset | none | none, both levels | run 39, `make reset-sim` |
+| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,110 flops; top: all 10 chains, 2 of 3,243 top flops and 8 of 2,110 | run 39, `make scan-shift` |
+| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 22,491 | run 39, sign-off `size` |
+| Top cells at synthesis, own logic | 28,000 ceiling | 24,734; the specification's top logic section gives the count by unit | run 39, sign-off `size` |
+| Partition utilization | 58% | 57.8% routed | run 39, `make measure-area` |
+| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 39, `make measure-area` |
+| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 39, sign-off `goals` |
+| Channel between partitions | at most 10 um | 6.048 um | run 39, `make measure-area` |
+| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 9.2 ps, hold 3.2 ps | run 39, sign-off `slack` |
+| Setup and hold, both modes, SS and FF, top | no negative slack | setup 7.0 ps, hold 6.3 ps | run 39, sign-off `slack` |
+| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 55.7 ps | run 39, sign-off `clocks` |
+| Flat setup and hold across the hierarchy | no negative slack | func: setup 21.4 ps (SS), hold 6.5 ps (SS) and 7.5 ps (FF); shift: setup 615.3 ps (SS), hold 7.5 ps (FF) | run 39, `make measure-timing` |
+| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 231.5 ps, 18.9 ps at SS | run 39, `make measure-clocks` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 488.3 ps, 74.8 ps at SS; 292.0 ps, 51.0 ps at FF, SRAM clock pins counted | run 39, `make measure-clocks` |
+| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 121.7 ps, 7.0 ps; tx 98.0 ps, 1.7 ps at SS, every lane | run 39, `make measure-clocks` |
+| Receive spread per lane, SS and FF | at most 60 ps | at most 3.1 ps (SS) and 2.2 ps (FF) at the top pins, every lane | run 39, `make measure-lanes` |
+| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | 4.5 to 14.2 ps ahead (SS), 5.3 to 11.4 ps (FF) at the top pins, every lane | run 39, `make measure-lanes` |
+| SLVT share of cells | at most 32% | 16.9% partition, 9.9% top | run 39, `make measure-area` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.171%; top 0.970%; sum 1.141% | run 39, sign-off `ir`, `make measure-ir` |
+| Port buffers | a buffer at each port | both levels: all | run 39, sign-off `electrical`, `make measure-ports` |
+| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 39, sign-off `drc`, `lvs` |
 
 ## What is open
 
-- Release 1.2 is not declared (section "Release 1.2: not declared"). Open
-  there: a clean `make signoff` of one commit that passes at both levels
-  (run 38 signed off `ca2ea12` in run 37's build folder), and the four rows of
-  `signoff/pending`: sign-off setup at the top 7.0 ps (a transmit lane
-  output, set inside the partition), flat hold 3.3 ps at FF, flat core_clk
-  skew with the SRAM clock pins, and the partition clock pin
-  `u_phy0/core_clk` at 58.9 ps at TT by a probe.
-- Known weaknesses of the top's flow since release 1.1: the SRAM step
-  places u_rxbuf3 about 97 ps after its write flop at FF, with a delay
-  stage, and the transmit SRAMs 35 to 46 ps ahead, unbounded by the skew
-  limit; the early launch slew check reads placement parasitics, which
-  read under the routed figure (run 35: 57.2 ps at TT on a
-  flop that the check had passed); the specification's clock tree section
-  still describes the SRAM step of release 1.1 (60 ps of setup, no own
-  buffer); the hold-buffer class script counts a buffer that feeds both a
-  D and the next chain's SI as a scan input; and the cell padding trial's hold buffers
+- Three targets of release 1.2 stand in `signoff/pending` (section
+  "Release 1.2"): sign-off setup at the top, 7.0 ps against 10 on the
+  transmit lane outputs, whose window reads 6.3 ps of hold at SS in the
+  same sign-off, so that no shift of the forwarded clock reaches 10 ps both
+  ways without a rebuilt partition; the flow's setup at SS before the ECO
+  stage, -1.8 ps against +10 in run 39 on a path between two gated
+  branches whose capture clock arrived 43.9 ps earlier than global
+  routing's estimate; and the slowest clock pin at TT, 55.7 ps against 55
+  on an early launch flop.
+- Known weaknesses of the top's flow: the SRAM clock window costs 430 more
+  hold buffers on SRAM pins than run 37 (661 against 231), since the SRAMs
+  now clock 9 to 62 ps after their earliest write flops at FF; the early
+  launch slew check reads placement parasitics, which read under the routed
+  figure (run 39: 55.7 ps at TT on a flop that the check had passed); the
+  drift of the gated branches' clocks from global routing to the routed top
+  is not modelled (run 39's setup miss before the ECO stage); the router
+  took 2,536 s in run 39 against 2,122 s in run 37, not traced; the
+  hold-buffer class script counts a buffer that feeds both a D and the next
+  chain's SI as a scan input; and the cell padding trial's hold buffers
   (1,367) were not traced to a cause.
-- Thin margins at run 28: the top's setup at SS is 3.4 ps (sign-off and
-  flat), its slowest clock pin 59.4 ps against 60 ps at TT, and flat
-  shift-mode hold at FF 0.9 ps (`scan_in[1]` into
-  `u_rx_lane1.spine_word[51]`). The top's setup margin comes from twelve
-  threshold-voltage swaps of the ECO stage on the path that the tree step
-  leaves about 100 ps short: `u_rx_lane3.descriptor_read[0]` to
-  `u_rx_lane3.spine_word[9]`, captured on the gated branch
-  `u_rx_lane3.spine_clock` and crossing a net of 64 loads. The flow itself
-  (before the ECO) still reads -20.1 ps there.
+- Thin margins at run 39: the top's sign-off setup is 7.0 ps and its hold
+  6.3 ps at SS, both on the transmit lane outputs; its slowest clock pin
+  55.7 ps against 60 ps at TT; the flow's own setup before the ECO stage
+  -1.8 ps at SS, closed by ten threshold-voltage swaps.
 - The ECO's other moves (hold buffers, resizing) still need a detailed
   route of the whole top. For 116 hold buffers in run 25 the router's
   passes took 33 minutes each and did not converge. A version that routes
@@ -236,8 +250,9 @@ The table gives the targets against the figures of run 28 (release commit
   `tx_clk`'s two timing groups in the other order, which changes the
   top's stage hash. Since commit `34d2223` the views stage writes each
   run of a pin's timing groups in the order of its text, and both fast
-  views then give the same file; no clean `make signoff` has run on that
-  commit yet.
+  views then give the same file. Runs 37 and 39, clean builds of later
+  commits, wrote the views once each, and the top built on them signed
+  off; their views were not compared byte for byte with run 28's.
 - Flat timing in mode shift. OpenSTA applies the scan flop's
   unconditional D check even with `scan_en` at 1, although the kit's
   Liberty states the D checks only under `!SE`; run 27 read -2.3 ps of
