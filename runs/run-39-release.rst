@@ -196,7 +196,12 @@ partitions' clock pins) read the ten slowest at 55.7 ps down to 35.8 ps; the par
   (361.7 to 488.3 ps from the pin) and 51.0 ps at FF, with the eight SRAM
   clock pins counted; run 37 read 211.3 ps and 126.0 ps. Own sinks 413.5
   to 488.3 ps at SS, partitions 445.0 to 486.1 ps. The partition alone:
-  18.9 ps of skew at SS.
+  18.9 ps of skew at SS. The session of section 1, run again on run 39,
+  put the SRAM clock pins at 416.3 to 464.2 ps at SS (flops 413.5 to
+  488.3 ps) and 241.0 to 276.4 ps at FF (flops 245.1 to 292.0 ps): inside
+  the flops' spread at SS, and ``u_txbuf0`` 4.1 ps ahead of the earliest
+  flop at FF, about 10 ps earlier against the flops than global routing's
+  estimate had them.
 - Lanes: receive spread at most 3.1 ps, transmit outputs 4.5 to 14.2 ps
   ahead of ``tx_clk`` at SS; pass.
 - Area: partition 57.8%, SLVT 16.9% in the partition and 9.9% at the top;
