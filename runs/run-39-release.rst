@@ -201,7 +201,7 @@ partitions' clock pins) read the ten slowest at 55.7 ps down to 35.8 ps; the par
   488.3 ps) and 241.0 to 276.4 ps at FF (flops 245.1 to 292.0 ps): inside
   the flops' spread at SS, and ``u_txbuf0`` 4.1 ps ahead of the earliest
   flop at FF, as global routing's estimate had it (4.0 ps). Against the
-  flops, the routed SRAM pins sit within 3 ps of where that estimate put
+  flops, the routed SRAM pins sit within 5.2 ps of where that estimate put
   them.
 - Lanes: receive spread at most 3.1 ps, transmit outputs 4.5 to 14.2 ps
   ahead of ``tx_clk`` at SS; pass.
