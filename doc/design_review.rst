@@ -8,8 +8,9 @@ Physalis-LL Design Review
 The implementation plan was reviewed before design work against the
 requirements alone. Each finding below was shown with a concrete failing case,
 and the plan was changed for every one. A second review of the plan added
-cases S1 to S6, and a review of the receive credit flow after the first full
-pass added B1 to B4. Testbench tests are named by their ``+test=`` plusarg.
+cases S1 to S6, a review of the receive credit flow after the first full
+pass added B1 to B4, and a review of the release 1.3 counter ECO added E1 to
+E7. Testbench tests are named by their ``+test=`` plusarg.
 Some runs join two tests with a full reset between them (for example
 ``+test=rx_budget+rx_overload``), and a cover names the test. A cover
 marked "planned" names a check that does not exist yet.
@@ -17,7 +18,7 @@ marked "planned" names a check that does not exist yet.
 2 Findings
 ==========
 
-The findings of both reviews, their fixes and their covers are listed below.
+The findings of the reviews, their fixes and their covers are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,70 @@ The findings of both reviews, their fixes and their covers are listed below.
        lanes stays outside those limits.
      - ``test=rx_budget`` at the budget's edge with frames and primitives on
        all four lanes, nothing lost; ``test=rx_overload`` beyond it
+   * - E1
+     - The ECO routed the changed nets once and then repaired hold, so a hold
+       buffer would be neither legalized nor routed and the GDS would hold
+       open nets. A second detailed route does not fit the ECO's one-hour
+       run time.
+     - Serious
+     - Hold and setup repair on the new paths run inside the incremental
+       global route, before legalization and the single detailed route, as
+       in the top's timing ECO stage (Specification, section 16.2).
+     - The ECO's sign-off on the release 1.3 run (routing, parasitics, LVS)
+       and its [frozen] figures
+   * - E2
+     - A clock leaf holds at most 12 sinks within 25 um. A counter's eight new
+       flops on its leaf make 20, the size that read 65 to 94 ps of slew at SS
+       in run 28, about 50 to 73 ps at TT against 60 ps. The added delay also
+       narrows the margin to the 100 ps skew limit (74.8 ps in run 39).
+     - Serious
+     - The new flops get clock leaf buffers of their own on the parent net of
+       their counter's existing leaf, listed under except in the [frozen]
+       table.
+     - Sign-off clock slew, the new leaves at most 55 ps at TT, and the flat
+       clock report (``make measure-clocks``) on the release 1.3 run
+   * - E3
+     - Each FLUSH_COUNT increment is a link loss and a new bring-up (COMINIT
+       and COMSAS alone take 9.8 us), so 256 counts need about 2.5 ms of
+       simulation, against about 40 s for the whole testbench.
+     - Serious
+     - RX_DROPPED, RESERVED_DROPPED and TX_DROPPED are driven past 255 on
+       every lane. FLUSH_COUNT is checked at small exact counts, and its
+       high byte shares their code, as the Specification, section 16.5,
+       states.
+     - The testbench patch's counter test, and the mutants of the ECO's
+       sign-off configuration
+   * - E4
+     - ``counter`` is ``logic [15:0][7:0]``, flattened by synthesis to one
+       128-bit vector. Widened to 16 bits, its flop ``counter[8]`` moves from
+       RESERVED_DROPPED_0 bit 0 to RX_DROPPED_0 bit 8, so every start flop
+       changes function and the transfer of cones by register name fails.
+     - Serious
+     - The patch keeps ``counter`` for the low bytes and puts the high bytes
+       in an array of their own, ``counter_high``.
+     - The ECO configuration's equiv and rtl checks, and its [frozen] table
+   * - E5
+     - The changed logic was held only to release 1.2's sign-off setup of
+       7.0 ps, which the transmit lane outputs' window sets. The new
+       ``core_clk`` paths are not bound by that window.
+     - Minor
+     - Every path of the changed logic keeps at least 10 ps of setup at SS
+       (Specification, section 16.4).
+     - The ECO's new paths, listed by endpoint from sign-off on the release
+       1.3 run
+   * - E6
+     - RESERVED_DROPPED rises by 2 when a receive and a transmit reserved
+       word meet. A read in that cycle leaves 2 in the RTL, but the table of
+       requests that meet gave 1.
+     - Minor
+     - The counter is left at the increment, 1 or 2 (Interface
+       Specification, sections 6.4 and 7.2).
+     - The testbench patch's read in the cycle of a double increment
+   * - E7
+     - All 128 new flops on one top chain make chains of 3,371 and 3,243
+       flops.
+     - Minor
+     - 64 new flops on each top chain, 3,307 flops each (Specification,
+       section 11).
+     - The scan shift simulation on the release 1.3 run, against the chain
+       table of the Specification, section 11

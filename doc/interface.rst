@@ -462,7 +462,8 @@ is listed below.
 Case                                   Outcome
 =====================================  =====================================================================
 Read of an rc counter in the cycle of  The read returns the count before the increment, and the counter
-an increment                           is left at 1.
+an increment                           is left at the increment. That is 1, or 2 for a double increment
+                                       of a top RESERVED_DROPPED_N counter (section 7.2).
 Write of 1 to a w1c bit in the cycle   The flag stays set.
 in which hardware sets it
 Write to a timer while it runs         The running timer keeps its count. The new value is loaded at the
@@ -541,20 +542,26 @@ primitives than the Specification, section 3.1, relies on.
 7.2 Top registers
 -----------------
 
-Instance 0 addresses the top. The top registers are listed below. Its counters
-are 8 bits wide and saturate at FFh. A write to a mapped top register is
-ignored without error.
+Instance 0 addresses the top. Its counters are 16 bits wide, saturate at
+FFFFh, as the lane counters do, and clear on read. A write to a mapped top
+register is ignored without error. The top registers are listed below.
 
-=========  ==================  ======  =========  =====================================================
+=========  ==================  ======  =========  ============================================================
 Address    Name                Access  Reset      Fields
-=========  ==================  ======  =========  =====================================================
-000h       IDENTIFICATION      ro      50484C01h  [31:0] identification and revision
+=========  ==================  ======  =========  ============================================================
+000h       IDENTIFICATION      ro      50484C02h  [31:0] identification, revision 02h in [7:0]
 001h       FLUSH_STATUS        ro      0          [3:0] lane N's transmit side flushing after link loss
-010h + 4N  RX_DROPPED_N        rc      0          [7:0] receive words of lane N dropped by the top, section 5.2
-011h + 4N  RESERVED_DROPPED_N  rc      0          [7:0] words of a reserved type, both directions
-012h + 4N  TX_DROPPED_N        rc      0          [7:0] transmit words dropped out of frame sequence
-013h + 4N  FLUSH_COUNT_N       rc      0          [7:0] transmit flushes on link down
-=========  ==================  ======  =========  =====================================================
+010h + 4N  RX_DROPPED_N        rc      0          [15:0] receive words of lane N dropped by the top, section 5.2
+011h + 4N  RESERVED_DROPPED_N  rc      0          [15:0] words of a reserved type, both directions
+012h + 4N  TX_DROPPED_N        rc      0          [15:0] transmit words dropped out of frame sequence
+013h + 4N  FLUSH_COUNT_N       rc      0          [15:0] transmit flushes on link down
+=========  ==================  ======  =========  ============================================================
+
+RESERVED_DROPPED_N counts both directions, so it rises by 2 in a cycle in
+which a receive and a transmit word of a reserved type of lane N are dropped
+together. An increment that would pass FFFFh, a double one from FFFEh
+included, leaves the counter at FFFFh. Release 1.2 had 8-bit top counters
+that saturated at 255 (FFh), and its IDENTIFICATION read 50484C01h.
 
 8 Shared resources
 ==================

@@ -513,8 +513,10 @@ lets a lane accept the engine's words while its SRAM port is taken by a
 line-side read, and the capture and spine registers carry a read to the
 partition inside the 12-cycle budget.
 
-The rest is the register ring node with its sixteen 8-bit counters, and the
-receive stream merge with its merge, skid and output words. The registered
+The rest is the register ring node with its sixteen counters, 8 bits wide in
+the RTL synthesized here, and the receive stream merge with its merge, skid
+and output words. Release 1.3 widens the counters to 16 bits, which adds 128
+flops and their incrementers to ``physalis_top_registers`` (section 16). The registered
 72-bit words alone, about 2,100 flops in all, are a third of the top's flops.
 The plan's estimate named no breakdown, and none of these units can be left
 out without losing a function above. The counts exclude scan insertion, clock
@@ -1015,7 +1017,7 @@ own scripts, each chain ordered by clock tree. At the top the chains are
 stitched again once the tree is built, with flops of one leaf net kept
 together and leaves ordered from late to early clock arrival at FF, the hold
 corner, so that few neighbours in a chain sit on different branches. The chains keep their ends
-and lengths (two of 3,243 flops in runs 27 and 28). In run 20, stitched in placement order,
+and lengths through that second stitch. In run 20, stitched in placement order,
 4,304 of the top's 7,915 hold buffers at the tree sat on scan inputs. The
 flow SDC leaves ``scan_en`` free, so that shift paths get hold repair, and
 leaves the scan flops' D inputs untimed under ``scan_clk``, which clocks
@@ -1024,6 +1026,20 @@ their test enable on ``scan_en``. In mode ``shift``, ``scan_mode`` and
 ``scan_en`` are 1, every flop is clocked by ``scan_clk``, and synchronizer
 outputs and resets are held inactive. Synchronizer flops are the only non-scan
 flops.
+
+The lengths of the ten chains are listed below, each chain named by its bit of
+``scan_in`` and ``scan_out``. Release 1.2 (run 39) has 3,243 flops on each top
+chain. The release 1.3 ECO stitches its 128 new flops into the top chains, 64
+into each (section 16).
+
+======  =================================  ===========  ===========
+Chain   Flops of                           Release 1.2  Release 1.3
+======  =================================  ===========  ===========
+0       top                                3,243        3,307
+1       top                                3,243        3,307
+2 + 2N  partition N, its ``scan_in[0]``    2,110        2,110
+3 + 2N  partition N, its ``scan_in[1]``    2,110        2,110
+======  =================================  ===========  ===========
 
 12 Cell mix
 ===========
@@ -1097,3 +1113,125 @@ Commit        Change                                                      Reason
                                                                           time that does not bound its backlog; B3:
                                                                           a loss flag must reach the stream
 ============  ==========================================================  ==========================================
+
+Release 1.3 leaves ``rtl/`` as it is. Its change to the top counters is a
+patch applied to a copy, as section 16 describes.
+
+16 Release 1.3 counter ECO
+==========================
+
+16.1 Change
+-----------
+
+Release 1.3 widens the sixteen top counters (RX_DROPPED_N, RESERVED_DROPPED_N,
+TX_DROPPED_N and FLUSH_COUNT_N of lanes 0 to 3) from 8 to 16 bits. They
+saturate at FFFFh, as the lane counters do, and still clear on read, and
+IDENTIFICATION reads 50484C02h. Nothing else at the ports or registers
+changes. The read and increment rules are those of the Interface
+Specification, sections 6.4 and 7.2. An 8-bit count fed once a cycle
+saturates in 213 ns, or 107 ns at two a cycle, which is too soon for software
+that polls the top to tell a burst of drops from a stream of them. The wider
+counters also give the block one counter format.
+
+The change lies inside ``u_top_registers``, whose flops are ungated
+``core_clk`` flops in the north band. It adds 128 counter flops, their
+incrementers and a wider read multiplexer. The array ``counter`` keeps its
+declaration and holds the low bytes, and a new array ``counter_high`` holds
+the high bytes, so every register of release 1.2 keeps its name and function.
+Widening ``counter`` itself would not do that. Synthesis flattens the packed
+array to one 128-bit vector, so bit 8 would move from RESERVED_DROPPED_0 bit 0
+to RX_DROPPED_0 bit 8, and every start flop would change function. The
+partitions, SRAMs, ports, outline and power grid are untouched, so the
+partition's views and sign-off stand.
+
+16.2 Method
+-----------
+
+A change to a released design is made as an ECO on its routed database. The
+released RTL, testbench, constraints, flow and sign-off configurations stay
+as they are, so ``make signoff`` still builds release 1.2's databases with
+their figures. The folder ``eco/`` holds the RTL patch, the testbench patch,
+the ECO script and the make file that the main Makefile includes. Make copies
+the RTL, the testbench and the design description to ``build/eco/src``,
+applies the patches there, and synthesizes the patched RTL as the flow design
+``physalis_top_eco``.
+
+The ECO script starts from release 1.2's final routed top, after its timing
+ECO stage. Steps 1 to 7 below run inside one incremental global route, as the
+timing ECO stage does.
+
+1. Copy the fan-in cones of the changed registers from the patched RTL's
+   synthesis, whose register names match release 1.2's.
+2. Remove the gates of the old cones that no longer drive anything.
+3. Place the new cells with every cell of release 1.2 locked.
+4. Give the 128 new flops clock leaf buffers of their own, on the parent net
+   of each counter's existing leaf. An existing leaf holds up to 12 sinks
+   within 25 um (section 8.2), and eight more flops would break the slew
+   limit.
+5. Stitch the new flops into the two top chains, 64 into each (section 11).
+6. Repair hold and setup on the new paths.
+7. Legalize the new cells.
+8. Run one detailed route, with wires removed on the changed nets only.
+9. Insert fill, extract parasitics and write the GDS.
+
+Repair comes before legalization and the detailed route, so every repair
+buffer is legalized and routed. A second detailed route would not fit the
+ECO's run time target.
+
+16.3 Sign-off configuration
+---------------------------
+
+The ECO has its own sign-off configuration, ``signoff/physalis_top_eco.toml``.
+Its modes, constraints, macros, crossings and supply sources are those of the
+top's configuration. Its other entries are listed below.
+
+=====================  ===================================================================
+Entry                  Setting
+=====================  ===================================================================
+Limits                 the top's locked limits, included unchanged
+Design and testbench   the patched copies under ``build/eco/src``
+Synthesized netlist    the synthesis of the patched RTL
+Layout                 the ECO's routed database and GDS
+[frozen] start         release 1.2's final routed top
+[frozen] kept          ports, pins, pin order, outline, placement and clock tree
+[frozen] except        each removed and each added cell by name, with its reason
+=====================  ===================================================================
+
+16.4 Targets
+------------
+
+The ECO's own targets are listed below. They add to the top's locked limits.
+
+===============================  ================================================================
+Target                           Value
+===============================  ================================================================
+Sign-off                         SIGNOFF PASS of the ECO's configuration and of both release 1.2
+                                 configurations, from one ``make signoff`` on a clean checkout
+Project scripts on the changed   flat timing in both modes at SS and FF, clock trees, lanes,
+top                              scan shift of all ten chains and reset simulation all pass
+Cells of release 1.2             none moved
+Setup of the changed logic       at least 10 ps on every path at SS
+Hold of the changed logic        at least 6.3 ps on every path at sign-off
+New clock leaves                 at most 55 ps of slew at TT
+Run time                         under one hour from the routed database to GDS on 10 threads
+===============================  ================================================================
+
+Release 1.2's top reads 7.0 ps of setup at sign-off, on the transmit lane
+outputs, whose window sets that figure. The new paths run between
+``core_clk`` registers that the window does not bind, so they keep the top's
+target of 10 ps.
+
+16.5 Verification
+-----------------
+
+The testbench patch drives RX_DROPPED, RESERVED_DROPPED and TX_DROPPED past
+255 on every lane, and reads the exact counts, also in the cycle of an
+increment. The double increment of RESERVED_DROPPED cannot be driven from the
+ports: the partition passes only word types 1 to 7 to the top, so the receive
+side never drops a reserved word, and the bench does not reach inside the
+design. No test reaches FFFFh either, since two saturated counters would take
+about 5.5 s of the bench's 40 s. FLUSH_COUNT counts link losses, and each
+takes a new bring-up, of which COMINIT and COMSAS alone last 9.8 us. 256 of
+them would take milliseconds of simulation, so FLUSH_COUNT is checked at small
+exact counts. Its high byte is built by the same code as the other three
+counters' high bytes.

@@ -48,7 +48,9 @@ reset-sim:
 # The netlist is written from the level's database. SCAN_STAGE selects it
 # (placed, later routed), and SCAN_NETLIST takes a netlist file instead.
 # The top reads the partition's netlist from the same stage.
+# SCAN_TOP_DATABASE takes another database of the top (an ECO's).
 SCAN_STAGE    ?= placed
+SCAN_TOP_DATABASE ?=
 SCAN_DIR       = $(CHECKS_DIR)/scan_shift/$(LEVEL)
 SCAN_NETLIST  ?=
 SCAN_LIBERTY   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -73,6 +75,7 @@ scan-shift:
 	    cp $(SCAN_NETLIST) $$netlist; continue; \
 	  fi; \
 	  database=build/$$level/$(SCAN_STAGE).odb; \
+	  if [ $$level = physalis_top ] && [ -n "$(SCAN_TOP_DATABASE)" ]; then database=$(SCAN_TOP_DATABASE); fi; \
 	  test -f $$database || { echo "scan-shift: no database $$database"; exit 1; }; \
 	  SCAN_ODB=$$database SCAN_NETLIST=$$netlist \
 	    openroad -threads 1 -no_init -exit scripts/scan_shift/write_netlist.tcl \

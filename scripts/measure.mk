@@ -262,9 +262,10 @@ measure-ports:
 # leakage of each (scripts/clock_report/power_split.tcl)
 measure-power:
 	@mkdir -p $(MEASURE_DIR)
-	@status=0; for level in physalis_phy physalis_top; do \
-	  POWER_ODB=build/signoff/$$level/layout/final.odb \
-	  POWER_TABLE=build/signoff/$$level/power/instances.tsv \
+	@status=0; for entry in physalis_phy=$(PHY_SIGNOFF_DIR) physalis_top=$(TOP_SIGNOFF_DIR); do \
+	  level=$${entry%%=*}; folder=$${entry#*=}; \
+	  POWER_ODB=$$folder/layout/final.odb \
+	  POWER_TABLE=$$folder/power/instances.tsv \
 	  MEASURE_REPORT=$(MEASURE_DIR)/power_$$level.txt \
 	  openroad -no_init -exit scripts/clock_report/power_split.tcl \
 	    > $(MEASURE_DIR)/power_$$level.log 2>&1 || status=1; \

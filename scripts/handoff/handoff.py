@@ -30,6 +30,11 @@ FLOW_CORNER = {"SS": "slow", "TT": "typical", "FF": "fast"}
 SCRIPTS = ROOT / "scripts" / "handoff"
 TIMEOUT = 3600
 
+# Each level's routed results and sign-off folder. --top-results and
+# --top-signoff point the top at another database of it (an ECO's).
+RESULTS = {level: ROOT / "build" / level / "results" / "asap7" / level / "base" for level in LEVELS}
+SIGNOFF = {level: ROOT / "build" / "signoff" / level for level in LEVELS}
+
 # A warning of this kind names an object that was not found
 UNMATCHED = re.compile(r"not found|no match|unknown|undefined|not defined|does not exist|"
                        r"cannot find|can't find|unmatched|not a port|not a pin", re.I)
@@ -102,8 +107,8 @@ def commit():
 # -----------------------------------------------------------------------------
 
 def sources(level):
-    results = ROOT / "build" / level / "results" / "asap7" / level / "base"
-    signoff = ROOT / "build" / "signoff" / level
+    results = RESULTS[level]
+    signoff = SIGNOFF[level]
     views = ROOT / "build" / level / "views"
     files = {
         ("database", "-"): results / "6_final.odb",
@@ -121,12 +126,12 @@ def sources(level):
 
 # Every copied file that a sign-off run read must be the one it judged
 def provenance(level, files):
-    report_path = ROOT / "build" / "signoff" / level / "report.json"
+    report_path = SIGNOFF[level] / "report.json"
     if not report_path.is_file():
         fail(f"{report_path.relative_to(ROOT)} missing: {level} has no sign-off run")
     reports = {}
     for name in LEVELS:
-        path = ROOT / "build" / "signoff" / name / "report.json"
+        path = SIGNOFF[name] / "report.json"
         if path.is_file():
             reports[name] = json.loads(path.read_text())
     for (kind, corner), path in files.items():
@@ -178,7 +183,7 @@ def tool_session(tool, script, log, environment, cwd):
 # The top's LEF and Liberty, one corner a session as the partition's
 def top_views(work):
     level = "physalis_top"
-    results = ROOT / "build" / level / "results" / "asap7" / level / "base"
+    results = RESULTS[level]
     home = work / level
     statuses = []
     for corner in ("slow", "fast", "typical"):
@@ -201,14 +206,14 @@ def top_views(work):
 
 
 def write_sdc(level, mode, out, work, note, partition_views):
-    spef = ROOT / "build" / "signoff" / level / "parasitics"
+    spef = SIGNOFF[level] / "parasitics"
     environment = {
         "HANDOFF_LEVEL": level,
         "HANDOFF_MODE": mode,
         "HANDOFF_SDC": ROOT / "constraints" / f"{level}.{mode}.sdc",
         "HANDOFF_OUTPUT": out / f"{level}.{mode}.sdc",
         "HANDOFF_REFERENCE": work / "reference" / f"{level}.{mode}.sdc",
-        "HANDOFF_NETLIST": ROOT / "build" / "signoff" / level / "layout" / "final.v",
+        "HANDOFF_NETLIST": SIGNOFF[level] / "layout" / "final.v",
         "HANDOFF_NOTE": note,
     }
     for corner in ("SS", "FF"):
@@ -363,7 +368,13 @@ def main():
                         help="read back the views that an earlier run listed in MANIFEST")
     parser.add_argument("--excerpt", action="store_true",
                         help="also write the readback summary under runs/")
+    parser.add_argument("--top-results", help="the top's ORFS results folder, relative to the root")
+    parser.add_argument("--top-signoff", help="the top's sign-off folder, relative to the root")
     arguments = parser.parse_args()
+    if arguments.top_results:
+        RESULTS["physalis_top"] = ROOT / arguments.top_results
+    if arguments.top_signoff:
+        SIGNOFF["physalis_top"] = ROOT / arguments.top_signoff
 
     out = Path(arguments.out).resolve()
     work = Path(arguments.work).resolve()
