@@ -159,7 +159,9 @@ signoff-eco-sims:
 	$(MAKE) --no-print-directory eco-scan-shift > build/signoff/scan_shift_physalis_top_eco.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory reset-sim LEVEL=physalis_top RESET_RTL=build/eco/src/rtl CHECKS_DIR=build/checks_eco \
 	  > build/signoff/reset_sim_physalis_top_eco.log 2>&1 || status=1; \
-	tail -n 5 build/signoff/scan_shift_physalis_top_eco.log build/signoff/reset_sim_physalis_top_eco.log; exit $$status
+	$(MAKE) --no-print-directory eco-unit > build/signoff/unit_physalis_top_eco.log 2>&1 || status=1; \
+	tail -n 5 build/signoff/scan_shift_physalis_top_eco.log build/signoff/reset_sim_physalis_top_eco.log \
+	  build/signoff/unit_physalis_top_eco.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -177,6 +179,8 @@ ci-function:
 	signoff run signoff/physalis_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/top_function
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/physalis_top_eco.toml --only design,bench,coverage,mutants -j 6 --out $(CI_OUT)/eco_function
+	$(MAKE) --no-print-directory eco-unit
+	$(MAKE) --no-print-directory reset-sim LEVEL=physalis_top RESET_RTL=build/eco/src/rtl CHECKS_DIR=build/checks_eco
 	signoff run signoff/physalis_phy.toml --only lock,design,bench -j 6 --out $(CI_OUT)/phy_function
 	$(MAKE) --no-print-directory reset-sim LEVEL=physalis_phy
 	$(MAKE) --no-print-directory reset-sim LEVEL=physalis_top

@@ -309,8 +309,9 @@ The findings of the reviews, their fixes and their covers are listed below.
        every lane. FLUSH_COUNT is checked at small exact counts, and its
        high byte shares their code, as the Specification, section 16.5,
        states.
-     - The testbench patch's counter test, and the mutants of the ECO's
-       sign-off configuration
+     - The testbench patch's counter test, the mutants of the ECO's sign-off
+       configuration, and the unit test of the top registers, which takes
+       every counter to FFFFh
    * - E4
      - ``counter`` is ``logic [15:0][7:0]``, flattened by synthesis to one
        128-bit vector. Widened to 16 bits, its flop ``counter[8]`` moves from
@@ -327,8 +328,8 @@ The findings of the reviews, their fixes and their covers are listed below.
      - Minor
      - Every path of the changed logic keeps at least 10 ps of setup at SS
        (Specification, section 16.4).
-     - The ECO's new paths, listed by endpoint from sign-off on the release
-       1.3 run
+     - The changed registers listed by endpoint (``make eco-paths``, on
+       sign-off's netlists and parasitics of the release 1.3 run)
    * - E6
      - RESERVED_DROPPED rises by 2 when a receive and a transmit reserved
        word meet. A read in that cycle leaves 2 in the RTL, but the table of
@@ -336,7 +337,10 @@ The findings of the reviews, their fixes and their covers are listed below.
      - Minor
      - The counter is left at the increment, 1 or 2 (Interface
        Specification, sections 6.4 and 7.2).
-     - The testbench patch's read in the cycle of a double increment
+     - The unit test of the top registers (``make eco-unit``), which reads
+       every lane's RESERVED_DROPPED in the cycle of a double increment. The
+       testbench cannot drive that case, since the partition passes no
+       reserved word to the top.
    * - E7
      - All 128 new flops on one top chain make chains of 3,371 and 3,243
        flops.

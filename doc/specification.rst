@@ -1229,8 +1229,14 @@ The testbench patch drives RX_DROPPED, RESERVED_DROPPED and TX_DROPPED past
 increment. The double increment of RESERVED_DROPPED cannot be driven from the
 ports: the partition passes only word types 1 to 7 to the top, so the receive
 side never drops a reserved word, and the bench does not reach inside the
-design. No test reaches FFFFh either, since two saturated counters would take
-about 5.5 s of the bench's 40 s. FLUSH_COUNT counts link losses, and each
+design. No test of the bench reaches FFFFh either, since two saturated
+counters would take about 5.5 s of the bench's 40 s.
+
+Both cases are covered by a unit test of ``physalis_top_registers`` alone
+(``make eco-unit``). It compares every read of the top's address with a
+reference model of the counters under random increments and requests, then
+takes every counter past FFFEh by a double increment, holds them at FFFFh,
+and reads each lane's RESERVED_DROPPED in the cycle of a double increment. FLUSH_COUNT counts link losses, and each
 takes a new bring-up, of which COMINIT and COMSAS alone last 9.8 us. 256 of
 them would take milliseconds of simulation, so FLUSH_COUNT is checked at small
 exact counts. Its high byte is built by the same code as the other three

@@ -26,6 +26,24 @@ eco-sources:
 	done
 	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $(ECO_SRC)/design.json
 
+# Unit test of the patched top registers (eco/top_registers_tb.sv), in
+# Verilator as the bench runs: Icarus 13's vvp stops with a segmentation
+# fault on it. ECO_UNIT_RTL takes another copy of the module, to see the
+# test fail on one.
+ECO_UNIT_RTL ?= $(ECO_SRC)/rtl/top/physalis_top_registers.sv
+ECO_UNIT_DIR ?= build/eco/unit
+
+.PHONY: eco-unit
+eco-unit:
+	@test -f $(ECO_UNIT_RTL) || { echo "eco-unit: no $(ECO_UNIT_RTL), run make eco-sources"; exit 1; }
+	@rm -rf $(ECO_UNIT_DIR) && mkdir -p $(ECO_UNIT_DIR)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module top_registers_tb \
+	  -Mdir $(ECO_UNIT_DIR)/obj $(ECO_UNIT_RTL) eco/top_registers_tb.sv > $(ECO_UNIT_DIR)/compile.log 2>&1 || \
+	  { tail -20 $(ECO_UNIT_DIR)/compile.log; echo "eco-unit: does not compile"; exit 1; }
+	@timeout 600 $(ECO_UNIT_DIR)/obj/Vtop_registers_tb > $(ECO_UNIT_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -m 5 "UNIT FAIL" $(ECO_UNIT_DIR)/sim.log; grep "^UNIT" $(ECO_UNIT_DIR)/sim.log | grep -v FAIL; \
+	  test $$status -eq 0 && ! grep -q "UNIT FAIL" $(ECO_UNIT_DIR)/sim.log && grep -q "^UNIT PASS" $(ECO_UNIT_DIR)/sim.log
+
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------
@@ -63,7 +81,7 @@ eco-counters: eco-synth
 	  --output $(ECO_WORK)/cones.txt
 	rm -rf $(foreach kind,results logs reports objects,$(ECO_WORK)/$(kind)/asap7/physalis_top_eco/counters)
 	cd $(ECO_WORK) && $(ECO_COUNTERS_ORFS) run \
-	  RUN_SCRIPT=$(or $(ECO_DEBUG_SCRIPT),$(CURDIR)/eco/counters.tcl) RUN_LOG_NAME_STEM=counters \
+	  RUN_SCRIPT=$(CURDIR)/eco/counters.tcl RUN_LOG_NAME_STEM=counters \
 	  ECO_START=$(ECO_START_DIR)/6_final.odb ECO_START_SPEF=$(ECO_START_DIR)/6_final.spef \
 	  ECO_PATCH=$(ECO_WORK)/cones.txt
 	test -s $(ECO_RESULTS)/6_1_fill.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
