@@ -90,6 +90,13 @@ eco-counters: eco-synth
 	cd $(ECO_WORK) && $(ECO_COUNTERS_ORFS) do-gds
 	test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
 
+# The ECO's cells in the routed top, over the north band and the SRAMs
+.PHONY: eco-image
+eco-image:
+	$(PYTHON_EXE) eco/eco_image.py $(ECO_RESULTS)/6_final.def \
+	  $(ECO_WORK)/reports/asap7/physalis_top_eco/counters/eco_counters_cells.txt \
+	  $(ECO_WORK)/physalis_top_eco_cells.png
+
 # The sign-off [frozen] table from the ECO's cell list. ECO_RUN names the run
 # in the generated file's header.
 ECO_RUN ?=

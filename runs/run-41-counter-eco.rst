@@ -1,0 +1,81 @@
+=====================================================
+Runs 41 and 42: Release 1.3 Counter ECO
+=====================================================
+
+Release 1.3 widens the top's sixteen counters to 16 bits (Specification,
+section 16) as a functional ECO on release 1.2's routed top. Run 41 is the
+ECO script's development on run 39's routed top. Run 42 is ``make signoff``
+from a clean checkout with an empty build folder, which rebuilt release 1.2
+and ran the ECO on it.
+
+1 Method
+========
+
+The ECO starts from the top's ``6_final.odb`` after its timing ECO stage and
+the flow's extraction of it. ``eco/cone_patch.py`` reads the synthesis of
+the patched RTL and lists the fan-in cone of every changed register (the 256
+count bytes and read data bits 0, 1 and 8 to 15) back to registers, macros
+and ports. ``eco/counters.tcl`` builds those gates in the database, moves
+the changed registers' D pins onto them, removes the gates of the old cones
+that then drive nothing, gives the 128 new flops leaf buffers of their own
+on the parent net of their low byte's leaf, splices 64 new flops into each
+top chain, legalizes with every start cell locked, repairs the new paths
+with every start cell and net held, legalizes again and routes.
+
+The patch of run 42 is listed below, from its log.
+
+.. code-block:: text
+
+   [INFO FLW-0905] Patch: 266 registers, 1424 gates, 5083 connections.
+   [INFO FLW-0909] Old cones: 557 dead gates removed.
+   [INFO FLW-0911] Scan chain scan_in[0]: 64 new flops after u_top_registers.counter\[18\]$_SDFF_PP0_, before u_top_registers.counter\[19\]$_SDFF_PP0_.
+   [INFO FLW-0911] Scan chain scan_in[1]: 64 new flops after u_rx_lane2.spine_primitive$_SDFF_PP0_, before u_rx_lane2.spine_word\[26\]$_DFF_P_.
+   [INFO FLW-0915] changed registers, before repair   slow  setup    248.2 ps (u_top_registers.counter_high[9]$_SDFF_PP0_/D)  hold     46.4 ps (u_top_registers.ring_out_data[13]$_DFF_P_/D)
+   [INFO FLW-0915] changed registers, before repair   fast  setup    500.8 ps (u_top_registers.counter_high[59]$_SDFF_PP0_/D)  hold      5.5 ps (u_top_registers.ring_out_data[14]$_DFF_P_/D)
+   [INFO FLW-0915] changed registers, after repair    slow  setup     16.7 ps (u_top_registers.counter[57]$_SDFF_PP0_/D)  hold     78.2 ps (u_top_registers.counter[73]$_SDFF_PN0_/D)
+   [INFO FLW-0915] changed registers, after repair    fast  setup    377.5 ps (u_top_registers.counter_high[59]$_SDFF_PP0_/D)  hold     25.2 ps (u_top_registers.counter[73]$_SDFF_PN0_/D)
+   [INFO FLW-0913] Nets of start cells beside new ones, routed again: 1056.
+   [INFO FLW-0913] 1583 cells added, 557 removed, 1829 nets to route.
+
+The 1,583 added cells are 1,424 cone gates, 128 high-byte flops, 18 leaf
+buffers and 13 repair buffers. The 557 removed cells are 545 gates of the
+old cones and 12 placement repair buffers on them. All counter flops of
+release 1.2 lie in chain 0, so chain 1 takes its half beside the receive lane 2
+flop nearest to the half's middle. The new leaves carry 1 to 12 flops, as
+their low bytes' leaves carry 1 to 12 counter flops. The flow's worst slacks
+over the whole top stayed at release 1.2's (24.7 ps setup at SS before the
+repair, 6.5 ps hold at SS and 5.0 ps at FF), except setup at SS, which the
+repair left at 16.7 ps on a changed register.
+
+2 Run 41
+========
+
+Run 41 ran the script on run 39's routed top in the development checkout.
+Its first rounds stopped on the script's own faults, each fixed before the
+next round:
+
+- Held start cells could not be removed (ODB-0362 on the fillers), so the
+  start is held only from the repair on.
+- A new synthesis names some registers with another suffix
+  (``counter[0]$_SDFF_PP0_`` for release 1.2's ``$_SDFF_PN0_``). Registers
+  are matched by their name before the suffix.
+- The dead gate sweep read a net that it had just destroyed (a double free).
+- No counter flop lies in chain 1, so the splice takes the nearest flop of
+  each chain.
+- The resizer inserts no buffer at a held cell's pin (RSZ-3006 at
+  ``ring_out_data[9]``). Start cells on changed nets stay free in repair,
+  and a start cell that repair resizes gets its master back (none did).
+
+The full round then routed. Its first detailed routing pass took 15:43
+with 5,696 violations, and the router stopped in its third pass with
+DRT-1231 (a pin without an access point) on
+``u_tx_lane0.gen_flow[2].entry_tag[0]/D``, a flop that the ECO did not
+touch. The script then removes that net's wires and routes again from the
+first pass. The second route stopped again in its second pass, on
+``u_rx_lane1.spine_word[62]/D``. Each new start cost about 25 minutes
+beside run 42's top. Commit ``1153e22`` routes the nets of start cells in
+the same row as a new cell, within two sites of it, afresh (1,056 nets).
+That did not help: the next round stopped on the same first pin, and a
+``pin_access`` session on the database before routing found a preferred
+access point on every pin. Run 41 was then stopped so that run 42 had the
+cores.

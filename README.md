@@ -21,6 +21,53 @@ in the north band. Macros are framed, signal wires are drawn faint and the
 M8 and M9 supply mesh is left out. Release 1.1's picture (run 28) showed
 the same floorplan.
 
+## Release 1.3
+
+Release 1.3 widens the top's sixteen counters (RX_DROPPED_N,
+RESERVED_DROPPED_N, TX_DROPPED_N and FLUSH_COUNT_N of lanes 0 to 3) from 8
+to 16 bits, saturating at FFFFh, and reads 50484C02h at IDENTIFICATION
+(`doc/interface.rst`, section 7.2). It is made by the specification's ECO
+rule as a script on release 1.2's routed top, without rebuilding it
+(`doc/specification.rst`, section 16): release 1.2's RTL, bench,
+constraints, flow and sign-off configurations are unchanged, and `eco/`
+holds the RTL patch, the bench patch, the cone transfer, the ECO script,
+its make file (`eco/counters.mk`) and a unit test of the changed module.
+`make signoff` builds release 1.2, runs the ECO on its routed top and signs
+off `signoff/physalis_top_eco.toml` beside both release 1.2
+configurations; the project's own scripts run on the changed top into
+`build/measure_eco`, and `make handoff` writes the changed top's views.
+
+Run 42 is `make signoff` of commit `0180499` from a clean checkout with an
+empty build folder, fast-forwarded to `1153e22` while it ran, before its ECO
+stage started (the later commits change only `eco/`, the documents and the
+targets that run after the top's flow). It rebuilt release 1.2 exactly: the
+partition's sign-off figures and the top's flow figures equal run 39's, and
+both cell lists of the ECO equal run 41's. Its record is
+`runs/run-41-counter-eco.rst`.
+
+The state at this commit:
+
+- The ECO's edits, repair and legalization run in about four minutes: 1,424
+  cone gates, 128 high-byte flops, 18 clock leaf buffers and 13 repair
+  buffers added, 557 cells of the old cones removed, no start cell moved or
+  resized, and 64 new flops in each top chain (3,307 flops each).
+- Its detailed routing restarts from the first pass each time the router
+  stops with DRT-1231 (a pin without an access point) on a flop that the
+  ECO did not touch: twice in run 41, and twice in run 42 so far, on the
+  same two pins. The ECO's run time therefore misses its one-hour target.
+- The bench patch (`top_counters`, in the run `+test=ordering`) drives
+  RX_DROPPED, RESERVED_DROPPED and TX_DROPPED past 255 on every lane and
+  reads exact counts, also in the cycle of an increment, and FLUSH_COUNT at
+  small exact counts. It cannot drive a RESERVED_DROPPED double increment
+  (the partition passes no reserved word to the top) nor reach FFFFh in the
+  bench's time; `make eco-unit` covers both on the module alone, and fails
+  on release 1.2's RTL and on a copy without saturation. On the ECO's
+  configuration, outside `make signoff`, the patched bench passes all twelve
+  runs, coverage reads 98.1% of lines and 97.9% of branches, and 29 of 30
+  and 19 of 20 mutants are caught.
+- `signoff run --release` passes on the partition (28 checks) at
+  `1153e22`.
+
 ## Release 1.1
 
 Release 1.1 is commit `2ae4ec8`. Its `make signoff` ran from a clean
@@ -210,6 +257,15 @@ The table gives the targets against the figures of run 39 (release commit
 
 ## What is open
 
+- Release 1.3 is not signed off at this commit: run 42's ECO was still
+  routing when this was written (section "Release 1.3"), so the ECO's
+  sign-off, its [frozen] figures, the new paths' slack, the new leaves'
+  slew at TT and the project's scripts on the changed top have no figure
+  yet. The ECO's detailed routing restarts on DRT-1231 from its first pass;
+  routing the nets beside the new cells afresh did not prevent it, and a
+  `pin_access` session before routing found an access point on every pin.
+  The bench cannot drive the RESERVED_DROPPED double increment or reach
+  FFFFh; the unit test covers both on the module alone.
 - Three targets of release 1.2 stand in `signoff/pending` (section
   "Release 1.2"): sign-off setup at the top, 7.0 ps against 10 on the
   transmit lane outputs, whose window reads 6.3 ps of hold at SS in the
