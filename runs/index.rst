@@ -61,6 +61,7 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 37    physalis_top  routed     7.0          0.0         3.3        0         0      4,423        27,913   -
 39    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
 39    physalis_top  eco        7.0          0.0         6.3        0         0      4,462        28,438   -
+41    physalis_top  eco route  -            -           -          -         -      -            -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -93,3 +94,4 @@ The records are kept beside this table:
 - ``run-30-top-rebuild.rst``: runs 30 and 31, ``make signoff`` of the new tree steps stopped at the top's tree (hold repair held back by the setup margin, late receive SRAM clocks), and the top again from its tree
 - ``run-32-top-release.rst``: runs 32 to 38, the flow constraints' read time, the scan inputs' hold and the SRAMs' setup guard, trials 32 to 39, cell padding at placement, the SRAM clock buffers, and run 37, a clean build that failed one check and the flat clock report
 - ``run-39-release.rst``: run 39, release 1.2, ``make signoff`` of both levels from a clean checkout with every level and script passing, after the SRAM clock window and the partition clock pin repeaters (trial 40 at global routing)
+- ``run-41-counter-eco.rst``: runs 41 and 42, release 1.3, the counter ECO on release 1.2's routed top: the script's development on run 39's top (stopped in detailed routing on DRT-1231) and ``make signoff`` with the ECO from a clean checkout
