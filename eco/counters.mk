@@ -83,7 +83,7 @@ eco-counters: eco-synth
 	cd $(ECO_WORK) && $(ECO_COUNTERS_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/eco/counters.tcl RUN_LOG_NAME_STEM=counters \
 	  ECO_START=$(ECO_START_DIR)/6_final.odb ECO_START_SPEF=$(ECO_START_DIR)/6_final.spef \
-	  ECO_PATCH=$(ECO_WORK)/cones.txt
+	  ECO_PATCH=$(ECO_WORK)/cones.txt ECO_ROUTE_ALL=$(ECO_ROUTE_ALL)
 	test -s $(ECO_RESULTS)/6_1_fill.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cd $(ECO_WORK) && $(ECO_COUNTERS_ORFS) do-6_report
@@ -100,6 +100,9 @@ eco-image:
 # The sign-off [frozen] table from the ECO's cell list. ECO_RUN names the run
 # in the generated file's header.
 ECO_RUN ?=
+
+# 1 routes every net again from its guides (eco/counters.tcl)
+ECO_ROUTE_ALL ?= 0
 
 .PHONY: eco-frozen-table
 eco-frozen-table:

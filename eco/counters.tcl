@@ -715,44 +715,21 @@ dict for { name signature } [eco_net_signatures $block] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# A start cell in the same row as a new one, within two sites of it, loses
-# the wires of its signal nets too, clock nets aside. With those wires kept,
-# the router's later passes stopped with DRT-1231 (a pin without an access
-# point) on such cells' pins, and each stop cost a new route from its first
-# pass (run 41).
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set rows {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $start_masters [$inst getName]] || [[$inst getMaster] getType] ne "CORE" } { continue }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbour_nets {}
-foreach inst [$block getInsts] {
-  if { [dict exists $start_masters [$inst getName]] || [[$inst getMaster] isFiller] } { continue }
-  set box [$inst getBBox]
-  if { ![dict exists $rows [$box yMin]] } { continue }
-  set low [expr { [$box xMin] - 2 * $site_width }]
-  set high [expr { [$box xMax] + 2 * $site_width }]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x_min x_max neighbour
-    if { $x_max < $low || $x_min > $high } { continue }
-    foreach iterm [$neighbour getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } { continue }
-      dict set neighbour_nets [$net getName] 1
+# With ECO_ROUTE_ALL set, every signal and clock net loses its wires and the
+# router starts from the global routing guides. Run 42 kept the wires of the
+# unchanged nets: its router stopped twice with DRT-1231 on pins that the ECO
+# did not touch and ended with 2,635 violations after 64 passes.
+if { [env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL) } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } { continue }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
+  utl::info FLW 913 "Every net routed again from its guides: $cleared nets lose their wires."
 }
-set neighbour_count 0
-foreach name [dict keys $neighbour_nets] {
-  set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr neighbour_count
-  }
-}
-utl::info FLW 913 "Nets of start cells beside new ones, routed again: $neighbour_count."
 
 set added_count [tcl::mathop::+ 0 {*}[lmap names [dict values $added] { llength $names }]]
 set summary "$added_count cells added, [llength $removed] removed, $rerouted nets to route."

@@ -79,3 +79,48 @@ That did not help: the next round stopped on the same first pin, and a
 ``pin_access`` session on the database before routing found a preferred
 access point on every pin. Run 41 was then stopped so that run 42 had the
 cores.
+
+3 Run 42
+========
+
+Run 42 is ``make signoff`` of commit ``0180499`` from a clean checkout with
+an empty build folder, started at 01:46. The checkout was fast-forwarded to
+``5f1c2a3`` (the unit test) and then to ``1153e22`` (the neighbour nets)
+while release 1.2's stages ran, before its ECO started. Release 1.2's stages
+read none of the changed files, and they repeated run 39: the partition's
+sign-off figures left ``runs/signoff.csv`` unchanged (SIGNOFF PASS, 27
+checks), the top's flow read the same slacks before and after its timing
+ECO stage (24.7 ps setup and 6.5 ps hold at SS, 5.0 ps hold at FF), and the
+ECO's cell list equals run 41's. The top's detailed routing took 3,843 s
+here against run 39's 2,536 s, beside run 41 on the same cores.
+
+The ECO ran from 03:41 to 06:30. Its edits, repair and legalization took
+about four minutes, as in run 41 (section 1). Its detailed routing failed:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6474.     first start, pass 0
+   [WARNING FLW-0904] DRT-1231 on u_tx_lane0.gen_flow\[2\].entry_tag\[0\]$_DFF_P_/D: net u_tx_lane0.primitive_pushed\[0\] loses its wires and routing runs again.
+   [WARNING FLW-0904] DRT-1231 on u_rx_lane1.spine_word\[62\]$_DFF_P_/D: net _07990_ loses its wires and routing runs again.
+   [INFO DRT-0199]   Number of violations = 9092.     third start, pass 0
+   [INFO DRT-0199]   Number of violations = 4057.     pass 1
+   [INFO DRT-0199]   Number of violations = 2674.     pass 3
+   [INFO DRT-0199]   Number of violations = 2635.     passes 5 to 64
+   [INFO FLW-0913] Detailed routing and antenna repair: 10013 s.
+   [ERROR FLW-0914] ECO routing left 2635 DRC violations or unrouted nets
+
+The third start took 4,224 s. Its 2,635 violations are 2,030 metal
+spacing, 262 end-of-line keep-out, 176 shorts and a few cut spacing
+markers; 1,853 of the markers name VDD or VSS, and most of the others name
+the gated clock nets of the receive and transmit lanes' descriptor and flow
+entries (``clknet_0_u_rx_lane0.gen_descriptor[1].entry_clock`` and the
+like), which carry the tree's double-spacing rule, beside the M1 and M2
+rails. Run 41's first start, without the neighbour nets routed afresh, had
+read 5,696 and then 1,535 violations in its first two passes. The cause of
+the stall was not found: the routing layer range in the database is M2 to
+M7, as in the flow, and 29,297 of its 29,318 nets keep their global routing
+guides.
+
+With no routed ECO, the rest of run 42 ran as far as it could: the ECO's
+sign-off and its scan shift had no layout to read and failed, and the
+ECO's reset simulation on the patched RTL and the unit test passed.

@@ -37,36 +37,49 @@ off `signoff/physalis_top_eco.toml` beside both release 1.2
 configurations; the project's own scripts run on the changed top into
 `build/measure_eco`, and `make handoff` writes the changed top's views.
 
+Release 1.3 is **not signed off**: the ECO has no routed result yet.
+Release 1.2 (commit `092f77a`) stays the signed-off release of the block.
+
 Run 42 is `make signoff` of commit `0180499` from a clean checkout with an
-empty build folder, fast-forwarded to `1153e22` while it ran, before its ECO
-stage started (the later commits change only `eco/`, the documents and the
-targets that run after the top's flow). It rebuilt release 1.2 exactly: the
-partition's sign-off figures and the top's flow figures equal run 39's, and
-both cell lists of the ECO equal run 41's. Its record is
-`runs/run-41-counter-eco.rst`.
+empty build folder, fast-forwarded to `1153e22` before its ECO started (the
+later commits change only `eco/`, the documents and targets that run after
+the top's flow). It rebuilt release 1.2 exactly: the partition's sign-off
+figures and the top's flow figures equal run 39's, and the ECO's cell list
+equals run 41's. Its record is `runs/run-41-counter-eco.rst`.
 
-The state at this commit:
-
-- The ECO's edits, repair and legalization run in about four minutes: 1,424
-  cone gates, 128 high-byte flops, 18 clock leaf buffers and 13 repair
-  buffers added, 557 cells of the old cones removed, no start cell moved or
-  resized, and 64 new flops in each top chain (3,307 flops each).
-- Its detailed routing restarts from the first pass each time the router
-  stops with DRT-1231 (a pin without an access point) on a flop that the
-  ECO did not touch: twice in run 41, and twice in run 42 so far, on the
-  same two pins. The ECO's run time therefore misses its one-hour target.
+- The ECO's edits, repair and legalization run in about four minutes:
+  1,424 cone gates, 128 high-byte flops, 18 clock leaf buffers and 13
+  repair buffers added, 557 cells of the old cones removed, no start cell
+  moved or resized, and 64 new flops in each top chain (3,307 flops each).
+  The flow's estimate after repair reads 16.7 ps of setup at SS and 25.2 ps
+  of hold at FF on the changed registers.
+- Its detailed routing of the whole top failed: after two stops with
+  DRT-1231 (a pin without an access point) on flops that the ECO did not
+  touch, each followed by a new start, the third start stalled at 2,635
+  violations after 64 passes, mostly spacing between gated clock nets and
+  the M1 and M2 rails. The ECO ran 2 h 49 min against its one-hour target.
+  So the ECO's sign-off, its [frozen] figures, the changed registers'
+  slack, the new leaves' slew and the own scripts on the changed top have
+  no figure. Both items stand in `signoff/pending`
+  (`target:eco_signoff`, `target:eco_run_time`).
+- Run 43 routes every net again from its global routing guides
+  (`make eco-counters ECO_ROUTE_ALL=1`), the third attempt; it was started
+  after run 42 and has no result at this commit.
 - The bench patch (`top_counters`, in the run `+test=ordering`) drives
   RX_DROPPED, RESERVED_DROPPED and TX_DROPPED past 255 on every lane and
   reads exact counts, also in the cycle of an increment, and FLUSH_COUNT at
   small exact counts. It cannot drive a RESERVED_DROPPED double increment
   (the partition passes no reserved word to the top) nor reach FFFFh in the
-  bench's time; `make eco-unit` covers both on the module alone, and fails
-  on release 1.2's RTL and on a copy without saturation. On the ECO's
-  configuration, outside `make signoff`, the patched bench passes all twelve
-  runs, coverage reads 98.1% of lines and 97.9% of branches, and 29 of 30
-  and 19 of 20 mutants are caught.
-- `signoff run --release` passes on the partition (28 checks) at
-  `1153e22`.
+  bench's time; `make eco-unit` covers both on the module alone, passes in
+  run 42, and fails on release 1.2's RTL and on a copy without saturation.
+  On the ECO's configuration, run outside `make signoff` during
+  development, the patched bench passed all twelve runs, coverage read
+  98.1% of lines and 97.9% of branches, and 29 of 30 and 19 of 20 mutants
+  were caught. The reset simulation of the patched RTL passes in run 42.
+- `signoff run --release` passes at `1153e22` on both release 1.2
+  configurations, which that commit builds exactly as `092f77a`:
+  `physalis_phy` (28 checks) and `physalis_top` (30 checks). It was not run
+  on the ECO's configuration, which has no layout.
 
 ## Release 1.1
 
@@ -257,15 +270,17 @@ The table gives the targets against the figures of run 39 (release commit
 
 ## What is open
 
-- Release 1.3 is not signed off at this commit: run 42's ECO was still
-  routing when this was written (section "Release 1.3"), so the ECO's
-  sign-off, its [frozen] figures, the new paths' slack, the new leaves'
-  slew at TT and the project's scripts on the changed top have no figure
-  yet. The ECO's detailed routing restarts on DRT-1231 from its first pass;
-  routing the nets beside the new cells afresh did not prevent it, and a
-  `pin_access` session before routing found an access point on every pin.
-  The bench cannot drive the RESERVED_DROPPED double increment or reach
-  FFFFh; the unit test covers both on the module alone.
+- Release 1.3 is not signed off (section "Release 1.3"): run 42's ECO
+  failed in detailed routing, so the ECO's sign-off, its [frozen] figures,
+  the changed registers' slack, the new leaves' slew at TT and the
+  project's scripts on the changed top have no figure, and the ECO missed
+  its one-hour run time. The router stopped with DRT-1231 on untouched
+  flops and later stalled at 2,635 violations; routing the nets beside the
+  new cells afresh did not prevent either, and a `pin_access` session
+  before routing found an access point on every pin. The hand-off of
+  release 1.3 was not written. The bench cannot drive the RESERVED_DROPPED
+  double increment or reach FFFFh; the unit test covers both on the module
+  alone.
 - Three targets of release 1.2 stand in `signoff/pending` (section
   "Release 1.2"): sign-off setup at the top, 7.0 ps against 10 on the
   transmit lane outputs, whose window reads 6.3 ps of hold at SS in the
