@@ -121,6 +121,20 @@ the stall was not found: the routing layer range in the database is M2 to
 M7, as in the flow, and 29,297 of its 29,318 nets keep their global routing
 guides.
 
-With no routed ECO, the rest of run 42 ran as far as it could: the ECO's
-sign-off and its scan shift had no layout to read and failed, and the
-ECO's reset simulation on the patched RTL and the unit test passed.
+With no routed ECO, the rest of run 42 ran as far as it could. The ECO's
+sign-off passed the checks that read only the patched RTL, bench and
+synthesis, and failed every check that reads the layout:
+
+.. code-block:: text
+
+   PASS  bench     12 runs, BENCH PASS
+   PASS  coverage  lines 98.108 % (1919 of 1956), branches 97.938 % (855 of 873)
+   PASS  mutants   all 29 of 30 caught (1 others proved equivalent), control 19 of 20
+   PASS  size      23947 cells (at most 42000), buffers and ties aside; 28000 planned
+   ERROR gatesim   final/build: there is no file .../counters/6_final.odb (synth: every run passes from seed1, seed2, seed3, ones)
+   SIGNOFF FAIL physalis_top_eco (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, placement, ...
+
+Its ``--record`` wrote the two figures that it had (the bench's payload and
+the synthesized cell count) into ``runs/signoff.csv`` of run 42's checkout,
+so that checkout is modified. The ECO's scan shift had no database and
+failed. The reset simulation on the patched RTL and the unit test passed.

@@ -72,10 +72,13 @@ equals run 41's. Its record is `runs/run-41-counter-eco.rst`.
   (the partition passes no reserved word to the top) nor reach FFFFh in the
   bench's time; `make eco-unit` covers both on the module alone, passes in
   run 42, and fails on release 1.2's RTL and on a copy without saturation.
-  On the ECO's configuration, run outside `make signoff` during
-  development, the patched bench passed all twelve runs, coverage read
-  98.1% of lines and 97.9% of branches, and 29 of 30 and 19 of 20 mutants
-  were caught. The reset simulation of the patched RTL passes in run 42.
+  The ECO's sign-off in run 42 passed its function checks on the patched
+  RTL and bench: all twelve bench runs, coverage of 98.1% of lines and
+  97.9% of branches, 29 of 30 and 19 of 20 mutants caught, gate simulation
+  of the patched synthesis from every start, and 23,947 logic cells
+  against the 28,000 planned. Every check that reads the layout failed for
+  want of it (SIGNOFF FAIL physalis_top_eco). The reset simulation of the
+  patched RTL passes in run 42.
 - `signoff run --release` passes at `1153e22` on both release 1.2
   configurations, which that commit builds exactly as `092f77a`:
   `physalis_phy` (28 checks) and `physalis_top` (30 checks). It was not run
