@@ -29,3 +29,5 @@ physalis_top,setup_slack_ns,0.007026
 physalis_top,synth_cells,24734
 physalis_top,timed_endpoints,28966
 physalis_top,wire_length_um,211208
+physalis_top_eco,bench_lane_payload_permille,964
+physalis_top_eco,synth_cells,25550
