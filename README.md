@@ -407,7 +407,11 @@ The project needs these installed tools, which it does not build:
 | `make eco LEVEL=...` | the timing ECO stage after the final stage: where a corner's hold slack from the flow's extraction is under 5 ps at the partition or under 0 at the top, its setup under 0, or a clock pin's slew at SS over 75 ps, threshold-voltage swaps first (no wire changes, and the level is written as it stands where they close it), then hold buffers and sizing to a 10 ps margin, incremental routing, and the result in the level's place (`scripts/eco.mk`; `make -f scripts/eco.mk eco ECO_SPEF_DIR=build/signoff/LEVEL/parasitics` runs it alone on sign-off's parasitics into an `eco` variant) |
 | `make handoff` | both levels' databases, GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone SDC per mode in `build/handoff`, each read back in a fresh session, with a manifest, the pin map and the lane table |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain |
-| `signoff run signoff/physalis_top.toml` | sign-off of a level (`physalis_phy` first) |
+| `make eco-counters` | release 1.3's counter ECO on the routed top: patched sources in `build/eco/src`, their synthesis, the cone patch and `eco/counters.tcl`, then the ECO's report and GDS (`ECO_ROUTE_ALL=1` routes every net again from its guides) |
+| `make eco-unit` | the unit test of the 16-bit top counters on the patched RTL (`ECO_UNIT_RTL=` another copy of the module) |
+| `make eco-measure`, `eco-paths`, `eco-leaf-slew`, `eco-scan-shift` | the project's scripts on the changed top, the changed registers' slack by endpoint, the new leaves' slew at TT, and the scan shift of the changed top |
+| `make eco-image`, `eco-frozen-table ECO_RUN=N` | the ECO's cells drawn over the north band, and the sign-off [frozen] table from the ECO's cell list |
+| `signoff run signoff/physalis_top.toml` | sign-off of a level (`physalis_phy` first; `physalis_top_eco` for the ECO) |
 
 Stages rerun only when the content of their inputs changes. Builds go to
 `build/`, which is never committed.
