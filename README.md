@@ -395,7 +395,7 @@ The project needs these installed tools, which it does not build:
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at sign-off, the reset simulation, the partition through placement with its constraint, floorplan and scan checks and the scan shift, and sign-off's early checks of both levels (about 21 minutes from a clean checkout on 15 cores) |
-| `make signoff` | both levels from the RTL to GDS with their ECO stage, the partition's views, `signoff run --record` at both levels (the partition's while the top is built), the scan shift and reset simulations beside them, and the project's own measurements (4 h 53 min on 15 cores in run 28; 2 h 05 min in run 39 on the new machine) |
+| `make signoff` | both levels from the RTL to GDS with their ECO stage, then the release 1.3 counter ECO on the routed top, the partition's views, `signoff run --record` at both levels and of the ECO (the partition's while the top is built), the scan shift and reset simulations beside them, and the project's own measurements (4 h 53 min on 15 cores in run 28; 2 h 05 min in run 39 on the new machine) |
 | `make synth LEVEL=physalis_phy` | synthesis of a level (`physalis_phy` or `physalis_top`) |
 | `make place LEVEL=...` | floorplan, power grid, scan swap and stitch, placement |
 | `make cts`, `groute`, `route`, `final LEVEL=...` | clock tree with the lane groups and port budgets, global and detailed routing, fill, extraction and GDS |
