@@ -121,6 +121,13 @@ the stall was not found: the routing layer range in the database is M2 to
 M7, as in the flow, and 29,297 of its 29,318 nets keep their global routing
 guides.
 
+Run 42 ended "signoff: see the failures above" at 07:27. Release 1.2 signed
+off again beside the ECO: SIGNOFF PASS physalis_phy (27 checks) and
+physalis_top (29 checks), and every own script on release 1.2 passed (flat
+timing in both modes at SS and FF, clock trees with 74.8 ps of flat
+core_clk skew at SS, lanes, area and channels, IR sum 1.141%, port
+buffers, scan shift of all ten chains, both reset simulations).
+
 With no routed ECO, the rest of run 42 ran as far as it could. The ECO's
 sign-off passed the checks that read only the patched RTL, bench and
 synthesis, and failed every check that reads the layout:

@@ -43,9 +43,11 @@ Release 1.2 (commit `092f77a`) stays the signed-off release of the block.
 Run 42 is `make signoff` of commit `0180499` from a clean checkout with an
 empty build folder, fast-forwarded to `1153e22` before its ECO started (the
 later commits change only `eco/`, the documents and targets that run after
-the top's flow). It rebuilt release 1.2 exactly: the partition's sign-off
-figures and the top's flow figures equal run 39's, and the ECO's cell list
-equals run 41's. Its record is `runs/run-41-counter-eco.rst`.
+the top's flow). It rebuilt release 1.2 exactly (the partition's sign-off
+figures and the top's flow figures equal run 39's) and signed it off again:
+SIGNOFF PASS physalis_phy (27 checks) and physalis_top (29 checks), and
+every own script on release 1.2 passes. The ECO's cell list equals run
+41's. Its record is `runs/run-41-counter-eco.rst`.
 
 - The ECO's edits, repair and legalization run in about four minutes:
   1,424 cone gates, 128 high-byte flops, 18 clock leaf buffers and 13
