@@ -145,3 +145,56 @@ Its ``--record`` wrote the two figures that it had (the bench's payload and
 the synthesized cell count) into ``runs/signoff.csv`` of run 42's checkout,
 so that checkout is modified. The ECO's scan shift had no database and
 failed. The reset simulation on the patched RTL and the unit test passed.
+
+4 Run 43
+========
+
+Run 43 ran the ECO again in the development checkout on run 39's top, with
+``ECO_ROUTE_ALL=1``: every signal and clock net lost its wires and the
+router started from the global routing guides, as a full route does. It
+ran from 06:40 to 07:57 (1 h 17 min, beside run 42's last steps and CI)
+and routed clean, without a DRT-1231 stop:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9373.     pass 0
+   [INFO DRT-0199]   Number of violations = 1204.     pass 2
+   [INFO DRT-0199]   Number of violations = 101.      pass 3
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0913] Detailed routing and antenna repair: 4251 s.
+   [INFO FLW-0903] release 1.3 (flow extraction)      slow  setup   -184.6 ps  hold      7.5 ps
+   [INFO FLW-0903] release 1.3 (flow extraction)      fast  setup    261.2 ps  hold    -12.6 ps
+   [INFO FLW-0915] changed registers (flow extraction) slow  setup   -184.6 ps (u_top_registers.ring_out_data[14]$_DFF_P_/D)  hold    105.4 ps (u_top_registers.counter[64]$_SDFF_PN0_/D)
+   [INFO FLW-0915] changed registers (flow extraction) fast  setup    325.9 ps (u_top_registers.counter_high[124]$_SDFF_PP0_/D)  hold     34.9 ps (u_top_registers.counter[96]$_SDFF_PN0_/D)
+
+The routed top misses timing on the flow's own extraction: -184.6 ps of
+setup at SS on a changed read data bit, where the estimate after repair
+read 16.7 ps, and -12.6 ps of hold at FF on a path outside the change,
+which a full reroute of the clock nets can move. The picture below
+(``make eco-image``, run 43) shows the cause of the setup miss: besides the
+cluster of new flops (red) and cone gates (blue) in the north band, a
+string of cone gates runs down the channel between lane 1's and lane 2's
+SRAMs to the partitions' edge. The first places of the new gates average
+the places of the cells that they connect, and gates whose inputs come from
+the lanes' registers (the drop flags) or from the reset synchronizer were
+pulled towards them and legalized along the way, so the read path crosses
+the die. The sign-off of run 43 was not run.
+
+.. image:: physalis_top_eco_cells_run43.png
+
+5 What failed or went unchecked
+===============================
+
+- No ECO run has a routed top that meets timing: run 42 stalled at 2,635
+  violations, run 43 routed clean but misses setup by 184.6 ps and hold by
+  12.6 ps on the flow's extraction. The ECO's sign-off, [frozen] figures,
+  new path slack, leaf slew at TT, own scripts on the changed top and the
+  release 1.3 hand-off were not produced.
+- The ECO's run time: 2 h 49 min in run 42, 1 h 17 min in run 43, against
+  one hour.
+- Next steps that follow from the causes: place each new gate from its
+  cone's registers only (the counter flops it feeds), with the reset and
+  lane inputs as weak pulls, and keep the unchanged nets' wires while the
+  DRT-1231 stops are understood.
+- The bench patch cannot drive the RESERVED_DROPPED double increment nor
+  reach FFFFh; ``make eco-unit`` covers both on the module alone.

@@ -37,7 +37,7 @@ off `signoff/physalis_top_eco.toml` beside both release 1.2
 configurations; the project's own scripts run on the changed top into
 `build/measure_eco`, and `make handoff` writes the changed top's views.
 
-Release 1.3 is **not signed off**: the ECO has no routed result yet.
+Release 1.3 is **not signed off**: no ECO run has a routed top that meets timing.
 Release 1.2 (commit `092f77a`) stays the signed-off release of the block.
 
 Run 42 is `make signoff` of commit `0180499` from a clean checkout with an
@@ -64,9 +64,14 @@ every own script on release 1.2 passes. The ECO's cell list equals run
   slack, the new leaves' slew and the own scripts on the changed top have
   no figure. Both items stand in `signoff/pending`
   (`target:eco_signoff`, `target:eco_run_time`).
-- Run 43 routes every net again from its global routing guides
-  (`make eco-counters ECO_ROUTE_ALL=1`), the third attempt; it was started
-  after run 42 and has no result at this commit.
+- Run 43, the third attempt, routed every net again from its global
+  routing guides (`make eco-counters ECO_ROUTE_ALL=1`) on run 39's top: it
+  routed clean in 4,251 s (1 h 17 min in all), but the flow's extraction
+  reads -184.6 ps of setup at SS on a changed read data bit and -12.6 ps of
+  hold at FF elsewhere. Its picture (`runs/physalis_top_eco_cells_run43.png`)
+  shows the cause of the setup miss: new cone gates pulled towards the
+  lanes' registers and the reset synchronizer were legalized in a string
+  down the channel between lanes 1 and 2. Its sign-off was not run.
 - The bench patch (`top_counters`, in the run `+test=ordering`) drives
   RX_DROPPED, RESERVED_DROPPED and TX_DROPPED past 255 on every lane and
   reads exact counts, also in the cycle of an increment, and FLUSH_COUNT at
