@@ -83,7 +83,8 @@ eco-counters: eco-synth
 	cd $(ECO_WORK) && $(ECO_COUNTERS_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/eco/counters.tcl RUN_LOG_NAME_STEM=counters \
 	  ECO_START=$(ECO_START_DIR)/6_final.odb ECO_START_SPEF=$(ECO_START_DIR)/6_final.spef \
-	  ECO_PATCH=$(ECO_WORK)/cones.txt ECO_ROUTE_ALL=$(ECO_ROUTE_ALL)
+	  ECO_PATCH=$(ECO_WORK)/cones.txt ECO_ROUTE=$(ECO_ROUTE) ECO_STOP=$(ECO_STOP)
+	@if [ -n "$(ECO_STOP)" ]; then echo "eco-counters: stopped at $(ECO_STOP), no result"; exit 1; fi
 	test -s $(ECO_RESULTS)/6_1_fill.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cd $(ECO_WORK) && $(ECO_COUNTERS_ORFS) do-6_report
@@ -101,8 +102,12 @@ eco-image:
 # in the generated file's header.
 ECO_RUN ?=
 
-# 1 routes every net again from its guides (eco/counters.tcl)
-ECO_ROUTE_ALL ?= 0
+# The nets that lose their wires besides the changed ones: changed (none),
+# signals (every net but the clock nets) or all (eco/counters.tcl)
+ECO_ROUTE ?= signals
+# before_route ends the ECO with its database before detailed routing, to
+# judge the placement and the repair; empty runs it whole
+ECO_STOP ?=
 
 .PHONY: eco-frozen-table
 eco-frozen-table:

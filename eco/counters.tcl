@@ -7,6 +7,7 @@
 # variant's 6_1_fill.odb and .sdc, from which do-6_report and do-gds build
 # its 6_final views.
 
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # -----------------------------------------------------------------------------
@@ -190,12 +191,12 @@ log_cmd read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc ::eco_read_spef { } {
+proc ::eco_read_spef { file } {
   foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(ECO_START_SPEF)
+    log_cmd read_spef -corner $corner $file
   }
 }
-eco_read_spef
+eco_read_spef $::env(ECO_START_SPEF)
 
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC)
@@ -405,6 +406,56 @@ foreach name [dict keys $empty_nets] {
 }
 utl::info FLW 909 "Old cones: [llength $removed_cells] dead gates removed."
 
+# A start net that now also feeds new gates reaches them through a buffer of
+# its own, placed at the net's driver: the start net gains one load and a
+# short stub, and the resizer may size or remove the new buffer, where it
+# could not buffer at a start cell's pin. Run 44's first trial let the
+# resizer upsize 58 start flops that drive the new cones, whose masters the
+# ECO then gave back, 37.6 ps short of setup at SS.
+set gate_set {}
+foreach entry $cells { dict set gate_set [lindex $entry 0] 1 }
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_R]
+if { $isolation_master eq "NULL" } {
+  utl::error FLW 909 "No master BUFx2_ASAP7_75t_R for the isolation buffers."
+}
+set isolated 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } { continue }
+  if { ![dict exists $signatures [$net getName]] } { continue }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [dict exists $gate_set [[$iterm getInst] getName]] } {
+      lappend new_loads $iterm
+    }
+  }
+  if { [llength $new_loads] == 0 } { continue }
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" } {
+    lassign [$driver getAvgXY] found x y
+    if { !$found } { lassign [eco_center [$driver getInst]] x y }
+  } else {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] != 1 } {
+      utl::error FLW 909 "Net [$net getName] has neither a driving cell nor one port."
+    }
+    set box [[lindex $bterms 0] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  incr isolated
+  set buffer [odb::dbInst_create $block $isolation_master "eco_counters_isolation_$isolated"]
+  set output [eco_new_net "eco_counters_isolation_net_$isolated"]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  eco_connect $buffer A $net
+  eco_connect $buffer Y $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 909 "Isolation buffers between start nets and new gates: $isolated."
+
 # -----------------------------------------------------------------------------
 # Clock leaves, scan enable and first places
 # -----------------------------------------------------------------------------
@@ -429,7 +480,9 @@ dict for { leaf_name sinks } $groups {
   set parent [eco_net_of $leaf_buffer A]
   set index [expr { [dict size $new_leaves] + 1 }]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "eco_counters_clock_leaf_$index"]
-  set net [eco_new_net "eco_counters_clock_leaf_$index"]
+  # The net is named apart from its buffer: a SPEF node of a net that shares
+  # an instance's name reads as that instance's pin
+  set net [eco_new_net "eco_counters_clock_net_$index"]
   $net setSigType CLOCK
   eco_connect $buffer A $parent
   eco_connect $buffer Y $net
@@ -447,38 +500,60 @@ dict for { leaf_name sinks } $groups {
   utl::info FLW 909 "Clock leaf [$buffer getName] on [$parent getName] beside $leaf_name: [llength $sinks] flops."
 }
 
-# New gates start at the mean place of the cells that they connect, found
-# by a few rounds of averaging from the fixed cells
+# New gates start where the registers that they feed stand: each at the
+# mean place of its loads, found by rounds of averaging from the registers
+# back through the cone. Their inputs from the lanes, the partitions and the
+# reset synchronizers pull nothing, so the cone stays beside the registers
+# and those inputs take the long wires, one net each. Run 43 averaged over
+# every connected cell and strung gates down the channel between the lane 1
+# and lane 2 SRAMs, 184.6 ps short of setup at SS.
 set new_gates [lmap entry $cells { $block findInst [lindex $entry 0] }]
 foreach gate $new_gates {
   $gate setPlacementStatus PLACED
 }
-set gate_set {}
-foreach gate $new_gates { dict set gate_set [$gate getName] 1 }
-for { set round 0 } { $round < 12 } { incr round } {
+set placed {}
+for { set round 0 } { $round < 64 } { incr round } {
+  if { $round >= 8 && [dict size $placed] == [llength $new_gates] } { break }
   foreach gate $new_gates {
     set x 0
     set y 0
     set count 0
     foreach iterm [$gate getITerms] {
+      if { ![$iterm isOutputSignal] } { continue }
       set net [$iterm getNet]
-      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } { continue }
-      if { [llength [$net getITerms]] > 40 } { continue }
+      if { $net eq "NULL" || [llength [$net getITerms]] > 40 } { continue }
       foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if { $neighbour eq $gate } { continue }
-        if { $round == 0 && [dict exists $gate_set [$neighbour getName]] } { continue }
-        lassign [eco_center $neighbour] neighbour_x neighbour_y
-        incr x $neighbour_x
-        incr y $neighbour_y
+        if { ![$other isInputSignal] } { continue }
+        set load [$other getInst]
+        if { [dict exists $gate_set [$load getName]] && ![dict exists $placed [$load getName]] } { continue }
+        lassign [eco_center $load] load_x load_y
+        incr x $load_x
+        incr y $load_y
         incr count
       }
     }
     if { $count > 0 } {
       $gate setLocation [expr { $x / $count }] [expr { $y / $count }]
+      dict set placed [$gate getName] 1
     }
   }
 }
+set unplaced [lmap gate $new_gates { if { [dict exists $placed [$gate getName]] } { continue } else { $gate getName } }]
+if { [llength $unplaced] > 0 } {
+  utl::error FLW 909 "[llength $unplaced] new gates reach no register through their loads: [lrange $unplaced 0 9]."
+}
+lassign {inf inf -inf -inf} low_x low_y high_x high_y
+foreach gate $new_gates {
+  lassign [eco_center $gate] x y
+  set low_x [expr { min($low_x, $x) }]
+  set low_y [expr { min($low_y, $y) }]
+  set high_x [expr { max($high_x, $x) }]
+  set high_y [expr { max($high_y, $y) }]
+}
+set dbu [$block getDbUnitsPerMicron]
+utl::info FLW 909 [format "New gates' first places span x %.1f to %.1f um, y %.1f to %.1f um." \
+  [expr { double($low_x) / $dbu }] [expr { double($high_x) / $dbu }] \
+  [expr { double($low_y) / $dbu }] [expr { double($high_y) / $dbu }]]
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -610,11 +685,25 @@ proc ::eco_legalize { masters } {
 }
 eco_legalize $start_masters
 
-# Parasitics: estimated from placement for every net, then sign-off's
-# extraction of release 1.2 over the nets that it holds, so that only the
-# new nets rest on the estimate
+# Parasitics: estimated from placement for every net, then the flow's
+# extraction of release 1.2 over the nets whose pins did not change, so that
+# the new nets and the changed ones rest on the estimate. Run 43 read the
+# whole extraction, which gave changed nets their old wires without the
+# new loads' branches.
+set changed_nets {}
+set current_signatures [eco_net_signatures $block]
+dict for { name signature } $signatures {
+  if { [dict exists $current_signatures $name] && [dict get $current_signatures $name] eq $signature } { continue }
+  if { [$block findNet $name] ne "NULL" } { lappend changed_nets $name }
+}
+set handle [open $::env(OBJECTS_DIR)/eco_changed_nets.txt w]
+puts $handle [join $changed_nets "\n"]
+close $handle
+set python [expr { [env_var_exists_and_non_empty PYTHON_EXE] ? $::env(PYTHON_EXE) : "python3" }]
+utl::info FLW 916 [exec $python $eco_dir/spef_filter.py --spef $::env(ECO_START_SPEF) \
+  --nets $::env(OBJECTS_DIR)/eco_changed_nets.txt --output $::env(OBJECTS_DIR)/eco_start_unchanged.spef]
 log_cmd estimate_parasitics -placement
-eco_read_spef
+eco_read_spef $::env(OBJECTS_DIR)/eco_start_unchanged.spef
 
 set changed_pins [lmap entry $registers { get_pins "[[eco_find_inst [lindex $entry 0]] getName]/D" }]
 set edited [eco_slacks]
@@ -658,10 +747,25 @@ foreach name [dict keys $free] {
 }
 eco_legalize $start_masters
 
+# The estimate again from the legal places, under the extraction of the
+# unchanged nets
+log_cmd estimate_parasitics -placement
+eco_read_spef $::env(OBJECTS_DIR)/eco_start_unchanged.spef
+
 set repaired [eco_slacks]
 eco_report_slacks "after repair" $repaired
 set changed_repaired [eco_changed_slacks $changed_pins]
 eco_report_changed "changed registers, after repair" $changed_repaired
+proc ::eco_report_paths { file } {
+  close [open $file w]
+  foreach corner $::env(CORNERS) {
+    foreach side { max min } {
+      report_checks -path_delay $side -scenes $corner -group_path_count 5 \
+        -fields {cap slew fanout} -digits 1 -format full_clock_expanded >> $file
+    }
+  }
+}
+eco_report_paths $::env(REPORTS_DIR)/eco_counters_paths_before_route.rpt
 
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
@@ -715,20 +819,31 @@ dict for { name signature } [eco_net_signatures $block] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# With ECO_ROUTE_ALL set, every signal and clock net loses its wires and the
-# router starts from the global routing guides. Run 42 kept the wires of the
-# unchanged nets: its router stopped twice with DRT-1231 on pins that the ECO
-# did not touch and ended with 2,635 violations after 64 passes.
-if { [env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL) } {
+# ECO_ROUTE chooses which other nets lose their wires, so that the router
+# starts them from their global routing guides:
+#   changed  none. Run 42: the router stopped twice with DRT-1231 on pins
+#            that the ECO did not touch, and ended with 2,635 violations.
+#   all      every signal and clock net. Run 43 routed clean, but the clock
+#            nets' new wires moved the flops' clock arrivals by up to 37.6 ps
+#            at SS, and hold missed by 6.9 ps at FF on paths that the ECO did
+#            not touch.
+#   signals  every net but the clock nets (signal type CLOCK), whose wires
+#            stay unless their pins changed.
+set route_mode [expr { [env_var_exists_and_non_empty ECO_ROUTE] ? $::env(ECO_ROUTE) : "signals" }]
+if { $route_mode ni {changed signals all} } {
+  utl::error FLW 913 "ECO_ROUTE is $route_mode: changed, signals or all."
+}
+if { $route_mode ne "changed" } {
   set cleared 0
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } { continue }
+    if { $route_mode eq "signals" && [$net getSigType] eq "CLOCK" } { continue }
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
-  utl::info FLW 913 "Every net routed again from its guides: $cleared nets lose their wires."
+  utl::info FLW 913 "Route mode $route_mode: $cleared more nets lose their wires and start from their guides."
 }
 
 set added_count [tcl::mathop::+ 0 {*}[lmap names [dict values $added] { llength $names }]]
@@ -737,6 +852,18 @@ utl::info FLW 913 $summary
 
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/eco_counters_congestion.rpt
+
+# ECO_STOP=before_route keeps the database and a DEF here, to judge the
+# placement and the repair before the detailed route
+if { [env_var_exists_and_non_empty ECO_STOP] } {
+  if { $::env(ECO_STOP) ne "before_route" } {
+    utl::error FLW 917 "ECO_STOP is $::env(ECO_STOP): before_route or empty."
+  }
+  write_db $::env(OBJECTS_DIR)/eco_counters_before_route.odb
+  write_def $::env(OBJECTS_DIR)/eco_counters_before_route.def
+  utl::info FLW 917 "Stopped before detailed routing: $summary"
+  exit
+}
 
 # The settings of ORFS's detailed_route.tcl
 set route_arguments {}
@@ -777,31 +904,127 @@ if { $violations > 0 || ![design_is_routed] } {
 }
 
 # -----------------------------------------------------------------------------
-# Fill and result
+# Fill, extraction and the hold mend
 # -----------------------------------------------------------------------------
 
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+define_process_corner -ext_model_index 0 X
+proc ::eco_fill_and_extract { } {
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $::env(OBJECTS_DIR)/eco_counters.spef
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_counters.spef
+  }
+}
+eco_fill_and_extract
+set routed [eco_slacks]
+eco_report_slacks "after routing (flow extraction)" $routed
+eco_report_paths $::env(REPORTS_DIR)/eco_counters_paths_routed.rpt
+
+# Hold on the routed top, from the flow's extraction. The estimate before
+# routing reads the changed clock nets and the new scan paths less well
+# than the extraction does, so every endpoint of a cell (no port) left
+# under the hold margin at any corner gets a buffer in front of it, one a
+# round, while its setup keeps the setup margin and a buffer's delay at
+# SS. Only those buffers move in legalization, and only their nets are
+# routed again.
+set mend_buffer BUFx2_ASAP7_75t_R
+set mend_rounds 4
+proc ::eco_hold_misses { margin } {
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      # A port's name has no instance part
+      if { [string first / $name] < 0 } { continue }
+      dict set misses $name $pin
+    }
+  }
+  return $misses
+}
+set misses [eco_hold_misses $hold_margin]
+utl::info FLW 918 "Endpoints under $hold_margin ps of hold after routing: [dict size $misses]."
+set mend_cells {}
+if { [dict size $misses] > 0 } {
+  set mend_signatures [eco_net_signatures $block]
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isFiller] } { dict set held_cells [$inst getName] 1 }
+  }
+  log_cmd remove_fillers
+  log_cmd global_route -start_incremental
+  for { set round 1 } { $round <= $mend_rounds && [dict size $misses] > 0 } { incr round } {
+    set inserted 0
+    dict for { name pin } $misses {
+      set setup_paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+      set setup [expr { [llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9 }]
+      if { $setup < $setup_margin + 30 } {
+        utl::warn FLW 918 "Round $round: $name keeps its hold miss, with $setup ps of setup."
+        continue
+      }
+      # insert_buffer appends a number to the names that it is given, and
+      # places the buffer beside the load
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $mend_buffer -load_pins [list $pin] \
+        -buffer_name eco_counters_hold_ -net_name eco_counters_hold_net_]]
+      if { $buffer eq "NULL" || ![string match eco_counters_hold_* [$buffer getName]] } {
+        utl::error FLW 918 "insert_buffer gave no hold buffer in front of $name."
+      }
+      lappend mend_cells [$buffer getName]
+      incr inserted
+    }
+    utl::info FLW 918 "Round $round: $inserted hold buffers."
+    if { $inserted == 0 } { break }
+    set misses [eco_hold_misses $hold_margin]
+  }
+  eco_legalize $held_cells
+  set mended 0
+  dict for { name signature } [eco_net_signatures $block] {
+    if { [dict exists $mend_signatures $name] && [dict get $mend_signatures $name] eq $signature } { continue }
+    incr mended
+    set net [$block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 918 "Hold mend: [llength $mend_cells] buffers, $mended nets routed again."
+  log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_counters_mend_congestion.rpt
+  set mend_start [clock seconds]
+  eco_detailed_route $block $route_arguments
+  utl::info FLW 918 "Detailed routing of the hold mend: [expr { [clock seconds] - $mend_start }] s."
+  set violations [drt::detailed_route_num_drvs]
+  if { $violations > 0 || ![design_is_routed] } {
+    write_db $::env(OBJECTS_DIR)/eco_counters_failed.odb
+    utl::error FLW 914 "The hold mend's routing left $violations DRC violations or unrouted nets."
+  }
+  eco_fill_and_extract
+  set handle [open $::env(REPORTS_DIR)/eco_counters_cells.txt a]
+  foreach name $mend_cells {
+    set master [[[$block findInst $name] getMaster] getName]
+    puts $handle "added\t$name\t$master"
+    dict lappend added $master $name
+  }
+  close $handle
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_report_paths $::env(REPORTS_DIR)/eco_counters_paths_final.rpt
 
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $::env(OBJECTS_DIR)/eco_counters.spef
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_counters.spef
-}
 set after [eco_slacks]
 set changed_after [eco_changed_slacks $changed_pins]
 
 eco_report_slacks "release 1.2 (flow extraction)" $before
 eco_report_slacks "after repair (estimate)" $repaired
+eco_report_slacks "after routing (flow extraction)" $routed
 eco_report_slacks "release 1.3 (flow extraction)" $after
 eco_report_changed "changed registers, after repair" $changed_repaired
 eco_report_changed "changed registers (flow extraction)" $changed_after
-utl::info FLW 913 $summary
+utl::info FLW 913 "$summary Hold mend after routing: [llength $mend_cells] buffers."
 dict for { master names } $added {
   utl::info FLW 913 [format "  %-24s %5d" $master [llength $names]]
 }
