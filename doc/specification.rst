@@ -1157,26 +1157,44 @@ applies the patches there, and synthesizes the patched RTL as the flow design
 ``physalis_top_eco``.
 
 The ECO script starts from release 1.2's final routed top, after its timing
-ECO stage. Steps 1 to 7 below run inside one incremental global route, as the
+ECO stage. Steps 1 to 8 below run inside one incremental global route, as the
 timing ECO stage does.
 
 1. Copy the fan-in cones of the changed registers from the patched RTL's
    synthesis, whose register names match release 1.2's.
 2. Remove the gates of the old cones that no longer drive anything.
-3. Place the new cells with every cell of release 1.2 locked.
-4. Give the 128 new flops clock leaf buffers of their own, on the parent net
-   of each counter's existing leaf. An existing leaf holds up to 12 sinks
+3. Give each net of release 1.2 that now also feeds new gates a buffer of its
+   own at its driver, which drives the new gates. The net gains one load,
+   and the resizer can size or remove the buffer, where it may not touch the
+   start cell that drives the net.
+4. Place the new gates at the mean place of their loads, from the registers
+   back through the cone, and legalize them with every cell of release 1.2
+   locked. Their inputs from the lanes, the partitions and the reset
+   synchronizers take the long wires, one net each.
+5. Give the 128 new flops clock leaf buffers of their own, on the parent net
+   of each counter's existing leaf, placed beside that leaf's buffer, where
+   the parent net's wires already run. An existing leaf holds up to 12 sinks
    within 25 um (section 8.2), and eight more flops would break the slew
    limit.
-5. Stitch the new flops into the two top chains, 64 into each (section 11).
-6. Repair hold and setup on the new paths.
-7. Legalize the new cells.
-8. Run one detailed route, with wires removed on the changed nets only.
-9. Insert fill, extract parasitics and write the GDS.
+6. Stitch the new flops into the two top chains, 64 into each (section 11).
+7. Repair hold and setup on the new paths, with every net timed on the
+   placement estimate. Release 1.2's extraction cannot be read beside it:
+   reading a parasitics file clears the estimate of every net that the file
+   lacks, which left the new nets without wires in runs 43 and 45.
+8. Legalize the new cells.
+9. Route: every signal net starts again from its global routing guide, and
+   the clock nets keep their wires unless their pins changed.
+10. Insert fill and extract parasitics. Every endpoint left under 10 ps of
+    hold at either corner gets a buffer in front of it, one a round, while
+    its setup keeps 45 ps. Only those buffers are legalized, and only their
+    nets are routed again.
+11. Write the GDS.
 
-Repair comes before legalization and the detailed route, so every repair
-buffer is legalized and routed. A second detailed route would not fit the
-ECO's run time target.
+Repair comes before legalization and the first detailed route, so every
+repair buffer is legalized and routed. The placement estimate reads the
+changed clock nets and the spliced scan paths less well than the extraction
+after routing, so step 10 checks hold on the routed top, and its second
+detailed route costs run time against the one-hour target.
 
 16.3 Sign-off configuration
 ---------------------------

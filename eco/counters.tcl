@@ -7,7 +7,6 @@
 # variant's 6_1_fill.odb and .sdc, from which do-6_report and do-gds build
 # its 6_final views.
 
-set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # -----------------------------------------------------------------------------
@@ -486,15 +485,13 @@ dict for { leaf_name sinks } $groups {
   $net setSigType CLOCK
   eco_connect $buffer A $parent
   eco_connect $buffer Y $net
-  set x 0
-  set y 0
   foreach sink $sinks {
     eco_connect $sink CLK $net
-    lassign [eco_center $sink] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
   }
-  $buffer setLocation [expr { $x / [llength $sinks] }] [expr { $y / [llength $sinks] }]
+  # Beside the existing leaf's buffer, where the parent net's wires already
+  # run: run 45 placed it among its flops, and the parent nets' new branches
+  # took one parent from 13.7 to 36.0 fF and its leaves' clocks 25 ps later
+  $buffer setLocation {*}[$leaf_buffer getLocation]
   $buffer setPlacementStatus PLACED
   dict set new_leaves [$buffer getName] [list $parent [llength $sinks] $leaf_name]
   utl::info FLW 909 "Clock leaf [$buffer getName] on [$parent getName] beside $leaf_name: [llength $sinks] flops."
@@ -685,25 +682,12 @@ proc ::eco_legalize { masters } {
 }
 eco_legalize $start_masters
 
-# Parasitics: estimated from placement for every net, then the flow's
-# extraction of release 1.2 over the nets whose pins did not change, so that
-# the new nets and the changed ones rest on the estimate. Run 43 read the
-# whole extraction, which gave changed nets their old wires without the
-# new loads' branches.
-set changed_nets {}
-set current_signatures [eco_net_signatures $block]
-dict for { name signature } $signatures {
-  if { [dict exists $current_signatures $name] && [dict get $current_signatures $name] eq $signature } { continue }
-  if { [$block findNet $name] ne "NULL" } { lappend changed_nets $name }
-}
-set handle [open $::env(OBJECTS_DIR)/eco_changed_nets.txt w]
-puts $handle [join $changed_nets "\n"]
-close $handle
-set python [expr { [env_var_exists_and_non_empty PYTHON_EXE] ? $::env(PYTHON_EXE) : "python3" }]
-utl::info FLW 916 [exec $python $eco_dir/spef_filter.py --spef $::env(ECO_START_SPEF) \
-  --nets $::env(OBJECTS_DIR)/eco_changed_nets.txt --output $::env(OBJECTS_DIR)/eco_start_unchanged.spef]
+# Parasitics: estimated from placement for every net. read_spef clears the
+# estimate of every net that its file lacks, so a start extraction read over
+# the estimate leaves the new and changed nets without wires: runs 43 and 45
+# read 16.7 and 241.3 ps of setup at SS on the changed registers that way,
+# and their routed tops missed by 184.6 and 46.5 ps.
 log_cmd estimate_parasitics -placement
-eco_read_spef $::env(OBJECTS_DIR)/eco_start_unchanged.spef
 
 set changed_pins [lmap entry $registers { get_pins "[[eco_find_inst [lindex $entry 0]] getName]/D" }]
 set edited [eco_slacks]
@@ -733,9 +717,15 @@ foreach net [$block getNets] {
   }
 }
 log_cmd repair_design -verbose
-log_cmd repair_timing -setup -setup_margin $setup_margin \
-  -sequence "unbuffer,sizeup,swap,buffer" -verbose
-log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+# Setup repair with every move but gate cloning, which may copy a start
+# cell that drives a changed net, on every violating endpoint. Run 46's
+# trial, limited to unbuffering, sizing up, pin swaps and buffering, stopped
+# 17.6 ps short at SS on the read-address decode into counter_high[60].
+# Setup is repaired again after hold, whose buffers may take setup down to
+# the margin.
+log_cmd repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+log_cmd repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -repair_tns 100 -verbose
 foreach name [dict keys $free] {
   set inst [$block findInst $name]
   if { $inst eq "NULL" || ![dict exists $start_masters $name] } { continue }
@@ -747,10 +737,8 @@ foreach name [dict keys $free] {
 }
 eco_legalize $start_masters
 
-# The estimate again from the legal places, under the extraction of the
-# unchanged nets
+# The estimate again from the legal places
 log_cmd estimate_parasitics -placement
-eco_read_spef $::env(OBJECTS_DIR)/eco_start_unchanged.spef
 
 set repaired [eco_slacks]
 eco_report_slacks "after repair" $repaired
@@ -930,7 +918,7 @@ eco_report_paths $::env(REPORTS_DIR)/eco_counters_paths_routed.rpt
 # round, while its setup keeps the setup margin and a buffer's delay at
 # SS. Only those buffers move in legalization, and only their nets are
 # routed again.
-set mend_buffer BUFx2_ASAP7_75t_R
+set mend_master [$db findMaster BUFx2_ASAP7_75t_R]
 set mend_rounds 4
 proc ::eco_hold_misses { margin } {
   set misses {}
@@ -966,13 +954,27 @@ if { [dict size $misses] > 0 } {
         utl::warn FLW 918 "Round $round: $name keeps its hold miss, with $setup ps of setup."
         continue
       }
-      # insert_buffer appends a number to the names that it is given, and
-      # places the buffer beside the load
-      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $mend_buffer -load_pins [list $pin] \
-        -buffer_name eco_counters_hold_ -net_name eco_counters_hold_net_]]
-      if { $buffer eq "NULL" || ![string match eco_counters_hold_* [$buffer getName]] } {
-        utl::error FLW 918 "insert_buffer gave no hold buffer in front of $name."
+      # The buffer is made in the database: insert_buffer stops with EST-0104
+      # once the extraction has been read over the placement estimate
+      set split [string last / $name]
+      set owner [string range $name 0 [expr { $split - 1 }]]
+      set inst [$block findInst [eco_db_name $owner]]
+      if { $inst eq "NULL" } { set inst [$block findInst $owner] }
+      set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr { $split + 1 }] end]] }]
+      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+        utl::warn FLW 918 "Round $round: $name keeps its hold miss: no connected pin of that name in the database."
+        continue
       }
+      set index [expr { [llength $mend_cells] + 1 }]
+      set buffer [odb::dbInst_create $block $mend_master "eco_counters_hold_$index"]
+      set output [eco_new_net "eco_counters_hold_net_$index"]
+      set input [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $output
+      eco_connect $buffer A $input
+      eco_connect $buffer Y $output
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
       lappend mend_cells [$buffer getName]
       incr inserted
     }
