@@ -285,8 +285,11 @@ The findings of the reviews, their fixes and their covers are listed below.
        run time.
      - Serious
      - Hold and setup repair on the new paths run inside the incremental
-       global route, before legalization and the single detailed route, as
-       in the top's timing ECO stage (Specification, section 16.2).
+       global route, before legalization and the first detailed route, as
+       in the top's timing ECO stage. Hold is checked again on the routed
+       top's extraction, and the hold mend's buffers are legalized and their
+       nets routed in a second detailed route (Specification, section 16.2),
+       which run 47 shows at 1,657 s against the run time target.
      - The ECO's sign-off on the release 1.3 run (routing, parasitics, LVS)
        and its [frozen] figures
    * - E2

@@ -66,6 +66,9 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 42    physalis_top  eco        7.0          0.0         6.3        0         0      4,462        28,438   -
 42    physalis_top  eco route  -            -           -          -         2,635  -            -        -
 43    physalis_top  eco flow   -184.6       -           -12.6      0         0      -            -        -
+44    physalis_phy  routed     9.2          0.0         3.2        0         0      3,346        22,795   57.8%
+45    physalis_top  eco flow   -46.5        -           -7.6       0         0      -            -        -
+47    physalis_top  eco flow   -68.1        -           9.9        0         0      -            -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.

@@ -1,5 +1,5 @@
 =====================================================
-Runs 41 and 42: Release 1.3 Counter ECO
+Runs 41 to 47: Release 1.3 Counter ECO
 =====================================================
 
 Release 1.3 widens the top's sixteen counters to 16 bits (Specification,
@@ -182,19 +182,136 @@ the die. The sign-off of run 43 was not run.
 
 .. image:: physalis_top_eco_cells_run43.png
 
-5 What failed or went unchecked
+5 Runs 44 to 47
+===============
+
+Run 44 is ``make signoff`` of commit ``48d0455`` from a clean checkout with
+an empty build folder, started at 08:26 and fast-forwarded to ``147596d``
+at 09:59, while the top's flow routed and before its ECO started. Runs 45
+and 47 and trial 46 ran the ECO in the development checkout on run 39's
+top at 10 threads.
+
+Run 43's picture showed the placement fault. Its log gave a second one: its
+estimate after repair read 16.7 ps where the routed top missed by 184.6 ps.
+Commit ``147596d`` changed five things:
+
+- The first places of the new gates are the mean place of their loads,
+  found from the registers back through the cone. The inputs from the
+  lanes, the partitions and the reset synchronizers pull nothing.
+- A start net that feeds new gates reaches them through a buffer of its own
+  at its driver (184 nets), so that the resizer no longer upsizes start
+  flops whose masters the script then gives back. A first trial without
+  those buffers restored 58 start flops and read -37.6 ps after repair.
+- The changed nets were dropped from the start's extraction before it was
+  read over the estimate.
+- ``ECO_ROUTE=signals``: every signal net starts again from its guide, and
+  the clock nets keep their wires unless their pins changed. Run 43's full
+  reroute had moved the flops' clock arrivals by 7.9 ps on average and up
+  to 37.6 ps at SS against run 39 (6,586 of 6,673 clock pins by more than
+  3 ps, read in a session of its own).
+- A hold mend after routing (Specification, section 16.2, step 10).
+
+Runs 44 and 45 ran that commit. Their edits and repair read the same, and
+both routed clean:
+
+.. code-block:: text
+
+   run 45 (10 threads, beside run 44)                       run 44 (10 threads)
+   [INFO FLW-0909] Isolation buffers between start nets and new gates: 184.
+   [INFO FLW-0915] changed registers, after repair slow setup 241.3 ps   same
+   [INFO FLW-0913] 1934 cells added, 557 removed, 2180 nets to route.  same
+   [INFO FLW-0913] Detailed routing and antenna repair: 5172 s.        3328 s
+   [INFO FLW-0903] after routing (flow extraction) slow setup -46.5 ps  -49.5 ps
+   [INFO FLW-0903] after routing (flow extraction) fast hold   -7.6 ps   -7.3 ps
+   [INFO FLW-0918] Endpoints under 10 ps of hold after routing: 121.   111
+   [ERROR EST-0104] inconsistent parasitics state
+
+Both stopped in the hold mend: ``insert_buffer`` stops with EST-0104 once
+the extraction has been read over the placement estimate. A session on
+run 43's database, which had read no estimate, had inserted and legalized
+157 hold buffers in three rounds; it was stopped in its detailed route to
+free memory for run 44. Runs 44 and 45 start from databases of equal flow
+figures and differ after routing (9,453 and 9,462 violations after the
+first pass); the cause was not traced. Run 44 was stopped at 11:44, after
+its partition had signed off again (SIGNOFF PASS physalis_phy, 27 checks),
+and after its ECO sign-off had failed for want of a layout.
+
+The routed miss of run 45 is on ``entry_address[1]`` into
+``counter_high[60]``: the read-address decode of the clear on read, through
+an isolation buffer and 117 to 170 ps of wire into the decode's first
+buffer, launched about 70 ps later than its capture. A session of its own
+showed why the estimate had read 241.3 ps there: ``read_spef`` clears the
+estimate of every net that its file lacks (a net of 10.35 fF of estimated
+wire read 0 fF after a file without it was read), so the new and changed
+nets had no wires. Runs 42, 43 and 45 repaired against that.
+
+Commit ``e4f7755`` times every net on the placement estimate, starts each
+new leaf buffer beside its twin's leaf buffer (run 45's parent net
+``clknet_4_13`` took 36.0 fF), builds the hold mend's buffers in the
+database, and repairs setup with every move but gate cloning before and
+after hold repair. Trial 46 (the estimate alone, moves limited as before)
+read -356.6 ps before repair and -17.6 ps after, on the same endpoint; it
+was stopped as its route began. Run 47 (``e4f7755``) read -25.7 ps after
+repair with every move:
+
+.. code-block:: text
+
+   [INFO FLW-0903] after the patch, before repair     slow  setup   -356.6 ps  hold     -6.7 ps
+   [INFO FLW-0903] after repair                       slow  setup    -25.7 ps  hold     -6.7 ps
+   [INFO FLW-0903] after repair                       fast  setup    249.4 ps  hold    -54.9 ps
+   [INFO FLW-0915] changed registers, after repair    slow  setup    -25.7 ps (u_top_registers.counter_high[60]$_SDFF_PP0_/D)  hold     88.5 ps (u_top_registers.counter_high[103]$_SDFF_PP0_/D)
+   [INFO FLW-0915] changed registers, after repair    fast  setup    320.0 ps (u_top_registers.counter_high[60]$_SDFF_PP0_/D)  hold     29.0 ps (u_top_registers.counter[96]$_SDFF_PN0_/D)
+   [INFO FLW-0913] 2039 cells added, 557 removed, 2285 nets to route.
+
+Run 47 ran from 11:59 to 13:38 (1 h 39 min) and routed clean in 3,976 s.
+The flow's extraction then read 98 endpoints under 10 ps of hold, and the
+hold mend put 112 buffers in front of them in three rounds and routed their
+208 nets in a second detailed route of 1,657 s:
+
+.. code-block:: text
+
+   [INFO FLW-0903] after routing (flow extraction)    slow  setup    -67.8 ps  hold      9.1 ps
+   [INFO FLW-0903] after routing (flow extraction)    fast  setup    252.1 ps  hold     -3.5 ps
+   [INFO FLW-0918] Hold mend: 112 buffers, 208 nets routed again.
+   [INFO FLW-0918] Detailed routing of the hold mend: 1657 s.
+   [INFO FLW-0903] release 1.3 (flow extraction)      slow  setup    -68.1 ps  hold     14.3 ps
+   [INFO FLW-0903] release 1.3 (flow extraction)      fast  setup    251.7 ps  hold      9.9 ps
+   [INFO FLW-0915] changed registers (flow extraction) slow  setup    -68.1 ps (u_top_registers.counter_high[60]$_SDFF_PP0_/D)  hold     98.7 ps (u_top_registers.counter_high[103]$_SDFF_PP0_/D)
+   [INFO FLW-0915] changed registers (flow extraction) fast  setup    333.4 ps (u_top_registers.counter_high[60]$_SDFF_PP0_/D)  hold     41.0 ps (u_top_registers.counter[96]$_SDFF_PN0_/D)
+
+Hold is met on the flow's extraction at both corners (14.3 ps at SS, 9.9 ps
+at FF), and the cone stays in the north band beside the counters (picture
+below: new flops red, cone gates blue, the resizer's and the mend's buffers
+orange). Setup misses by 68.1 ps at SS on the same endpoint as runs 45 and
+47's estimate: the read-address decode of the clear on read, from
+``entry_address[1]``, whose leaf hangs on ``clknet_4_13`` and launches about
+70 ps after the capture leaves under ``clknet_4_7``, through an isolation
+buffer and a decode buffer tree spread over the counters' 145 um. The
+resizer, with every start cell held, found no move past -25.7 ps on the
+estimate, and the routed top reads 42 ps worse than that estimate. The
+sign-off of run 47 was started at 14:35 in its own folder, without
+recording figures.
+
+.. image:: physalis_top_eco_cells_run47.png
+
+6 What failed or went unchecked
 ===============================
 
-- No ECO run has a routed top that meets timing: run 42 stalled at 2,635
-  violations, run 43 routed clean but misses setup by 184.6 ps and hold by
-  12.6 ps on the flow's extraction. The ECO's sign-off, [frozen] figures,
-  new path slack, leaf slew at TT, own scripts on the changed top and the
-  release 1.3 hand-off were not produced.
-- The ECO's run time: 2 h 49 min in run 42, 1 h 17 min in run 43, against
-  one hour.
-- Next steps that follow from the causes: place each new gate from its
-  cone's registers only (the counter flops it feeds), with the reset and
-  lane inputs as weak pulls, and keep the unchanged nets' wires while the
-  DRT-1231 stops are understood.
+- No ECO run has a routed top that meets setup: run 47, the best, misses by
+  68.1 ps at SS on the read-address decode into the high bytes (flow's
+  extraction); run 45 by 46.5 ps, run 43 by 184.6 ps. Hold is met in run 47
+  (14.3 / 9.9 ps). The ECO's SIGNOFF PASS, new path slack at sign-off, leaf
+  slew at TT, own scripts on the changed top and the release 1.3 hand-off
+  were not produced. The [frozen] table (``signoff/physalis_top_eco.frozen.toml``)
+  is generated from run 47's cell list.
+- The ECO's run time: 1 h 39 min in run 47 (routing 3,976 s, the hold
+  mend's route 1,657 s), against one hour.
+- Runs 44 and 45 start from databases of equal flow figures and route
+  differently at the same thread count; not traced.
+- Next steps that follow from the causes: the decode path launches about
+  70 ps late on ``clknet_4_13``; a start flop that drives the new decode
+  could launch from the capture side's tree, or the decode could be
+  duplicated beside each group of counters, both outside what the resizer
+  may do with start cells held.
 - The bench patch cannot drive the RESERVED_DROPPED double increment nor
   reach FFFFh; ``make eco-unit`` covers both on the module alone.

@@ -37,8 +37,46 @@ off `signoff/physalis_top_eco.toml` beside both release 1.2
 configurations; the project's own scripts run on the changed top into
 `build/measure_eco`, and `make handoff` writes the changed top's views.
 
-Release 1.3 is **not signed off**: no ECO run has a routed top that meets timing.
-Release 1.2 (commit `092f77a`) stays the signed-off release of the block.
+Release 1.3 is **not signed off**: no ECO run has a routed top that meets
+setup. Release 1.2 (commit `092f77a`) stays the signed-off release of the
+block.
+
+Runs 44 to 47 (record `runs/run-41-counter-eco.rst`, section 5) found two
+faults of the ECO script besides run 43's placement and fixed them:
+
+- `read_spef` clears the placement estimate of every net that its file
+  lacks. The script read release 1.2's extraction over the estimate, so
+  the new and changed nets had no wires in repair: runs 43 and 45 read
+  16.7 and 241.3 ps of setup at SS on the changed registers before routing
+  and missed by 184.6 and 46.5 ps after. The repair now times every net on
+  the placement estimate.
+- `insert_buffer` stops with EST-0104 once an extraction has been read over
+  the estimate, which stopped runs 44 and 45 in the hold mend after
+  routing; the mend now builds its buffers in the database.
+
+New gates now start at the mean place of their loads, a start net that
+feeds new gates reaches them through a buffer of its own at its driver, new
+leaf buffers start beside their twins' leaf buffers, every signal net is
+routed again from its guide while the clock nets keep their wires
+(`ECO_ROUTE=signals`), and endpoints under 10 ps of hold on the routed top
+get buffers in a second, small route (Specification, section 16.2).
+
+Run 47 (commit `e4f7755`, 1 h 39 min) is the best ECO so far: it routed
+clean, and after its hold mend (112 buffers, a second route of 1,657 s) the
+flow's extraction reads 14.3 ps of hold at SS and 9.9 ps at FF, but setup
+misses by 68.1 ps at SS on `entry_address[1]` into `counter_high[60]`, the
+read-address decode of the clear on read, which launches about 70 ps after
+its capture and crosses the counters' 145 um (picture
+`runs/physalis_top_eco_cells_run47.png`). The resizer, with every start cell
+held, stopped at -25.7 ps on the estimate. The [frozen] table is generated
+from run 47's cell list. Run 47's sign-off was started in its own folder
+after these figures were written.
+
+Run 44 was `make signoff` of `48d0455` from a clean checkout, fast-forwarded
+to `147596d` before its ECO; its partition signed off again (SIGNOFF PASS
+physalis_phy, 27 checks), its ECO stopped in the hold mend, and it was
+stopped at 11:44, before its top's sign-off ended.
+
 
 Run 42 is `make signoff` of commit `0180499` from a clean checkout with an
 empty build folder, fast-forwarded to `1153e22` before its ECO started (the
@@ -65,7 +103,7 @@ every own script on release 1.2 passes. The ECO's cell list equals run
   no figure. Both items stand in `signoff/pending`
   (`target:eco_signoff`, `target:eco_run_time`).
 - Run 43, the third attempt, routed every net again from its global
-  routing guides (`make eco-counters ECO_ROUTE_ALL=1`) on run 39's top: it
+  routing guides (`ECO_ROUTE_ALL=1`, since renamed `ECO_ROUTE=all`) on run 39's top: it
   routed clean in 4,251 s (1 h 17 min in all), but the flow's extraction
   reads -184.6 ps of setup at SS on a changed read data bit and -12.6 ps of
   hold at FF elsewhere. Its picture (`runs/physalis_top_eco_cells_run43.png`)
@@ -280,15 +318,15 @@ The table gives the targets against the figures of run 39 (release commit
 
 ## What is open
 
-- Release 1.3 is not signed off (section "Release 1.3"): run 42's ECO
-  failed in detailed routing, so the ECO's sign-off, its [frozen] figures,
-  the changed registers' slack, the new leaves' slew at TT and the
-  project's scripts on the changed top have no figure, and the ECO missed
-  its one-hour run time. The router stopped with DRT-1231 on untouched
-  flops and later stalled at 2,635 violations; routing the nets beside the
-  new cells afresh did not prevent either, and a `pin_access` session
-  before routing found an access point on every pin. The hand-off of
-  release 1.3 was not written. The bench cannot drive the RESERVED_DROPPED
+- Release 1.3 is not signed off (section "Release 1.3"): the best ECO
+  (run 47) routes clean and meets hold on the flow's extraction but misses
+  setup by 68.1 ps at SS on the read-address decode into the high bytes,
+  and took 1 h 39 min against one hour (`target:eco_signoff`,
+  `target:eco_run_time`). The changed registers' slack at sign-off, the new
+  leaves' slew at TT and the project's scripts on the changed top have no
+  figure; the hand-off of release 1.3 was not written. Runs 44 and 45
+  started from databases of equal flow figures and routed differently at
+  the same thread count (not traced). The bench cannot drive the RESERVED_DROPPED
   double increment or reach FFFFh; the unit test covers both on the module
   alone.
 - Three targets of release 1.2 stand in `signoff/pending` (section
@@ -414,7 +452,7 @@ The project needs these installed tools, which it does not build:
 | `make eco LEVEL=...` | the timing ECO stage after the final stage: where a corner's hold slack from the flow's extraction is under 5 ps at the partition or under 0 at the top, its setup under 0, or a clock pin's slew at SS over 75 ps, threshold-voltage swaps first (no wire changes, and the level is written as it stands where they close it), then hold buffers and sizing to a 10 ps margin, incremental routing, and the result in the level's place (`scripts/eco.mk`; `make -f scripts/eco.mk eco ECO_SPEF_DIR=build/signoff/LEVEL/parasitics` runs it alone on sign-off's parasitics into an `eco` variant) |
 | `make handoff` | both levels' databases, GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone SDC per mode in `build/handoff`, each read back in a fresh session, with a manifest, the pin map and the lane table |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain |
-| `make eco-counters` | release 1.3's counter ECO on the routed top: patched sources in `build/eco/src`, their synthesis, the cone patch and `eco/counters.tcl`, then the ECO's report and GDS (`ECO_ROUTE_ALL=1` routes every net again from its guides) |
+| `make eco-counters` | release 1.3's counter ECO on the routed top: patched sources in `build/eco/src`, their synthesis, the cone patch and `eco/counters.tcl`, then the ECO's report and GDS (`ECO_ROUTE=changed|signals|all` chooses the nets routed again from their guides, `signals` by default; `ECO_STOP=before_route` ends before routing) |
 | `make eco-unit` | the unit test of the 16-bit top counters on the patched RTL (`ECO_UNIT_RTL=` another copy of the module) |
 | `make eco-measure`, `eco-paths`, `eco-leaf-slew`, `eco-scan-shift` | the project's scripts on the changed top, the changed registers' slack by endpoint, the new leaves' slew at TT, and the scan shift of the changed top |
 | `make eco-image`, `eco-frozen-table ECO_RUN=N` | the ECO's cells drawn over the north band, and the sign-off [frozen] table from the ECO's cell list |
