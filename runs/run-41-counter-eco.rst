@@ -288,9 +288,34 @@ orange). Setup misses by 68.1 ps at SS on the same endpoint as runs 45 and
 70 ps after the capture leaves under ``clknet_4_7``, through an isolation
 buffer and a decode buffer tree spread over the counters' 145 um. The
 resizer, with every start cell held, found no move past -25.7 ps on the
-estimate, and the routed top reads 42 ps worse than that estimate. The
-sign-off of run 47 was started at 14:35 in its own folder, without
-recording figures.
+estimate, and the routed top reads 42 ps worse than that estimate. Run 47's sign-off (``signoff run signoff/physalis_top_eco.toml -j 8`` in
+a folder of its own, without ``--record``, 14:35 to 15:02; excerpt in
+``runs/run-47-eco-signoff-excerpt.txt``) ended SIGNOFF FAIL with 24 checks
+passed, among them equiv, rtl, gatesim, bench, coverage, mutants, clocks,
+placement, structure, crossings, power and ir. It failed:
+
+- slack: setup -68.1 ps at SS (func), ``entry_address[7]`` into
+  ``counter_high[60]``, 91 of 14,551 endpoints; hold passed.
+- electrical: 12 pins over the 320 ps slew limit at SS, worst
+  ``eco_counters_382/C`` at 407 ps.
+- routing and drc: minimum area (16,501 markers on M2 and more above) and
+  corner spacing. Sign-off notes that no wire has a patch:
+  ``extract_parasitics`` drops the routed wires' patches from the database
+  that it reads, and the script now extracts before it writes its result,
+  since the hold mend needs the extraction. The route itself ended with no
+  violation. A session of its own that extracts from a written copy fixes
+  that order; the one tried (an own hold check) read 170 endpoints under
+  10 ps where the ECO's session read 98, most of them ``scan_en`` into the
+  receive merge flops' SE at SS, so it was not used, and the difference was
+  not traced.
+- lvs: four wires of the database missing from the GDS, on M2; not traced.
+- frozen: the generated table listed added cells that change no kept item,
+  and such names fail. ``eco/frozen_table.py`` now lists only the clock
+  tree's additions and the removed cells; with the table generated again
+  from run 47, the frozen check passes, 7 of 7, in a run of its own
+  (``--only frozen``): cells_added 2,151, cells_removed 557, cells_resized
+  0, cells_moved 0, nets_rerouted 27,160.
+- record: the figures were not recorded.
 
 .. image:: physalis_top_eco_cells_run47.png
 
@@ -303,7 +328,10 @@ recording figures.
   (14.3 / 9.9 ps). The ECO's SIGNOFF PASS, new path slack at sign-off, leaf
   slew at TT, own scripts on the changed top and the release 1.3 hand-off
   were not produced. The [frozen] table (``signoff/physalis_top_eco.frozen.toml``)
-  is generated from run 47's cell list.
+  is generated from run 47's cell list and passes on run 47.
+- Run 47's layout fails routing and drc for want of the wires' patches,
+  which the script's extraction before writing drops, lvs on four wires
+  missing from the GDS, and electrical on 12 slew pins; see section 5.
 - The ECO's run time: 1 h 39 min in run 47 (routing 3,976 s, the hold
   mend's route 1,657 s), against one hour.
 - Runs 44 and 45 start from databases of equal flow figures and route

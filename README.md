@@ -69,8 +69,12 @@ read-address decode of the clear on read, which launches about 70 ps after
 its capture and crosses the counters' 145 um (picture
 `runs/physalis_top_eco_cells_run47.png`). The resizer, with every start cell
 held, stopped at -25.7 ps on the estimate. The [frozen] table is generated
-from run 47's cell list. Run 47's sign-off was started in its own folder
-after these figures were written.
+from run 47's cell list and passes on it (2,151 cells added, 557 removed,
+none resized or moved). Run 47's sign-off (SIGNOFF FAIL, 24 checks passed,
+excerpt `runs/run-47-eco-signoff-excerpt.txt`) also fails electrical (12
+pins over the slew limit), routing and drc (the routed wires' patches are
+dropped by the extraction that the script runs before writing its result),
+lvs (four M2 wires missing from the GDS) and record.
 
 Run 44 was `make signoff` of `48d0455` from a clean checkout, fast-forwarded
 to `147596d` before its ECO; its partition signed off again (SIGNOFF PASS
