@@ -10,6 +10,14 @@ export DESIGN_NICKNAME = physalis_top
 
 include $(PROJECT_ROOT)/flow/platform.mk
 
+# Hold is repaired to 25 ps at the top, after the tree and at global
+# routing. The routed top reads hold at FF 10 to 14 ps below the global
+# routing estimate: runs 48 and 50 repaired it to +10.0 ps there and then
+# read +0.5 and -3.8 ps on their own extraction, the worst endpoint a scan
+# hop each time. Run 50's ECO stage then needed 100 hold buffers and a
+# detailed route of the whole top, which did not converge.
+export HOLD_SLACK_MARGIN = 25
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------

@@ -65,7 +65,7 @@ SCRIPTS = {
                               ROOT / "flow" / "scripts" / "cts_post.tcl"],
 }
 
-# The ECO after the final stage repairs to the flow's hold margin, and runs
+# The ECO after the final stage repairs hold to a margin of its own, and runs
 # only where a corner's hold slack is under the level's trigger or setup
 # under the level's SETUP_SLACK_MARGIN (ps). Sign-off read the partition's hold 2.8 ps below the flow's
 # extraction in run 19 (2.6 against 5.4 ps at FF), so its trigger stands
@@ -73,8 +73,12 @@ SCRIPTS = {
 # against 0.9 ps in run 25), and the ECO's detailed routing is not confined
 # to the nets that it touches: in run 25 its first pass took 33 minutes over
 # the whole top, as long as a full route. The top's ECO therefore runs only
-# on a miss in the flow's own extraction.
-ECO_HOLD_MARGIN = 10
+# on a miss in the flow's own extraction, and repairs to 5 ps there: sign-off
+# read the top's hold equal to the flow's in run 48 (0.5 ps at FF), and run
+# 50's repair to 10 ps took 100 buffers whose detailed route did not
+# converge (1,178 violations after its first pass, rising after each
+# DRT-1231 restart).
+ECO_HOLD_MARGIN = {"physalis_phy": 10, "physalis_top": 5}
 ECO_TRIGGER = {"physalis_phy": 5, "physalis_top": 0}
 
 # A clock pin over this slew at SS (ps) gets an SLVT driver in the ECO. Run
@@ -162,7 +166,7 @@ def stage_inputs(level, stage, orfs_stage, names, values, previous, cache):
     inputs = {"stage": stage, "previous": previous}
     if stage == "eco":
         # The ECO's own settings, which this script hands to scripts/eco.mk
-        inputs["eco settings"] = {"ECO_HOLD_MARGIN": ECO_HOLD_MARGIN,
+        inputs["eco settings"] = {"ECO_HOLD_MARGIN": ECO_HOLD_MARGIN[level],
                                   "ECO_TRIGGER": ECO_TRIGGER[level],
                                   "ECO_CLOCK_SLEW": ECO_CLOCK_SLEW}
     for path in SCRIPTS.get(stage, []) + SCRIPTS.get((level, stage), []):
@@ -199,7 +203,7 @@ def eco_stage(level, cores, overrides):
     # takes the source variant's place only where it changed the level
     command = ["make", "--no-print-directory", "-f", str(ROOT / "scripts" / "eco.mk"),
                "eco-flow", f"LEVEL={level}", f"NUM_CORES={cores}",
-               f"ECO_HOLD_MARGIN={ECO_HOLD_MARGIN}", f"ECO_TRIGGER={ECO_TRIGGER[level]}", f"ECO_CLOCK_SLEW={ECO_CLOCK_SLEW}"] + overrides
+               f"ECO_HOLD_MARGIN={ECO_HOLD_MARGIN[level]}", f"ECO_TRIGGER={ECO_TRIGGER[level]}", f"ECO_CLOCK_SLEW={ECO_CLOCK_SLEW}"] + overrides
     environment = {name: value for name, value in os.environ.items()
                    if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     return subprocess.run(command, cwd=ROOT, env=environment).returncode
