@@ -332,9 +332,8 @@ reset, falls by one for each word sent and rises by one for each
 counts the credits that it has granted and whose words have not yet reached
 its input flop, 8 after core reset, and pulses ``rxq_credit`` only while its
 stores for the lane keep a place for every one of those words and the new one
-(Specification, section 3.5). When a receive word and an event are ready in
-the same cycle, the word goes first and the event waits for the next free
-cycle.
+(Specification, section 3.5). Section 8 gives the order of a receive word
+and an event that are ready in the same cycle.
 
 Words wait in the partition's receive staging FIFO of ``STAGING_DEPTH`` (16)
 places only while the credit count is 0, which happens while the protocol
@@ -484,7 +483,9 @@ in which hardware sets it
 Write to a timer while it runs         The running timer keeps its count. The new value is loaded at the
                                        timer's next start.
 Write to CONTROL highest rate during   Used where the sequencer next reads it: at the end of a window's
-speed negotiation                      RCDT, and when SNW-3 ends to choose the final rate.
+speed negotiation                      RCDT, in every cycle from SNLT expiry to SNTT expiry in SNW-3's SP12
+                                       to choose between ALIGN(1) and ALIGN(0), and when SNW-3 ends to
+                                       choose the final rate.
 Write of 0 to CONTROL link enable      The sequencer goes to state 31 (disabled) in the next cycle, the
                                        lane sends electrical idle, and the link, if up, goes down with
                                        the link-down EVENT and flush.
