@@ -82,10 +82,10 @@
   "plusargs": [
    "+test=rates+notify_deletion",
    "+test=oob",
-   "+test=line_errors+misplaced_comma",
+   "+test=line_errors+misplaced_comma+receive_rules",
    "+test=ppm",
    "+test=resets+rx_credit_reset",
-   "+test=ring+ring_reset_accept",
+   "+test=ring+ring_reset_accept+register_readback+clock_pins",
    "+test=rx_budget+rx_overload",
    "+test=overlap+tx_staging",
    "+test=ordering+link_loss_flush",

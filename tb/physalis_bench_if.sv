@@ -25,6 +25,10 @@ interface physalis_bench_if;
   logic [31:0] ring_rsp_rdata;
   logic        ring_rsp_error;
 
+  // Test pins
+  logic       scan_mode;
+  logic       scan_en;
+
   // Watched only
   logic [3:0] tx_idle;
   logic [3:0] pe_tx_ready;

@@ -332,6 +332,7 @@ package physalis_bench_pkg;
     bit          start_frame;
     int          fault_char;
     int          fault_kind;
+    logic [9:0]  fault_code;
     int          tag;
     bit          raw;
     logic [39:0] raw_codes;
@@ -346,6 +347,9 @@ package physalis_bench_pkg;
   // running disparity of the line: K28.5 or K28.3
   localparam int FAULT_COMMA     = 4;
   localparam int FAULT_CONTROL   = 5;
+
+  // The code in fault_code (abcdeifghj) in place of the character
+  localparam int FAULT_GIVEN     = 6;
 
   // Expected stream word, with the time of the first character at the pin
   typedef struct {
@@ -512,6 +516,12 @@ package physalis_bench_pkg;
   logic [31:0] ring_last_rdata = 0;
   logic        ring_last_error = 0;
   bit          core_reset_watch = 0;
+
+  // Rising edges of each tx_clkN since time 0
+  int          tx_clock_edges [LANES] = '{default: 0};
+
+  // Stream outputs that changed while scan_mode was 1
+  int          scan_output_moves = 0;
 
   // Outputs are judged only once the resets have acted
   bit          pins_valid = 0;

@@ -126,6 +126,7 @@ package physalis_sequences_pkg;
       entry.start_frame = is_frame_start(value);
       entry.fault_char  = -1;
       entry.fault_kind  = FAULT_NONE;
+      entry.fault_code  = '0;
       entry.tag         = tag;
       entry.raw         = 1'b0;
       entry.raw_codes   = '0;
@@ -139,6 +140,7 @@ package physalis_sequences_pkg;
       entry.start_frame = 1'b0;
       entry.fault_char  = -1;
       entry.fault_kind  = FAULT_NONE;
+      entry.fault_code  = '0;
       entry.tag         = 0;
       entry.raw         = 1'b0;
       entry.raw_codes   = '0;
@@ -2958,6 +2960,381 @@ package physalis_sequences_pkg;
       $display("%t %0d of 20 writes taken at the edges after ring_rst_n fell", $realtime, taken_count);
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Register read-back
+    // ---------------------------------------------------------------------------
+
+    // A value of its own for each lane and register, so that an alias
+    // between two registers shows as well as a stuck bit
+    function automatic logic [31:0] readback_value(int lane, int index);
+      return 32'h5A3C_96E1 ^ (32'h0131_8B07 * (4 * index + lane + 1));
+    endfunction
+
+    // Every rw field of every lane written with a value and with its
+    // complement, each read back through the field mask of the Interface
+    // Specification, section 7.1. Each field bit is thus written as 1 once
+    // and as 0 once, and bits above a field read 0.
+    task automatic test_register_readback();
+      int          address [6];
+      logic [31:0] field [6];
+      logic [31:0] value;
+      release_resets();
+      address = '{REG_HOTPLUG, REG_COMSAS, REG_RCDT, REG_SNTT, REG_SNLT, REG_SYNC_TIMEOUT};
+      field   = '{32'h3FFF_FFFF, 32'h000F_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF};
+
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int index = 0; index < 6; index++) begin
+            value = readback_value(lane, index);
+            ring_write(lane_select(lane), address[index], pass == 0 ? value : ~value);
+          end
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int index = 0; index < 6; index++) begin
+            value = readback_value(lane, index);
+            expect_register(lane_select(lane), address[index], (pass == 0 ? value : ~value) & field[index]);
+          end
+        end
+      end
+
+      // CONTROL with link enable 0, its rate and transmit clock enable
+      // written both ways and restart reading 0
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_write(lane_select(lane), REG_CONTROL, 32'hFFFF_FFFE);
+        expect_register(lane_select(lane), REG_CONTROL, 32'h0000_000E);
+        ring_write(lane_select(lane), REG_CONTROL, 32'h0000_0010);
+        expect_register(lane_select(lane), REG_CONTROL, 32'h0000_0000);
+        ring_write(lane_select(lane), REG_CONTROL, 32'h0000_000E);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Transmit clock enable and test clock select
+    // ---------------------------------------------------------------------------
+
+    localparam real SCAN_PERIOD_NS     = 10.0;
+    localparam real TX_CLOCK_WINDOW_NS = 200.0;
+
+    // Rising edges of each tx_clkN in a window
+    task automatic count_tx_clock(real window_ns, output int edges [LANES]);
+      int start_count [LANES];
+      for (int lane = 0; lane < LANES; lane++) start_count[lane] = tx_clock_edges[lane];
+      #(window_ns);
+      for (int lane = 0; lane < LANES; lane++) edges[lane] = tx_clock_edges[lane] - start_count[lane];
+    endtask
+
+    // Checks each lane's tx_clkN against the period that the mask gives it:
+    // running lanes within one edge of the window over the period, the others
+    // without an edge
+    task automatic expect_tx_clock(int running, real period_ns, string what);
+      int edges [LANES];
+      int expected;
+      count_tx_clock(TX_CLOCK_WINDOW_NS, edges);
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected = running[lane] ? int'(TX_CLOCK_WINDOW_NS / period_ns) : 0;
+        check(edges[lane] >= expected - 1 && edges[lane] <= expected + 1 && (running[lane] || edges[lane] == 0),
+              $sformatf("%s: tx_clk%0d has %0d rising edges in %.0f ns, expected %0d", what, lane, edges[lane],
+                        TX_CLOCK_WINDOW_NS, expected));
+      end
+    endtask
+
+    // tx_clkN is the partition's muxed core clock through the lane's
+    // transmit clock gate (Specification, section 8.1). CONTROL bit 3 opens
+    // that gate, scan_en opens it as its test enable, and scan_mode selects
+    // scan_clk on every clock root. Link enable stays 0 throughout, and the
+    // clocks settle for 20 cycles after each change.
+    task automatic test_clock_pins();
+      release_resets();
+      expect_tx_clock(4'b1111, core_period_ns, "after reset");
+
+      // Transmit clock enable of lanes 0 and 2, then of lanes 1 and 3
+      ring_write(lane_select(0), REG_CONTROL, 32'h6);
+      ring_write(lane_select(2), REG_CONTROL, 32'h6);
+      wait_cycles(20);
+      expect_tx_clock(4'b1010, core_period_ns, "CONTROL bit 3 cleared on lanes 0 and 2");
+      ring_write(lane_select(0), REG_CONTROL, 32'hE);
+      ring_write(lane_select(2), REG_CONTROL, 32'hE);
+      ring_write(lane_select(1), REG_CONTROL, 32'h6);
+      ring_write(lane_select(3), REG_CONTROL, 32'h6);
+      wait_cycles(20);
+      expect_tx_clock(4'b0101, core_period_ns, "CONTROL bit 3 cleared on lanes 1 and 3");
+
+      // The test enable opens the gate whatever CONTROL holds
+      @(negedge vif.core_clk);
+      vif.scan_en = 1'b1;
+      wait_cycles(20);
+      expect_tx_clock(4'b1111, core_period_ns, "scan_en 1 with CONTROL bit 3 cleared on lanes 1 and 3");
+      vif.scan_en = 1'b0;
+      wait_cycles(20);
+      expect_tx_clock(4'b0101, core_period_ns, "scan_en back to 0");
+      ring_write(lane_select(1), REG_CONTROL, 32'hE);
+      ring_write(lane_select(3), REG_CONTROL, 32'hE);
+      wait_cycles(20);
+
+      // scan_clk on every lane while scan_mode is 1, core_clk again after.
+      // Every reset is held, because the synchronizers read 0 in scan mode
+      // and the elastic buffers' pointer checks would see them jump.
+      pins_valid     = 1'b0;
+      vif.core_rst_n = 1'b0;
+      vif.ring_rst_n = 1'b0;
+      vif.rx_rst_n   = '0;
+      wait_cycles(20);
+      // The reset synchronizers' outputs are held inactive in scan mode, so
+      // pe_tx_ready rises again, at a scan_clk edge that the bench checks.
+      scan_output_moves = 0;
+      vif.scan_mode     = 1'b1;
+      #(2.0 * SCAN_PERIOD_NS);
+      expect_tx_clock(4'b1111, SCAN_PERIOD_NS, "scan_mode 1");
+      check(scan_output_moves > 0 && vif.pe_tx_ready == 4'b1111,
+            $sformatf("scan_mode 1: pe_tx_ready %b after %0d changes, expected 1111 as the resets are held inactive",
+                      vif.pe_tx_ready, scan_output_moves));
+      vif.scan_mode = 1'b0;
+      wait_cycles(20);
+      expect_tx_clock(4'b1111, core_period_ns, "scan_mode back to 0");
+      release_resets();
+      expect_tx_clock(4'b1111, core_period_ns, "after the resets");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Line codes, dword sync, frame length and RRDY runs
+    // ---------------------------------------------------------------------------
+
+    // A data dword whose character 1 is a control character taken from the
+    // column of the other running disparity, sent as raw codes. D10.2 keeps
+    // the negative disparity at which the peer starts raw codes, and D3.0
+    // turns it positive. D10.2 follows in characters 2 and 3.
+    function automatic line_dword_t line_wrong_column(logic [7:0] control, bit disparity);
+      line_dword_t entry = line_data(32'h0);
+      logic [9:0]  code [4];
+      logic [10:0] encoded;
+      bit          rd = 1'b0;
+      encoded = encode_char(disparity ? 8'h03 : 8'h4A, 1'b0, rd);
+      code[0] = encoded[9:0];
+      rd      = encoded[10];
+      check(rd == disparity, $sformatf("wrong-column dword: disparity %0d ahead of character 1, expected %0d", rd,
+                                       disparity));
+      encoded = encode_char(control, 1'b1, !rd);
+      code[1] = encoded[9:0];
+      rd      = disparity_after(code[1], rd);
+      for (int i = 2; i < 4; i++) begin
+        encoded = encode_char(8'h4A, 1'b0, rd);
+        code[i] = encoded[9:0];
+        rd      = encoded[10];
+      end
+      entry.raw       = 1'b1;
+      entry.raw_codes = {line_order(code[3]), line_order(code[2]), line_order(code[1]), line_order(code[0])};
+      return entry;
+    endfunction
+
+    // Each of the twelve control characters in the wrong column at either
+    // disparity, on every lane, between idle dwords. Every such dword is one
+    // code violation (a control character in character 1) and one disparity
+    // error (a code of the other column), and three valid dwords after each
+    // keep dword sync.
+    task automatic codes_wrong_column();
+      logic [7:0] control [12];
+
+      // K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7
+      control = '{8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC, 8'hDC, 8'hFC, 8'hF7, 8'hFB, 8'hFD, 8'hFE};
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < 12; index++) begin
+          for (int disparity = 0; disparity < 2; disparity++) begin
+            peer_line_q[lane].push_back(line_wrong_column(control[index], bit'(disparity)));
+            repeat (3) peer_line_q[lane].push_back(line_data(32'h0));
+          end
+        end
+        peer_prim(lane, PRIM_CLOSE);
+      end
+      wait_quiet(5000.0, "control characters in the wrong column");
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(lane_select(lane), REG_CODE_ERRORS, 24, "CODE_ERRORS");
+        expect_counter(lane_select(lane), REG_DISPARITY, 24, "DISPARITY_ERRORS");
+        expect_counter(lane_select(lane), REG_SYNC_LOSSES, 0, "SYNC_LOSSES");
+      end
+    endtask
+
+    // Raw codes of one dword from the given running disparity: a primitive
+    // with its K character first, or a data dword, unscrambled, with K28.3
+    // in place of character 2 where misplaced is set
+    function automatic line_dword_t line_raw(logic [31:0] value, bit is_prim, bit misplaced, inout bit rd);
+      line_dword_t entry = line_data(value);
+      logic [10:0] encoded;
+      for (int i = 0; i < 4; i++) begin
+        if (misplaced && i == 2) encoded = encode_char(CHAR_K28_3, 1'b1, rd);
+        else encoded = encode_char(value[8*i +: 8], is_prim && i == 0, rd);
+        entry.raw_codes[10*i +: 10] = line_order(encoded[9:0]);
+        rd = encoded[10];
+      end
+      entry.raw = 1'b1;
+      return entry;
+    endfunction
+
+    // Four code violations lose dword sync, and three OPEN_ACCEPTs regain it,
+    // all sent as one run of raw codes, which the peer sends without an
+    // ALIGN between them. None of the three OPEN_ACCEPTs was received in
+    // sync, so none reaches pe_rx, while the DONE after them does.
+    task automatic prims_without_sync();
+      bit rd;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rd = 1'b0;
+        repeat (4) peer_line_q[lane].push_back(line_raw(32'h0, 1'b0, 1'b1, rd));
+        expect_event(lane, EVENT_SYNC_LOST);
+        repeat (3) peer_line_q[lane].push_back(line_raw(PRIM_OPEN_ACCEPT, 1'b1, 1'b0, rd));
+        expect_event(lane, EVENT_SYNC_FOUND);
+        repeat (2) peer_line_q[lane].push_back(line_data(32'h0));
+        peer_prim(lane, PRIM_DONE);
+      end
+      wait_quiet(5000.0, "primitives without dword sync");
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(lane_select(lane), REG_CODE_ERRORS, 4, "CODE_ERRORS");
+        expect_counter(lane_select(lane), REG_SYNC_LOSSES, 1, "SYNC_LOSSES");
+      end
+    endtask
+
+    // A frame of four payload dwords for each given code, whose dwords 1, 5,
+    // 9 and so on carry the codes in character 0, the CRC being the third
+    // dword after the last. Each such dword stays in the frame as data
+    // (Specification, section 2.2), so the scrambler steps over it and the
+    // dwords between pass unchanged, and the EOF reports the code violation
+    // and the CRC error.
+    task automatic peer_frame_codes(int lane, logic [9:0] codes [$]);
+      int           length = 4 * codes.size();
+      int           sof_tag = next_tag++;
+      int           eof_tag = next_tag++;
+      logic [31:0]  payload [$];
+      logic [31:0]  crc = CRC_INIT;
+      line_dword_t  entry;
+      expect_word_t word;
+
+      for (int i = 0; i < length; i++) begin
+        payload.push_back($urandom);
+        crc = crc_dword(crc, payload[i]);
+      end
+      peer_line_q[lane].push_back(line_prim(PRIM_SOF, sof_tag));
+      for (int i = 0; i < length; i++) begin
+        entry = line_data(payload[i]);
+        if (i % 4 == 1) begin
+          entry.fault_char = 0;
+          entry.fault_kind = FAULT_GIVEN;
+          entry.fault_code = codes[i / 4];
+        end
+        peer_line_q[lane].push_back(entry);
+      end
+      peer_line_q[lane].push_back(line_data(crc_final(crc)));
+      peer_line_q[lane].push_back(line_prim(PRIM_EOF, eof_tag));
+
+      rx_ordered_q[lane].push_back(expect_word(TYPE_SOF, 4'h0, {32'h0, PRIM_SOF}, sof_tag));
+      for (int i = 0; i < length; i += 2) begin
+        word = expect_word(TYPE_FRAME, 4'h0, {payload[i + 1], payload[i]}, 0);
+        word.data_unknown = (i % 4 == 0);
+        rx_ordered_q[lane].push_back(word);
+      end
+      rx_ordered_q[lane].push_back(expect_word(TYPE_EOF, 4'b0011, {32'h0, PRIM_EOF}, eof_tag));
+    endtask
+
+    // Every 6b block that begins no control character, followed by an x.7 4b
+    // block (0111 or 1000) with which it forms no code of either column, in
+    // character 0 of a frame dword on every lane, 16 codes to a frame. Such
+    // a dword cannot be taken as led by a control character, so it is a
+    // data dword. Each is one code violation, and three valid dwords after
+    // each keep dword sync. A 6b block of K28 or of K23.7, K27.7, K29.7 or
+    // K30.7 is left out, because the Specification, section 2.2, does not
+    // say whether a dword led by such a code violation is scrambled.
+    task automatic frames_invalid_codes();
+      logic [9:0] codes [$];
+      logic [9:0] group [$];
+      logic [9:0] code;
+      bit         control_block [64];
+      int         frames = 0;
+      foreach (control_block[six]) control_block[six] = 1'b0;
+      for (int value = 0; value < 1024; value++) begin
+        if ((code_valid[0][value] || code_valid[1][value]) && code_is_k[value]) control_block[value >> 4] = 1'b1;
+      end
+      for (int six = 0; six < 64; six++) begin
+        if (control_block[six]) continue;
+        for (int four = 0; four < 2; four++) begin
+          code = {6'(six), four == 0 ? 4'b0111 : 4'b1000};
+          if (!code_valid[0][code] && !code_valid[1][code]) codes.push_back(code);
+        end
+      end
+      for (int first = 0; first < codes.size(); first += 16) begin
+        group = codes[first:(first + 15 < codes.size() ? first + 15 : codes.size() - 1)];
+        for (int lane = 0; lane < LANES; lane++) peer_frame_codes(lane, group);
+        frames++;
+      end
+      wait_quiet(5000.0, "invalid codes inside frames");
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(lane_select(lane), REG_CODE_ERRORS, codes.size(), "CODE_ERRORS");
+        expect_counter(lane_select(lane), REG_CRC_ERRORS, frames, "CRC_ERRORS");
+        expect_counter(lane_select(lane), REG_SYNC_LOSSES, 0, "SYNC_LOSSES");
+      end
+      $display("%t %0d invalid codes in %0d frames on each lane", $realtime, codes.size(), frames);
+    endtask
+
+    // A frame of 266 payload dwords on every lane. The first 263 pass, and
+    // the three beyond them are discarded, with the length error alone in
+    // the EOF status (Interface Specification, section 4).
+    task automatic frames_too_long();
+      localparam int LENGTH = 266;
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_word_t eof;
+        expect_word_t last;
+        peer_frame(lane, LENGTH);
+        eof = rx_ordered_q[lane].pop_back();
+        repeat (LENGTH / 2 - (MAX_FRAME_DWORDS + 1) / 2) void'(rx_ordered_q[lane].pop_back());
+        last = rx_ordered_q[lane].pop_back();
+        last.word = {TYPE_FRAME_ONE, 4'h0, 32'h0, last.word[31:0]};
+        rx_ordered_q[lane].push_back(last);
+        eof.word[67:64] = 4'b1000;
+        rx_ordered_q[lane].push_back(eof);
+        peer_prim(lane, PRIM_CLOSE);
+      end
+      wait_quiet(5000.0, "frames beyond the longest");
+    endtask
+
+    // Eight rounds on every lane, each a DONE and eight RRDYs sent while
+    // pe_rx_ready is low for 64 cycles, then high for the rest of the
+    // budget window. At most four words of a round pass into the stream's
+    // registers and the lane's spine, and the other RRDYs of the round join
+    // one entry of the lane's flow-control FIFO, so the rounds step through
+    // all eight entries with a run of at least four RRDYs in each. Every
+    // RRDY must reach pe_rx once, in wire order.
+    task automatic rrdy_runs();
+      for (int round = 0; round < 8; round++) begin
+        @(negedge vif.core_clk);
+        engine_ready_mode = 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          peer_prim(lane, PRIM_DONE);
+          repeat (8) peer_prim(lane, PRIM_RRDY);
+        end
+        wait_cycles(PE_RX_READY_LOW_BUDGET);
+        engine_ready_mode = 0;
+        wait_cycles(PE_RX_READY_WINDOW - PE_RX_READY_LOW_BUDGET);
+      end
+      wait_quiet(3000.0, "RRDY runs with pe_rx_ready low");
+    endtask
+
+    // The receive rules above on every lane at 12 Gb/s, with the link kept
+    // throughout and nothing dropped in the top
+    task automatic test_receive_rules();
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      no_latency_limits();
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+      codes_wrong_column();
+      frames_invalid_codes();
+      prims_without_sync();
+      frames_too_long();
+      rrdy_runs();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(lane_select(lane), REG_LINK_LOSSES, 0, "LINK_LOSSES");
+        expect_counter(TOP, REG_RX_DROPPED + 4 * lane, 0, $sformatf("RX_DROPPED%0d", lane));
+        expect_status(lane, 1'b1, 3);
+      end
+    endtask
+
     // Every domain back in reset and the bench's lane state cleared, so that
     // the next test of a run starts as from power-up
     task automatic restart_bench();
@@ -3033,6 +3410,9 @@ package physalis_sequences_pkg;
         "link_loss_flush":   test_link_loss_flush();
         "event_queue":       test_event_queue();
         "ring_reset_accept": test_ring_reset_accept();
+        "register_readback": test_register_readback();
+        "clock_pins":        test_clock_pins();
+        "receive_rules":     test_receive_rules();
         default:       fail_check($sformatf("unknown test %s", name));
       endcase
     endtask

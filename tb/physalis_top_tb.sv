@@ -172,6 +172,8 @@ module physalis_top_tb;
   assign ring_cmd_write  = bench.ring_cmd_write;
   assign ring_cmd_addr   = bench.ring_cmd_addr;
   assign ring_cmd_wdata  = bench.ring_cmd_wdata;
+  assign scan_mode       = bench.scan_mode;
+  assign scan_en         = bench.scan_en;
 
   assign bench.core_clk       = core_clk;
   assign bench.ring_clk       = ring_clk;
@@ -214,9 +216,9 @@ module physalis_top_tb;
   end
 
   initial begin
-    scan_mode = 1'b0;
-    scan_en   = 1'b0;
-    scan_in   = '0;
+    bench.scan_mode = 1'b0;
+    bench.scan_en   = 1'b0;
+    scan_in         = '0;
   end
 
   // ===========================================================================
@@ -242,6 +244,30 @@ module physalis_top_tb;
     bench.ring_cmd_write = 1'b0;
     bench.ring_cmd_addr  = '0;
     bench.ring_cmd_wdata = '0;
+  end
+
+  // Rising edges of each forwarded transmit clock
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_tx_clock
+    always @(posedge tx_clk[lane]) begin
+      tx_clock_edges[lane]++;
+    end
+  end
+
+  // While scan_mode is 1 every clock root carries scan_clk, so the stream
+  // outputs move only at its rising edges
+  realtime scan_clk_rise_ns = 0.0;
+
+  always @(posedge scan_clk) begin
+    scan_clk_rise_ns = $realtime;
+  end
+
+  always @(pe_tx_ready or pe_rx_valid) begin
+    if (scan_mode) begin
+      scan_output_moves++;
+      check($realtime == scan_clk_rise_ns,
+            $sformatf("scan_mode 1: pe_tx_ready %b and pe_rx_valid %0d changed %.3f ns after the last scan_clk edge",
+                      pe_tx_ready, pe_rx_valid, $realtime - scan_clk_rise_ns));
+    end
   end
 
   // No port takes a transfer while the core is in reset

@@ -49,6 +49,7 @@ module sas_link_peer
   bit          current_prim = 0;
   int          current_fault_char = 0;
   int          current_fault_kind = 0;
+  logic [9:0]  current_fault_code = 0;
   bit          current_sof = 0;
   bit          running_disparity = 0;
   logic [15:0] send_scrambler = 0;
@@ -118,6 +119,7 @@ module sas_link_peer
           current_prim       = entry.is_prim;
           current_fault_char = entry.fault_char;
           current_fault_kind = entry.fault_kind;
+          current_fault_code = entry.fault_code;
           current_sof        = entry.start_frame;
           if (entry.tag != 0) begin
             tag_sent_ns[entry.tag] = $realtime + 0.5 * core_period_ns;
@@ -180,6 +182,9 @@ module sas_link_peer
     // of the wrong polarity)
     if (current_fault_char == char_index && current_fault_kind == FAULT_SUBBLOCKS) begin
       code = running_disparity ? 10'b0110000100 : 10'b1001111011;
+    end
+    if (current_fault_char == char_index && current_fault_kind == FAULT_GIVEN) begin
+      code = current_fault_code;
     end
     if (current_fault_char == char_index && (current_fault_kind == FAULT_COMMA || current_fault_kind == FAULT_CONTROL)) begin
       encoded = encode_char((current_fault_kind == FAULT_COMMA) ? CHAR_K28_5 : CHAR_K28_3, 1'b1, running_disparity);
