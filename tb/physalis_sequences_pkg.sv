@@ -3059,12 +3059,25 @@ package physalis_sequences_pkg;
       wait_cycles(20);
       expect_tx_clock(4'b0101, core_period_ns, "CONTROL bit 3 cleared on lanes 1 and 3");
 
-      // The test enable opens the gate whatever CONTROL holds
+      // The test enable opens the gate whatever CONTROL holds. In the
+      // scan-inserted netlist scan_en also shifts every chain, so the pins
+      // are not judged while it is 1 and every domain is reset after it.
+      pins_valid = 1'b0;
       @(negedge vif.core_clk);
       vif.scan_en = 1'b1;
       wait_cycles(20);
       expect_tx_clock(4'b1111, core_period_ns, "scan_en 1 with CONTROL bit 3 cleared on lanes 1 and 3");
-      vif.scan_en = 1'b0;
+      @(negedge vif.core_clk);
+      vif.scan_en    = 1'b0;
+      vif.core_rst_n = 1'b0;
+      vif.ring_rst_n = 1'b0;
+      vif.rx_rst_n   = '0;
+      wait_cycles(20);
+      release_resets();
+
+      // Transmit clock enable of lanes 1 and 3 cleared again
+      ring_write(lane_select(1), REG_CONTROL, 32'h6);
+      ring_write(lane_select(3), REG_CONTROL, 32'h6);
       wait_cycles(20);
       expect_tx_clock(4'b0101, core_period_ns, "scan_en back to 0");
       ring_write(lane_select(1), REG_CONTROL, 32'hE);
