@@ -1,5 +1,5 @@
 =============================================================
-Runs 48 to 50: five port faults repaired, both levels again
+Runs 48 to 51: five port faults repaired, both levels again
 =============================================================
 
 Five faults were shown at the ports of ``physalis_top`` on release 1.2's
@@ -10,7 +10,9 @@ buffer, sequencer) and the top (ring master, receive merge, transmit
 lanes), so both levels were laid out again. Run 48 is ``make signoff`` of
 the repaired RTL in the development checkout, run 49 the same from a clean
 checkout, stopped when the partition's core was widened, and run 50 is
-``make signoff`` of the widened core from a clean checkout.
+``make signoff`` of the widened core from a clean checkout. Run 51 is
+``make signoff`` from a clean checkout after the top's hold margin was
+raised.
 
 1 Faults and repairs
 ====================
@@ -166,3 +168,75 @@ The worst hold endpoint at FF was ``u_rx_lane2.spine_word[60]`` at its SI
 pin (-3.8 ps), a scan hop like run 48's worst sign-off path; the path
 itself was not read, nor the cause of the pin access failures. After the
 second restart the router's first pass left 3,156 violations.
+
+5 Run 50's hold at the top, read
+================================
+
+Run 50's routed top was read again after the stop, in an OpenROAD session
+of its own with the fast libraries, the partition's fast view, the flow's
+extraction of the routed top and the top's flow constraints. It read -2.8 ps
+of hold at FF (the ECO stage read -3.8 ps on both corners' libraries), on
+the path from ``scan_in[1]`` to the SI pin of ``u_rx_lane2.spine_word[60]``,
+the first flop of chain 1:
+
+.. code-block:: text
+
+   268.3 ^ u_rx_lane0.gen_descriptor[4].entry_type[1]$_DFF_P_/CLK   the input's reference clock pin
+  -25.0    input external delay
+   315.1 v u_rx_lane2.spine_word[60]$_DFF_P_/SI                    after three buffers, two of them hold buffers
+   305.6 ^ u_rx_lane2.spine_word[60]$_DFF_P_/CLK                   capture clock, behind the spine clock gate
+     8.0    clock uncertainty, 4.3 library hold time
+    -2.8    slack
+
+The scan input's hold budget counts from the clock arrival of a flop on
+another lane's leaf, and the capture flop's gated spine clock arrives
+37.3 ps after it. Global routing had repaired hold at FF to +10.0 ps (91
+buffers at 93 endpoints), so the routed clocks and wires took up to 13.8 ps
+from the estimate on this path; run 48's routed top read +0.5 ps on the
+same repair. The routed top's hold at FF therefore stands 10 to 14 ps
+below the global routing estimate, the worst endpoint a scan path in both
+runs, and the ECO stage's repair of the difference costs a detailed
+route of the whole top that run 50 could not finish.
+
+Commit ``d3f1dbc`` sets the top's hold margin to 25 ps after the tree and
+at global routing, and the top's ECO stage, where a miss still triggers
+it, repairs to 5 ps instead of 10 (sign-off read the top's hold equal to
+the flow's extraction in run 48). The partition keeps 10 ps. The same
+commit corrects the README's row for ``make eco``.
+
+6 Run 51: both levels signed off from a clean checkout
+======================================================
+
+Run 51 is ``make signoff`` of commit ``d3f1dbc`` from a clean checkout with
+an empty build folder, started at 05:42 on 15 cores and ended at 08:00 with
+"signoff: every level and script passed". Its partition is run 50's, cell
+for cell: the same figures at sign-off (SIGNOFF PASS physalis_phy, 27
+checks; setup 9.9 ps, hold 4.1 ps at SS and 8.2 ps at FF) and the same
+picture. The top:
+
+==========================================  ===============  ===============
+Top, flow step                              Run 50           Run 51
+==========================================  ===============  ===============
+Hold buffers after the tree                 1,940            7,623
+Hold buffers at global routing              91               223
+Global routing overflow                     0                0
+Nets routed                                 29,179           36,034
+Detailed routing                            2,261 s          2,510 s
+Flow's extraction: setup at SS, hold at FF  6.8 ps, -3.8 ps  5.3 ps, 12.7 ps
+ECO stage                                   100 hold         seven threshold
+                                            buffers and a    swaps (setup
+                                            full reroute,    24.7 ps), no
+                                            stopped          routing
+==========================================  ===============  ===============
+
+The top signed off (SIGNOFF PASS physalis_top, 29 checks): setup 8.2 ps
+and hold 7.6 ps at SS (16.7 ps at FF in mode func, 11.4 ps at FF in mode
+shift), 35,437 placed cells and 4,989 um2 of cell area (run 48: 28,672 and
+4,497 um2), 119.9 mW. The 25 ps margin is blunt: the tree's hold repair
+now buffers every endpoint under 25 ps on placement parasitics (7,457
+endpoints), where run 50's ECO stage needed 100 buffers to bring its
+routed top to 10 ps, so the top carries 5,815 more hold buffers than run
+50 from the tree and global routing. The project's scripts
+all pass; the flat core_clk skew at SS is 99.5 ps against 100 (run 48:
+87.8 ps), set by the top's own sinks, whose late arrivals spread from
+404.1 to 503.7 ps.
