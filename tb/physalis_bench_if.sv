@@ -10,6 +10,7 @@ interface physalis_bench_if;
   // Clocks and resets
   logic       core_clk;
   logic       ring_clk;
+  logic       scan_clk;
   logic       core_rst_n;
   logic       ring_rst_n;
   logic [3:0] rx_rst_n;

@@ -3059,19 +3059,29 @@ package physalis_sequences_pkg;
       wait_cycles(20);
       expect_tx_clock(4'b0101, core_period_ns, "CONTROL bit 3 cleared on lanes 1 and 3");
 
-      // The test enable opens the gate whatever CONTROL holds. In the
-      // scan-inserted netlist scan_en also shifts every chain, so the pins
-      // are not judged while it is 1 and every domain is reset after it.
+      // The test enable opens the gate whatever CONTROL holds. On a scan
+      // netlist scan_en also shifts every chain, so it rises only in scan
+      // mode with the resets held, where nothing is judged and no assertion
+      // fires. scan_mode rises with the resets, before the synchronizers
+      // pass them on, so CONTROL keeps its value.
       pins_valid = 1'b0;
+      @(negedge vif.scan_clk);
       @(negedge vif.core_clk);
-      vif.scan_en = 1'b1;
-      wait_cycles(20);
-      expect_tx_clock(4'b1111, core_period_ns, "scan_en 1 with CONTROL bit 3 cleared on lanes 1 and 3");
-      @(negedge vif.core_clk);
-      vif.scan_en    = 1'b0;
       vif.core_rst_n = 1'b0;
       vif.ring_rst_n = 1'b0;
       vif.rx_rst_n   = '0;
+      vif.scan_mode  = 1'b1;
+      #(2.0 * SCAN_PERIOD_NS);
+      expect_tx_clock(4'b0101, SCAN_PERIOD_NS, "scan_mode 1 with CONTROL bit 3 cleared on lanes 1 and 3");
+      @(negedge vif.scan_clk);
+      vif.scan_en = 1'b1;
+      #(2.0 * SCAN_PERIOD_NS);
+      expect_tx_clock(4'b1111, SCAN_PERIOD_NS, "scan_en 1 with CONTROL bit 3 cleared on lanes 1 and 3");
+      @(negedge vif.scan_clk);
+      vif.scan_en = 1'b0;
+      @(negedge vif.scan_clk);
+      @(negedge vif.core_clk);
+      vif.scan_mode = 1'b0;
       wait_cycles(20);
       release_resets();
 

@@ -177,6 +177,7 @@ module physalis_top_tb;
 
   assign bench.core_clk       = core_clk;
   assign bench.ring_clk       = ring_clk;
+  assign bench.scan_clk       = scan_clk;
   assign bench.rx_clk         = rx_clk;
   assign bench.ring_cmd_ready = ring_cmd_ready;
   assign bench.ring_rsp_valid = ring_rsp_valid;
