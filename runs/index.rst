@@ -74,6 +74,12 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 49    physalis_top  tree       -            -           -          -         -      -            -        -
 50    physalis_phy  routed     9.9          0.0         4.1        0         0      3,383        22,930   57.7%
 50    physalis_top  eco route  -            -           -          -         -      -            -        -
+51    physalis_phy  routed     9.9          0.0         4.1        0         0      3,383        22,930   57.7%
+51    physalis_top  eco        8.2          0.0         7.6        0         0      4,989        35,437   -
+52    physalis_phy  routed     9.9          0.0         4.1        0         0      3,383        22,930   57.7%
+53    physalis_phy  routed     9.9          0.0         4.1        0         0      3,383        22,930   57.7%
+54    physalis_phy  routed     9.9          0.0         4.1        0         0      3,383        22,930   57.7%
+54    physalis_top  eco        8.2          0.0         7.6        0         0      4,989        35,437   -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -107,4 +113,4 @@ The records are kept beside this table:
 - ``run-32-top-release.rst``: runs 32 to 38, the flow constraints' read time, the scan inputs' hold and the SRAMs' setup guard, trials 32 to 39, cell padding at placement, the SRAM clock buffers, and run 37, a clean build that failed one check and the flat clock report
 - ``run-39-release.rst``: run 39, release 1.2, ``make signoff`` of both levels from a clean checkout with every level and script passing, after the SRAM clock window and the partition clock pin repeaters (trial 40 at global routing)
 - ``run-41-counter-eco.rst``: runs 41 and 42, release 1.3, the counter ECO on release 1.2's routed top: the script's development on run 39's top (stopped in detailed routing on DRT-1231) and ``make signoff`` with the ECO from a clean checkout
-- ``run-48-repairs.rst``: runs 48 to 50, five port faults repaired in the RTL of both levels, the partition core widened inside its outline, and ``make signoff`` of both levels from a clean checkout
+- ``run-48-repairs.rst``: runs 48 to 54, five port faults repaired in the RTL of both levels, the partition core widened inside its outline, the top's hold margin raised after run 50's miss, ``make signoff`` of both levels from a clean checkout with every level and script passing (run 51), and the bench tests for a second mutant draw signed off in runs 52 to 54

@@ -1,5 +1,5 @@
 =============================================================
-Runs 48 to 51: five port faults repaired, both levels again
+Runs 48 to 54: five port faults repaired, both levels again
 =============================================================
 
 Five faults were shown at the ports of ``physalis_top`` on release 1.2's
@@ -240,3 +240,50 @@ routed top to 10 ps, so the top carries 5,815 more hold buffers than run
 all pass; the flat core_clk skew at SS is 99.5 ps against 100 (run 48:
 87.8 ps), set by the top's own sinks, whose late arrivals spread from
 404.1 to 503.7 ps.
+
+7 Runs 52 to 54: the new bench tests
+====================================
+
+Three bench tests answer the survivors of a second mutant draw (``--seed
+2``, which sign-off does not run): ``register_readback``, ``clock_pins``
+and ``receive_rules``, appended to the runs ``ring`` and ``line_errors``
+(commit ``8f097ff``). The later commits change only the bench and
+documents, so runs 52 to 54 are ``make signoff`` in run 51's checkout and
+build folder, where every layout stage was up to date, and sign-off and
+the project's scripts ran again.
+
+Run 52 (``8f097ff``) failed the partition's gate simulation on the final
+netlist, from every start, in the run that ends with ``clock_pins``:
+
+.. code-block:: text
+
+   fail final/test=ring+ring_reset_accept+register_readback+clock_pins: fails from seed1, seed2, seed3, ones:
+   BENCH FAIL: lane 0: transmitted OOB idle of 735 cycles after 384
+
+The test raised ``scan_en`` for 20 cycles out of reset to show that the
+transmit clock gate's test enable opens the gate. In the RTL ``scan_en``
+reaches only the clock gates, but in a scan-inserted netlist it also
+selects the scan input of every scan flop, so every chain shifted and the
+transmit lanes sent shifted data. The run was stopped in the top's
+sign-off.
+
+Run 53 (``dd72213``: pins not judged during the window, every domain reset
+after it) signed off the partition (SIGNOFF PASS physalis_phy, 27 checks).
+A gate simulation of the top outside the run failed the same run there:
+the top's chains shifted and handed each partition a staging word of type
+0, and the partition's assertion ``word_type_sent`` fired. Run 53 was
+stopped in the top's sign-off.
+
+Commit ``f42c5ee`` raises ``scan_en`` only in scan mode, with the resets
+held at the ports: the reset synchronizers then hold their outputs
+inactive, so the registers keep CONTROL, no assertion is armed, and
+``tx_clk`` carries ``scan_clk``. The test checks 0101 on the four
+``tx_clk`` pins with CONTROL bit 3 cleared on lanes 1 and 3, then 1111
+with ``scan_en`` at 1. Run 54 is ``make signoff`` of that commit:
+SIGNOFF PASS physalis_phy (27 checks) and physalis_top (29 checks), and
+"signoff: every level and script passed". Every layout figure equals run
+51's. Coverage reads 98.2% of lines and 98.5% of branches at the partition
+and 98.5% and 98.6% at the top. Sign-off's mutant draws are caught
+100.0% (control 95%) at the partition and 96.7% (control 95%) at the top.
+The bench's twelve runs took 55 s together, since a CI run shared the
+machine.

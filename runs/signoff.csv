@@ -15,19 +15,19 @@ physalis_phy,synth_cells,22507
 physalis_phy,timed_endpoints,17431
 physalis_phy,wire_length_um,91843.9
 physalis_top,bench_lane_payload_permille,964
-physalis_top,cell_area_um2,4461.93
+physalis_top,cell_area_um2,4989.25
 physalis_top,core_area_um2,45828.3
 physalis_top,die_area_um2,48800.3
-physalis_top,excepted_endpoints,428
+physalis_top,excepted_endpoints,432
 physalis_top,exceptions,20
-physalis_top,hold_slack_ns,0.006291
+physalis_top,hold_slack_ns,0.007619
 physalis_top,max_delays_ns,1.664
 physalis_top,multicycles,-1
 physalis_top,period_ns,0.833
-physalis_top,power_mw,119.372
-physalis_top,setup_slack_ns,0.007026
-physalis_top,synth_cells,24734
-physalis_top,timed_endpoints,28966
-physalis_top,wire_length_um,211208
+physalis_top,power_mw,119.938
+physalis_top,setup_slack_ns,0.008242
+physalis_top,synth_cells,24761
+physalis_top,timed_endpoints,29029
+physalis_top,wire_length_um,216919
 physalis_top_eco,bench_lane_payload_permille,964
 physalis_top_eco,synth_cells,25550

@@ -13,14 +13,15 @@ five instances. The design is specified in `doc/specification.rst` and
 
 ![Routed top level](runs/physalis_top_routed.png)
 
-The picture shows the routed top level of run 48, the repaired design
+The picture shows the routed top level of run 51, the repaired design
 (drawn from its final layout by `make image-routed`): the four partitions
 along the south edge with the lane port buffers in a band below them, each
 lane's two SRAMs around the lane's channel above its partition, and the
 stream logic in the north band. Macros are framed, signal wires are drawn
 faint and the M8 and M9 supply mesh is left out. Releases 1.1 and 1.2
 (runs 28 and 39) had the same floorplan. `runs/physalis_phy_routed.png`
-shows run 50's routed partition with its cells coloured by unit.
+shows run 51's routed partition with its cells coloured by unit (the same
+file as run 50's picture).
 
 ## Repairs after release 1.2
 
@@ -39,35 +40,44 @@ levels, and both levels were laid out again (record
 Each test fails on release 1.2's RTL and passes on the repaired RTL, and
 every earlier test runs as before. The top's power grid script now gives the
 M8 and M9 strap centres that it draws (VSS at 3 + 8k um, VDD at 7 + 8k um).
-The repaired partition routed at 58.4% of its old core (run 48), so its
-core is 16 sites wider inside the same outline. The documents describe the
+The documents describe the
 repaired behaviour, the transmit ready rule as the design has it, and
 fourteen port behaviours that they had left open.
 
-Run 48 is `make signoff` of commit `6855c9f` in the development checkout,
-at the pinned thread counts. Both levels signed off there (SIGNOFF PASS
-physalis_phy, 27 checks, and physalis_top, 29 checks), and every own
-script passed but one: the repaired partition routed at 58.4% of its core
-against the specification's 58%. Commit `f76ccc0` widens the core by 16
-sites inside the same outline. Run 50, `make signoff` of `f76ccc0` from a
-clean checkout with an empty build folder, signed its partition off
-(SIGNOFF PASS physalis_phy, 27 checks, and 57.7% by the project's area
-report on its routed partition), but its top's timing ECO stage read -3.8 ps of hold at
-FF on the new partition's views, added 100 hold buffers and was still in
-its detailed route, restarted twice on DRT-1231, when this README was
-written. So no single run has signed off commit `f76ccc0` yet, and the
-repaired design is **not signed off**. Against release 1.2:
+Run 48, `make signoff` of the repaired RTL in the development checkout,
+signed off both levels, but the repaired partition routed at 58.4% of its
+core against the specification's 58%, so commit `f76ccc0` widens the core
+by 16 sites inside the same outline. Run 50, from a clean checkout, signed
+off that partition at 57.7%, and its top read -3.8 ps of hold at FF on
+its routed top, whose ECO repair needed a detailed route of the whole top
+that did not finish. Commit `d3f1dbc` repairs the top's hold to 25 ps in
+the flow (section "Status").
 
-| Figure | Release 1.2 (run 39) | Run 48 |
+Run 51 is `make signoff` of commit `d3f1dbc` from a clean checkout with an
+empty build folder: SIGNOFF PASS at both levels (physalis_phy, 27 checks;
+physalis_top, 29 checks), and every own script passed. Later commits add
+bench tests and change documents only, and runs 52 to 54 are `make
+signoff` of them in run 51's checkout and build folder, where every layout
+stage was up to date, since none of its inputs changed. One new test
+raised the scan enable, which in a scan-inserted netlist also shifts every
+chain: run 52 (`8f097ff`) failed gate simulation on the partition's
+netlist, and run 53 (`dd72213`) signed off the partition but was stopped,
+since a gate simulation of its top outside the run failed the same test.
+Run 54 (`f42c5ee`), with that test's scan enable inside scan mode, signed
+off both levels again, and every own script passed. The
+repaired design is **signed off**. Against release 1.2:
+
+| Figure | Release 1.2 (run 39) | Run 51 |
 |---|---|---|
-| Partition cells at synthesis, routed | 22,491; 22,795 | 22,507; 22,924 |
-| Partition utilization | 57.8% of 5,838 um2 | 58.4% of 5,838 um2 (run 50: 57.7% of 5,918 um2) |
-| Partition setup, hold at sign-off | 9.2 ps, 3.2 ps | 9.5 ps, 4.4 ps |
-| Top setup, hold at sign-off | 7.0 ps, 6.3 ps | 7.5 ps, 0.5 ps |
-| Top's slowest clock pin at TT | 55.7 ps | 46.9 ps |
-| Flat core_clk skew, SS and FF | 74.8 ps, 51.0 ps | 87.8 ps, 55.4 ps |
-| Static IR drop, sum of the levels | 1.141% | 1.146% |
-| Block power at sign-off | 119.4 mW | 119.6 mW |
+| Partition cells at synthesis, routed | 22,491; 22,795 | 22,507; 22,930 |
+| Partition utilization | 57.8% of 5,838 um2 | 57.7% of 5,918 um2 |
+| Partition setup, hold at sign-off | 9.2 ps, 3.2 ps | 9.9 ps, 4.1 ps |
+| Top cells, routed, own logic | 28,438 | 35,437 |
+| Top setup, hold at sign-off | 7.0 ps, 6.3 ps | 8.2 ps, 7.6 ps |
+| Top's slowest clock pin at TT | 55.7 ps | 51.2 ps |
+| Flat core_clk skew, SS and FF | 74.8 ps, 51.0 ps | 99.5 ps, 59.8 ps |
+| Static IR drop, sum of the levels | 1.141% | 1.163% |
+| Block power at sign-off | 119.4 mW | 119.9 mW |
 
 
 ## Release 1.3
@@ -234,50 +244,55 @@ What changed in the top's flow since release 1.1:
 
 ## Status
 
-Run 48 is `make signoff` of commit `6855c9f`, release 1.2's design with
-the repairs of section "Repairs after release 1.2", in the development
-checkout. It gave SIGNOFF PASS at both levels, and every own script passed
-but the partition's utilization (58.4% against 58%). Commit `f76ccc0`
-widens the partition's core inside the same outline; run 50, `make
-signoff` of that commit from a clean checkout, read 57.7% on its routed
-partition and SIGNOFF PASS physalis_phy, and had not finished its top when
-this README was written. The design is therefore not signed off as one
-run. `signoff/pending` lists the targets that run
-48 misses. The RTL is frozen at commit `51eedcf`; the specification's RTL
-freeze section lists every later change with the report or test that asked
-for it.
+Run 54 is `make signoff` of commit `f42c5ee`, release 1.2's design with the
+repairs of section "Repairs after release 1.2", in the checkout and build
+folder of run 51, a clean build of commit `d3f1dbc`. The two commits differ
+only in the bench and in documents, so every layout stage was up to date
+from run 51, and sign-off and the project's scripts
+ran again: SIGNOFF PASS at both levels, and every own script passed.
+`signoff/pending` lists the targets of release 1.2 that are still missed.
+The RTL is frozen at commit `51eedcf`; the specification's RTL freeze
+section lists every later change with the report or test that asked for
+it.
 
-The table gives the targets against the figures of run 48.
+The top repairs hold to 25 ps after the tree and at global routing. Its
+routed hold at FF stands 9.5 to 13.8 ps below the global routing estimate,
+so at 10 ps run 50's routed top missed hold by 3.8 ps, and its ECO stage's
+reroute of the whole top did not finish. At 25 ps run 51's routed top read
+12.7 ps, and the ECO stage closed it by seven threshold-voltage swaps
+without routing (record `runs/run-48-repairs.rst`, sections 5 and 6).
+
+The table gives the targets against the figures of run 54.
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 48, sign-off `goals` |
-| Bench (twelve runs) | all pass | all pass, both levels | run 48, sign-off `bench` |
-| RTL line and branch coverage | 90% each | 98.2% and 98.2% (partition), 98.5% and 98.3% (top) | run 48, sign-off `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | partition 100.0% and 95%; top 96.7% and 95% | run 48, sign-off `mutants` |
-| RTL against the routed netlist | equal | equal, both levels | run 48, sign-off `rtl` |
-| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 48, sign-off `gatesim` |
-| No control output unknown after reset | none | none, both levels | run 48, `make reset-sim` |
-| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,130 flops; top: all 10 chains | run 48, `make scan-shift` |
-| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 22,507 | run 48, sign-off `size` |
-| Top cells at synthesis, own logic | 28,000 ceiling | 24,761 | run 48, sign-off `size` |
-| Partition utilization | 58% | 58.4% routed (miss); 57.7% in run 50 on the widened core | run 48 and run 50, `make measure-area` and the area report alone |
-| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 48, `make measure-area` |
-| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 48, sign-off `goals` |
-| Channel between partitions | at most 10 um | 6.048 um | run 48, `make measure-area` |
-| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 9.5 ps, hold 4.4 ps | run 48, sign-off `slack` |
-| Setup and hold, both modes, SS and FF, top | no negative slack | setup 7.5 ps, hold 0.5 ps | run 48, sign-off `slack` |
-| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 46.9 ps | run 48, sign-off `clocks` |
-| Flat setup and hold across the hierarchy | no negative slack | func: setup 19.2 ps (SS), hold 9.3 ps (SS) and 0.5 ps (FF); shift: setup 506.3 ps (SS), hold 0.5 ps (FF) | run 48, `make measure-timing` |
-| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 235.0 ps, 24.2 ps at SS | run 48, `make measure-clocks` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | 495.1 ps, 87.8 ps at SS; 294.6 ps, 55.4 ps at FF, SRAM clock pins counted | run 48, `make measure-clocks` |
-| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 117.9 ps, 4.3 ps; tx 96.3 ps, 0.9 ps at SS, every lane | run 48, `make measure-clocks` |
-| Receive spread per lane, SS and FF | at most 60 ps | at most 2.8 ps at the top pins, every lane | run 48, `make measure-lanes` |
-| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | -12.8 to -4.6 ps against tx_clk (every output ahead of it) at the top pins, every lane | run 48, `make measure-lanes` |
-| SLVT share of cells | at most 32% | 13.6% partition, 8.8% top | run 48, `make measure-area` |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.174%; top 0.971%; sum 1.146% | run 48, sign-off `ir`, `make measure-ir` |
-| Port buffers | a buffer at each port | both levels: all | run 48, sign-off `electrical`, `make measure-ports` |
-| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 48, sign-off `drc`, `lvs` |
+| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 54, sign-off `goals` |
+| Bench (twelve runs) | all pass | all pass, both levels | run 54, sign-off `bench` |
+| RTL line and branch coverage | 90% each | 98.2% and 98.5% (partition), 98.5% and 98.6% (top) | run 54, sign-off `coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 100.0% and 95%; top 96.7% and 95% | run 54, sign-off `mutants` |
+| RTL against the routed netlist | equal | equal, both levels | run 54, sign-off `rtl` |
+| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 54, sign-off `gatesim` |
+| No control output unknown after reset | none | none, both levels | run 54, `make reset-sim` |
+| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,130 flops; top: all 10 chains | run 54, `make scan-shift` |
+| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 22,507 | run 54, sign-off `size` |
+| Top cells at synthesis, own logic | 28,000 ceiling | 24,761 | run 54, sign-off `size` |
+| Partition utilization | 58% | 57.7% of 5,918 um2 routed | run 54, `make measure-area` |
+| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 54, `make measure-area` |
+| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 54, sign-off `goals` |
+| Channel between partitions | at most 10 um | 6.048 um | run 54, `make measure-area` |
+| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 9.9 ps, hold 4.1 ps | run 54, sign-off `slack` |
+| Setup and hold, both modes, SS and FF, top | no negative slack | setup 8.2 ps, hold 7.6 ps | run 54, sign-off `slack` |
+| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 51.2 ps | run 54, sign-off `clocks` |
+| Flat setup and hold across the hierarchy | no negative slack | func: setup 22.3 ps (SS), hold 22.4 ps (SS) and 8.2 ps (FF); shift: setup 514.2 ps (SS), hold 8.2 ps (FF) | run 54, `make measure-timing` |
+| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 230.6 ps, 21.1 ps at SS | run 54, `make measure-clocks` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 503.7 ps, 99.5 ps at SS; 295.8 ps, 59.8 ps at FF, SRAM clock pins counted | run 54, `make measure-clocks` |
+| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 118.6 ps, 4.7 ps; tx 96.6 ps, 1.3 ps at SS, every lane | run 54, `make measure-clocks` |
+| Receive spread per lane, SS and FF | at most 60 ps | at most 1.8 ps at the top pins, every lane | run 54, `make measure-lanes` |
+| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | -13.1 to -5.2 ps against tx_clk (every output ahead of it) at the top pins, every lane | run 54, `make measure-lanes` |
+| SLVT share of cells | at most 32% | 13.6% partition, 7.1% top | run 54, `make measure-area` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.190%; top 0.973%; sum 1.163% | run 54, sign-off `ir`, `make measure-ir` |
+| Port buffers | a buffer at each port | both levels: all | run 54, sign-off `electrical`, `make measure-ports` |
+| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 54, sign-off `drc`, `lvs` |
 
 
 ## What is open
@@ -297,20 +312,51 @@ The table gives the targets against the figures of run 48.
   trip of over about 30 core cycles against 16 to 20 as built; EVENTS bit 5
   is also set when a COMINIT or a CONTROL restart takes the sequencer from
   SP13 or SP14 to SP0.
+- Two receive rules that the Specification, section 2.2, leaves unstated,
+  found while writing `receive_rules`: a frame dword whose character 0 is a
+  code violation with the 6b block of K28 or of K23.7, K27.7, K29.7 or
+  K30.7 is taken as a control dword, so the descrambler skips it and the
+  rest of the frame comes out garbled (its EOF reports the CRC error and
+  the code violation), and dwords received before dword sync is regained
+  are not passed on, which the bench assumes. The test leaves those 6b
+  blocks out.
 - Mutants. Sign-off's draw of the top is caught 29 of 30 (control 19 of
-  20) and the partition's 30 of 30 (19 of 20), with no survivor in the
-  repaired logic. A second draw (`signoff run --only mutants --seed 2`),
-  which sign-off does not run, left 11 of 30 at the top alive (76.7%, under
-  the 85% bar), all in logic that the repairs did not touch, among them
-  `sync_lost_event` without its reset in `physalis_rx` and the decoder's
-  `k_seven6`. The bench was not strengthened against them.
+  20) and the partition's 30 of 30 (19 of 20). A second draw (`signoff run
+  --only mutants --seed 2`), which sign-off does not run, is caught 28 of
+  30 at the top (18 of 20) and 30 of 30 at the partition (18 of 20), after
+  three bench tests were added for its survivors (`register_readback`,
+  `clock_pins`, `receive_rules`; it caught 23 of 30 at the top before).
+  Those figures come from runs of `--only lock,design,bench,coverage,mutants`
+  on the bench of commit `8f097ff`, not from sign-off. The survivors left
+  in the four draws, none of which has a result at the ports that the
+  documents define within the bench's time:
+  - A lane counter's saturation flag stuck at 0: lane 2's RXQ_DROPS in
+    sign-off's draw, lane 3's TXQ_DROPS in the second. RXQ_DROPS saturates
+    after 65,536 drops, at least 262,144 core cycles or about 218 us of
+    simulated time, 15 to 20 s more bench time; TXQ_DROPS would need about
+    4,096 link losses.
+  - An inverted clock at receive lane 0's acknowledgement entry 3 clock
+    gate (sign-off's draw): the gate then loads entry 3 at the falling edge
+    inside the same cycle with the same data, and an entry is never read in
+    the cycle in which it is written.
+  - The transmit staging FIFO's fill count bit 4 stuck at 0 (partition):
+    no legal input sets it, as the FIFO holds at most 15 words beside its
+    head register under the top's 16 credits.
+  - Second draw, top: `snw3_pass` with its reset condition inverted, a flop
+    read only where it is always 0; `sync_lost_event` without its reset,
+    a flop written again in every cycle, so that only a reset of one cycle
+    would show it; the serializer's CRC branch taken on a stale EOF head,
+    which stands only outside a frame or with the link down.
+  - Second draw, partition: `in_frame` set by a stale SOF type, which the
+    top drives only with `txq_valid`; a wrong reset value of `line_rate`,
+    which lasts one cycle after reset, before any read can see it.
 - Two targets of release 1.2 still stand in `signoff/pending`, with run
-  48's figures: sign-off setup at the top, 7.5 ps against 10 on the
-  transmit lane outputs (`u_phy0` to `tx_data0[3]`), whose window no shift
+  51's figures: sign-off setup at the top, 8.2 ps against 10 on the
+  transmit lane outputs (`u_phy2` to `tx_data2[3]`), whose window no shift
   of the forwarded clock widens both ways without a rebuilt partition; and
-  the flow's setup at SS before the ECO stage, 8.5 ps against +10 (19.2 ps
-  after ten threshold-voltage swaps; run 50 read 6.8 ps). The third, the
-  slowest clock pin at TT, is met in run 48 (46.9 ps against 55).
+  the flow's setup at SS before the ECO stage, 5.3 ps against +10 (24.7 ps
+  after seven threshold-voltage swaps). The third, the slowest clock pin at
+  TT, is met (51.2 ps against 55).
 - Known weaknesses of the top's flow: the SRAM clock window costs 430 more
   hold buffers on SRAM pins than run 37 (661 against 231), since the SRAMs
   now clock 9 to 62 ps after their earliest write flops at FF; the early
@@ -322,17 +368,27 @@ The table gives the targets against the figures of run 48.
   hold-buffer class script counts a buffer that feeds both a D and the next
   chain's SI as a scan input; and the cell padding trial's hold buffers
   (1,367) were not traced to a cause.
-- Thin margins at run 48: the top's sign-off hold is 0.5 ps at FF, on a
-  scan path from `u_rx_lane3.spine_word[66]` to the SI of
-  `u_tx_lane2.txq_data[62]` (release 1.2: 6.3 ps); the flat reading is the
-  same 0.5 ps. Its sign-off setup is 7.5 ps on the transmit lane outputs.
-  On run 50's partition views the top's flow read -3.8 ps of hold at FF
-  before its ECO stage, which then added 100 hold buffers.
+- Thin margins at run 51: the flat core_clk skew at SS is 99.5 ps against
+  100, set by the top's own sinks, whose late arrivals spread from 404.1
+  to 503.7 ps (run 48: 407.3 to 495.1 ps, 87.8 ps of skew); the cause of
+  the wider spread was not traced. The top's sign-off setup (8.2 ps) and
+  hold (7.6 ps) at SS both lie on the transmit lane window, `u_phy2` to
+  `tx_data2[3]` and to `tx_valid2`. Flat hold at FF is 8.2 ps, inside the
+  partition.
+- The top repairs hold to 25 ps after the tree and at global routing,
+  since its routed hold at FF stands 9.5 to 13.8 ps below the global
+  routing estimate (runs 48, 50 and 51). The margin is blunt: the tree's
+  repair buffers 7,457 endpoints, and run 51's top carries 7,846 hold
+  buffers from the tree and global routing against 2,031 in run 50, where
+  run 50's ECO stage needed 100 to bring its routed top to 10 ps. A margin
+  that follows the drift only where it occurs was not tried.
 - The top's timing ECO stage routes the whole top again when it adds
   buffers. In run 50 that route stopped twice on DRT-1231 (a pin without an
   access point, on the SE pin of a flop that the ECO did not touch), and
   each stop strips that net and starts the router's passes again, about 10
-  minutes each on this top.
+  minutes each on this top. With the 25 ps margin the stage finds no hold
+  to repair (run 51: 12.7 ps at FF on the flow's extraction), but the
+  reroute itself is not mended.
 - The ECO's other moves (hold buffers, resizing) still need a detailed
   route of the whole top. For 116 hold buffers in run 25 the router's
   passes took 33 minutes each and did not converge. A version that routes
@@ -361,29 +417,12 @@ The table gives the targets against the figures of run 48.
   top) untimed in mode shift, and times their SI, the scan enables, the
   clock gates and every other flop's D as before. Sign-off's shift mode
   passes on both runs.
-- Mutants. The top's draw in run 28 left two survivors (29 of 30 and 19
-  of 20 caught): an inverted clock at receive lane 0's acknowledgement
-  entry 3 clock gate, and lane 2's RXQ_DROPS saturation flag stuck at 0.
-  The inverted clock cannot be seen without delays: the gate then loads
-  entry 3 at the falling edge inside the same cycle with the same data,
-  and an entry is never read in the cycle in which it is written. The
-  saturation flag needs 65,536 drops at one in four cycles, about 220 us
-  of simulated time, which would add about 25 s to the bench's runs (66 s
-  in run 28, against sign-off's advised 40 s) and slow gate simulation and
-  mutants in proportion, so that test is not in the bench. Run 27's third
-  survivor (lane 2's OOB generator done flag stuck at 1) is caught by
-  `test=oob`'s COMSAS step.
-- The partition's draw left three survivors (29 of 30 and 18 of 20): a
-  synchronizer's scan bypass, whose effect in shift mode the bench does not
-  reach; the transmit staging FIFO's fill count bit 4, which no legal input
-  sets (the FIFO holds at most 15 words beside its head register); and a
-  stage of the receive reset synchronizer stuck at 1, which releases a lane
-  reset one or two `rx_clk` edges early. `rx_rst_n` reaches nothing but the
-  synchronizer's asynchronous clear, and the specification gives it no
-  phase to `rx_clk`; in `test=resets+rx_credit_reset` every receive word
-  and ring response was the same, cycle for cycle, with the stage stuck.
-  The hot-plug timer check of `test=limits` is a lower bound: it shows no
+- The hot-plug timer check of `test=limits` is a lower bound: it shows no
   expiry within 6 us of a 3.5 ms timeout.
+- The bench's twelve runs took 45 s together in run 51 and 55 s in run 54
+  (which shared the machine with a CI run), against the 40 s that sign-off
+  advises for the speed of its gate simulation and mutants. The three
+  newest tests add about 3 s.
 - The receive order is stricter than the credit flow needs: flow-control
   primitives pass frame words but never an SOF or EOF (the specification's
   ordering section gives the reason). It costs the receive lanes about
