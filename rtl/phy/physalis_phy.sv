@@ -244,6 +244,7 @@ module physalis_phy
   logic [3:0] event_info;
   logic [1:0] event_rate;
   logic       event_ready;
+  logic       event_waiting;
   logic       link_up_seen;
   logic       link_down_seen;
   logic       sync_lost_seen;
@@ -283,6 +284,7 @@ module physalis_phy
     .event_info              (event_info),
     .event_rate              (event_rate),
     .event_ready             (event_ready),
+    .event_waiting           (event_waiting),
     .state                   (sequencer_state),
     .window                  (window),
     .link_up_seen            (link_up_seen),
@@ -346,6 +348,7 @@ module physalis_phy
     .event_info    (event_info),
     .event_rate    (event_rate),
     .event_ready   (event_ready),
+    .event_waiting (event_waiting),
     .rxq_data      (rxq_data),
     .rxq_valid     (rxq_valid),
     .rxq_credit    (rxq_credit),

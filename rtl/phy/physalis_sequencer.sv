@@ -73,6 +73,7 @@ module physalis_sequencer
   output logic [3:0]  event_info,
   output logic [1:0]  event_rate,
   input  logic        event_ready,
+  output logic        event_waiting,
 
   // Status
   output logic [4:0]  state,
@@ -671,6 +672,20 @@ module physalis_sequencer
   always_ff @(posedge clk) begin
     if (event_push) begin
       event_entries[event_write_pointer] <= event_entry;
+    end
+  end
+
+  // An event that was offered in an earlier cycle, or a change that waits as
+  // state, still waits. A receive word that arrives now came after it on the
+  // wire, so staging must not keep the word ahead of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_waiting <= 1'b0;
+    end else begin
+      event_waiting <= (event_count > EVENT_COUNT_WIDTH'(1))
+                     | (event_valid & ~event_ready)
+                     | (sync_change & ~queue_sync)
+                     | (link_change & ~queue_link);
     end
   end
 

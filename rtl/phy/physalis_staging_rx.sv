@@ -19,6 +19,7 @@ module physalis_staging_rx
   input  logic [3:0]            event_info,
   input  logic [1:0]            event_rate,
   output logic                  event_ready,
+  input  logic                  event_waiting,
 
   // Partition ports
   output logic [WORD_WIDTH-1:0] rxq_data,
@@ -42,13 +43,16 @@ module physalis_staging_rx
   // A receive word and an event in the same cycle: the word goes first and
   // the event waits in the sequencer for the next free cycle. An event
   // also waits while the word ahead of it could take the last place but
-  // one, so that an event is never dropped.
+  // one, so that an event is never dropped. A word that arrives while an
+  // event offered in an earlier cycle still waits is marked behind it and
+  // finds no place, so that no word passes an event.
   logic                   take_word;
   logic                   take_event;
   logic                   event_room;
   logic [WORD_WIDTH-1:0]  event_word;
   logic [WORD_WIDTH-1:0]  merge_data;
   logic                   merge_valid;
+  logic                   merge_behind;
   logic [COUNT_WIDTH-1:0] fill;
 
   assign take_word   = receive_valid & receive_open;
@@ -60,9 +64,11 @@ module physalis_staging_rx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      merge_valid <= 1'b0;
+      merge_valid  <= 1'b0;
+      merge_behind <= 1'b0;
     end else begin
-      merge_valid <= take_word | take_event;
+      merge_valid  <= take_word | take_event;
+      merge_behind <= take_word & event_waiting;
     end
   end
 
@@ -132,13 +138,15 @@ module physalis_staging_rx
   assign merge_end   = merge_type == TYPE_EOF;
 
   // The last place is kept for an EOF, so that a frame that lost words in
-  // staging still ends, with its damage in the EOF status
+  // staging still ends, with its damage in the EOF status. A word behind a
+  // waiting event finds no place.
   assign empty          = fill == '0;
-  assign bypass         = merge_valid & empty & credit_available;
+  assign bypass         = merge_valid & ~merge_behind & empty & credit_available;
   assign pop            = ~empty & credit_available;
   assign fill_after_pop = fill - COUNT_WIDTH'(pop);
-  assign room           = merge_end ? (fill_after_pop < COUNT_WIDTH'(STAGING_DEPTH))
-                                    : (fill_after_pop < COUNT_WIDTH'(STAGING_DEPTH - 1));
+  assign room           = ~merge_behind
+                        & (merge_end ? (fill_after_pop < COUNT_WIDTH'(STAGING_DEPTH))
+                                     : (fill_after_pop < COUNT_WIDTH'(STAGING_DEPTH - 1)));
   assign push           = merge_valid & ~bypass & room;
   assign drop           = merge_valid & ~bypass & ~room;
   assign send           = bypass | pop;
