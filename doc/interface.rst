@@ -356,7 +356,9 @@ EOF, PRIM_FLOW or PRIM      Dropped. The lane's next word that enters the FIFO
                             leaves with the loss flag (bit 71) set.
 EVENT                       Not dropped. An event waits in the sequencer's
                             event queue until two places are free, counting
-                            the word ahead of it.
+                            the word ahead of it. A word that arrives while an
+                            event offered in an earlier cycle waits finds no
+                            place.
 ==========================  ===================================================
 
 The loss flag therefore marks the first word kept after one or more lost SOF,

@@ -1154,6 +1154,9 @@ Commit        Change                                                      Reason
 ``764a785``   the ring master runs a command accepted around a            test ``ring_reset_accept``: a write
               ``ring_rst_n`` assertion inside (Interface Specification,   accepted just before ``ring_rst_n`` fell
               section 6.4)                                                was lost
+``db7d7cf``   a receive word that arrives while an earlier event waits    test ``sync_event_order``: beyond the
+              finds no place in staging (Interface Specification,         ``pe_rx_ready`` budget a word passed
+              section 5.3)                                                sync events that waited for room
 ============  ==========================================================  ==========================================
 
 Release 1.3's change to the top counters is a patch applied to a copy, as
