@@ -500,10 +500,10 @@ Access to a lane in receive reset      Served normally. STATUS shows the receive
 Command accepted, then ``core_rst_n``  Exactly one response, with ``ring_rsp_error``, or the normal response
 asserted alone                         if the command had completed by the edge that saw the reset. A write
                                        may or may not have taken effect, and every register is reset anyway.
-Command accepted at a ``ring_clk``     The command completes inside (a write takes effect) and no response
-edge, then ``ring_rst_n`` asserted     is given. ``ring_cmd_ready`` rises once the handshake is idle.
-alone at any time after that edge
-while it is unanswered
+Command accepted at a ``ring_clk``     The command completes inside (a write takes effect). A response due
+edge, then ``ring_rst_n`` asserted     at the first two ``ring_clk`` edges after ``ring_rst_n`` falls may
+alone at any time after that edge      still be given; after them none is. ``ring_cmd_ready`` rises once
+while it is unanswered                 the handshake is idle.
 ``ring_rst_n`` asserted alone while a  ``ring_cmd_ready`` falls within three ``ring_clk`` edges of ``ring_rst_n``
 command is offered                     falling. A command accepted in those edges also completes inside with
                                        no response.
@@ -563,9 +563,11 @@ Address  Name               Access  Reset        Fields
 =======  =================  ======  ===========  =====================================================
 
 CODE_ERRORS and DISPARITY_ERRORS count only while dword sync is held, the
-dword that loses it included. Their counts before the link is up are free.
-EVENTS bit 5 is set when the sequencer goes back to SP0 after its last window
-failed. A final window that is retried one rate lower leaves it clear.
+dword that loses it included. Their counts and that of SYNC_LOSSES before the
+link is up are free. EVENTS bit 5 is set when the sequencer goes back to SP0
+after its last window failed, and also when a COMINIT or a CONTROL restart
+takes it to SP0 from SP13 or SP14 of any window. A final window that is
+retried one rate lower leaves it clear.
 
 The receive staging overflow flag and RXQ_DROPS count only beyond the
 ``pe_rx_ready`` budget of section 5.2. The elastic buffer overflow flag and
@@ -575,26 +577,25 @@ primitives than the Specification, section 3.1, relies on.
 7.2 Top registers
 -----------------
 
-Instance 0 addresses the top. Its counters are 16 bits wide, saturate at
-FFFFh, as the lane counters do, and clear on read. A write to a mapped top
-register is ignored without error. The top registers are listed below.
+Instance 0 addresses the top. Its counters are 8 bits wide, saturate at FFh
+and clear on read. A write to a mapped top register is ignored without error.
+The top registers are listed below.
 
 =========  ==================  ======  =========  ============================================================
 Address    Name                Access  Reset      Fields
 =========  ==================  ======  =========  ============================================================
-000h       IDENTIFICATION      ro      50484C02h  [31:0] identification, revision 02h in [7:0]
+000h       IDENTIFICATION      ro      50484C01h  [31:0] identification, revision 01h in [7:0]
 001h       FLUSH_STATUS        ro      0          [3:0] bit N is 1 for the whole transmit flush of lane N
-010h + 4N  RX_DROPPED_N        rc      0          [15:0] receive words of lane N dropped by the top, section 5.2
-011h + 4N  RESERVED_DROPPED_N  rc      0          [15:0] words of a reserved type, both directions
-012h + 4N  TX_DROPPED_N        rc      0          [15:0] transmit words dropped out of frame sequence
-013h + 4N  FLUSH_COUNT_N       rc      0          [15:0] transmit flushes, one per link-down EVENT
+010h + 4N  RX_DROPPED_N        rc      0          [7:0] receive words of lane N dropped by the top, section 5.2
+011h + 4N  RESERVED_DROPPED_N  rc      0          [7:0] words of a reserved type, both directions
+012h + 4N  TX_DROPPED_N        rc      0          [7:0] transmit words dropped out of frame sequence
+013h + 4N  FLUSH_COUNT_N       rc      0          [7:0] transmit flushes, one per link-down EVENT
 =========  ==================  ======  =========  ============================================================
 
 RESERVED_DROPPED_N counts both directions, so it rises by 2 in a cycle in
 which a receive and a transmit word of a reserved type of lane N are dropped
-together. An increment that would pass FFFFh, a double one from FFFEh
-included, leaves the counter at FFFFh. Release 1.2 had 8-bit top counters
-that saturated at 255 (FFh), and its IDENTIFICATION read 50484C01h.
+together. An increment that would pass FFh, a double one from FEh included,
+leaves the counter at FFh.
 
 8 Shared resources
 ==================

@@ -80,10 +80,11 @@ with a disparity error also counts as an invalid dword for dword sync. Its
 characters are used as decoded, so a data dword stays in its frame and a
 primitive is passed on. Once in sync, each invalid dword adds one to an error
 count, each two valid dwords in a row take one off, and the fourth
-outstanding error loses sync, which also closes an open frame as aborted. An
-invalid dword inside a frame that does not lose sync stays in the frame as
-data, and the frame ends with its own EOF with status bit 1 set. ALIGN and
-NOTIFY dwords are removed. Idle dwords, which are data dwords outside a
+outstanding error loses sync, which also closes an open frame as aborted.
+Dword sync is kept through electrical idle and rate changes. An invalid dword
+inside a frame that does not lose sync stays in the frame as data, and the
+frame ends with its own EOF with status bit 1 set. ALIGN and NOTIFY dwords are
+removed. Idle dwords, which are data dwords outside a
 frame, are not passed on. Every other primitive and every frame is packed into
 72-bit staging words of the types given in the Interface Specification,
 section 4. The last data dword before EOF is the CRC. It is checked and
@@ -765,8 +766,8 @@ Reset           Effect when asserted alone
                 one response, with ``ring_rsp_error`` set.
 ``ring_rst_n``  The ``ring_clk`` side of the ring master returns to reset. A command
                 accepted before ``ring_cmd_ready`` falls and not yet answered completes
-                inside the core, and no response is given for it (Interface Specification,
-                section 6.4).
+                inside the core. Its response is as the Interface Specification, section
+                6.4, gives.
 ``rx_rst_nN``   Lane N stops writing its elastic buffer and resets its write-side dword
                 tracker. The Gray write pointer keeps its value. The core side flushes by
                 stepping its read pointer up to the synchronized write pointer, one entry a
@@ -1175,7 +1176,8 @@ TX_DROPPED_N and FLUSH_COUNT_N of lanes 0 to 3) from 8 to 16 bits. They
 saturate at FFFFh, as the lane counters do, and still clear on read, and
 IDENTIFICATION reads 50484C02h. Nothing else at the ports or registers
 changes. The read and increment rules are those of the Interface
-Specification, sections 6.4 and 7.2. An 8-bit count fed once a cycle
+Specification, sections 6.4 and 7.2, with FFFFh and FFFEh in place of FFh and
+FEh. An 8-bit count fed once a cycle
 saturates in 213 ns, or 107 ns at two a cycle, which is too soon for software
 that polls the top to tell a burst of drops from a stream of them. The wider
 counters also give the block one counter format.
