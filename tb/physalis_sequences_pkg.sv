@@ -2860,6 +2860,324 @@ package physalis_sequences_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Receive order behind waiting sync events
+    // ---------------------------------------------------------------------------
+
+    // Places in the top that a lane's primitives fill before its staging FIFO
+    // holds any, with the stream standing
+    localparam int TOP_PLACES = QUEUE_KEPT - (STAGING_DEPTH - 1);
+
+    // Order numbers of the round's two sync events among the words sent
+    int sync_lost_order  = 0;
+    int sync_found_order = 0;
+    int sync_step [LANES] = '{default: 0};
+
+    task automatic sync_prim(int lane);
+      peer_prim(lane, counted_prim(lane, sync_step[lane]));
+      sync_step[lane]++;
+    endtask
+
+    function automatic string word_name(logic [71:0] word);
+      case (word[71:68])
+        TYPE_FRAME:     return "FRAME";
+        TYPE_FRAME_ONE: return "FRAME_ONE";
+        TYPE_SOF:       return "SOF";
+        TYPE_EOF:       return "EOF";
+        TYPE_PRIM_FLOW: return "PRIM_FLOW";
+        TYPE_PRIM:      return "PRIM";
+        TYPE_EVENT:     return "EVENT";
+        default:        return "word";
+      endcase
+    endfunction
+
+    // One round on a lane with pe_rx_ready held low. Primitives bring the
+    // staging FIFO to its level, dword sync is lost and regained, and a frame
+    // or a mix of words follows. With a pulse width of 0, ready stays low
+    // until 200 cycles after the last word. Otherwise ready is high for that
+    // many cycles in every 8 while the mix arrives, so that places open as
+    // its words come.
+    localparam int PULSE_PERIOD = 8;
+    localparam int PULSE_START  = 16;
+
+    task automatic sync_order_round(int lane, int level, int pulse_width, int pulse_offset);
+      int          leading;
+      int          stream_dwords;
+      logic [71:0] last_word;
+      bit          last_taken;
+      string       what;
+
+      what = (pulse_width == 0) ? $sformatf("staging FIFO at %0d", level)
+                                : $sformatf("staging FIFO at %0d, ready pulsed %0d in %0d from cycle %0d", level,
+                                            pulse_width, PULSE_PERIOD, PULSE_START + pulse_offset);
+      start_recording(1 << lane);
+      @(negedge vif.core_clk);
+      engine_ready_mode = 1;
+
+      // Staging FIFO to its level. At 15 places, 13 more primitives are
+      // dropped. At 16, an EOF takes the place kept for it.
+      case (level)
+        STAGING_DEPTH - 2: leading = QUEUE_KEPT - 1;
+        STAGING_DEPTH - 1: leading = QUEUE_PRIMS;
+        default:           leading = QUEUE_KEPT;
+      endcase
+      for (int i = 0; i < leading; i++) sync_prim(lane);
+      if (level == STAGING_DEPTH) peer_frame(lane, 2, -1, FAULT_NONE, 1'b0, 1'b1);
+
+      // Dword sync lost and regained
+      for (int i = 0; i < 4; i++) peer_line_q[lane].push_back(line_misplaced(32'h0, 2, FAULT_CONTROL));
+      expect_event(lane, EVENT_SYNC_LOST);
+      sync_lost_order = rx_ordered_q[lane][$].order;
+      for (int i = 0; i < 4; i++) peer_line_q[lane].push_back(line_prim(PRIM_ALIGN2, 0));
+      expect_event(lane, EVENT_SYNC_FOUND);
+      sync_found_order = rx_ordered_q[lane][$].order;
+
+      // Words behind the events. A round holds one SOF and one SOAF frame at
+      // most, so that every word sent is told apart from the others.
+      stream_dwords = peer_line_q[lane].size();
+      if (pulse_width == 0) begin
+        peer_frame(lane, 2);
+      end else begin
+        sync_prim(lane);
+        peer_prim(lane, PRIM_RRDY);
+        peer_frame(lane, 2);
+        sync_prim(lane);
+        sync_prim(lane);
+        if (level == STAGING_DEPTH) begin
+          sync_prim(lane);
+          sync_prim(lane);
+        end else begin
+          peer_frame(lane, 3, -1, FAULT_NONE, 1'b0, 1'b1);
+        end
+        sync_prim(lane);
+        peer_prim(lane, PRIM_CREDIT_BLOCKED);
+        sync_prim(lane);
+        sync_prim(lane);
+      end
+      stream_dwords = peer_line_q[lane].size() - stream_dwords;
+
+      // Ready low, or pulsed from a set cycle after the last ALIGN leaves the
+      // peer
+      if (pulse_width == 0) begin
+        wait_lane_sent(lane, 3000.0);
+      end else begin
+        while (peer_line_q[lane].size() > stream_dwords) @(posedge vif.core_clk);
+        wait_cycles(PULSE_START + pulse_offset);
+        while (peer_line_q[lane].size() > 0) begin
+          engine_ready_mode = 0;
+          wait_cycles(pulse_width);
+          engine_ready_mode = 1;
+          wait_cycles(PULSE_PERIOD - pulse_width);
+        end
+      end
+      wait_cycles(200);
+      engine_ready_mode = 0;
+
+      // A last primitive on an open stream is kept, and carries the flag of
+      // any loss still unmarked
+      sync_prim(lane);
+      rx_ordered_q[lane][$].required = 1'b1;
+      last_word  = rx_ordered_q[lane][$].word;
+      last_taken = 1'b0;
+      for (int i = 0; i < 2000 && !last_taken; i++) begin
+        @(posedge vif.core_clk);
+        foreach (rx_record_q[lane][d]) begin
+          if (same_word(last_word, {1'b0, rx_record_q[lane][d][70:0]})) last_taken = 1'b1;
+        end
+      end
+      wait_cycles(20);
+      check_sync_order(lane, what, level);
+    endtask
+
+    // Every word taken on the lane in the round is matched to a word sent.
+    // No word sent after the sync-losing dwords may leave ahead of the
+    // sync-lost EVENT, and none sent after the ALIGNs ahead of the
+    // sync-regained EVENT. Both events arrive once, wire items keep wire
+    // order and frame words their own. The loss flags and EOF status follow
+    // the staging rules, and RXQ_DROPS counts every word lost.
+    task automatic check_sync_order(int lane, string what, int level);
+      expect_word_t sent [$];
+      bit           kept [$];
+      bit           flagged [$];
+      logic [3:0]   status [$];
+      int           taken_at [$];
+      int           lost_index = -1;
+      int           found_index = -1;
+      int           lost_at = -1;
+      int           found_at = -1;
+      int           lost_taken = 0;
+      int           found_taken = 0;
+      int           last_item = -1;
+      int           last_frame = -1;
+      int           kept_ahead = 0;
+      int           lost = 0;
+      int           flags = 0;
+      int           reach [$];
+      bit           damaged = 1'b0;
+      string        where = $sformatf("lane %0d, %s", lane, what);
+
+      rx_record[lane] = 1'b0;
+      foreach (rx_ordered_q[lane][i]) sent.push_back(rx_ordered_q[lane][i]);
+      foreach (rx_flow_q[lane][i]) sent.push_back(rx_flow_q[lane][i]);
+      sent.sort() with (item.order);
+      foreach (sent[j]) begin
+        kept.push_back(1'b0);
+        flagged.push_back(1'b0);
+        status.push_back(4'h0);
+        if (sent[j].order == sync_lost_order) lost_index = j;
+        if (sent[j].order == sync_found_order) found_index = j;
+      end
+
+      // Words taken, matched to the words sent
+      foreach (rx_record_q[lane][d]) begin
+        logic [71:0] word = rx_record_q[lane][d];
+        int          found = -1;
+        word[RX_LOSS_FLAG] = 1'b0;
+        foreach (sent[j]) begin
+          if (found < 0 && !kept[j] && same_word(sent[j].word, word)) found = j;
+        end
+        if (found < 0) begin
+          fail_check($sformatf("%s: word %018h taken at pe_rx was not sent, or was taken twice", where,
+                               rx_record_q[lane][d]));
+          continue;
+        end
+        kept[found]    = 1'b1;
+        flagged[found] = rx_record_q[lane][d][RX_LOSS_FLAG];
+        status[found]  = word[67:64];
+        flags         += int'(flagged[found]);
+        if (found == lost_index) begin
+          lost_at = taken_at.size();
+          lost_taken++;
+        end
+        if (found == found_index) begin
+          found_at = taken_at.size();
+          found_taken++;
+        end
+        taken_at.push_back(found);
+      end
+      rx_record_q[lane].delete();
+
+      // Order at pe_rx
+      foreach (taken_at[t]) begin
+        int          j = taken_at[t];
+        logic [71:0] word = sent[j].word;
+        check(j <= lost_index || (lost_at >= 0 && lost_at < t),
+              $sformatf("%s: %s %018h, sent after the sync-losing dwords, left pe_rx ahead of the sync-lost EVENT",
+                        where, word_name(word), word));
+        check(j <= found_index || (found_at >= 0 && found_at < t) || lost_at < 0 || lost_at > t,
+              $sformatf("%s: %s %018h, sent after the ALIGNs, left pe_rx ahead of the sync-regained EVENT", where,
+                        word_name(word), word));
+        if (frame_word(word)) begin
+          check(j > last_frame, $sformatf("%s: frame word %018h left pe_rx out of frame order", where, word));
+          last_frame = j;
+        end else begin
+          check(j > last_item, $sformatf("%s: %s %018h left pe_rx out of wire order", where, word_name(word), word));
+          last_item = j;
+        end
+      end
+      check(lost_taken == 1 && found_taken == 1,
+            $sformatf("%s: sync-lost EVENT taken %0d times and sync-regained EVENT %0d times, expected once each",
+                      where, lost_taken, found_taken));
+
+      // The staging FIFO was at its level when sync was lost
+      for (int j = 0; j < lost_index; j++) kept_ahead += int'(kept[j]);
+      check(kept_ahead == level + TOP_PLACES,
+            $sformatf("%s: %0d words kept ahead of the sync loss, expected %0d", where, kept_ahead,
+                      level + TOP_PLACES));
+
+      // Loss flags. A dropped SOF, EOF or primitive marks the next word that
+      // enters the staging FIFO. Words enter in wire order, but an event
+      // enters when it finds room, after its own place on the wire and before
+      // the next word kept, so a loss between the two may be marked on
+      // either. The points at which each kept word can have entered, as
+      // indices of the words sent, are carried from one kept word to the
+      // next, and a flag that no such point explains fails.
+      reach.push_back(-1);
+      foreach (sent[j]) begin
+        int next [$];
+        bit seen [int];
+        int latest = j;
+        if (!kept[j]) continue;
+        if (sent[j].word[71:68] == TYPE_EVENT) begin
+          latest = sent.size() - 1;
+          for (int k = sent.size() - 1; k > j; k--) begin
+            if (kept[k] && sent[k].word[71:68] != TYPE_EVENT) latest = k - 1;
+          end
+        end
+        foreach (reach[r]) begin
+          bit dropped = 1'b0;
+          for (int x = reach[r]; x <= latest; x++) begin
+            if (x > reach[r] && !kept[x] && !frame_word(sent[x].word)) dropped = 1'b1;
+            if (x < j) continue;
+            if (dropped == flagged[j] && !seen.exists(x)) begin
+              seen[x] = 1'b1;
+              next.push_back(x);
+            end
+          end
+        end
+        if (next.size() == 0) begin
+          fail_check($sformatf("%s: %s %018h taken with loss flag %0d, expected %0d", where, word_name(sent[j].word),
+                               sent[j].word, flagged[j], !flagged[j]));
+          for (int x = j; x <= latest; x++) next.push_back(x);
+        end else begin
+          pass_check();
+        end
+        reach = next;
+      end
+
+      // EOF status, and the words lost
+      foreach (sent[j]) begin
+        logic [71:0] word = sent[j].word;
+        if (word[71:68] == TYPE_SOF) damaged = !kept[j];
+        if (frame_word(word) && !kept[j]) damaged = 1'b1;
+        if (word[71:68] == TYPE_EOF) begin
+          logic [3:0] expected = word[67:64] | (damaged ? 4'b0100 : 4'b0000);
+          check(!kept[j] || status[j] == expected,
+                $sformatf("%s: EOF %018h with status %0h for a frame %s, expected %0h", where, word, status[j],
+                          damaged ? "that lost words" : "kept whole", expected));
+          damaged = 1'b0;
+        end
+        if (!kept[j]) begin
+          check(!sent[j].required, $sformatf("%s: %s %018h never left pe_rx", where, word_name(word), word));
+          if (word[71:68] != TYPE_EVENT) lost++;
+        end
+      end
+
+      $display("%t %s: %0d words sent, %0d taken, %0d lost, %0d loss flags", $realtime, where, sent.size(),
+               taken_at.size(), lost, flags);
+      check(lost > 0, $sformatf("%s: no word lost", where));
+      expect_counter(lane_select(lane), REG_RXQ_DROPS, lost, "RXQ_DROPS");
+      expect_counter(TOP, REG_RX_DROPPED + 4 * lane, 0, $sformatf("RX_DROPPED%0d", lane));
+      expect_counter(lane_select(lane), REG_CODE_ERRORS, 4, "CODE_ERRORS");
+      expect_counter(lane_select(lane), REG_SYNC_LOSSES, 1, "SYNC_LOSSES");
+      expect_events(lane, 32'h84, 32'h84, where);
+      rx_ordered_q[lane].delete();
+      rx_flow_q[lane].delete();
+    endtask
+
+    // A lane's words reach pe_rx in wire order also while a dword-sync EVENT
+    // waits for a staging place. A word that arrives behind the waiting
+    // event finds no place and is reported as any word dropped in staging.
+    task automatic test_sync_event_order();
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      no_latency_limits();
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+
+      // Ready low throughout, the events raised at each level
+      sync_order_round(0, STAGING_DEPTH - 1, 0, 0);
+      sync_order_round(1, STAGING_DEPTH - 2, 0, 0);
+      sync_order_round(2, STAGING_DEPTH, 0, 0);
+
+      // Places opening while the events wait, at each phase of the dword
+      for (int offset = 0; offset < 4; offset++) begin
+        sync_order_round(offset, STAGING_DEPTH - 1, 1, offset);
+        sync_order_round(offset, STAGING_DEPTH, 2, offset);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Ring reset around an accepted command
     // ---------------------------------------------------------------------------
 
@@ -3432,6 +3750,7 @@ package physalis_sequences_pkg;
         "notify_deletion":   test_notify_deletion();
         "link_loss_flush":   test_link_loss_flush();
         "event_queue":       test_event_queue();
+        "sync_event_order":  test_sync_event_order();
         "ring_reset_accept": test_ring_reset_accept();
         "register_readback": test_register_readback();
         "clock_pins":        test_clock_pins();
