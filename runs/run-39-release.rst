@@ -226,3 +226,45 @@ both levels and read each back: ``readback: PASS``
 into ``runs/signoff.csv`` there). ``runs/lanes-table.rst`` is run 39's lane
 table and ``runs/physalis_top_routed.png`` run 39's routed top (``make
 image-routed``).
+
+9 Top figures against release 1.1
+=================================
+
+The top's figures of run 39 against release 1.1 and the targets of release
+1.2 are listed below.
+
+=============================================================  =================  ===============================  ==============================================================================
+Figure                                                         Target             Release 1.1 (run 28)             Release 1.2 (run 39)
+=============================================================  =================  ===============================  ==============================================================================
+Hold buffers at the top, tree and global routing               at most 2,400      4,840                            2,012 (ECO stage: none)
+by class: scan input, data input, SRAM pin, other                                 479, 1,911, 1,678, 772           444, 854, 661, 53
+Setup at SS on the flow's extraction before the ECO stage      at least +10 ps    -20.1 ps                         -1.8 ps (pending; +24.7 ps after ten threshold-voltage swaps)
+Sign-off setup at the top                                      at least 10 ps     3.4 ps                           7.0 ps, a transmit lane output (pending)
+Sign-off hold at the top                                       no negative slack  6.3 ps                           6.3 ps at SS, 7.5 ps at FF
+Slowest clock pin at TT, sign-off's figure                     at most 55 ps      59.4 ps                          55.7 ps, an early launch flop (pending); partition pins under 36 ps by a probe
+Flat shift-mode hold at FF                                     at least 5 ps      0.9 ps                           7.5 ps
+Flat func setup at SS, hold at FF                              no negative slack  3.4 ps, 6.7 ps                   21.4 ps, 7.5 ps
+Detailed routing of the top, 10 threads                        under one hour     7,335 s, 7 passes (old machine)  2,536 s, 5 passes (new machine)
+First detailed routing pass                                                       9,609 violations, 31:13          7,172 violations, 11:41
+Global routing usage, overflow                                                    11.25%, 0                        11.76%, 0
+Block power at sign-off                                                           119.8 mW                         119.4 mW
+Partition power                                                                   14.8 mW                          14.8 mW (unchanged partition)
+Top's own cells in sign-off's table: SRAMs, clock tree, other                     not measured                     26.91, 3.95, 5.14 mW
+Leakage: top's table, partition                                                   not measured                     1.09 mW (1.03 in SRAMs), 0.068 mW
+Partition's clock tree, other cells                                               not measured                     5.73 mW, 9.12 mW
+Flat core_clk skew, SS and FF                                  100 ps             75.1 ps, 70.2 ps                 74.8 ps, 51.0 ps
+=============================================================  =================  ===============================  ==============================================================================
+
+The routing time meets its target on the new machine only: the design's
+own share is the run 31 figure on the old machine (6,225 s against run
+28's 7,335 s), and the three attempts at the first pass's work (fewer hold
+buffers in the top's rows, global routing kept off M2 and M3, cell padding
+at placement) left its violation count and CPU time about where they were
+(``runs/run-32-top-release.rst``, trial 34p). Run 39 routed in 2,536 s
+against run 37's 2,122 s with 509 more hold buffers (430 on SRAM pins, the
+cost of keeping the SRAM clocks inside the skew window); the router's
+later passes were not read for the cause. The power split comes from
+``make measure-power`` on sign-off's per-instance tables, in which the top's
+table lists the partitions at zero, so the top's three parts do not add up
+to sign-off's block figure; release 1.1's databases were not at hand to
+split.
