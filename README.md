@@ -181,6 +181,11 @@ The top's flow closes timing with these steps beyond the stock flow
     the cycle before. A lane's events come at least a cycle apart from its
     words, since both follow the elastic buffer's four-cycle dword cadence,
     so that case needs input faster than the line.
+  - Words dropped behind a waiting event set the loss flag of that event,
+    the next word to enter the FIFO, although they came after it on the
+    wire. An engine that reads the flag as a loss just ahead of the flagged
+    word places such a loss one event early. The Interface Specification,
+    section 5.3, states the flag by entry into the FIFO.
 - Two receive rules that the Specification, section 2.2, leaves unstated,
   found while writing `receive_rules`: a frame dword whose character 0 is a
   code violation with the 6b block of K28 or of K23.7, K27.7, K29.7 or
