@@ -281,6 +281,74 @@ global_connect
 estimate_parasitics -placement
 utl::info FLW 962 "Gate balance: [expr { $added - $removed }] buffers added ahead of clock gates, $removed of them taken back."
 
+# The chains above only delay early gates. A gate whose flops come late
+# moves its clock input above the buffer that drives it, as the partition
+# pins do below, while that brings its flops' mean closer to the target.
+# In run 56 the tree builder left receive lane 1's spine gate under a delay
+# buffer of its own, and its flops read 541.4 ps at SS on sign-off's
+# extraction against 404.4 ps for the earliest own flop, 136.9 ps of flat
+# core_clk skew against the 100 ps limit.
+proc ::physalis_gated_pins { } {
+  set gated [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^S?DF} [[$inst getMaster] getName]] } { continue }
+    set clock [$inst findITerm CLK]
+    if { [$clock getNet] eq "NULL" } { continue }
+    set gate [physalis_gate_above [$clock getNet]]
+    if { $gate ne "NULL" } {
+      dict lappend gated [$gate getName] [$inst getName]/CLK
+    }
+  }
+  return $gated
+}
+
+proc ::physalis_gate_error { pins target } {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [physalis_late_arrival [get_pins $pin]]
+    if { $arrival ne "" } { lappend arrivals $arrival }
+  }
+  if { [llength $arrivals] == 0 } { return "" }
+  expr { [physalis_mean $arrivals] - $target }
+}
+
+set raised 0
+dict for { name pins } [physalis_gated_pins] {
+  set error [physalis_gate_error $pins $target]
+  if { $error eq "" || $error <= $buffer_delay / 2 } { continue }
+  set start $error
+  set input [[$block findInst $name] findITerm CLK]
+  set moves 0
+  while { $error > $buffer_delay / 2 } {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [llength [$net getBTerms]] != 0 } { break }
+    set buffer [$driver getInst]
+    if { ![regexp {^(BUF|CLKBUF|HB)} [[$buffer getMaster] getName]] } { break }
+    set above [[$buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $above
+    estimate_parasitics -placement
+    set next [physalis_gate_error $pins $target]
+    if { abs($next) >= abs($error) } {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    if { [llength [$net getITerms]] == 1 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set error $next
+    incr moves
+  }
+  incr raised $moves
+  utl::info FLW 991 [format "Late gate %s: flops %+.1f ps from the median at SS, %+.1f ps after %d levels up." \
+    $name $start $error $moves]
+}
+utl::info FLW 992 "Late gates: clock inputs moved up $raised levels."
+
 # -----------------------------------------------------------------------------
 # Ring tree under scan_clk
 # -----------------------------------------------------------------------------
