@@ -83,7 +83,8 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 55    physalis_phy  routed     9.4          0.0         3.3        0         0      3,388        -        57.8%
 56    physalis_phy  routed     9.4          0.0         3.3        0         0      3,388        -        57.8%
 56    physalis_top  eco        7.6          0.0         6.4        0         0      5,055        -        -
-57    physalis_top  eco        -            -           -          -         -      -            -        -
+57    physalis_phy  routed     9.4          0.0         3.3        0         0      3,388        -        57.8%
+57    physalis_top  eco        7.6          0.0         6.4        0         0      5,073        -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -118,4 +119,4 @@ The records are kept beside this table:
 - ``run-39-release.rst``: run 39, release 1.2, ``make signoff`` of both levels from a clean checkout with every level and script passing, after the SRAM clock window and the partition clock pin repeaters (trial 40 at global routing)
 - ``run-41-counter-eco.rst``: runs 41 and 42, release 1.3, the counter ECO on release 1.2's routed top: the script's development on run 39's top (stopped in detailed routing on DRT-1231) and ``make signoff`` with the ECO from a clean checkout
 - ``run-48-repairs.rst``: runs 48 to 54, five port faults repaired in the RTL of both levels, the partition core widened inside its outline, the top's hold margin raised after run 50's miss, ``make signoff`` of both levels from a clean checkout with every level and script passing (run 51), and the bench tests for a second mutant draw signed off in runs 52 to 54
-- ``run-55-receive-order.rst``: runs 55 to 57, receive words kept behind waiting events in the partition's staging FIFO, ``make signoff`` of both levels with SIGNOFF PASS at both and the flat core_clk skew missed (run 56), and a tree step for late clock gates tried and taken out (run 57)
+- ``run-55-receive-order.rst``: runs 55 to 57, receive words kept behind waiting events in the partition's staging FIFO, ``make signoff`` of both levels with SIGNOFF PASS at both and the flat core_clk skew missed (run 56), and a tree step for late clock gates with SIGNOFF PASS at both levels and the flat skew still missed (run 57)

@@ -8,8 +8,8 @@ room, and reach ``pe_rx`` before them, against the wire order of the
 Specification, section 6.1. The repair is in the partition, so both levels
 were laid out again. Run 55 was stopped after the partition's layout to
 take the new test, run 56 signed off both levels but failed the flat clock
-report, and run 57 tried a tree step against that miss, which was taken
-out again.
+report, and run 57, with a tree step for late clock gates, signed off both
+levels and brought the flat skew closer, still over its limit.
 
 1 Fault and repair
 ==================
@@ -121,37 +121,43 @@ before the swaps read 109.0 ps of core_clk skew at SS (own flops 403.0 to
 that the step had not found late when it ran. Which later tree step made
 it late was not traced.
 
-The step missed the skew limit and put the clock slew at risk, so commit
-``5b15117`` takes it out, and run 56 stands as the result. Its sign-off was
-still running when this record was written, so run 57 has no sign-off
-verdict here. The step with a bound, a move standing only while the gate's
-clock input keeps 55 ps of slew at SS, was not tried. A lasting
-repair would also have to judge the gates after the tree's later steps.
+Sign-off of run 57: ``SIGNOFF PASS physalis_top: 29 passed``, setup 7.6
+ps (``u_phy2`` to ``tx_data2[4]``), hold 6.4 ps at SS (``tx_valid2``) and
+8.7 ps at FF, the slowest clock pin 46.2 ps at TT, so the two gates that
+the ECO stage had flagged pass sign-off's clock slew. The partition's
+sign-off repeated run 56's. The project's scripts passed but the flat clock
+report, which read 109.0 ps of core_clk skew at SS (own flops 403.0 to
+512.1 ps) and 65.0 ps at FF.
+
+Commit ``5b15117`` had taken the step out while run 57's sign-off was
+still running, on the ECO stage's slew figures alone; ``874dce5`` puts it
+back, since it keeps every sign-off check and improves both the skew and
+the hold buffers. A bound on the clock slew that a move leaves, and a
+late-gate pass after the tree's last step, were not tried.
 
 6 Figures
 =========
 
-Run 56 against run 54, the last sign-off of the design without the
-receive order repair, is listed below.
+Runs 56 and 57 against run 54, the last sign-off of the design without
+the receive order repair, are listed below.
 
-==========================================  ==================  ==================
-Figure                                      Run 54              Run 56
-==========================================  ==================  ==================
-Partition cells at synthesis                22,507              22,771
-Partition utilization                       57.7%               57.8%
-Partition setup, hold at sign-off           9.9 ps, 4.1 ps      9.4 ps, 3.3 ps
-Top setup, hold at sign-off                 8.2 ps, 7.6 ps      7.6 ps, 6.4 ps
-Top's slowest clock pin at TT               51.2 ps             41.1 ps
-Hold buffers at the top                     7,846               7,664
-Flow's setup at SS before the ECO stage     5.3 ps              25.4 ps
-Top detailed route                          2,510 s             2,718 s
-Flat core_clk skew, SS and FF               99.5 ps, 59.8 ps    136.9 ps, 67.5 ps
-Flat func hold at FF                        8.2 ps              8.1 ps
-Static IR drop, sum of the levels           1.163%              1.157%
-Block power at sign-off                     119.9 mW            120.1 mW
-Mutants caught, top                         29 of 30            29 of 30
-==========================================  ==================  ==================
+==========================================  ==================  ==================  ==================
+Figure                                      Run 54              Run 56              Run 57
+==========================================  ==================  ==================  ==================
+Partition cells at synthesis                22,507              22,771              22,771
+Partition utilization                       57.7%               57.8%               57.8%
+Partition setup, hold at sign-off           9.9 ps, 4.1 ps      9.4 ps, 3.3 ps      9.4 ps, 3.3 ps
+Top setup, hold at sign-off                 8.2 ps, 7.6 ps      7.6 ps, 6.4 ps      7.6 ps, 6.4 ps
+Top's slowest clock pin at TT               51.2 ps             41.1 ps             46.2 ps
+Hold buffers at the top                     7,846               7,664               501
+Flow's setup at SS before the ECO stage     5.3 ps              25.4 ps             22.5 ps
+Top detailed route                          2,510 s             2,718 s             2,752 s
+Flat core_clk skew, SS and FF               99.5 ps, 59.8 ps    136.9 ps, 67.5 ps   109.0 ps, 65.0 ps
+Flat func hold at FF                        8.2 ps              8.1 ps              8.1 ps
+Static IR drop, sum of the levels           1.163%              1.157%              1.156%
+Block power at sign-off                     119.9 mW            120.1 mW            120.0 mW
+Mutants caught, top                         29 of 30            29 of 30            29 of 30
+==========================================  ==================  ==================  ==================
 
-Runs 55 and 56 leave ``runs/signoff.csv`` as run 54 wrote it: run 56's
-``--record`` output was discarded in its checkout before run 57 started,
-and run 57's is not kept.
+``runs/signoff.csv`` is run 57's ``--record`` output. Run 56's was
+discarded in its checkout before run 57 started.

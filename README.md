@@ -24,20 +24,22 @@ M9 supply mesh is left out. `runs/physalis_phy_routed.png` shows run
 
 ## Status
 
-The design in `rtl/` at commit `506b079` is **signed off** by the
-`signoff` command: run 56, `make signoff` of that commit from a clean
-checkout (its partition stages and the top's synthesis were built by run
-55 in the same checkout, an empty build folder at `db7d7cf`, whose RTL is
-the same), gave SIGNOFF PASS for `physalis_phy` (27 checks) and
-`physalis_top` (29 checks). Every one of the project's own scripts passed
-but one: the flat clock report reads 136.9 ps of core_clk skew at SS
-against the 100 ps limit, so `make signoff` ends with a failure and the
-design is **not closed** on that target. The figures below are run 56's,
-from a layout of commit `506b079`. The later commits change documents,
-and the tree step that run 57 tried was taken out again, so the flow is
-run 56's. Its record is `runs/run-55-receive-order.rst`, and `runs/index.rst`
-lists every run. `runs/signoff.csv` still holds run 54's recorded sign-off
-figures, since run 56's were not kept.
+The design in `rtl/` with the flow of commit `8d83116` is **signed off** by
+the `signoff` command. Run 57 is `make signoff` of that commit in a
+checkout whose build folder was started empty by run 55 (`db7d7cf`, the
+same RTL). Runs 55 and 56 had built the partition and the top's
+synthesis and placement, and run 57 built the top again from its tree. It
+gave SIGNOFF PASS for `physalis_phy` (27 checks) and `physalis_top` (29
+checks), and every one of the project's own scripts passed but one: the
+flat clock report reads 109.0 ps of core_clk skew at SS against the 100
+ps limit, so `make signoff` ends with a failure and the design is **not
+closed** on that target. The figures below are run 57's. Commits after
+`8d83116` change documents, and the flow at the head is `8d83116`'s (a
+revert and its undoing). Run 56, the same design with the flow before the
+late-gate step, signed off both levels too, with 136.9 ps of flat skew.
+The record is
+`runs/run-55-receive-order.rst`, `runs/index.rst` lists every run, and
+`runs/signoff.csv` holds run 57's recorded sign-off figures.
 
 The RTL is frozen at commit `51eedcf`. The Specification's RTL freeze
 section lists every later change with the report or test that asked for it.
@@ -50,7 +52,7 @@ Its registers are those of release 1.2 (8-bit top counters, IDENTIFICATION
 | 1.1 | `2ae4ec8` | 28 | both levels signed off, and passed `signoff run --release` | `runs/run-28-release.rst` |
 | 1.2 | `092f77a` | 39 | both levels signed off | `runs/run-39-release.rst` |
 | 1.2 with repairs | `f42c5ee` | 54 | both levels signed off, every own script passed | `runs/run-48-repairs.rst` |
-| 1.2 with repairs and receive order | `506b079` | 56 | both levels signed off; flat core_clk skew missed | `runs/run-55-receive-order.rst` |
+| 1.2 with repairs and receive order | `8d83116` | 57 | both levels signed off; flat core_clk skew missed | `runs/run-55-receive-order.rst` |
 | 1.3 (top counter ECO) | `9166bdf` | 47 | not signed off, not built | `runs/run-41-counter-eco.rst` |
 
 Each release's `make signoff` ran from a clean checkout with an empty build
@@ -60,49 +62,49 @@ comparable. `make handoff` was last run on release 1.2 (run 39,
 `runs/handoff-readback-run39-run39.txt`), not on the repaired design.
 
 The table gives the specification's targets against the figures of run
-56.
+57.
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 56, sign-off `goals` |
-| Bench (twelve runs) | all pass | all pass, both levels | run 56, sign-off `bench` |
-| RTL line and branch coverage | 90% each | 98.2% and 98.5% (partition), 98.5% and 98.6% (top) | run 56, sign-off `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | partition 100.0% and 95%; top 96.7% and 95% | run 56, sign-off `mutants` |
-| RTL against the routed netlist | equal | equal, both levels | run 56, sign-off `rtl` |
-| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 56, sign-off `gatesim` |
-| No control output unknown after reset | none | none, both levels | run 56, `make reset-sim` |
-| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,131 flops; top: all 10 chains | run 56, `make scan-shift` |
-| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 22,771 | run 56, sign-off `size` |
-| Top cells at synthesis, own logic | 28,000 ceiling | 24,761 | run 56, sign-off `size` |
-| Partition utilization | 58% | 57.8% of 5,918 um2 routed | run 56, `make measure-area` |
-| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 56, `make measure-area` |
-| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 56, sign-off `goals` |
-| Channel between partitions | at most 10 um | 6.048 um | run 56, `make measure-area` |
-| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 9.4 ps, hold 3.3 ps | run 56, sign-off `slack` |
-| Setup and hold, both modes, SS and FF, top | no negative slack | setup 7.6 ps, hold 6.4 ps | run 56, sign-off `slack` |
-| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 41.1 ps | run 56, sign-off `clocks` |
-| Flat setup and hold across the hierarchy | no negative slack | func: setup 21.8 ps (SS), hold 21.3 ps (SS) and 8.1 ps (FF); shift: setup 498.9 ps (SS), hold 8.1 ps (FF) | run 56, `make measure-timing` |
-| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 234.1 ps, 22.6 ps at SS | run 56, `make measure-clocks` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | **missed**: 541.4 ps, 136.9 ps at SS; 308.2 ps, 67.5 ps at FF, SRAM clock pins counted (`signoff/pending`) | run 56, `make measure-clocks` |
-| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 117.8 ps, 4.3 ps; tx 98.3 ps, 1.7 ps at SS, every lane | run 56, `make measure-clocks` |
-| Receive spread per lane, SS and FF | at most 60 ps | at most 2.2 ps at the top pins, every lane | run 56, `make measure-lanes` |
-| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | -14.1 to -5.0 ps against tx_clk (every output ahead of it) at the top pins, every lane | run 56, `make measure-lanes` |
-| SLVT share of cells | at most 32% | 17.5% partition, 7.0% top | run 56, `make measure-area` |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.185%; top 0.972%; sum 1.157% | run 56, sign-off `ir`, `make measure-ir` |
-| Port buffers | a buffer at each port | both levels: all | run 56, sign-off `electrical`, `make measure-ports` |
-| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 56, sign-off `drc`, `lvs` |
+| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 57, sign-off `goals` |
+| Bench (twelve runs) | all pass | all pass, both levels | run 57, sign-off `bench` |
+| RTL line and branch coverage | 90% each | 98.2% and 98.5% (partition), 98.5% and 98.6% (top) | run 57, sign-off `coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 100.0% and 95%; top 96.7% and 95% | run 57, sign-off `mutants` |
+| RTL against the routed netlist | equal | equal, both levels | run 57, sign-off `rtl` |
+| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 57, sign-off `gatesim` |
+| No control output unknown after reset | none | none, both levels | run 57, `make reset-sim` |
+| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,131 flops; top: all 10 chains | run 57, `make scan-shift` |
+| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 22,771 | run 57, sign-off `size` |
+| Top cells at synthesis, own logic | 28,000 ceiling | 24,761 | run 57, sign-off `size` |
+| Partition utilization | 58% | 57.8% of 5,918 um2 routed | run 57, `make measure-area` |
+| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 57, `make measure-area` |
+| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 57, sign-off `goals` |
+| Channel between partitions | at most 10 um | 6.048 um | run 57, `make measure-area` |
+| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 9.4 ps, hold 3.3 ps | run 57, sign-off `slack` |
+| Setup and hold, both modes, SS and FF, top | no negative slack | setup 7.6 ps, hold 6.4 ps | run 57, sign-off `slack` |
+| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 46.2 ps | run 57, sign-off `clocks` |
+| Flat setup and hold across the hierarchy | no negative slack | func: setup 20.0 ps (SS), hold 21.3 ps (SS) and 8.1 ps (FF); shift: setup 500.3 ps (SS), hold 8.1 ps (FF) | run 57, `make measure-timing` |
+| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 234.1 ps, 22.6 ps at SS | run 57, `make measure-clocks` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | **missed**: 512.1 ps, 109.0 ps at SS; 304.9 ps, 65.0 ps at FF, SRAM clock pins counted (`signoff/pending`) | run 57, `make measure-clocks` |
+| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 117.8 ps, 4.3 ps; tx 98.3 ps, 1.7 ps at SS, every lane | run 57, `make measure-clocks` |
+| Receive spread per lane, SS and FF | at most 60 ps | at most 2.2 ps at the top pins, every lane | run 57, `make measure-lanes` |
+| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | -14.1 to -5.0 ps against tx_clk (every output ahead of it) at the top pins, every lane | run 57, `make measure-lanes` |
+| SLVT share of cells | at most 32% | 17.5% partition, 6.8% top | run 57, `make measure-area` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.185%; top 0.971%; sum 1.156% | run 57, sign-off `ir`, `make measure-ir` |
+| Port buffers | a buffer at each port | both levels: all | run 57, sign-off `electrical`, `make measure-ports` |
+| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 57, sign-off `drc`, `lvs` |
 
 Release 1.2 set further targets for the top's flow, which stand against the
-figures of run 56:
+figures of run 57:
 
 | Target | Limit | Measured |
 |---|---|---|
-| Hold buffers at the top, tree and global routing | at most 2,400 | **missed**: 7,664 (7,596 after the tree, 68 at global routing; `signoff/pending`) |
-| Setup at SS on the flow's extraction before the ECO stage | at least +10 ps | 25.4 ps (no ECO needed) |
-| Sign-off setup at the top | at least 10 ps | **missed**: 7.6 ps, `u_phy0` to `tx_data0[4]` (`signoff/pending`) |
-| Slowest clock pin at TT, sign-off's figure | at most 55 ps | 41.1 ps |
+| Hold buffers at the top, tree and global routing | at most 2,400 | 501 (413 after the tree, 88 at global routing) |
+| Setup at SS on the flow's extraction before the ECO stage | at least +10 ps | 22.5 ps (two threshold swaps for clock slew, no other change) |
+| Sign-off setup at the top | at least 10 ps | **missed**: 7.6 ps, `u_phy2` to `tx_data2[4]` (`signoff/pending`) |
+| Slowest clock pin at TT, sign-off's figure | at most 55 ps | 46.2 ps |
 | Flat shift-mode hold at FF | at least 5 ps | 8.1 ps |
-| Detailed routing of the top, 10 threads | under one hour | 2,718 s |
+| Detailed routing of the top, 10 threads | under one hour | 2,752 s |
 
 ## Release 1.3
 
@@ -132,8 +134,10 @@ The top's flow closes timing with these steps beyond the stock flow
   delay stages where no net lands inside. Nets whose clock pins read over
   50 ps at SS are not candidates (`sram_clocks.tcl`).
 - The tree builder treats each clock gate as a sink. A gate whose flops
-  come early by more than a buffer gets a buffer chain at its clock input
-  that brings them to the free flops' median at SS (`cts_balance.tcl`).
+  come early by more than a buffer gets a buffer chain at its clock input,
+  and a gate whose flops come late by more than half a buffer moves its
+  clock input up the tree while that brings them closer to the free flops'
+  median at SS (`cts_balance.tcl`).
 - A partition clock pin over 55 ps of clock slew at SS after the partition
   balance gets a BUFx12 repeater of its own halfway from its driver
   (`cts_balance.tcl`).
@@ -152,17 +156,18 @@ The top's flow closes timing with these steps beyond the stock flow
 
 ## What is open
 
-- The flat core_clk skew at SS is 136.9 ps against 100 in run 56: receive
-  lane 1's spine flops, behind their clock gate, arrive at 541.4 ps, and
-  the earliest own flops, the receive pointer flops that launch early on
-  purpose, at 404.4 ps (run 54: 404.1 to 503.7 ps, 99.5 ps). The tree
-  builder hung that gate below a delay buffer of its own, and the flow
-  delays early gates but has no step for late ones. A step that moved late
-  gates up the tree (run 57) brought the skew to 109.0 ps and the top's
-  hold buffers from 7,664 to 501, but left two gates' clock inputs at
-  100.0 and 144.4 ps of clock slew at SS, so it was taken out again
-  (record `runs/run-55-receive-order.rst`, section 5). A version that keeps
-  each moved gate within 55 ps of clock slew at SS was not tried.
+- The flat core_clk skew at SS is 109.0 ps against 100 in run 57. The
+  latest own flops are receive lane 0's acknowledgement entry 3 at 512.1
+  ps, behind a clock gate that the late-gate step did not find late when
+  it ran, and the earliest the receive pointer flops that launch early on
+  purpose, at 403.0 ps (run 54: 404.1 to 503.7 ps). Which later tree step
+  made that gate late was not traced. Run 56, without the late-gate step,
+  read 136.9 ps, its latest flops behind receive lane 1's spine gate.
+- The late-gate step moved two gates onto delay buffer nets that the ECO
+  stage read at 100.0 and 144.4 ps of clock slew at SS on the flow's
+  extraction, over its 68 ps trigger, and its threshold swaps did not bring
+  them under. Sign-off reads the slowest clock pin at 46.2 ps at TT, so
+  they pass, but the step has no bound on the slew that it leaves.
 - Release 1.3 is not signed off and is not built (section "Release 1.3").
   Its RTL patch is written against release 1.2's RTL and does not carry
   the repairs. The ECO's record lists its open faults.
@@ -195,7 +200,7 @@ The top's flow closes timing with these steps beyond the stock flow
   are not passed on, which the bench assumes. The test leaves those 6b
   blocks out.
 - Mutants. Sign-off's draw is caught 30 of 30 at the partition (control
-  19 of 20) and 29 of 30 at the top (19 of 20) in run 56. A second draw
+  19 of 20) and 29 of 30 at the top (19 of 20) in run 57. A second draw
   (`signoff run --only mutants --seed 2`), which sign-off does not run,
   was caught 28 of 30 at the top and 30 of 30 at the partition on the
   bench of commit `8f097ff`; it was not drawn again. The survivors, none
@@ -217,13 +222,14 @@ The top's flow closes timing with these steps beyond the stock flow
     down; `in_frame` set by a stale SOF type, which the top drives only
     with `txq_valid`; a wrong reset value of `line_rate`, which lasts one
     cycle after reset, before any read can see it.
-- Targets in `signoff/pending`: sign-off setup at the top, 7.6 ps against
-  the 10 ps of release 1.2 on the transmit lane outputs (`u_phy0` to
-  `tx_data0[4]`), whose window no shift of the forwarded clock widens both
-  ways without a rebuilt partition; and the top's hold buffers, 7,664
-  against the 2,400 of release 1.2. The top repairs hold to 25 ps after
-  the tree and at global routing, since its routed hold at FF stood 9.5 to
-  13.8 ps below the global routing estimate in runs 48, 50 and 51.
+- Targets in `signoff/pending`: the flat core_clk skew above, and sign-off
+  setup at the top, 7.6 ps against the 10 ps of release 1.2 on the transmit
+  lane outputs (`u_phy2` to `tx_data2[4]`), whose window no shift of the
+  forwarded clock widens both ways without a rebuilt partition. The top
+  repairs hold to 25 ps after the tree and at global routing, since its
+  routed hold at FF stood 9.5 to 13.8 ps below the global routing estimate
+  in runs 48, 50 and 51. With the late-gate step that margin costs 501
+  hold buffers (run 57), against 7,664 without it (run 56).
 - Known weaknesses of the top's flow: the SRAM clock window costs about 430
   more hold buffers on SRAM pins than run 37, since the SRAMs clock 9 to
   62 ps after their earliest write flops at FF. The early launch slew check
@@ -232,10 +238,11 @@ The top's flow closes timing with these steps beyond the stock flow
   gated branches' clocks from global routing to the routed top is not
   modelled. The hold-buffer class script counts a buffer that feeds both a
   D and the next chain's SI as a scan input.
-- Thin margins in run 56: partition hold 3.3 ps and setup 9.4 ps at
+- Thin margins in run 57: partition hold 3.3 ps and setup 9.4 ps at
   sign-off, and its utilization 57.8% against 58%. The top's sign-off
   setup (7.6 ps) and hold (6.4 ps) at SS both lie on the transmit lane
-  window, `u_phy0` to `tx_data0[4]` and to `tx_valid0`.
+  window, `u_phy2` to `tx_data2[4]` and to `tx_valid2`. Flat hold at FF is
+  8.1 ps.
 - The top's timing ECO stage routes the whole top again when it adds
   buffers. In run 50 that route stopped twice on DRT-1231 (a pin without an
   access point, on the SE pin of a flop that the ECO did not touch), and
@@ -257,8 +264,8 @@ The top's flow closes timing with these steps beyond the stock flow
   other flop's D. Sign-off's shift mode times them all and passes.
 - The hot-plug timer check of `test=limits` is a lower bound: it shows no
   expiry within 6 us of a 3.5 ms timeout.
-- The bench's twelve runs took 66 s at the top and 74 s at the partition
-  in run 56, with the layout runs sharing the machine (45 s in run 51
+- The bench's twelve runs took 63 s at the top and 74 s at the partition
+  in runs 57 and 56, with the layout runs sharing the machine (45 s in run 51
   alone), against the 40 s that sign-off advises for the speed of its gate
   simulation and mutants. `sync_event_order` adds about 4.5 s.
 - The receive order is stricter than the credit flow needs: flow-control
