@@ -244,7 +244,10 @@ module physalis_phy
   logic [3:0] event_info;
   logic [1:0] event_rate;
   logic       event_ready;
-  logic       event_waiting;
+  logic [3:0] events_ahead;
+  logic       events_ahead_held;
+  logic       held_change_queued;
+  logic       held_change_withdrawn;
   logic       link_up_seen;
   logic       link_down_seen;
   logic       sync_lost_seen;
@@ -284,7 +287,10 @@ module physalis_phy
     .event_info              (event_info),
     .event_rate              (event_rate),
     .event_ready             (event_ready),
-    .event_waiting           (event_waiting),
+    .events_ahead            (events_ahead),
+    .events_ahead_held       (events_ahead_held),
+    .held_change_queued      (held_change_queued),
+    .held_change_withdrawn   (held_change_withdrawn),
     .state                   (sequencer_state),
     .window                  (window),
     .link_up_seen            (link_up_seen),
@@ -339,20 +345,23 @@ module physalis_phy
   );
 
   physalis_staging_rx u_staging_rx (
-    .clk           (core_clock),
-    .rst_n         (core_reset_n),
-    .receive_data  (receive_word),
-    .receive_valid (receive_word_valid),
-    .receive_open  (receive_open),
-    .event_valid   (event_valid),
-    .event_info    (event_info),
-    .event_rate    (event_rate),
-    .event_ready   (event_ready),
-    .event_waiting (event_waiting),
-    .rxq_data      (rxq_data),
-    .rxq_valid     (rxq_valid),
-    .rxq_credit    (rxq_credit),
-    .overflow      (staging_overflow)
+    .clk                   (core_clock),
+    .rst_n                 (core_reset_n),
+    .receive_data          (receive_word),
+    .receive_valid         (receive_word_valid),
+    .receive_open          (receive_open),
+    .event_valid           (event_valid),
+    .event_info            (event_info),
+    .event_rate            (event_rate),
+    .event_ready           (event_ready),
+    .events_ahead          (events_ahead),
+    .events_ahead_held     (events_ahead_held),
+    .held_change_queued    (held_change_queued),
+    .held_change_withdrawn (held_change_withdrawn),
+    .rxq_data              (rxq_data),
+    .rxq_valid             (rxq_valid),
+    .rxq_credit            (rxq_credit),
+    .overflow              (staging_overflow)
   );
 
   // ---------------------------------------------------------------------------

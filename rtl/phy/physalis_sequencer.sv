@@ -73,7 +73,10 @@ module physalis_sequencer
   output logic [3:0]  event_info,
   output logic [1:0]  event_rate,
   input  logic        event_ready,
-  output logic        event_waiting,
+  output logic [3:0]  events_ahead,
+  output logic        events_ahead_held,
+  output logic        held_change_queued,
+  output logic        held_change_withdrawn,
 
   // Status
   output logic [4:0]  state,
@@ -200,7 +203,9 @@ module physalis_sequencer
   // ---------------------------------------------------------------------------
 
   // A request waits while the generator finishes an older signal, and only
-  // the done pulse of the request sent from this state moves the state on.
+  // the done pulse of the request sent moves the state on. A detection
+  // moves SP0 to SP3 and SP4 to SP5 while the request may still wait, so
+  // those states send it too.
   logic oob_pending;
   logic oob_outstanding;
   logic oob_sent;
@@ -218,8 +223,8 @@ module physalis_sequencer
       send_cominit    <= 1'b0;
       send_comsas     <= 1'b0;
     end else begin
-      send_cominit <= oob_sent & (state == SP0_OOB_COMINIT);
-      send_comsas  <= oob_sent & (state == SP4_OOB_COMSAS);
+      send_cominit <= oob_sent & (state == SP0_OOB_COMINIT || state == SP3_OOB_AWAIT_COMINIT_SENT);
+      send_comsas  <= oob_sent & (state == SP4_OOB_COMSAS  || state == SP5_OOB_AWAIT_COMSAS_SENT);
       if (entry && (state == SP0_OOB_COMINIT || state == SP4_OOB_COMSAS)) begin
         oob_pending     <= 1'b1;
         oob_outstanding <= 1'b0;
@@ -675,17 +680,35 @@ module physalis_sequencer
     end
   end
 
-  // An event that was offered in an earlier cycle, or a change that waits as
-  // state, still waits. A receive word that arrives now came after it on the
-  // wire, so staging must not keep the word ahead of it.
+  // Events that a receive word arriving in the next cycle came after on the
+  // wire: those still in the queue and not taken now, and a change that
+  // waits as state or was queued from there now. Staging must keep no word
+  // ahead of them. A held change can still be undone and never sent, so
+  // staging is told whether it ends in the queue or is withdrawn.
+  logic sync_held;
+  logic link_held;
+  logic change_waiting;
+  logic held_queued;
+
+  assign change_waiting = (sync_change & ~queue_sync) | (link_change & ~queue_link);
+  assign held_queued    = (sync_held & queue_sync) | (link_held & queue_link);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_waiting <= 1'b0;
+      sync_held             <= 1'b0;
+      link_held             <= 1'b0;
+      events_ahead          <= '0;
+      events_ahead_held     <= 1'b0;
+      held_change_queued    <= 1'b0;
+      held_change_withdrawn <= 1'b0;
     end else begin
-      event_waiting <= (event_count > EVENT_COUNT_WIDTH'(1))
-                     | (event_valid & ~event_ready)
-                     | (sync_change & ~queue_sync)
-                     | (link_change & ~queue_link);
+      sync_held             <= sync_change & ~queue_sync;
+      link_held             <= link_change & ~queue_link;
+      events_ahead          <= event_count - EVENT_COUNT_WIDTH'(event_pop)
+                             + EVENT_COUNT_WIDTH'(change_waiting | held_queued);
+      events_ahead_held     <= change_waiting;
+      held_change_queued    <= held_queued;
+      held_change_withdrawn <= (sync_held & ~sync_change) | (link_held & ~link_change);
     end
   end
 

@@ -19,7 +19,10 @@ module physalis_staging_rx
   input  logic [3:0]            event_info,
   input  logic [1:0]            event_rate,
   output logic                  event_ready,
-  input  logic                  event_waiting,
+  input  logic [3:0]            events_ahead,
+  input  logic                  events_ahead_held,
+  input  logic                  held_change_queued,
+  input  logic                  held_change_withdrawn,
 
   // Partition ports
   output logic [WORD_WIDTH-1:0] rxq_data,
@@ -35,6 +38,9 @@ module physalis_staging_rx
   localparam int CREDIT_WIDTH  = $clog2(RXQ_CREDITS + 1);
 
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(STAGING_DEPTH - 1);
+
+  // A mark can wait behind the sequencer's 8 queued events and one held change
+  localparam int MARK_DEPTH = 10;
 
   // ---------------------------------------------------------------------------
   // Merge receive words and events
@@ -53,6 +59,8 @@ module physalis_staging_rx
   logic [WORD_WIDTH-1:0]  merge_data;
   logic                   merge_valid;
   logic                   merge_behind;
+  logic [3:0]             merge_ahead;
+  logic                   merge_ahead_held;
   logic [COUNT_WIDTH-1:0] fill;
 
   assign take_word   = receive_valid & receive_open;
@@ -64,11 +72,15 @@ module physalis_staging_rx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      merge_valid  <= 1'b0;
-      merge_behind <= 1'b0;
+      merge_valid      <= 1'b0;
+      merge_behind     <= 1'b0;
+      merge_ahead      <= '0;
+      merge_ahead_held <= 1'b0;
     end else begin
-      merge_valid  <= take_word | take_event;
-      merge_behind <= take_word & event_waiting;
+      merge_valid      <= take_word | take_event;
+      merge_behind     <= take_word & (events_ahead != '0);
+      merge_ahead      <= take_word ? events_ahead : '0;
+      merge_ahead_held <= take_word & events_ahead_held;
     end
   end
 
@@ -156,25 +168,56 @@ module physalis_staging_rx
   // Loss marking
   // ---------------------------------------------------------------------------
 
-  // A dropped SOF, EOF or primitive marks the next word kept. A dropped SOF
-  // or frame word marks the EOF that closes the frame as aborted.
+  // A dropped SOF, EOF or primitive marks the first word kept after it on
+  // the wire. Events that came before it still wait to enter, so the mark
+  // is set that many words ahead, and moves one word nearer with each word
+  // kept. A dropped SOF or frame word marks the EOF that closes the frame
+  // as aborted.
+  //
+  // A mark that counted a held change stays apart until the sequencer
+  // reports the change queued, or withdrawn and never to be sent. It then
+  // joins the others, one word nearer if withdrawn.
+  logic [MARK_DEPTH-1:0] loss_marks;
+  logic [MARK_DEPTH-1:0] held_marks;
+  logic [MARK_DEPTH-1:0] loss_marks_next;
+  logic [MARK_DEPTH-1:0] held_marks_next;
+  logic [MARK_DEPTH-1:0] new_mark;
   logic                  loss_pending;
   logic                  frame_damaged;
   logic                  keep;
+  logic                  mark_drop;
   logic [WORD_WIDTH-1:0] kept_data;
 
-  assign keep = push | bypass;
+  assign keep         = push | bypass;
+  assign mark_drop    = drop & ~merge_frame;
+  assign new_mark     = mark_drop ? (MARK_DEPTH'(1) << merge_ahead) : '0;
+  assign loss_pending = loss_marks[0] | held_marks[0];
+
+  always_comb begin
+    loss_marks_next = keep ? (loss_marks >> 1) : loss_marks;
+    held_marks_next = keep ? (held_marks >> 1) : held_marks;
+    if (merge_ahead_held) begin
+      held_marks_next = held_marks_next | new_mark;
+    end else begin
+      loss_marks_next = loss_marks_next | new_mark;
+    end
+    if (held_change_queued) begin
+      loss_marks_next = loss_marks_next | held_marks_next;
+      held_marks_next = '0;
+    end else if (held_change_withdrawn) begin
+      loss_marks_next = loss_marks_next | (held_marks_next >> 1);
+      held_marks_next = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loss_pending  <= 1'b0;
+      loss_marks    <= '0;
+      held_marks    <= '0;
       frame_damaged <= 1'b0;
     end else begin
-      if (drop && !merge_frame) begin
-        loss_pending <= 1'b1;
-      end else if (keep) begin
-        loss_pending <= 1'b0;
-      end
+      loss_marks <= loss_marks_next;
+      held_marks <= held_marks_next;
       if (drop && (merge_frame || merge_start)) begin
         frame_damaged <= 1'b1;
       end else if ((merge_valid && merge_end) || (keep && merge_start)) begin

@@ -134,7 +134,8 @@ module physalis_rx_lane (
   logic       marked_loss;
 
   // Descriptor FIFO: ordered items with the buffer position they follow. A
-  // FRAME entry marks a frame word that arrived with the loss flag.
+  // FRAME or FRAME_ONE entry marks a frame word that arrived with the loss
+  // flag.
   logic [DESCRIPTOR_INDEX:0]   descriptor_write;
   logic [DESCRIPTOR_INDEX:0]   descriptor_read;
   wire [2:0]  descriptor_type [DESCRIPTOR_DEPTH];
@@ -187,7 +188,8 @@ module physalis_rx_lane (
   assign descriptor_count = descriptor_write - descriptor_read;
   assign descriptor_empty = descriptor_write == descriptor_read;
   assign descriptor_due   = !descriptor_empty && (descriptor_position[descriptor_head] == read_pointer);
-  assign head_marker      = descriptor_type[descriptor_head] == TYPE_FRAME[2:0];
+  assign head_marker      = (descriptor_type[descriptor_head] == TYPE_FRAME[2:0])
+                         || (descriptor_type[descriptor_head] == TYPE_FRAME_ONE[2:0]);
   assign buffer_empty     = write_pointer == read_pointer;
   assign buffer_full      = (write_pointer[8] != read_pointer[8]) && (write_pointer[7:0] == read_pointer[7:0]);
 
