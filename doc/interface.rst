@@ -299,10 +299,11 @@ words wait in order in the partition's receive staging FIFO. A word that then
 finds that FIFO without a place is dropped in the partition, counted, and
 reported as the table of section 5.3 gives: a lost FRAME, FRAME_ONE or SOF
 word sets status bit 2 of the EOF that closes its frame, and a lost SOF, EOF,
-PRIM or PRIM_FLOW word sets the loss flag of the lane's next word kept. A lane
-whose credit is withheld does not hold up the other lanes. Outside its
-obligations the engine can make the top drop a word, which is counted in the
-lane's RX_DROPPED register (section 7.2) and sets no loss flag:
+PRIM or PRIM_FLOW word sets the loss flag of the lane's first word kept after
+it on the wire. A lane whose credit is withheld does not hold up the other
+lanes. Outside its obligations the engine can make the top drop a word, which
+is counted in the lane's RX_DROPPED register (section 7.2) and sets no loss
+flag:
 
 ==============================  ================================================
 Obligation broken               Outcome in the top
@@ -352,8 +353,8 @@ FRAME or FRAME_ONE          Dropped. The EOF that closes the frame leaves with
 SOF                         Dropped, as a primitive below. The frame's own
                             words follow without it, and its EOF leaves with
                             status bit 2 set.
-EOF, PRIM_FLOW or PRIM      Dropped. The lane's next word that enters the FIFO
-                            leaves with the loss flag (bit 71) set.
+EOF, PRIM_FLOW or PRIM      Dropped. The lane's first word kept after it on
+                            the wire leaves with the loss flag (bit 71) set.
 EVENT                       Not dropped. An event waits in the sequencer's
                             event queue until two places are free, counting
                             the word ahead of it. A word that arrives while an
@@ -489,8 +490,9 @@ speed negotiation                      RCDT, in every cycle from SNLT expiry to 
                                        to choose between ALIGN(1) and ALIGN(0), and when SNW-3 ends to
                                        choose the final rate.
 Write of 0 to CONTROL link enable      The sequencer goes to state 31 (disabled) in the next cycle, the
-                                       lane sends electrical idle, and the link, if up, goes down with
-                                       the link-down EVENT and flush.
+                                       lane sends electrical idle once an OOB signal already started has
+                                       ended, and the link, if up, goes down with the link-down EVENT
+                                       and flush.
 Write to STATUS or a counter           Ignored, no error.
 Access to an unmapped address          ``ring_rsp_error``. A read returns 0, and a write returns its write
                                        data and is ignored.

@@ -622,6 +622,12 @@ State  Name                        Action in this design
 31     disabled                    electrical idle, link enable low
 =====  ==========================  ============================================
 
+An OOB signal that the generator has started always runs to its end, also
+when the state leaves SP0 or SP4. A COMINIT or COMSAS requested while an older
+signal still runs waits for it, and then leaves from SP0 or SP3 (COMINIT) and
+from SP4 or SP5 (COMSAS), whichever the state is by then. SP3 and SP5 move on
+only when the lane's own signal has been sent.
+
 Speed negotiation runs SNW-1 at 1.5 Gb/s, SNW-2 at 3 Gb/s, SNW-3 at 1.5 Gb/s
 and a final window, each through SP8 to SP14, and STATUS shows the window
 beside the state. A window whose rate is above CONTROL's highest rate is not
@@ -1158,11 +1164,18 @@ Commit        Change                                                      Reason
 ``db7d7cf``   a receive word that arrives while an earlier event waits    test ``sync_event_order``: beyond the
               finds no place in staging (Interface Specification,         ``pe_rx_ready`` budget a word passed
               section 5.3)                                                sync events that waited for room
+``772df73``   the sequencer sends an OOB request that waits for the       tests ``oob_reenable`` and
+              generator from SP3 and SP5 too (section 5.1); staging puts  ``behind_loss_mark``: a COMINIT seen while
+              the mark of a word dropped behind waiting events on the     the lane's COMINIT waited left the lane
+              first word kept after it on the wire (Interface             in SP3 for good, and a loss flag landed
+              Specification, section 5.3); the receive lane takes a       on an event that came before the loss;
+              flagged FRAME_ONE word's marker as it takes a FRAME         a flagged FRAME_ONE word reached
+              word's (section 3.5)                                        ``pe_rx`` twice
 ============  ==========================================================  ==========================================
 
 Release 1.3's change to the top counters is a patch applied to a copy, as
 section 16 describes. The patch is written against release 1.2's RTL,
-before the last three changes above, and the ECO runs at commit
+before the last four changes above, and the ECO runs at commit
 ``9166bdf``, outside the build and CI.
 
 16 Release 1.3 counter ECO
