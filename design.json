@@ -120,7 +120,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=rates+notify_deletion",
-   "+test=oob",
+   "+test=oob+oob_reenable",
    "+test=line_errors+misplaced_comma+receive_rules",
    "+test=ppm",
    "+test=resets+rx_credit_reset",

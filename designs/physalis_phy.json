@@ -81,7 +81,7 @@
   "instance": "dut.u_phy0",
   "plusargs": [
    "+test=rates+notify_deletion",
-   "+test=oob",
+   "+test=oob+oob_reenable",
    "+test=line_errors+misplaced_comma+receive_rules",
    "+test=ppm",
    "+test=resets+rx_credit_reset",

@@ -396,6 +396,10 @@ package physalis_bench_pkg;
   real        oob_request_final_ns [LANES] = '{default: 0};
   bit         peer_squelch_force   [LANES] = '{default: 0};
 
+  // An initiating peer that sends its COMSAS straight after its COMINIT,
+  // without waiting for the far end's COMINIT
+  bit         peer_comsas_early    [LANES] = '{default: 0};
+
   // OOB signals seen from the far end
   localparam int OOB_NONE    = 0;
   localparam int OOB_COMWAKE = 1;

@@ -3178,6 +3178,171 @@ package physalis_sequences_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // COMINIT received while the lane's own OOB request waits
+    // ---------------------------------------------------------------------------
+
+    // Cycles counted from the first burst of the lane's COMSAS. Link enable
+    // is written to 0 and back to 1 inside the COMSAS's second idle (cycles
+    // 1,408 to 2,560), and the far end starts a COMINIT soon after. That
+    // COMINIT is detected while the rest of the COMSAS still fills the
+    // generator, so the lane's new COMINIT request waits behind it.
+    localparam int  REENABLE_OFF_CYCLE     = 1988;
+    localparam int  REENABLE_ON_CYCLE      = 2288;
+    localparam int  REENABLE_COMINIT_CYCLE = 2484;
+    localparam int  REENABLE_IDLE_FIRST    = 1408;
+    localparam int  REENABLE_IDLE_LAST     = 2560;
+    localparam int  REENABLE_HOTPLUG       = 60000;
+    localparam real REENABLE_LIMIT_NS      = 60000.0;
+
+    // OOB signals in a lane's run record, each as its burst count and the
+    // idle between its bursts (0 for a lone burst)
+    task automatic oob_signals(int lane, output int bursts [$], output int gaps [$], output string text);
+      int count = 0;
+      int gap   = 0;
+      bursts.delete();
+      gaps.delete();
+      text = "";
+      for (int i = 1; i < oob_runs[lane].size(); i += 2) begin
+        int after = (i + 1 < oob_runs[lane].size()) ? oob_runs[lane][i + 1] : 0;
+        count++;
+        if (count == 1) gap = after;
+        if (after != gap || (gap != 384 && gap != 1152)) begin
+          bursts.push_back(count);
+          gaps.push_back((count > 1) ? gap : 0);
+          count = 0;
+        end
+      end
+      foreach (bursts[s]) begin
+        string name = "burst";
+        if (gaps[s] == 384) name = "COMINIT";
+        if (gaps[s] == 1152) name = "COMSAS";
+        if (s > 0) text = {text, ", "};
+        text = {text, $sformatf("%s x%0d", name, bursts[s])};
+      end
+    endtask
+
+    // One lane through the case, with a far end that answers as usual or one
+    // that sends its COMSAS straight after its COMINIT. The COMSAS then
+    // arrives while the lane is still sending its own COMINIT, with its
+    // COMSAS request still to come.
+    task automatic reenable_round(int lane, bit comsas_early);
+      realtime     start_ns;
+      realtime     deadline;
+      int          latency;
+      int          off_cycle = -1;
+      int          on_cycle = -1;
+      bit          ended;
+      bit          answered;
+      bit          linked;
+      int          bursts [$];
+      int          gaps [$];
+      int          cominits [$];
+      int          last;
+      bit          shape;
+      string       signals;
+      string       states = "";
+      int          state = -1;
+      logic [31:0] status;
+      string       where;
+
+      if (comsas_early) where = $sformatf("lane %0d, COMINIT and COMSAS received while its own waited", lane);
+      else where = $sformatf("lane %0d, COMINIT received while its own waited", lane);
+
+      program_timers(lane);
+      start_ns = $realtime;
+      ring_write(lane_select(lane), REG_HOTPLUG, REENABLE_HOTPLUG);
+      latency = int'(($realtime - start_ns) / core_period_ns);
+
+      // Own COMINIT to a silent far end
+      oob_detected[lane].delete();
+      oob_detected_ns[lane].delete();
+      enable_lane(lane);
+      repeat (6) wait_burst_end(lane);
+      wait_cycles(700);
+      expect_state(lane, 1, "with its COMINIT sent to a silent far end");
+
+      fork
+        record_oob_runs(lane, REENABLE_LIMIT_NS + 5000.0, ended);
+        begin
+          fork
+            peer_oob(lane, 106.7, 320.0, 6, 533.3);
+          join_none
+          answered = 1'b0;
+          for (int i = 0; i < 4000 && !answered; i++) begin
+            @(posedge vif.core_clk);
+            answered = !vif.tx_idle[lane];
+          end
+          check(answered, $sformatf("lane %0d: no COMSAS within 4,000 cycles of the far end's COMINIT", lane));
+          start_ns = $realtime;
+
+          // Link enable off and on, then the far end's COMINIT
+          while (($realtime - start_ns) / core_period_ns < REENABLE_OFF_CYCLE - latency) @(posedge vif.core_clk);
+          ring_write(lane_select(lane), REG_CONTROL, 32'h8 | (dut_max_rate[lane] << 1));
+          off_cycle = int'(($realtime - start_ns) / core_period_ns);
+          while (($realtime - start_ns) / core_period_ns < REENABLE_ON_CYCLE - latency) @(posedge vif.core_clk);
+          enable_lane(lane);
+          on_cycle = int'(($realtime - start_ns) / core_period_ns);
+          while (($realtime - start_ns) / core_period_ns < REENABLE_COMINIT_CYCLE) @(posedge vif.core_clk);
+          $display("%t %s: link enable 0 at cycle %0d, 1 at cycle %0d, far end's COMINIT from cycle %0d", $realtime,
+                   where, off_cycle, on_cycle, REENABLE_COMINIT_CYCLE);
+          check(off_cycle > REENABLE_IDLE_FIRST && on_cycle < REENABLE_IDLE_LAST,
+                $sformatf("%s: link enable written at cycles %0d and %0d, outside the COMSAS's second idle", where,
+                          off_cycle, on_cycle));
+
+          expect_event(lane, EVENT_LINK_UP, 64'(RATE_12G));
+          peer_link_up[lane]      = 1'b0;
+          peer_initiate[lane]     = 1'b1;
+          peer_comsas_early[lane] = comsas_early;
+          peer_start[lane]        = 1'b1;
+
+          // Sequencer states on the way to the link, for the report
+          deadline = start_ns + REENABLE_LIMIT_NS;
+          linked   = 1'b0;
+          while (!linked && $realtime < deadline) begin
+            ring_read(lane_select(lane), REG_STATUS, status);
+            if (int'(status[8:4]) != state) begin
+              state  = int'(status[8:4]);
+              states = {states, $sformatf(" %0d", state)};
+            end
+            #(250.0);
+            linked = peer_link_up[lane] && rx_ordered_q[lane].size() == 0;
+          end
+        end
+      join
+      peer_comsas_early[lane] = 1'b0;
+
+      $display("%t %s: sequencer states%s", $realtime, where, states);
+      check(linked, $sformatf("%s: no link within %.0f us of the COMSAS's first burst, sequencer states%s", where,
+                              REENABLE_LIMIT_NS / 1000.0, states));
+
+      // The rest of the interrupted COMSAS, then COMINIT and COMSAS whole
+      oob_signals(lane, bursts, gaps, signals);
+      $display("%t %s: OOB signals sent: %s", $realtime, where, signals);
+      cominits = gaps.find_index() with (item == 384);
+      last     = int'(bursts.size()) - 1;
+      shape    = last >= 2 && cominits.size() == 1 && cominits[0] == last - 1 && bursts[last - 1] == 6 &&
+                 bursts[last] == 6 && gaps[last] == 1152;
+      check(shape, $sformatf("%s: OOB signals sent %s, expected the interrupted COMSAS, then COMINIT x6, COMSAS x6",
+                             where, signals));
+      check(ended, $sformatf("%s: no speed negotiation window after the COMSAS", where));
+      if (linked) expect_status(lane, 1'b1, RATE_12G);
+    endtask
+
+    task automatic test_oob_reenable();
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      no_latency_limits();
+      fork
+        reenable_round(0, 1'b0);
+        begin
+          #(500.0);
+          reenable_round(1, 1'b1);
+        end
+      join
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Ring reset around an accepted command
     // ---------------------------------------------------------------------------
 
@@ -3694,6 +3859,7 @@ package physalis_sequences_pkg;
         peer_link_up[lane]         = 1'b0;
         peer_ppm[lane]             = 0.0;
         peer_squelch_force[lane]   = 1'b0;
+        peer_comsas_early[lane]    = 1'b0;
         peer_skew_notify[lane]     = 1'b0;
         flood_on[lane]             = 1'b0;
         rx_lossy[lane]             = 1'b0;
@@ -3755,6 +3921,7 @@ package physalis_sequences_pkg;
         "register_readback": test_register_readback();
         "clock_pins":        test_clock_pins();
         "receive_rules":     test_receive_rules();
+        "oob_reenable":      test_oob_reenable();
         default:       fail_check($sformatf("unknown test %s", name));
       endcase
     endtask

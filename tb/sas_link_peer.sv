@@ -789,14 +789,20 @@ module sas_link_peer
     end
   endtask
 
-  // Nothing is judged until the resets have acted
+  // Nothing is judged until the resets have acted. A signal cut off by a
+  // reset between tests is forgotten, so the next test starts clean.
   always @(negedge tx_clk) begin
     tx_cycle++;
     if (pins_valid) begin
       monitor_cycle();
     end else begin
-      last_idle     = 1'b1;
-      tx_edge_cycle = tx_cycle;
+      last_idle         = 1'b1;
+      tx_edge_cycle     = tx_cycle;
+      oob_signal_bursts = 0;
+      oob_signal_idle   = 0;
+      oob_first_long    = 1'b0;
+      oob_count         = 0;
+      oob_kind          = OOB_NONE;
     end
   end
 
@@ -942,6 +948,9 @@ module sas_link_peer
       if (peer_role[LANE] == ROLE_LEADER || peer_initiate[LANE]) begin
         send_oob_nominal(OOB_COMINIT);
       end
+      if (peer_comsas_early[LANE]) begin
+        send_oob_nominal(OOB_COMSAS);
+      end
       wait_oob(OOB_COMINIT, 200000.0, found);
       if (debug) $display("%t peer %0d: COMINIT detected %0d", $realtime, LANE, found);
       if (!found) begin
@@ -952,7 +961,7 @@ module sas_link_peer
         send_oob_nominal(OOB_COMINIT);
       end
       // A phy that sent COMINIT answers a detected COMINIT with COMSAS
-      if (peer_role[LANE] == ROLE_LEADER || peer_initiate[LANE]) begin
+      if ((peer_role[LANE] == ROLE_LEADER || peer_initiate[LANE]) && !peer_comsas_early[LANE]) begin
         send_oob_nominal(OOB_COMSAS);
       end
       wait_oob(OOB_COMSAS, 200000.0, found);
