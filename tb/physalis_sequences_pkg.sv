@@ -3178,6 +3178,332 @@ package physalis_sequences_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Loss flag of words dropped behind waiting sync events
+    // ---------------------------------------------------------------------------
+
+    localparam int MARK_AFTER  = 5;
+    localparam int MARK_ROUNDS = 8;
+
+    // Flagged words whose loss lay on the wire between a kept EVENT and them
+    int marks_after_event = 0;
+
+    // pe_rx_ready held low beyond its budget while 40 primitives fill the
+    // staging FIFO, then dword sync is lost and regained and a frame follows.
+    // The frame arrives while both events wait, so all its words are dropped.
+    // Once the events have left, five primitives follow. The first of them is
+    // the first word kept after the frame on the wire, so it carries the
+    // frame's loss, and the events carry only what was lost ahead of them.
+    task automatic mark_behind_events(int lane);
+      logic [71:0] expected [$];
+      logic [71:0] word;
+      string       names [$];
+      bit          events_left;
+      string       where = $sformatf("lane %0d, frame lost behind waiting sync events", lane);
+
+      start_recording(1 << lane);
+      @(negedge vif.core_clk);
+      engine_ready_mode = 1;
+      for (int i = 0; i < QUEUE_PRIMS; i++) peer_line_q[lane].push_back(line_prim(counted_prim(lane, i), 0));
+      for (int i = 0; i < 4; i++) peer_line_q[lane].push_back(line_misplaced(32'h0, 2, FAULT_CONTROL));
+      for (int i = 0; i < 4; i++) peer_line_q[lane].push_back(line_prim(PRIM_ALIGN2, 0));
+      peer_frame(lane, 2);
+      rx_ordered_q[lane].delete();
+      wait_lane_sent(lane, 3000.0);
+      wait_cycles(200);
+      engine_ready_mode = 0;
+
+      // Kept primitives, then the two events
+      for (int i = 0; i < QUEUE_KEPT; i++) begin
+        expected.push_back({TYPE_PRIM, 4'h0, 32'h0, counted_prim(lane, i)});
+        names.push_back($sformatf("kept primitive %0d", i));
+      end
+      word = {TYPE_EVENT, EVENT_SYNC_LOST, 64'h0};
+      word[RX_LOSS_FLAG] = 1'b1;
+      expected.push_back(word);
+      names.push_back("sync-lost EVENT");
+      expected.push_back({TYPE_EVENT, EVENT_SYNC_FOUND, 64'h0});
+      names.push_back("sync-regained EVENT");
+
+      events_left = 1'b0;
+      for (int i = 0; i < 2000 && !events_left; i++) begin
+        @(posedge vif.core_clk);
+        foreach (rx_record_q[lane][d]) begin
+          if (rx_record_q[lane][d][70:64] == {TYPE_EVENT[2:0], EVENT_SYNC_FOUND}) events_left = 1'b1;
+        end
+      end
+      check(events_left, $sformatf("%s: sync-regained EVENT not taken within 2,000 cycles of ready", where));
+
+      // Five primitives on an open stream
+      for (int i = 0; i < MARK_AFTER; i++) begin
+        peer_line_q[lane].push_back(line_prim(counted_prim(lane, QUEUE_PRIMS + i), 0));
+        word = {TYPE_PRIM, 4'h0, 32'h0, counted_prim(lane, QUEUE_PRIMS + i)};
+        word[RX_LOSS_FLAG] = (i == 0);
+        expected.push_back(word);
+        if (i == 0) names.push_back("first primitive after the lost frame");
+        else names.push_back($sformatf("primitive %0d after the lost frame", i));
+      end
+      for (int i = 0; i < 2000 && rx_record_q[lane].size() < expected.size(); i++) @(posedge vif.core_clk);
+      wait_cycles(20);
+      rx_record[lane] = 1'b0;
+
+      check(rx_record_q[lane].size() == expected.size(),
+            $sformatf("%s: %0d words taken, expected %0d", where, rx_record_q[lane].size(), expected.size()));
+      for (int i = 0; i < expected.size() && i < rx_record_q[lane].size(); i++) begin
+        word = rx_record_q[lane][i];
+        if (word[70:0] == expected[i][70:0]) begin
+          check(word[RX_LOSS_FLAG] == expected[i][RX_LOSS_FLAG],
+                $sformatf("%s: %s %018h taken with loss flag %0d, expected %0d", where, names[i], word,
+                          word[RX_LOSS_FLAG], expected[i][RX_LOSS_FLAG]));
+        end else begin
+          fail_check($sformatf("%s: word %0d taken %018h, expected the %s %018h", where, i, word, names[i],
+                               expected[i]));
+        end
+      end
+      rx_record_q[lane].delete();
+
+      expect_counter(lane_select(lane), REG_RXQ_DROPS, QUEUE_PRIMS - QUEUE_KEPT + 3, "RXQ_DROPS");
+      expect_counter(TOP, REG_RX_DROPPED + 4 * lane, 0, $sformatf("RX_DROPPED%0d", lane));
+      expect_counter(lane_select(lane), REG_CODE_ERRORS, 4, "CODE_ERRORS");
+      expect_counter(lane_select(lane), REG_SYNC_LOSSES, 1, "SYNC_LOSSES");
+      expect_events(lane, 32'h84, 32'h84, where);
+    endtask
+
+    int mark_step   [LANES] = '{default: 0};
+    int mark_losses [LANES] = '{default: 0};
+
+    task automatic mark_prim(int lane);
+      peer_prim(lane, counted_prim(lane, mark_step[lane]));
+      mark_step[lane]++;
+    endtask
+
+    task automatic mark_sync_loss(int lane);
+      for (int i = 0; i < 4; i++) peer_line_q[lane].push_back(line_misplaced(32'h0, 2, FAULT_CONTROL));
+      expect_event(lane, EVENT_SYNC_LOST);
+      for (int i = 0; i < 4; i++) peer_line_q[lane].push_back(line_prim(PRIM_ALIGN2, 0));
+      expect_event(lane, EVENT_SYNC_FOUND);
+      mark_losses[lane]++;
+    endtask
+
+    // Counted primitives, idle dwords, one to three sync losses, and at most
+    // one SOF frame, one SOAF frame, one RRDY and one CREDIT_BLOCKED, so that
+    // every word of a round is told apart from the others. Flow-control
+    // primitives stay outside frames, where their wire order against the
+    // frame words is plain.
+    task automatic mark_traffic(int lane);
+      int items  = int'($urandom_range(24, 56));
+      int losses = int'($urandom_range(1, 3));
+      bit used [4] = '{default: 0};
+      int pick;
+
+      mark_step[lane]   = 0;
+      mark_losses[lane] = 0;
+      for (int i = 0; i < items; i++) begin
+        if ($urandom_range(0, items - i - 1) < losses) begin
+          mark_sync_loss(lane);
+          losses--;
+        end
+        pick = int'($urandom_range(0, 11));
+        if (pick < 4 && used[pick]) pick = 11;
+        case (pick)
+          0:       peer_frame(lane, int'($urandom_range(1, 6)));
+          1:       peer_frame(lane, int'($urandom_range(1, 6)), -1, FAULT_NONE, 1'b0, 1'b1);
+          2:       peer_prim(lane, PRIM_RRDY);
+          3:       peer_prim(lane, PRIM_CREDIT_BLOCKED);
+          4:       for (int k = int'($urandom_range(1, 6)); k > 0; k--) peer_line_q[lane].push_back(line_data(32'h0));
+          default: mark_prim(lane);
+        endcase
+        if (pick < 4) used[pick] = 1'b1;
+      end
+    endtask
+
+    // Every word taken on the lane in the round is matched to the one word
+    // sent that it equals. Wire items keep wire order at pe_rx, and frame
+    // words their own. Going through the words sent in wire order, the sync
+    // events at the places of their dwords, each kept word must carry the
+    // loss flag exactly when a SOF, EOF or primitive was dropped after the
+    // kept word before it. Each drop is counted in RXQ_DROPS and none in the
+    // top, so a word that did not arrive was dropped in staging.
+    task automatic check_marks(int lane, string what);
+      expect_word_t sent [$];
+      bit           kept [$];
+      bit           flagged [$];
+      logic [3:0]   status [$];
+      int           last_item = -1;
+      int           last_frame = -1;
+      int           lost = 0;
+      int           flags = 0;
+      bit           pending = 1'b0;
+      bit           after_event = 1'b0;
+      bit           damaged = 1'b0;
+      logic [31:0]  store_drops;
+      logic [31:0]  staging_drops;
+      logic [31:0]  events;
+      string        where = $sformatf("lane %0d, %s", lane, what);
+
+      rx_record[lane] = 1'b0;
+      foreach (rx_ordered_q[lane][i]) sent.push_back(rx_ordered_q[lane][i]);
+      foreach (rx_flow_q[lane][i]) sent.push_back(rx_flow_q[lane][i]);
+      sent.sort() with (item.order);
+      foreach (sent[j]) begin
+        kept.push_back(1'b0);
+        flagged.push_back(1'b0);
+        status.push_back(4'h0);
+      end
+
+      // Words taken, in the order of pe_rx
+      foreach (rx_record_q[lane][d]) begin
+        logic [71:0] word = rx_record_q[lane][d];
+        int          found = -1;
+        int          again = -1;
+        word[RX_LOSS_FLAG] = 1'b0;
+        foreach (sent[j]) begin
+          if (found < 0 && !kept[j] && same_word(sent[j].word, word)) found = j;
+          if (again < 0 && kept[j] && same_word(sent[j].word, word)) again = j;
+        end
+        if (found < 0 && again >= 0) begin
+          fail_check($sformatf("%s: %s %018h taken a second time at pe_rx", where, word_name(word),
+                               rx_record_q[lane][d]));
+        end else if (found < 0) begin
+          fail_check($sformatf("%s: word %018h taken at pe_rx was not sent", where, rx_record_q[lane][d]));
+        end else if (frame_word(word)) begin
+          check(found > last_frame, $sformatf("%s: frame word %018h left pe_rx out of frame order", where, word));
+          last_frame = found;
+        end else begin
+          check(found > last_item, $sformatf("%s: %s %018h left pe_rx out of wire order", where, word_name(word),
+                                             word));
+          last_item = found;
+        end
+        if (found >= 0) begin
+          kept[found]    = 1'b1;
+          flagged[found] = rx_record_q[lane][d][RX_LOSS_FLAG];
+          status[found]  = word[67:64];
+        end
+      end
+      rx_record_q[lane].delete();
+
+      // Loss flags in wire order
+      foreach (sent[j]) begin
+        logic [71:0] word = sent[j].word;
+        string       reason;
+        if (!kept[j]) begin
+          check(!sent[j].required && word[71:68] != TYPE_EVENT,
+                $sformatf("%s: %s %018h never left pe_rx", where, word_name(word), word));
+          if (!frame_word(word)) pending = 1'b1;
+        end else begin
+          reason = pending ? "a SOF, EOF or primitive was dropped after the kept word before it"
+                           : "nothing was dropped after the kept word before it";
+          check(flagged[j] == pending, $sformatf("%s: %s %018h taken with loss flag %0d, expected %0d, since %s",
+                                                 where, word_name(word), word, flagged[j], pending, reason));
+          if (pending && after_event) marks_after_event++;
+          after_event = word[71:68] == TYPE_EVENT;
+          pending     = 1'b0;
+        end
+      end
+
+      foreach (kept[j]) begin
+        lost  += int'(!kept[j]);
+        flags += int'(flagged[j]);
+      end
+
+      // EOF status
+      foreach (sent[j]) begin
+        logic [71:0] word = sent[j].word;
+        if (word[71:68] == TYPE_SOF) damaged = !kept[j];
+        if (frame_word(word) && !kept[j]) damaged = 1'b1;
+        if (word[71:68] == TYPE_EOF) begin
+          logic [3:0] expected = word[67:64] | (damaged ? 4'b0100 : 4'b0000);
+          check(!kept[j] || status[j] == expected,
+                $sformatf("%s: EOF %018h with status %0h for a frame %s, expected %0h", where, word, status[j],
+                          damaged ? "that lost words" : "kept whole", expected));
+          damaged = 1'b0;
+        end
+      end
+
+      $display("%t %s: %0d words sent, %0d lost, %0d loss flags, %0d sync losses", $realtime, where, sent.size(),
+               lost, flags, mark_losses[lane]);
+      ring_read(TOP, REG_RX_DROPPED + 4 * lane, store_drops);
+      ring_read(lane_select(lane), REG_RXQ_DROPS, staging_drops);
+      ring_read(lane_select(lane), REG_EVENTS, events);
+      ring_write(lane_select(lane), REG_EVENTS, 32'h84);
+      check(store_drops == 0 && int'(staging_drops) == lost,
+            $sformatf("%s: %0d words lost, RXQ_DROPS %0d and RX_DROPPED %0d", where, lost, staging_drops,
+                      store_drops));
+      check(events[7] == (lost > 0) && events[2],
+            $sformatf("%s: EVENTS %08h with %0d words lost after dword sync losses", where, events, lost));
+      expect_counter(lane_select(lane), REG_SYNC_LOSSES, mark_losses[lane], "SYNC_LOSSES");
+      expect_counter(lane_select(lane), REG_CODE_ERRORS, 4 * mark_losses[lane], "CODE_ERRORS");
+      rx_ordered_q[lane].delete();
+      rx_flow_q[lane].delete();
+    endtask
+
+    function automatic bit peers_sent();
+      return peer_line_q[0].size() + peer_line_q[1].size() + peer_line_q[2].size() + peer_line_q[3].size() == 0;
+    endfunction
+
+    // One random round on every lane: ready low, then high in 4 to 30 random
+    // cycles of each hundred while the traffic arrives, then low again for a
+    // long time. A last primitive on the open stream closes the round.
+    task automatic mark_round(int round);
+      logic [71:0] last_word [LANES];
+      int          taken;
+      start_recording(4'b1111);
+      @(negedge vif.core_clk);
+      engine_ready_mode = 1;
+      for (int lane = 0; lane < LANES; lane++) mark_traffic(lane);
+
+      wait_cycles(int'($urandom_range(50, 600)));
+      engine_ready_percent = int'($urandom_range(4, 30));
+      engine_ready_mode    = 2;
+      for (int i = 0; i < 5000; i++) begin
+        @(posedge vif.core_clk);
+        if (peers_sent()) break;
+      end
+      engine_ready_mode = 1;
+      wait_cycles(int'($urandom_range(200, 900)));
+      engine_ready_mode = 0;
+      wait_cycles(100);
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        mark_prim(lane);
+        rx_ordered_q[lane][$].required = 1'b1;
+        last_word[lane] = rx_ordered_q[lane][$].word;
+      end
+      taken = 0;
+      for (int i = 0; i < 2000 && taken < LANES; i++) begin
+        @(posedge vif.core_clk);
+        taken = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          foreach (rx_record_q[lane][d]) begin
+            if (same_word(last_word[lane], {1'b0, rx_record_q[lane][d][70:0]})) taken++;
+          end
+        end
+      end
+      wait_cycles(20);
+      for (int lane = 0; lane < LANES; lane++) check_marks(lane, $sformatf("random round %0d", round));
+    endtask
+
+    // A drop behind a waiting event marks the first word kept after it on
+    // the wire, never the event in front of it
+    task automatic test_behind_loss_mark();
+      int ready_percent = engine_ready_percent;
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      no_latency_limits();
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+
+      mark_behind_events(0);
+
+      marks_after_event = 0;
+      for (int round = 0; round < MARK_ROUNDS; round++) mark_round(round);
+      $display("%0d loss flags due on a word that follows a kept EVENT on the wire", marks_after_event);
+      check(marks_after_event >= 4,
+            $sformatf("only %0d random losses fell between a kept EVENT and the next word kept", marks_after_event));
+      engine_ready_percent = ready_percent;
+    endtask
+
+    // ---------------------------------------------------------------------------
     // COMINIT received while the lane's own OOB request waits
     // ---------------------------------------------------------------------------
 
@@ -3922,6 +4248,7 @@ package physalis_sequences_pkg;
         "clock_pins":        test_clock_pins();
         "receive_rules":     test_receive_rules();
         "oob_reenable":      test_oob_reenable();
+        "behind_loss_mark":  test_behind_loss_mark();
         default:       fail_check($sformatf("unknown test %s", name));
       endcase
     endtask
