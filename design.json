@@ -120,7 +120,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=rates+notify_deletion",
-   "+test=oob",
+   "+test=oob+oob_reenable",
    "+test=line_errors+misplaced_comma+receive_rules",
    "+test=ppm",
    "+test=resets+rx_credit_reset",
@@ -128,7 +128,7 @@
    "+test=rx_budget+rx_overload",
    "+test=overlap+tx_staging",
    "+test=ordering+link_loss_flush",
-   "+test=rx_order+event_queue+sync_event_order",
+   "+test=rx_order+event_queue+sync_event_order+behind_loss_mark",
    "+test=limits",
    "+test=workload"
   ],
