@@ -288,6 +288,25 @@ utl::info FLW 962 "Gate balance: [expr { $added - $removed }] buffers added ahea
 # buffer of its own, and its flops read 541.4 ps at SS on sign-off's
 # extraction against 404.4 ps for the earliest own flop, 136.9 ps of flat
 # core_clk skew against the 100 ps limit.
+#
+# A net further up spans more of the tree, and run 57's ECO stage read
+# 100.0 and 144.4 ps of clock slew at SS on two gates moved here. The step
+# that runs again after the SRAM clocks therefore keeps each gate's clock
+# input within late_gate_slew_limit at SS, the ECO stage's own clock slew
+# trigger (68 ps at SS, about 53 ps at TT). This first pass has no bound:
+# with 55 ps here (run 58) 13 of lanes 0 and 1's gates stayed 33 to 59 ps
+# late, and with 68 ps (runs 59 and 60) the tree's hold repair took 7,837
+# buffers against run 57's 413.
+#
+# Moves and the later steps load the nets above (partition pins moved up,
+# early launch flops, SRAM buffers). In run 57 receive lane 0's
+# acknowledgement gate 3, on time here and behind a balance buffer, hung on
+# a leaf of a net that gates moved up had loaded to 49.5 fF and 79.5 ps of
+# slew at SS, and its flops ended at 512.1 ps on sign-off's extraction, 109
+# ps after the earliest flop. cts_post.tcl therefore runs the step once
+# more after the SRAM clocks, against the median free flop of that time.
+set late_gate_slew_limit 68.0
+
 proc ::physalis_gated_pins { } {
   set gated [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -312,41 +331,54 @@ proc ::physalis_gate_error { pins target } {
   expr { [physalis_mean $arrivals] - $target }
 }
 
-set raised 0
-dict for { name pins } [physalis_gated_pins] {
-  set error [physalis_gate_error $pins $target]
-  if { $error eq "" || $error <= $buffer_delay / 2 } { continue }
-  set start $error
-  set input [[$block findInst $name] findITerm CLK]
-  set moves 0
-  while { $error > $buffer_delay / 2 } {
-    set net [$input getNet]
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || [llength [$net getBTerms]] != 0 } { break }
-    set buffer [$driver getInst]
-    if { ![regexp {^(BUF|CLKBUF|HB)} [[$buffer getMaster] getName]] } { break }
-    set above [[$buffer findITerm A] getNet]
-    $input disconnect
-    $input connect $above
-    estimate_parasitics -placement
-    set next [physalis_gate_error $pins $target]
-    if { abs($next) >= abs($error) } {
+proc ::physalis_raise_late_gates { target buffer_delay slew_limit } {
+  set block [ord::get_db_block]
+  set raised 0
+  dict for { name pins } [physalis_gated_pins] {
+    set error [physalis_gate_error $pins $target]
+    if { $error eq "" || $error <= $buffer_delay / 2 } { continue }
+    set start $error
+    set input [[$block findInst $name] findITerm CLK]
+    set clock_pin [get_pins $name/CLK]
+    set moves 0
+    set bound ""
+    while { $error > $buffer_delay / 2 } {
+      set net [$input getNet]
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || [llength [$net getBTerms]] != 0 } { break }
+      set buffer [$driver getInst]
+      if { ![regexp {^(BUF|CLKBUF|HB)} [[$buffer getMaster] getName]] } { break }
+      set above [[$buffer findITerm A] getNet]
       $input disconnect
-      $input connect $net
+      $input connect $above
       estimate_parasitics -placement
-      break
+      set next [physalis_gate_error $pins $target]
+      set slew [get_property $clock_pin slew_max]
+      set over [expr { $slew_limit ne "" && $slew > $slew_limit }]
+      if { abs($next) >= abs($error) || $over } {
+        if { $over } {
+          set bound [format ", a level more read %.1f ps of clock slew" $slew]
+        }
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        break
+      }
+      if { [llength [$net getITerms]] == 1 } {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      set error $next
+      incr moves
     }
-    if { [llength [$net getITerms]] == 1 } {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-    }
-    set error $next
-    incr moves
+    incr raised $moves
+    utl::info FLW 991 [format "Late gate %s: flops %+.1f ps from the median at SS, %+.1f ps after %d levels up%s." \
+      $name $start $error $moves $bound]
   }
-  incr raised $moves
-  utl::info FLW 991 [format "Late gate %s: flops %+.1f ps from the median at SS, %+.1f ps after %d levels up." \
-    $name $start $error $moves]
+  return $raised
 }
+
+set raised [physalis_raise_late_gates $target $buffer_delay ""]
 utl::info FLW 992 "Late gates: clock inputs moved up $raised levels."
 
 # -----------------------------------------------------------------------------
@@ -858,3 +890,29 @@ dict for { name leaf } $early_leaves {
 }
 if { $early_back > 0 } { estimate_parasitics -placement }
 utl::info FLW 980 "Early launch: $early_moved of [dict size $early_flops] launch flops moved a tree stage up."
+
+# Spread of every core_clk sink at SS: own flops, SRAM clock pins and each
+# partition's latest flop (its pin's arrival plus its view's insertion)
+proc ::physalis_sink_spread { } {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [regexp {^S?DF} [$master getName]] } {
+      set pin [get_pins -quiet [$inst getName]/CLK]
+    } elseif { [$master getName] eq "fakeram_256x64" } {
+      set pin [get_pins -quiet [$inst getName]/clk]
+    } elseif { [$master isBlock] } {
+      set name "[$inst getName]/core_clk"
+      if { ![info exists ::physalis_insertion($name,slow)] } { continue }
+      set arrival [physalis_late_arrival [get_pins $name]]
+      if { $arrival ne "" } { lappend arrivals [expr { $arrival + $::physalis_insertion($name,slow) }] }
+      continue
+    } else {
+      continue
+    }
+    if { $pin eq "" } { continue }
+    set arrival [physalis_late_arrival $pin]
+    if { $arrival ne "" } { lappend arrivals $arrival }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}

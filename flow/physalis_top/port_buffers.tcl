@@ -56,6 +56,14 @@ proc ::physalis_insert_buffer { bterm master } {
 # buffers delay every bit of a lane alike, so the spread across its capture
 # flops is unchanged, and the one buffer delay comes off the setup side of
 # the receive window, which has ample slack.
+#
+# The lane buffers are BUFx4f, whose rise and fall delays differ by about
+# 1 ps at SS. BUFx4 falls about 5 ps slower than it rises at the lane load,
+# and a falling output against the rising forwarded clock lost that much of
+# the transmit window: run 57's sign-off setup at the top was 7.6 ps, on a
+# falling tx_data2[4] whose buffer took 55.0 ps against 45.2 ps at tx_clk2.
+# BUFx4f is 8 sites wide, within the 0.48 um pitch of the partition's pins.
+set lane_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 
 set partitions {}
 set partition_y {}
@@ -95,10 +103,10 @@ foreach inst $partitions {
       utl::error FLW 972 "[$inst getName]/$name does not run alone to a top port."
     }
     set bterm  [lindex [$net getBTerms] 0]
-    set buffer [physalis_insert_buffer $bterm $master]
+    set buffer [physalis_insert_buffer $bterm $lane_master]
 
     set box [$iterm getBBox]
-    set centre [expr { ([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2 }]
+    set centre [expr { ([$box xMin] + [$box xMax]) / 2 - [$lane_master getWidth] / 2 }]
     set x [expr { $row_x + round(double($centre - $row_x) / $site_width) * $site_width }]
     $buffer setOrient $band_orient
     $buffer setLocation $x $band_y
