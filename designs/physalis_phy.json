@@ -89,7 +89,7 @@
    "+test=rx_budget+rx_overload",
    "+test=overlap+tx_staging",
    "+test=ordering+link_loss_flush",
-   "+test=rx_order+event_queue+sync_event_order+behind_loss_mark",
+   "+test=rx_order+event_queue+sync_event_order+behind_loss_mark+deep_loss_mark",
    "+test=limits",
    "+test=workload"
   ],

@@ -3504,6 +3504,116 @@ package physalis_sequences_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Loss flag behind a full event queue
+    // ---------------------------------------------------------------------------
+
+    // Primitives sent after each sync regain
+    localparam int DEEP_BEHIND = 3;
+
+    // Dword sync lost and regained, then primitives. An EVENT is expected
+    // only for a change that is sent.
+    task automatic deep_sync_loss(int lane, bit lost_sent, bit found_sent);
+      for (int i = 0; i < 4; i++) peer_line_q[lane].push_back(line_misplaced(32'h0, 2, FAULT_CONTROL));
+      if (lost_sent) expect_event(lane, EVENT_SYNC_LOST);
+      for (int i = 0; i < 4; i++) peer_line_q[lane].push_back(line_prim(PRIM_ALIGN2, 0));
+      if (found_sent) expect_event(lane, EVENT_SYNC_FOUND);
+      mark_losses[lane]++;
+      for (int i = 0; i < DEEP_BEHIND; i++) mark_prim(lane);
+    endtask
+
+    // pe_rx_ready held low beyond its budget. Primitives bring the staging
+    // FIFO to its level, then each sync loss and regain is followed by
+    // primitives, which are dropped behind the events still waiting.
+    //
+    // With the FIFO at 15, no event finds a place and the primitives after
+    // the third regain are dropped behind six queued events. With the FIFO
+    // at 14, the first sync-lost EVENT takes the last place, the next six
+    // fill the sequencer's queue up to the fourth loss, and the fourth
+    // regain waits as state, so the primitives behind it are dropped seven
+    // events ahead. With withdraw set, sync is lost again while the queue is
+    // still full, which withdraws the waiting regain, and the next regain
+    // waits as state in its turn. Neither the withdrawn regain nor the loss
+    // after it is ever sent.
+    //
+    // Once the line is quiet, ready rises and a last primitive closes the
+    // round. It is the first word kept after the last drops on the wire.
+    task automatic deep_round(int lane, int level, int losses, bit withdraw, string what);
+      logic [71:0] last_word;
+      bit          last_taken;
+      int          first_event = -1;
+      int          kept_behind = 0;
+      string       where = $sformatf("lane %0d, %s", lane, what);
+
+      start_recording(1 << lane);
+      mark_step[lane]   = 0;
+      mark_losses[lane] = 0;
+      @(negedge vif.core_clk);
+      engine_ready_mode = 1;
+
+      // Staging FIFO to its level
+      for (int i = 0; i < level + TOP_PLACES; i++) mark_prim(lane);
+      wait_lane_sent(lane, 3000.0);
+      wait_cycles(50);
+
+      // Sync losses with primitives behind them
+      for (int loss = 0; loss < losses; loss++) begin
+        deep_sync_loss(lane, 1'b1, !(withdraw && loss == losses - 1));
+      end
+      if (withdraw) deep_sync_loss(lane, 1'b0, 1'b1);
+      wait_lane_sent(lane, 3000.0);
+      wait_cycles(200);
+
+      // Ready high, then the last primitive
+      engine_ready_mode = 0;
+      wait_cycles(100);
+      mark_prim(lane);
+      rx_ordered_q[lane][$].required = 1'b1;
+      last_word  = rx_ordered_q[lane][$].word;
+      last_taken = 1'b0;
+      for (int i = 0; i < 2000 && !last_taken; i++) begin
+        @(posedge vif.core_clk);
+        foreach (rx_record_q[lane][d]) begin
+          if (same_word(last_word, {1'b0, rx_record_q[lane][d][70:0]})) last_taken = 1'b1;
+        end
+      end
+      wait_cycles(20);
+
+      // The FIFO stood at its level, and nothing but the events and the last
+      // primitive was kept after the first sync loss
+      foreach (rx_record_q[lane][d]) begin
+        if (rx_record_q[lane][d][70:68] == TYPE_EVENT[2:0]) begin
+          if (first_event < 0) first_event = d;
+        end else if (first_event >= 0) begin
+          kept_behind++;
+        end
+      end
+      check(first_event == level + TOP_PLACES,
+            $sformatf("%s: %0d words taken ahead of the first sync-lost EVENT, expected %0d", where, first_event,
+                      level + TOP_PLACES));
+      check(kept_behind == 1,
+            $sformatf("%s: %0d words other than EVENTs taken after the first sync-lost EVENT, expected 1", where,
+                      kept_behind));
+
+      check_marks(lane, what);
+    endtask
+
+    // Drops behind six queued sync events, and behind a sync regain that
+    // waits as state and is then queued or withdrawn, mark the first word
+    // kept after them on the wire
+    task automatic test_deep_loss_mark();
+      release_resets();
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      no_latency_limits();
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+
+      deep_round(0, STAGING_DEPTH - 1, 3, 1'b0, "primitives dropped behind six queued sync events");
+      deep_round(1, STAGING_DEPTH - 2, 4, 1'b0, "primitives dropped behind a sync regain held, then queued");
+      deep_round(2, STAGING_DEPTH - 2, 4, 1'b1, "primitives dropped behind a sync regain held, then withdrawn");
+    endtask
+
+    // ---------------------------------------------------------------------------
     // COMINIT received while the lane's own OOB request waits
     // ---------------------------------------------------------------------------
 
@@ -4249,6 +4359,7 @@ package physalis_sequences_pkg;
         "receive_rules":     test_receive_rules();
         "oob_reenable":      test_oob_reenable();
         "behind_loss_mark":  test_behind_loss_mark();
+        "deep_loss_mark":    test_deep_loss_mark();
         default:       fail_check($sformatf("unknown test %s", name));
       endcase
     endtask
