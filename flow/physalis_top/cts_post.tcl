@@ -34,24 +34,24 @@ utl::info FLW 994 "Late gates again: clock inputs moved up $raised levels."
 # read 133.2 ps of spread here against 109.0 ps on sign-off's extraction,
 # so 110 ps here stands for about 90.
 set early_window 110.0
-lassign [physalis_sink_spread] earliest latest
-utl::info FLW 995 [format "Sinks at SS: %.1f to %.1f ps, %.1f ps apart." $earliest $latest [expr { $latest - $earliest }]]
+lassign [physalis_sink_spread] sink_earliest sink_latest
+utl::info FLW 995 [format "Sinks at SS: %.1f to %.1f ps, %.1f ps apart." $sink_earliest $sink_latest [expr { $sink_latest - $sink_earliest }]]
 set early_back 0
 dict for { name leaf } $early_leaves {
   set clock [[$block findInst $name] findITerm CLK]
   if { [$clock getNet] eq $leaf } { continue }
   set arrival [physalis_late_arrival [get_pins $name/CLK]]
-  if { $arrival eq "" || $arrival >= $latest - $early_window } { continue }
+  if { $arrival eq "" || $arrival >= $sink_latest - $early_window } { continue }
   $clock disconnect
   $clock connect $leaf
   estimate_parasitics -placement
   incr early_back
   utl::info FLW 996 [format "Early launch: %s back to %s, %.1f ps at SS against the latest sink's %.1f ps." \
-    $name [$leaf getName] $arrival $latest]
+    $name [$leaf getName] $arrival $sink_latest]
 }
-lassign [physalis_sink_spread] earliest latest
+lassign [physalis_sink_spread] sink_earliest sink_latest
 utl::info FLW 997 [format "Sinks at SS: %.1f to %.1f ps, %.1f ps apart, %d early launch flops back." \
-  $earliest $latest [expr { $latest - $earliest }] $early_back]
+  $sink_earliest $sink_latest [expr { $sink_latest - $sink_earliest }] $early_back]
 
 source [file join $here repair_margins.tcl]
 source [file join $here .. scripts cts_post.tcl]
