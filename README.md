@@ -24,21 +24,31 @@ M9 supply mesh is left out. `runs/physalis_phy_routed.png` shows run
 
 ## Status
 
-The design in `rtl/` with the flow of commit `8d83116` is **signed off** by
-the `signoff` command. Run 57 is `make signoff` of that commit in a
-checkout whose build folder was started empty by run 55 (`db7d7cf`, the
-same RTL). Runs 55 and 56 had built the partition and the top's
-synthesis and placement, and run 57 built the top again from its tree. It
-gave SIGNOFF PASS for `physalis_phy` (27 checks) and `physalis_top` (29
-checks), and every one of the project's own scripts passed but one: the
-flat clock report reads 109.0 ps of core_clk skew at SS against the 100
-ps limit, so `make signoff` ends with a failure and the design is **not
-closed** on that target. The figures below are run 57's. Commits after
-`8d83116` change documents, and the flow at the head is `8d83116`'s (a
-revert and its undoing). Run 56, the same design with the flow before the
-late-gate step, signed off both levels too, with 136.9 ps of flat skew.
-The record is
-`runs/run-55-receive-order.rst`, `runs/index.rst` lists every run, and
+The design is **not signed off**. The RTL at the head carries the repairs
+of commit `772df73` (a lane held in SP3 after link enable was toggled
+during OOB, loss marks that landed on events which came before the loss,
+and a duplicated FRAME_ONE word), and the flow is that of commit
+`f31a5e8`. Run 62 is `make signoff` of that design from a clean checkout
+with an empty build folder (record `runs/run-58-lane-faults.rst`):
+
+- `physalis_phy` gave SIGNOFF PASS (27 checks), but the area report reads
+  58.2% utilization against 58%.
+- The top's ECO stage added one hold buffer and routed the whole top
+  again, and that route stalled on DRT-1231. Run 62 was stopped there, so
+  `make signoff` did not reach the top's sign-off or the measurements.
+- Signed off outside `make signoff` on the routed top before its ECO,
+  `physalis_top` passes 29 checks and fails one, hold in mode shift at FF (-9.1 ps, 11
+  endpoints, `rx_data0[1]` into `u_phy0`): the lane port buffers became
+  BUFx4f at every lane port, which sped up the receive inputs too. The
+  transmit window gained as intended (setup 10.5 ps and hold 9.0 ps at SS
+  on the lane outputs, against 7.6 and 6.4 ps in run 57).
+- The top's tree took 10,408 hold buffers against release 1.2's 2,400,
+  and read 162.7 ps of core_clk spread on its own estimate.
+
+The last run that signed off both levels is run 57 (flow of `8d83116`, RTL
+of `db7d7cf`, before the repairs), with 109.0 ps of flat core_clk skew
+against 100. The targets table below gives run 57's figures, and a second
+table gives run 62's. `runs/index.rst` lists every run, and
 `runs/signoff.csv` holds run 57's recorded sign-off figures.
 
 The RTL is frozen at commit `51eedcf`. The Specification's RTL freeze
@@ -53,6 +63,7 @@ Its registers are those of release 1.2 (8-bit top counters, IDENTIFICATION
 | 1.2 | `092f77a` | 39 | both levels signed off | `runs/run-39-release.rst` |
 | 1.2 with repairs | `f42c5ee` | 54 | both levels signed off, every own script passed | `runs/run-48-repairs.rst` |
 | 1.2 with repairs and receive order | `8d83116` | 57 | both levels signed off; flat core_clk skew missed | `runs/run-55-receive-order.rst` |
+| 1.2 with the OOB and loss mark repairs | `f31a5e8` | 62 | partition signed off, utilization missed; top stopped in its ECO stage, and its pre-ECO sign-off fails shift hold | `runs/run-58-lane-faults.rst` |
 | 1.3 (top counter ECO) | `9166bdf` | 47 | not signed off, not built | `runs/run-41-counter-eco.rst` |
 
 Each release's `make signoff` ran from a clean checkout with an empty build
@@ -62,7 +73,7 @@ comparable. `make handoff` was last run on release 1.2 (run 39,
 `runs/handoff-readback-run39-run39.txt`), not on the repaired design.
 
 The table gives the specification's targets against the figures of run
-57.
+57, the design before the repairs of `772df73`.
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
@@ -106,6 +117,22 @@ figures of run 57:
 | Flat shift-mode hold at FF | at least 5 ps | 8.1 ps |
 | Detailed routing of the top, 10 threads | under one hour | 2,752 s |
 
+Run 62, the repaired design, read these figures. The partition's come
+from `make signoff`; the top's from `signoff run` and the project's clock
+report on its routed database before the ECO stage, outside `make signoff`,
+since that stage was stopped.
+
+| Target | Limit | Measured, run 62 | Check |
+|---|---|---|---|
+| Bench, coverage, mutants, partition | as above | all pass; 98.2% and 98.5%; 30 of 30 and 19 of 20 | sign-off |
+| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 23,045 | sign-off `size` |
+| Partition utilization | 58% | **missed**: 58.2% | `make measure-area` |
+| Setup and hold, partition | no negative slack | setup 8.5 ps, hold 4.9 ps | sign-off `slack` |
+| Setup and hold, top | no negative slack | **missed**: hold in mode shift at FF -9.1 ps (11 endpoints, `rx_data0[1]`); setup 3.5 ps and hold 9.0 ps in mode func at SS | sign-off `slack`, before the ECO |
+| Sign-off setup at the top on the lane outputs | at least 10 ps (release 1.2) | 10.5 ps at SS, `tx_data0[4]` | sign-off `slack`, before the ECO |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | **missed**: 536.1 ps, 137.1 ps at SS; 317.2 ps, 88.1 ps at FF | `make measure-clocks` |
+| Hold buffers at the top, tree and global routing | at most 2,400 (release 1.2) | **missed**: 10,456 | flow logs |
+
 ## Release 1.3
 
 Release 1.3 widens the top's sixteen counters from 8 to 16 bits and reads
@@ -137,7 +164,10 @@ The top's flow closes timing with these steps beyond the stock flow
   come early by more than a buffer gets a buffer chain at its clock input,
   and a gate whose flops come late by more than half a buffer moves its
   clock input up the tree while that brings them closer to the free flops'
-  median at SS (`cts_balance.tcl`).
+  median at SS (`cts_balance.tcl`). After the SRAM clocks the late gates
+  are raised again, within 68 ps of clock slew at SS, and an early launch
+  flop more than 110 ps before the latest sink on placement parasitics
+  goes back to its leaf (`cts_post.tcl`).
 - A partition clock pin over 55 ps of clock slew at SS after the partition
   balance gets a BUFx12 repeater of its own halfway from its driver
   (`cts_balance.tcl`).
@@ -146,6 +176,9 @@ The top's flow closes timing with these steps beyond the stock flow
   FF, and leaf clusters hold 12 sinks within 25 um. The receive lanes'
   pointer flops hang a tree stage higher where their clock slew stays
   within 55 ps at SS.
+- The lane ports' buffers are BUFx4f, which rise and fall within about
+  1 ps of each other at SS, so a falling lane output keeps its share of the
+  transmit window against the rising forwarded clock (`port_buffers.tcl`).
 - The flow's constraints leave the scan flops' D inputs untimed under
   `scan_clk`, except where functional inputs reach them, and hold the scan
   inputs 25 ps before the mean.
@@ -156,18 +189,26 @@ The top's flow closes timing with these steps beyond the stock flow
 
 ## What is open
 
-- The flat core_clk skew at SS is 109.0 ps against 100 in run 57. The
-  latest own flops are receive lane 0's acknowledgement entry 3 at 512.1
-  ps, behind a clock gate that the late-gate step did not find late when
-  it ran, and the earliest the receive pointer flops that launch early on
-  purpose, at 403.0 ps (run 54: 404.1 to 503.7 ps). Which later tree step
-  made that gate late was not traced. Run 56, without the late-gate step,
-  read 136.9 ps, its latest flops behind receive lane 1's spine gate.
-- The late-gate step moved two gates onto delay buffer nets that the ECO
-  stage read at 100.0 and 144.4 ps of clock slew at SS on the flow's
-  extraction, over its 68 ps trigger, and its threshold swaps did not bring
-  them under. Sign-off reads the slowest clock pin at 46.2 ps at TT, so
-  they pass, but the step has no bound on the slew that it leaves.
+- The repaired design (run 62) is not signed off. Its partition misses
+  utilization by 0.2 points (58.2%), and its top was not signed off by
+  `make signoff`: the ECO stage's whole-top reroute for one hold buffer
+  stalled on DRT-1231.
+- Flat core_clk skew: 137.1 ps at SS on run 62's routed top before its ECO,
+  109.0 ps in run 57, against 100. The late-gate step raises late clock
+  gates by hanging them on nets higher in the tree, which loads those nets
+  and makes every sink below them late. On run 62's placement its first
+  pass moved 137 levels and left gate clock inputs at up to 399.2 ps of
+  slew at SS on placement parasitics, and the tree took 10,456 hold
+  buffers against release 1.2's 2,400. A bound of 68 ps on that slew kept
+  the spread lower on run 57's placement but left gated flops late and
+  cost 7,837 hold buffers there. A remedy needs buffers of their own for
+  raised gates, or a tree builder that sees each gate's insertion; neither
+  was tried. The trials are in `runs/run-58-lane-faults.rst`, section 3.
+- The lane port buffers became BUFx4f at every lane port in `f31a5e8`. At
+  the transmit ports that widened the window (10.5 ps of setup and 9.0 ps
+  of hold at SS on run 62's top, against 7.6 and 6.4 ps), but at the
+  receive ports it sped up `rx_data` and broke hold in mode shift at FF by
+  9.1 ps. The receive ports should keep BUFx4; that change was not run.
 - Release 1.3 is not signed off and is not built (section "Release 1.3").
   Its RTL patch is written against release 1.2's RTL and does not carry
   the repairs. The ECO's record lists its open faults.
@@ -186,11 +227,19 @@ The top's flow closes timing with these steps beyond the stock flow
     the cycle before. A lane's events come at least a cycle apart from its
     words, since both follow the elastic buffer's four-cycle dword cadence,
     so that case needs input faster than the line.
-  - Words dropped behind a waiting event set the loss flag of that event,
-    the next word to enter the FIFO, although they came after it on the
-    wire. An engine that reads the flag as a loss just ahead of the flagged
-    word places such a loss one event early. The Interface Specification,
-    section 5.3, states the flag by entry into the FIFO.
+  - Staging's loss mark vectors hold ten places, for the nine events that
+    the sequencer's count can report ahead of a word. Words pass only
+    while no link event waits, so at most six sync events and one held
+    change lie ahead, and the upper places are never set.
+  - The SP5 twin of the OOB repair is tested only in part: with the repair,
+    SP4 starts with the generator free, so a COMSAS request waits in SP5
+    only after a detection in SP4's first cycle, which no test drives.
+    `oob_reenable` covers a COMSAS received while the lane's own COMINIT is
+    on the line.
+  - `sync_event_order` accepts the loss flag of words dropped behind a
+    waiting event on that event or on the next word, as it was written
+    before the repair; `behind_loss_mark` and `deep_loss_mark` check the
+    flag's place exactly.
 - Two receive rules that the Specification, section 2.2, leaves unstated,
   found while writing `receive_rules`: a frame dword whose character 0 is a
   code violation with the 6b block of K28 or of K23.7, K27.7, K29.7 or
@@ -222,14 +271,13 @@ The top's flow closes timing with these steps beyond the stock flow
     down; `in_frame` set by a stale SOF type, which the top drives only
     with `txq_valid`; a wrong reset value of `line_rate`, which lasts one
     cycle after reset, before any read can see it.
-- Targets in `signoff/pending`: the flat core_clk skew above, and sign-off
-  setup at the top, 7.6 ps against the 10 ps of release 1.2 on the transmit
-  lane outputs (`u_phy2` to `tx_data2[4]`), whose window no shift of the
-  forwarded clock widens both ways without a rebuilt partition. The top
-  repairs hold to 25 ps after the tree and at global routing, since its
-  routed hold at FF stood 9.5 to 13.8 ps below the global routing estimate
-  in runs 48, 50 and 51. With the late-gate step that margin costs 501
-  hold buffers (run 57), against 7,664 without it (run 56).
+- Targets in `signoff/pending`: the flat core_clk skew, the partition's
+  utilization, the top's hold buffers and ECO reroute above, and sign-off
+  setup at the top, 7.6 ps against the 10 ps of release 1.2 in run 57,
+  the last top signed off by `make signoff` (10.5 ps on run 62's top before
+  its ECO). The top repairs hold to 25 ps after the tree and at global
+  routing, since its routed hold at FF stood 9.5 to 13.8 ps below the
+  global routing estimate in runs 48, 50 and 51.
 - Known weaknesses of the top's flow: the SRAM clock window costs about 430
   more hold buffers on SRAM pins than run 37, since the SRAMs clock 9 to
   62 ps after their earliest write flops at FF. The early launch slew check
@@ -264,10 +312,10 @@ The top's flow closes timing with these steps beyond the stock flow
   other flop's D. Sign-off's shift mode times them all and passes.
 - The hot-plug timer check of `test=limits` is a lower bound: it shows no
   expiry within 6 us of a 3.5 ms timeout.
-- The bench's twelve runs took 63 s at the top and 74 s at the partition
-  in runs 57 and 56, with the layout runs sharing the machine (45 s in run 51
-  alone), against the 40 s that sign-off advises for the speed of its gate
-  simulation and mutants. `sync_event_order` adds about 4.5 s.
+- The bench's twelve runs took 62 s at the partition in run 62 and 64 s at
+  the top (run 62's top sign-off outside `make signoff`), on a machine
+  shared with other runs, against the 40 s that sign-off advises for the
+  speed of its gate simulation and mutants.
 - The receive order is stricter than the credit flow needs: flow-control
   primitives pass frame words but never an SOF or EOF (the specification's
   ordering section gives the reason). It costs the receive lanes about
