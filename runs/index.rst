@@ -90,7 +90,7 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 60    physalis_top  tree       -            -           -          -         -      -            -        -
 61    physalis_top  tree       -            -           -          -         -      -            -        -
 62    physalis_phy  routed     8.5          0.0         4.9        0         0      3,417        23,045   58.2%
-62    physalis_top  routed     3.5          0.0         -9.1       0         0      5,017        24,728   -
+62    physalis_top  routed     3.5          0.0         -9.1       0         0      5,017        -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
