@@ -61,24 +61,22 @@ proc ::physalis_insert_buffer { bterm master {prefix port_buffer} } {
 #
 # The transmit buffers are BUFx4f, whose rise and fall delays differ by
 # about 1 ps at SS. BUFx4 falls about 5 ps slower than it rises at the lane
-# load, and a falling output against the rising forwarded clock lost that
-# much of the transmit window: run 57's sign-off setup at the top was 7.6 ps,
-# on a falling tx_data2[4] whose buffer took 55.0 ps against 45.2 ps at
-# tx_clk2. BUFx4f is 8 sites wide, within the 0.48 um pitch of the
-# partition's pins.
+# load, which a falling output would lose of the transmit window against the
+# rising forwarded clock. BUFx4f is 8 sites wide, within the 0.48 um pitch
+# of the partition's pins.
 #
 # Each receive input has two cells: a BUFx2 at the port, in the band row
 # below, then a BUFx4 under the partition pin. In mode shift a receive input
 # counts from the mean scan_clk arrival at the top's own flops, while its
-# capture flop inside the partition is clocked later by the top's tree to
-# the partition's scan_clk pin, so the pair's delay is that path's hold
-# margin. With one BUFx4f there, run 62 missed hold at FF by 9.1 ps on lane
-# 0's receive inputs. In the kit's tables at FF, the pair takes about 17 ps
-# more than a BUFx4f at the lane load (about 11 ps from the BUFx2 into the
-# BUFx4's input, 6 ps from BUFx4 against BUFx4f). Both cells are the same at
-# every bit of a lane and the BUFx2 drives the same short wire at each, so
-# the spread across the capture flops is kept; the 35 to 40 ps that the
-# pair adds at SS come off the setup side of the receive window.
+# capture flop inside the partition is clocked later, through the top's tree
+# to the partition's scan_clk pin and the partition's own tree, and the
+# pair's delay is that path's hold margin at the top. In the kit's tables at
+# FF the pair takes about 18 ps more than one BUFx4f at the lane load (about
+# 12 ps from the BUFx2 into the BUFx4's input, 6 ps from BUFx4 against
+# BUFx4f). Both cells are the same at every bit of a lane and the BUFx2
+# drives the same short wire at each, so the spread across the capture flops
+# is kept; the 35 to 43 ps that the pair adds at SS come off the setup side
+# of the receive window.
 set transmit_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set receive_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set delay_master    [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
