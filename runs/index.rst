@@ -91,6 +91,8 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 61    physalis_top  tree       -            -           -          -         -      -            -        -
 62    physalis_phy  routed     8.5          0.0         4.9        0         0      3,417        23,045   58.2%
 62    physalis_top  routed     3.5          0.0         -9.1       0         0      5,017        -        -
+63    physalis_phy  routed     8.5          0.0         4.9        0         0      3,417        23,045   58.2%
+63    physalis_top  routed     2.7          0.0         8.3        0         0      5,020        -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -127,3 +129,4 @@ The records are kept beside this table:
 - ``run-48-repairs.rst``: runs 48 to 54, five port faults repaired in the RTL of both levels, the partition core widened inside its outline, the top's hold margin raised after run 50's miss, ``make signoff`` of both levels from a clean checkout with every level and script passing (run 51), and the bench tests for a second mutant draw signed off in runs 52 to 54
 - ``run-55-receive-order.rst``: runs 55 to 57, receive words kept behind waiting events in the partition's staging FIFO, ``make signoff`` of both levels with SIGNOFF PASS at both and the flat core_clk skew missed (run 56), and a tree step for late clock gates with SIGNOFF PASS at both levels and the flat skew still missed (run 57)
 - ``run-58-lane-faults.rst``: runs 58 to 62, a lane held in SP3 after link enable toggled during OOB, loss marks behind waiting events and a duplicated FRAME_ONE, tree trials for the flat core_clk skew on run 57's placed top, the lane port buffers made BUFx4f, and ``make signoff`` of the repaired design, which signed off the partition but missed its utilization, and whose top's ECO stage was stopped in DRT-1231 restarts
+- ``run-63-receive-hold.rst``: run 63, the receive lane inputs' hold in mode shift at the top mended by a second lane port cell, and ``make signoff`` of both levels with SIGNOFF PASS at both, the top's ECO stage stopped in its reroute

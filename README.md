@@ -14,7 +14,7 @@ that instantiates it.
 
 ![Routed top level](runs/physalis_top_routed.png)
 
-The picture shows the routed top level of run 51 (drawn from its final
+The picture shows the routed top level of run 63 (drawn from its final
 layout by `make image-routed`): the four partitions along the south edge
 with the lane port buffers in a band below them, each lane's two SRAMs
 around the lane's channel above its partition, and the stream logic in the
@@ -24,32 +24,35 @@ M9 supply mesh is left out. `runs/physalis_phy_routed.png` shows run
 
 ## Status
 
-The design is **not signed off**. The RTL at the head carries the repairs
-of commit `772df73` (a lane held in SP3 after link enable was toggled
-during OOB, loss marks that landed on events which came before the loss,
-and a duplicated FRAME_ONE word), and the flow is that of commit
-`f31a5e8`. Run 62 is `make signoff` of that design from a clean checkout
-with an empty build folder (record `runs/run-58-lane-faults.rst`):
+Both levels give **SIGNOFF PASS** in run 63, but five of the project's
+own targets are missed and `make signoff` did not end by itself. Run 63 is
+`make signoff` of commit `26a8056` from a clean checkout with an empty
+build folder (record `runs/run-63-receive-hold.rst`); later commits change
+only documents and the comments of `flow/physalis_top/port_buffers.tcl`.
+The RTL carries the repairs of commit `772df73` (a lane held in SP3 after
+link enable was toggled during OOB, loss marks that landed on events which
+came before the loss, and a duplicated FRAME_ONE word).
 
-- `physalis_phy` gave SIGNOFF PASS (27 checks), but the area report reads
-  58.2% utilization against 58%.
+- `physalis_phy`: SIGNOFF PASS, 27 checks; setup 8.5 ps, hold 4.9 ps.
+- `physalis_top`: SIGNOFF PASS, 29 checks, on its routed database before
+  the ECO stage; setup 2.7 ps at SS inside the top, hold 8.3 ps in mode
+  shift at FF on `rx_data0[0]`. Each receive lane input has a BUFx2 and a
+  BUFx4 at the top, which give that path its hold margin.
 - The top's ECO stage added one hold buffer and routed the whole top
-  again, and that route stalled on DRT-1231. Run 62 was stopped there, so
-  `make signoff` did not reach the top's sign-off or the measurements.
-- Signed off outside `make signoff` on the routed top before its ECO,
-  `physalis_top` passes 29 checks and fails one, hold in mode shift at FF (-9.1 ps, 11
-  endpoints, `rx_data0[1]` into `u_phy0`): the lane port buffers became
-  BUFx4f at every lane port, which sped up the receive inputs too. The
-  transmit window gained as intended (setup 10.5 ps and hold 9.0 ps at SS
-  on the lane outputs, against 7.6 and 6.4 ps in run 57).
-- The top's tree took 10,408 hold buffers against release 1.2's 2,400,
-  and read 162.7 ps of core_clk spread on its own estimate.
+  again; that route stopped on DRT-1231 twice with its violations not
+  falling, and was stopped 60 minutes into the stage. `make signoff` then
+  went on, on the routed top before the ECO.
+- Missed: the partition's utilization (58.2% against 58%), the flat
+  core_clk skew (140.5 ps at SS against 100 ps), and release 1.2's limits
+  of 2,400 hold buffers at the top (10,456), 10 ps of sign-off setup at
+  the top (2.7 ps) and 10 ps of setup on the flow's extraction before the
+  ECO stage (2.7 ps). Every other own script passes: scan shift, the reset
+  simulations, flat timing, the lane report, port buffers, IR drop and the
+  SLVT share.
 
-The last run that signed off both levels is run 57 (flow of `8d83116`, RTL
-of `db7d7cf`, before the repairs), with 109.0 ps of flat core_clk skew
-against 100. The targets table below gives run 57's figures, and a second
-table gives run 62's. `runs/index.rst` lists every run, and
-`runs/signoff.csv` holds run 57's recorded sign-off figures.
+The targets table below gives run 63's figures, and a second table gives
+release 1.2's targets for the top's flow. `runs/index.rst` lists every
+run, and `runs/signoff.csv` holds run 63's recorded sign-off figures.
 
 The RTL is frozen at commit `51eedcf`. The Specification's RTL freeze
 section lists every later change with the report or test that asked for it.
@@ -64,74 +67,64 @@ Its registers are those of release 1.2 (8-bit top counters, IDENTIFICATION
 | 1.2 with repairs | `f42c5ee` | 54 | both levels signed off, every own script passed | `runs/run-48-repairs.rst` |
 | 1.2 with repairs and receive order | `8d83116` | 57 | both levels signed off; flat core_clk skew missed | `runs/run-55-receive-order.rst` |
 | 1.2 with the OOB and loss mark repairs | `f31a5e8` | 62 | partition signed off, utilization missed; top stopped in its ECO stage, and its pre-ECO sign-off fails shift hold | `runs/run-58-lane-faults.rst` |
+| 1.2 with the OOB, loss mark and receive hold repairs | `26a8056` | 63 | both levels signed off; partition utilization, flat core_clk skew and two release 1.2 flow limits missed; top ECO stage stopped | `runs/run-63-receive-hold.rst` |
 | 1.3 (top counter ECO) | `9166bdf` | 47 | not signed off, not built | `runs/run-41-counter-eco.rst` |
 
 Each release's `make signoff` ran from a clean checkout with an empty build
-folder on 15 cores without a step run by hand. Runs from run 34 on ran on a
+folder on 15 cores without a step run by hand, but for two in run 63: its
+partition stages were built by `make eco views LEVEL=physalis_phy` ahead
+of `make signoff`, from the same partition inputs, and its top's ECO stage
+was stopped in its reroute. Runs from run 34 on ran on a
 new machine of the same kind, so run times before and after it are not
 comparable. `make handoff` was last run on release 1.2 (run 39,
 `runs/handoff-readback-run39-run39.txt`), not on the repaired design.
 
 The table gives the specification's targets against the figures of run
-57, the design before the repairs of `772df73`.
+63, from `make signoff` of commit `26a8056`. The top's come from its
+routed database before the ECO stage, which `make signoff` signed off once
+that stage had stopped.
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 57, sign-off `goals` |
-| Bench (twelve runs) | all pass | all pass, both levels | run 57, sign-off `bench` |
-| RTL line and branch coverage | 90% each | 98.2% and 98.5% (partition), 98.5% and 98.6% (top) | run 57, sign-off `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | partition 100.0% and 95%; top 96.7% and 95% | run 57, sign-off `mutants` |
-| RTL against the routed netlist | equal | equal, both levels | run 57, sign-off `rtl` |
-| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 57, sign-off `gatesim` |
-| No control output unknown after reset | none | none, both levels | run 57, `make reset-sim` |
-| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,131 flops; top: all 10 chains | run 57, `make scan-shift` |
-| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 22,771 | run 57, sign-off `size` |
-| Top cells at synthesis, own logic | 28,000 ceiling | 24,761 | run 57, sign-off `size` |
-| Partition utilization | 58% | 57.8% of 5,918 um2 routed | run 57, `make measure-area` |
-| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 57, `make measure-area` |
-| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 57, sign-off `goals` |
-| Channel between partitions | at most 10 um | 6.048 um | run 57, `make measure-area` |
-| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 9.4 ps, hold 3.3 ps | run 57, sign-off `slack` |
-| Setup and hold, both modes, SS and FF, top | no negative slack | setup 7.6 ps, hold 6.4 ps | run 57, sign-off `slack` |
-| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 46.2 ps | run 57, sign-off `clocks` |
-| Flat setup and hold across the hierarchy | no negative slack | func: setup 20.0 ps (SS), hold 21.3 ps (SS) and 8.1 ps (FF); shift: setup 500.3 ps (SS), hold 8.1 ps (FF) | run 57, `make measure-timing` |
-| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 234.1 ps, 22.6 ps at SS | run 57, `make measure-clocks` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | **missed**: 512.1 ps, 109.0 ps at SS; 304.9 ps, 65.0 ps at FF, SRAM clock pins counted (`signoff/pending`) | run 57, `make measure-clocks` |
-| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 117.8 ps, 4.3 ps; tx 98.3 ps, 1.7 ps at SS, every lane | run 57, `make measure-clocks` |
-| Receive spread per lane, SS and FF | at most 60 ps | at most 2.2 ps at the top pins, every lane | run 57, `make measure-lanes` |
-| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | -14.1 to -5.0 ps against tx_clk (every output ahead of it) at the top pins, every lane | run 57, `make measure-lanes` |
-| SLVT share of cells | at most 32% | 17.5% partition, 6.8% top | run 57, `make measure-area` |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.185%; top 0.971%; sum 1.156% | run 57, sign-off `ir`, `make measure-ir` |
-| Port buffers | a buffer at each port | both levels: all | run 57, sign-off `electrical`, `make measure-ports` |
-| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 57, sign-off `drc`, `lvs` |
+| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 63, sign-off `goals` |
+| Bench (twelve runs) | all pass | all pass, both levels | run 63, sign-off `bench` |
+| RTL line and branch coverage | 90% each | 98.2% and 98.5% (partition), 98.5% and 98.6% (top) | run 63, sign-off `coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 100.0% and 95%; top 96.7% and 95% | run 63, sign-off `mutants` |
+| RTL against the routed netlist | equal | equal, both levels | run 63, sign-off `rtl` |
+| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 63, sign-off `gatesim` |
+| No control output unknown after reset | none | none, both levels | run 63, `make reset-sim` |
+| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,147 flops; top: all 10 chains | run 63, `make scan-shift` |
+| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 23,045 | run 63, sign-off `size` |
+| Top cells at synthesis, own logic | 28,000 ceiling | 24,728 | run 63, sign-off `size` |
+| Partition utilization | 58% | **missed**: 58.2% of 5,918 um2 routed (`signoff/pending`) | run 63, `make measure-area` |
+| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 63, `make measure-area` |
+| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 63, sign-off `goals` |
+| Channel between partitions | at most 10 um | 6.048 um | run 63, `make measure-area` |
+| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 8.5 ps, hold 4.9 ps | run 63, sign-off `slack` |
+| Setup and hold, both modes, SS and FF, top | no negative slack | setup 2.7 ps, hold 8.3 ps | run 63, sign-off `slack` |
+| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 51.2 ps | run 63, sign-off `clocks` |
+| Flat setup and hold across the hierarchy | no negative slack | func: setup 2.7 ps (SS), hold 23.6 ps (SS) and 8.3 ps (FF); shift: setup 528.8 ps (SS), hold 8.3 ps (FF) | run 63, `make measure-timing` |
+| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 234.0 ps, 21.9 ps at SS | run 63, `make measure-clocks` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | **missed**: 539.2 ps, 140.5 ps at SS; 319.6 ps, 90.9 ps at FF, SRAM clock pins counted (`signoff/pending`) | run 63, `make measure-clocks` |
+| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 118.8 ps, 4.0 ps; tx 98.2 ps, 1.3 ps at SS, every lane | run 63, `make measure-clocks` |
+| Receive spread per lane, SS and FF | at most 60 ps | at most 1.4 ps at the top pins, every lane | run 63, `make measure-lanes` |
+| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | -12.3 to -5.6 ps against tx_clk (every output ahead of it) at the top pins, every lane | run 63, `make measure-lanes` |
+| SLVT share of cells | at most 32% | 10.4% partition, 10.5% top | run 63, `make measure-area` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.202%; top 0.972%; sum 1.174% | run 63, sign-off `ir`, `make measure-ir` |
+| Port buffers | a buffer at each port | both levels: all | run 63, sign-off `electrical`, `make measure-ports` |
+| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 63, sign-off `drc`, `lvs` |
 
 Release 1.2 set further targets for the top's flow, which stand against the
-figures of run 57:
+figures of run 63 (run 57's, before the repairs, in brackets):
 
 | Target | Limit | Measured |
 |---|---|---|
-| Hold buffers at the top, tree and global routing | at most 2,400 | 501 (413 after the tree, 88 at global routing) |
-| Setup at SS on the flow's extraction before the ECO stage | at least +10 ps | 22.5 ps (two threshold swaps for clock slew, no other change) |
-| Sign-off setup at the top | at least 10 ps | **missed**: 7.6 ps, `u_phy2` to `tx_data2[4]` (`signoff/pending`) |
-| Slowest clock pin at TT, sign-off's figure | at most 55 ps | 46.2 ps |
-| Flat shift-mode hold at FF | at least 5 ps | 8.1 ps |
-| Detailed routing of the top, 10 threads | under one hour | 2,752 s |
-
-Run 62, the repaired design, read these figures. The partition's come
-from `make signoff`; the top's from `signoff run` and the project's clock
-report on its routed database before the ECO stage, outside `make signoff`,
-since that stage was stopped.
-
-| Target | Limit | Measured, run 62 | Check |
-|---|---|---|---|
-| Bench, coverage, mutants, partition | as above | all pass; 98.2% and 98.5%; 30 of 30 and 19 of 20 | sign-off |
-| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 23,045 | sign-off `size` |
-| Partition utilization | 58% | **missed**: 58.2% | `make measure-area` |
-| Setup and hold, partition | no negative slack | setup 8.5 ps, hold 4.9 ps | sign-off `slack` |
-| Setup and hold, top | no negative slack | **missed**: hold in mode shift at FF -9.1 ps (11 endpoints, `rx_data0[1]`); setup 3.5 ps and hold 9.0 ps in mode func at SS | sign-off `slack`, before the ECO |
-| Sign-off setup at the top on the lane outputs | at least 10 ps (release 1.2) | 10.5 ps at SS, `tx_data0[4]` | sign-off `slack`, before the ECO |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | **missed**: 536.1 ps, 137.1 ps at SS; 317.2 ps, 88.1 ps at FF | `make measure-clocks` |
-| Hold buffers at the top, tree and global routing | at most 2,400 (release 1.2) | **missed**: 10,456 | flow logs |
+| Hold buffers at the top, tree and global routing | at most 2,400 | **missed**: 10,456, 10,408 after the tree and 48 at global routing (501) (`signoff/pending`) |
+| Setup at SS on the flow's extraction before the ECO stage | at least +10 ps | **missed**: 2.7 ps; 23.2 ps after the ECO stage's 18 threshold swaps, which were lost when its reroute was stopped (22.5 ps) (`signoff/pending`) |
+| Sign-off setup at the top | at least 10 ps | **missed**: 2.7 ps, `u_rx_lane0.spine_valid` to `u_rx_merge.merge_word[48]`; the lane outputs 10.5 ps, `tx_data0[4]` (7.6 ps) (`signoff/pending`) |
+| Slowest clock pin at TT, sign-off's figure | at most 55 ps | 51.2 ps (46.2 ps) |
+| Flat shift-mode hold at FF | at least 5 ps | 8.3 ps (8.1 ps) |
+| Detailed routing of the top, 10 threads | under one hour | 3,195 s (2,752 s) |
 
 ## Release 1.3
 
@@ -176,9 +169,15 @@ The top's flow closes timing with these steps beyond the stock flow
   FF, and leaf clusters hold 12 sinks within 25 um. The receive lanes'
   pointer flops hang a tree stage higher where their clock slew stays
   within 55 ps at SS.
-- The lane ports' buffers are BUFx4f, which rise and fall within about
-  1 ps of each other at SS, so a falling lane output keeps its share of the
-  transmit window against the rising forwarded clock (`port_buffers.tcl`).
+- The transmit lane ports' buffers are BUFx4f, which rise and fall within
+  about 1 ps of each other at SS, so a falling lane output keeps its share
+  of the transmit window against the rising forwarded clock. Each receive
+  lane input has a BUFx2 at the port and a BUFx4 under the partition pin,
+  about 18 ps more than one BUFx4f at FF, which is the hold margin of the
+  receive inputs in mode shift at the top: they count from the mean
+  `scan_clk` arrival at the top's own flops, and their capture flops in
+  the partition are clocked later. Every bit of a lane gets the same
+  fixed cells (`port_buffers.tcl`).
 - The flow's constraints leave the scan flops' D inputs untimed under
   `scan_clk`, except where functional inputs reach them, and hold the scan
   inputs 25 ps before the mean.
@@ -189,26 +188,33 @@ The top's flow closes timing with these steps beyond the stock flow
 
 ## What is open
 
-- The repaired design (run 62) is not signed off. Its partition misses
-  utilization by 0.2 points (58.2%), and its top was not signed off by
-  `make signoff`: the ECO stage's whole-top reroute for one hold buffer
-  stalled on DRT-1231.
-- Flat core_clk skew: 137.1 ps at SS on run 62's routed top before its ECO,
-  109.0 ps in run 57, against 100. The late-gate step raises late clock
-  gates by hanging them on nets higher in the tree, which loads those nets
-  and makes every sink below them late. On run 62's placement its first
-  pass moved 137 levels and left gate clock inputs at up to 399.2 ps of
-  slew at SS on placement parasitics, and the tree took 10,456 hold
-  buffers against release 1.2's 2,400. A bound of 68 ps on that slew kept
-  the spread lower on run 57's placement but left gated flops late and
-  cost 7,837 hold buffers there. A remedy needs buffers of their own for
-  raised gates, or a tree builder that sees each gate's insertion; neither
-  was tried. The trials are in `runs/run-58-lane-faults.rst`, section 3.
-- The lane port buffers became BUFx4f at every lane port in `f31a5e8`. At
-  the transmit ports that widened the window (10.5 ps of setup and 9.0 ps
-  of hold at SS on run 62's top, against 7.6 and 6.4 ps), but at the
-  receive ports it sped up `rx_data` and broke hold in mode shift at FF by
-  9.1 ps. The receive ports should keep BUFx4; that change was not run.
+- Run 63 signs off both levels, but its partition misses utilization by
+  0.2 points (58.2%), and `make signoff` does not end by itself on this
+  top: the ECO stage's whole-top reroute for one hold buffer stops on
+  DRT-1231 and starts again with its violations not falling (runs 50, 62
+  and 63). In run 63 it was stopped 60 minutes into the stage, and the
+  routed top before the ECO was signed off. `make handoff` has not been
+  run on the repaired design.
+- Flat core_clk skew: 140.5 ps at SS in run 63, 109.0 ps in run 57,
+  against 100. The late-gate step raises late clock gates by hanging them
+  on nets higher in the tree, which loads those nets and makes every sink
+  below them late. On the repaired design's placement its first pass moved
+  137 levels and left gate clock inputs at up to 399.2 ps of slew at SS on
+  placement parasitics (run 62), and the tree took 10,456 hold buffers
+  against release 1.2's 2,400. A bound of 68 ps on that slew kept the
+  spread lower on run 57's placement but left gated flops late and cost
+  7,837 hold buffers there. A remedy needs buffers of their own for raised
+  gates, or a tree builder that sees each gate's insertion; neither was
+  tried. The trials are in `runs/run-58-lane-faults.rst`, section 3.
+- Sign-off setup at the top is 2.7 ps at SS, on a path inside the top,
+  against release 1.2's 10 ps, and the flow's extraction reads the same
+  2.7 ps too before the ECO stage. The ECO stage's threshold swaps reach
+  23.2 ps there, but they are lost with its stopped reroute.
+- The receive inputs' hold in mode shift at FF at the top is 8.3 ps
+  (`rx_data0[0]`), on the lane port cells' delay alone, since the flow
+  does not time those inputs under `scan_clk` and cannot repair them
+  without unbalancing a lane. A later tree that clocks the partitions
+  later against the top's own flops takes it from that margin.
 - Release 1.3 is not signed off and is not built (section "Release 1.3").
   Its RTL patch is written against release 1.2's RTL and does not carry
   the repairs. The ECO's record lists its open faults.
@@ -249,7 +255,7 @@ The top's flow closes timing with these steps beyond the stock flow
   are not passed on, which the bench assumes. The test leaves those 6b
   blocks out.
 - Mutants. Sign-off's draw is caught 30 of 30 at the partition (control
-  19 of 20) and 29 of 30 at the top (19 of 20) in run 57. A second draw
+  19 of 20) and 29 of 30 at the top (19 of 20) in run 63. A second draw
   (`signoff run --only mutants --seed 2`), which sign-off does not run,
   was caught 28 of 30 at the top and 30 of 30 at the partition on the
   bench of commit `8f097ff`; it was not drawn again. The survivors, none
@@ -272,10 +278,8 @@ The top's flow closes timing with these steps beyond the stock flow
     with `txq_valid`; a wrong reset value of `line_rate`, which lasts one
     cycle after reset, before any read can see it.
 - Targets in `signoff/pending`: the flat core_clk skew, the partition's
-  utilization, the top's hold buffers and ECO reroute above, and sign-off
-  setup at the top, 7.6 ps against the 10 ps of release 1.2 in run 57,
-  the last top signed off by `make signoff` (10.5 ps on run 62's top before
-  its ECO). The top repairs hold to 25 ps after the tree and at global
+  utilization, the top's hold buffers and ECO reroute, and the top's setup
+  at sign-off and on the flow's extraction, all above. The top repairs hold to 25 ps after the tree and at global
   routing, since its routed hold at FF stood 9.5 to 13.8 ps below the
   global routing estimate in runs 48, 50 and 51.
 - Known weaknesses of the top's flow: the SRAM clock window costs about 430
@@ -286,17 +290,19 @@ The top's flow closes timing with these steps beyond the stock flow
   gated branches' clocks from global routing to the routed top is not
   modelled. The hold-buffer class script counts a buffer that feeds both a
   D and the next chain's SI as a scan input.
-- Thin margins in run 57: partition hold 3.3 ps and setup 9.4 ps at
-  sign-off, and its utilization 57.8% against 58%. The top's sign-off
-  setup (7.6 ps) and hold (6.4 ps) at SS both lie on the transmit lane
-  window, `u_phy2` to `tx_data2[4]` and to `tx_valid2`. Flat hold at FF is
-  8.1 ps.
+- Thin margins in run 63: partition hold 4.9 ps and setup 8.5 ps at
+  sign-off, both on the transmit lane outputs. The top's sign-off setup is
+  2.7 ps at SS inside the top and its hold 8.3 ps in mode shift at FF on
+  the receive inputs; its lane outputs read 10.5 ps of setup and 9.0 ps of
+  hold at SS. Flat hold at FF is 8.3 ps.
 - The top's timing ECO stage routes the whole top again when it adds
   buffers. In run 50 that route stopped twice on DRT-1231 (a pin without an
   access point, on the SE pin of a flop that the ECO did not touch), and
   each stop strips that net and starts the router's passes again, about 10
-  minutes each on this top. With the 25 ps hold margin the stage has found
-  no hold to repair since, but the reroute itself is not mended. A version
+  minutes each on this top. In runs 62 and 63 the stage found one hold
+  miss on the flow's extraction (`u_phy0/scan_in[1]`, -6.1 ps at FF) that
+  sign-off does not read, and its reroute stalled the same way; the
+  reroute is not mended. A version
   that routes only the changed nets, with every other wire held, routed 34
   hold buffers on the partition clean, but took as long as a full route
   there and was not tried on the top, so it is not in the flow.
@@ -312,9 +318,8 @@ The top's flow closes timing with these steps beyond the stock flow
   other flop's D. Sign-off's shift mode times them all and passes.
 - The hot-plug timer check of `test=limits` is a lower bound: it shows no
   expiry within 6 us of a 3.5 ms timeout.
-- The bench's twelve runs took 62 s at the partition in run 62 and 64 s at
-  the top (run 62's top sign-off outside `make signoff`), on a machine
-  shared with other runs, against the 40 s that sign-off advises for the
+- The bench's twelve runs took 89 s at the partition and 74 s at the top
+  in run 63, on a machine shared with other runs, against the 40 s that sign-off advises for the
   speed of its gate simulation and mutants.
 - The receive order is stricter than the credit flow needs: flow-control
   primitives pass frame words but never an SOF or EOF (the specification's
