@@ -344,15 +344,17 @@ module physalis_elastic_buffer (
   logic                     read_now;
   logic                     discard;
   logic                     advance;
+  logic                     advanced;
   logic [4*10-1:0]          entry;
 
   assign available = write_pointer_gray_core != read_pointer_gray;
 
   // A dword under way is finished. During a lane reset the read pointer
-  // steps to the synchronized write pointer one entry a cycle, so that it
-  // never moves more than one Gray step at a time.
+  // steps to the synchronized write pointer, never in the cycle after a
+  // step. Two steps are then at least two core cycles apart, so an rx_clk
+  // up to 2,500 ppm slower samples at most one Gray step between its edges.
   assign read_now = (character_index != 2'd0) | (available & ~rx_in_reset);
-  assign discard  = (character_index == 2'd0) & available & rx_in_reset;
+  assign discard  = (character_index == 2'd0) & available & rx_in_reset & ~advanced;
   assign advance  = discard | (character_index == 2'd3);
 
   // Gray top bit from the binary pointer's flop, as on the write side
@@ -365,6 +367,7 @@ module physalis_elastic_buffer (
       read_pointer          <= '0;
       read_pointer_gray_low <= '0;
       character_index       <= 2'd0;
+      advanced              <= 1'b0;
       char_valid            <= 1'b0;
     end else begin
       if (read_now) begin
@@ -374,6 +377,7 @@ module physalis_elastic_buffer (
         read_pointer          <= read_pointer_following;
         read_pointer_gray_low <= read_pointer_gray_following[POINTER_WIDTH-2:0];
       end
+      advanced   <= advance;
       char_valid <= read_now;
     end
   end
