@@ -32,12 +32,12 @@ export FLOW_SDC_SOURCES = $(sort $(wildcard $(PROJECT_ROOT)/constraints/physalis
 # 3,375 um2, which at 58% asks for a core of 5,819 um2, inside an outline of
 # 64.80 x 95.04 um, 1.47 times taller than wide. The width is a multiple of
 # 0.432 um, the pitch at which M3 and M5 tracks repeat, and the height of
-# 2.16 um, the pitch of rows and M4 tracks together. Run 48 took 3,412 um2,
-# which asks for 5,883 um2, so the core is 1,180 sites by 344 rows (63.72 x
-# 92.88 um, 5,918 um2) and sits 10 sites and 4 rows inside the same outline.
-# The core edges moved by 0.432 um, so the tracks keep their phase.
+# 2.16 um, the pitch of rows and M4 tracks together. The core is 1,196
+# sites by 344 rows (64.584 x 92.88 um, 5,999 um2) and sits 2 sites and 4
+# rows inside the outline. Its side edges lie a multiple of 0.432 um from
+# the outline's, so the tracks keep their phase.
 export DIE_AREA  = 0 0 64.800 95.040
-export CORE_AREA = 0.540 1.080 64.260 93.960
+export CORE_AREA = 0.108 1.080 64.692 93.960
 
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/physalis_phy/pins.tcl
 export PDN_TCL       = $(PROJECT_ROOT)/flow/physalis_phy/pdn.tcl
