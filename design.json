@@ -123,7 +123,7 @@
    "+test=oob+oob_reenable",
    "+test=line_errors+misplaced_comma+receive_rules",
    "+test=ppm",
-   "+test=resets+rx_credit_reset",
+   "+test=resets+rx_credit_reset+slow_rx_reset",
    "+test=ring+ring_reset_accept+register_readback+clock_pins",
    "+test=rx_budget+rx_overload",
    "+test=overlap+tx_staging",

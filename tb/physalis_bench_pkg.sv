@@ -400,6 +400,10 @@ package physalis_bench_pkg;
   // without waiting for the far end's COMINIT
   bit         peer_comsas_early    [LANES] = '{default: 0};
 
+  // A one-off delay of the lane's next rx_clk rising edge, which steps the
+  // phase of rx_clk against core_clk
+  real        peer_phase_step_ns   [LANES] = '{default: 0};
+
   // OOB signals seen from the far end
   localparam int OOB_NONE    = 0;
   localparam int OOB_COMWAKE = 1;

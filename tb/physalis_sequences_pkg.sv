@@ -2300,6 +2300,139 @@ package physalis_sequences_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Lane resets with rx_clk slow
+    // ---------------------------------------------------------------------------
+
+    // With rx_clk 2,500 ppm slower than core_clk, two core_clk rising edges
+    // fall inside one rx_clk cycle once every 401 core cycles (400 rx_clk
+    // cycles, 100 dwords). A read pointer that steps at both edges reaches
+    // the rx_clk side two Gray steps apart.
+    //
+    // A lane reset reaches the read side five to six core cycles after it
+    // drops (two rx_clk flops, then three core_clk flops). Dropped that far
+    // ahead of an edge pair, it can meet a dword that ends at the pair's
+    // first edge, and the flush then steps again at the second. The pair
+    // comes back at the same character of the dword every 100 dwords. To
+    // move it, rx_clk is delayed by 2 ps before each reset, about one
+    // character, and four resets meet every character at each lead.
+    localparam int  SLOW_BEAT_CYCLES   = 401;
+    localparam int  SLOW_RESETS        = 8;
+    localparam int  SLOW_LEAD_CYCLES   = 5;
+    localparam real SLOW_PHASE_STEP_NS = 0.002;
+
+    // First core_clk edge of a pair inside one rx_clk cycle of the lane
+    task automatic find_edge_pair(int lane, output realtime pair_ns);
+      realtime rx_rises [$];
+      realtime core_rises [$];
+      int      rx_index = 0;
+      pair_ns = -1.0;
+      fork
+        repeat (SLOW_BEAT_CYCLES + 4) begin
+          @(posedge vif.rx_clk[lane]);
+          rx_rises.push_back($realtime);
+        end
+        repeat (SLOW_BEAT_CYCLES + 4) begin
+          @(posedge vif.core_clk);
+          core_rises.push_back($realtime);
+        end
+      join
+      for (int c = 0; c + 1 < core_rises.size(); c++) begin
+        while (rx_index + 1 < rx_rises.size() && rx_rises[rx_index + 1] <= core_rises[c]) rx_index++;
+        if (rx_index + 1 < rx_rises.size() && rx_rises[rx_index] <= core_rises[c] &&
+            core_rises[c + 1] < rx_rises[rx_index + 1]) begin
+          pair_ns = core_rises[c];
+        end
+      end
+      check(pair_ns >= 0.0, $sformatf("lane %0d: no two core_clk edges inside one rx_clk cycle", lane));
+    endtask
+
+    // Resets of 8 to 48 cycles on one lane. After each, dword sync is
+    // regained from the peer's ALIGNs, and primitives and a frame sent after
+    // the regain must all arrive.
+    task automatic slow_reset_lane(int lane);
+      realtime pair_ns;
+      realtime drop_ns;
+      realtime deadline;
+      int      lead;
+      int      hold;
+      string   where;
+
+      for (int round = 0; round < SLOW_RESETS; round++) begin
+        where = $sformatf("lane %0d reset %0d", lane, round);
+        lead  = SLOW_LEAD_CYCLES + round / 4;
+        hold  = 8 + (11 * round + 7 * lane) % 41;
+
+        // rx_clk a step later, then the drop at a falling edge, lead cycles
+        // ahead of the next edge pair
+        peer_phase_step_ns[lane] = SLOW_PHASE_STEP_NS;
+        repeat (2) @(posedge vif.rx_clk[lane]);
+        find_edge_pair(lane, pair_ns);
+        drop_ns = pair_ns - (real'(lead) - 0.5) * core_period_ns;
+        while (drop_ns < $realtime + 1.0) begin
+          pair_ns += SLOW_BEAT_CYCLES * core_period_ns;
+          drop_ns += SLOW_BEAT_CYCLES * core_period_ns;
+        end
+        expect_event(lane, EVENT_SYNC_LOST);
+        #(drop_ns - $realtime);
+        $display("%t %s, %0d cycles ahead of an edge pair, held %0d cycles", $realtime, where, lead, hold);
+        vif.rx_rst_n[lane] = 1'b0;
+        repeat (hold) @(negedge vif.core_clk);
+        vif.rx_rst_n[lane] = 1'b1;
+
+        // Dword sync regained
+        expect_event(lane, EVENT_SYNC_FOUND);
+        deadline = $realtime + 3000.0;
+        while (rx_ordered_q[lane].size() > 0 && $realtime < deadline) #(10.0);
+        check(rx_ordered_q[lane].size() == 0,
+              $sformatf("%s: %0d of the sync-lost and sync-regained EVENTs missing", where, rx_ordered_q[lane].size()));
+
+        // Words after the regain
+        peer_prim(lane, PRIM_OPEN_ACCEPT);
+        peer_prim(lane, PRIM_RRDY);
+        peer_frame(lane, 3 + round);
+        peer_prim(lane, PRIM_DONE);
+        wait_quiet(5000.0, where, 1 << lane);
+      end
+    endtask
+
+    // Repeated lane resets on every lane, with rx_clk 2,500 ppm slow and the
+    // peer sending idle dwords and an ALIGN every 20
+    task automatic test_slow_rx_reset();
+      logic [31:0] status;
+      release_resets();
+      peer_ppm      = '{default: -2500.0};
+      dut_max_rate  = '{3, 3, 3, 3};
+      peer_max_rate = '{3, 3, 3, 3};
+      bring_up(4'b1111);
+      for (int lane = 0; lane < LANES; lane++) clear_counters(lane);
+      peer_align_interval = 20;
+
+      fork
+        slow_reset_lane(0);
+        slow_reset_lane(1);
+        slow_reset_lane(2);
+        slow_reset_lane(3);
+      join
+
+      // One sync loss a reset and no other fault
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_counter(lane_select(lane), REG_SYNC_LOSSES, SLOW_RESETS, "SYNC_LOSSES");
+        expect_counter(lane_select(lane), REG_CODE_ERRORS, 0, "CODE_ERRORS");
+        expect_counter(lane_select(lane), REG_DISPARITY, 0, "DISPARITY_ERRORS");
+        expect_counter(lane_select(lane), REG_CRC_ERRORS, 0, "CRC_ERRORS");
+        expect_counter(lane_select(lane), REG_ALIGNS, 0, "ALIGNS_DROPPED");
+        expect_counter(lane_select(lane), REG_EB_OVERFLOWS, 0, "ELASTIC_OVERFLOWS");
+        expect_counter(lane_select(lane), REG_LINK_LOSSES, 0, "LINK_LOSSES");
+        expect_counter(lane_select(lane), REG_RXQ_DROPS, 0, "RXQ_DROPS");
+        expect_events(lane, 32'h1FF, 32'h004, "after its resets");
+        ring_read(lane_select(lane), REG_STATUS, status);
+        check(status[0] && status[2:1] == 2'd3 && status[3] && !status[9],
+              $sformatf("lane %0d: STATUS %08h after its resets", lane, status));
+      end
+      peer_align_interval = 128;
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Sustained workload
     // ---------------------------------------------------------------------------
 
@@ -4360,6 +4493,7 @@ package physalis_sequences_pkg;
         "oob_reenable":      test_oob_reenable();
         "behind_loss_mark":  test_behind_loss_mark();
         "deep_loss_mark":    test_deep_loss_mark();
+        "slow_rx_reset":     test_slow_rx_reset();
         default:       fail_check($sformatf("unknown test %s", name));
       endcase
     endtask

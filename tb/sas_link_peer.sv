@@ -257,7 +257,8 @@ module sas_link_peer
     cycle = 0;
     forever begin
       narrow = cycle % 3 == 0;
-      clock_edge_ns += half_period_ns();
+      clock_edge_ns += half_period_ns() + peer_phase_step_ns[LANE];
+      peer_phase_step_ns[LANE] = 0.0;
       #(clock_edge_ns - $realtime);
       rx_clk = 1'b1;
       if (narrow) begin
