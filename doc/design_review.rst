@@ -88,10 +88,15 @@ The findings of the reviews, their fixes and their covers are listed below.
      - ``rx_rst_n`` reset the Gray write pointer from 111 to 000 in one edge,
        and the reader saw a false fill and re-read a stale RRDY.
      - Serious
-     - The pointers reset only with ``core_rst_n``. A lane reset stops writes
-       and the reader loads the synchronized write pointer.
-     - ``test=resets``: each lane reset alone in mid-traffic, and the
-       elastic buffer's assertions that a synchronized pointer moves at most
+     - The pointers reset only with ``core_rst_n``. A lane reset stops writes,
+       and the reader steps up to the synchronized write pointer, never in
+       two consecutive cycles.
+     - ``test=resets``: each lane reset alone in mid-traffic, and
+       ``slow_rx_reset`` in the same run, which resets each lane with
+       ``rx_clkN`` 2,500 ppm slower than ``core_clk`` where two ``core_clk``
+       edges fall inside one ``rx_clkN`` cycle, both checked by the elastic
+       buffer's assertions ``gray_step_read_pointer`` and
+       ``gray_step_write_pointer`` that a synchronized pointer moves at most
        one Gray step
    * - R8
      - The partition could close its lane trees at 70 ps skew, which alone

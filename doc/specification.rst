@@ -775,11 +775,12 @@ Reset           Effect when asserted alone
                 inside the core. Its response is as the Interface Specification, section
                 6.4, gives.
 ``rx_rst_nN``   Lane N stops writing its elastic buffer and resets its write-side dword
-                tracker. The Gray write pointer keeps its value. The core side flushes by
-                stepping its read pointer up to the synchronized write pointer, one entry a
-                cycle, loses dword sync and reports it, and STATUS shows the receive domain
-                in reset. An open receive frame is closed as aborted. Transmit and the other
-                lanes go on.
+                tracker. The Gray write pointer keeps its value. The core side finishes the
+                dword under way and flushes by stepping its read pointer up to the
+                synchronized write pointer, one entry every second cycle, never in the cycle
+                after a step. It loses dword sync and reports it, and STATUS shows the
+                receive domain in reset. An open receive frame is closed as aborted.
+                Transmit and the other lanes go on.
 ==============  =============================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -790,8 +791,11 @@ cycles, and a transfer offered from the first cycle after release waits for
 them and then completes normally. During ``rx_rst_nN`` the lane's receive pins
 are ignored.
 
-The elastic buffer pointers reset only with ``core_rst_n``, so a synchronized
-pointer never moves by more than one Gray step in a cycle. The ring master
+The elastic buffer pointers reset only with ``core_rst_n``, and each pointer
+steps at most once in two cycles of its own clock, also during a lane reset's
+flush. With ``rx_clkN`` up to 2,500 ppm slower than ``core_clk``, two steps of
+the read pointer are then always more than one ``rx_clkN`` cycle apart, so a
+synchronized pointer never moves by more than one Gray step in a cycle. The ring master
 uses a four-phase level handshake between ``ring_clk`` and ``core_clk``. Its
 command holding registers have no reset, and ``ring_cmd_ready`` stays low
 after either reset until the synchronized acknowledge reads 0. Each side's
@@ -1171,11 +1175,16 @@ Commit        Change                                                      Reason
               Specification, section 5.3); the receive lane takes a       on an event that came before the loss;
               flagged FRAME_ONE word's marker as it takes a FRAME         a flagged FRAME_ONE word reached
               word's (section 3.5)                                        ``pe_rx`` twice
+``be5abc3``   a lane reset's flush steps the elastic buffer's read        test ``slow_rx_reset``: with ``rx_clkN``
+              pointer only where it did not step in the cycle before      2,500 ppm slow, the step that ended a
+              (section 7)                                                 dword and the first flush step fell
+                                                                          between two ``rx_clkN`` edges, and
+                                                                          ``gray_step_read_pointer`` failed
 ============  ==========================================================  ==========================================
 
 Release 1.3's change to the top counters is a patch applied to a copy, as
 section 16 describes. The patch is written against release 1.2's RTL,
-before the last four changes above, and the ECO runs at commit
+before the last five changes above, and the ECO runs at commit
 ``9166bdf``, outside the build and CI.
 
 16 Release 1.3 counter ECO
