@@ -288,6 +288,47 @@ for { set round 1 } { $round <= 4 } { incr round } {
   if { [eco_vt_swap_setup $block $setup_margin] == 0 } { break }
 }
 
+# A hold miss is mended by slower cells on its path where that serves, one
+# threshold voltage a step (SLVT to LVT to RVT), so that the wires stay as
+# well: the top's whole-top reroute after a hold buffer stalled on DRT-1231.
+# A swap stands only where the cell keeps the setup margin.
+proc ::eco_vt_swap_hold { block trigger setup_margin } {
+  # Names first: a swap updates the timing graph, which the paths still use
+  set drivers {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $trigger] {
+    foreach pin [[$end path] pins] {
+      if { ![$pin is_driver] || [$pin instance] eq "NULL" } { continue }
+      dict set drivers [get_full_name $pin] [get_full_name [$pin instance]]
+    }
+  }
+  set swapped 0
+  dict for { pin_name inst_name } $drivers {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] } { continue }
+    set pin [get_pins $pin_name]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } { continue }
+    set master [[$inst getMaster] getName]
+    if { ![regsub {_75t_SL$} $master {_75t_L} slower] && ![regsub {_75t_L$} $master {_75t_R} slower] } { continue }
+    if { [[ord::get_db] findMaster $slower] eq "NULL" } { continue }
+    replace_cell $inst_name $slower
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if { $setup < $setup_margin } {
+      replace_cell $inst_name $master
+      continue
+    }
+    utl::info FLW 990 [format "Hold: %s from %s to %s, setup %.1f ps through it." $inst_name $master $slower $setup]
+    incr swapped
+  }
+  return $swapped
+}
+
+for { set round 1 } { $round <= 4 } { incr round } {
+  set worst_hold [tcl::mathfunc::min {*}[lmap pair [dict values [eco_slacks]] { lindex $pair 1 }]]
+  if { $worst_hold >= $trigger } { break }
+  if { [eco_vt_swap_hold $block $trigger $setup_margin] == 0 } { break }
+}
+
 set vt_swapped 0
 set vt_moved 0
 foreach inst [$block getInsts] {
