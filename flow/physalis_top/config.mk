@@ -10,13 +10,15 @@ export DESIGN_NICKNAME = physalis_top
 
 include $(PROJECT_ROOT)/flow/platform.mk
 
-# Hold is repaired to 25 ps at the top, after the tree and at global
-# routing. The routed top reads hold at FF 10 to 14 ps below the global
-# routing estimate: runs 48 and 50 repaired it to +10.0 ps there and then
-# read +0.5 and -3.8 ps on their own extraction, the worst endpoint a scan
-# hop each time. Run 50's ECO stage then needed 100 hold buffers and a
-# detailed route of the whole top, which did not converge.
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired to 10 ps at the top, after the tree and at global routing.
+# A scan hop between two flops of one leaf holds about 16 ps at FF (29.6 ps
+# from clock to QN, less 5.8 ps of hold time and 8 ps of uncertainty), so a
+# margin above that buffers nearly every hop: on one placed tree the repair
+# took 2,274 buffers at 12 ps and 2,674 at 15 ps, against 2,400 for the tree
+# and global routing together. The routed top reads hold at FF up to 14 ps
+# below the global routing estimate, and the ECO stage takes up what falls
+# under zero by slower threshold voltages before it buffers.
+export HOLD_SLACK_MARGIN = 10
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -288,10 +288,10 @@ for { set round 1 } { $round <= 4 } { incr round } {
   if { [eco_vt_swap_setup $block $setup_margin] == 0 } { break }
 }
 
-# A hold miss is mended by slower cells on its path where that serves, one
-# threshold voltage a step (SLVT to LVT to RVT), so that the wires stay as
-# well: the top's whole-top reroute after a hold buffer stalled on DRT-1231.
-# A swap stands only where the cell keeps the setup margin.
+# Hold is mended towards the ECO's hold margin by slower cells on the failing
+# paths, one threshold voltage a step (SLVT to LVT to RVT), so that the wires
+# stay as well: the top's whole-top reroute after a hold buffer stalled on
+# DRT-1231. A swap stands only where the cell keeps the setup margin.
 proc ::eco_vt_swap_hold { block trigger setup_margin } {
   # Names first: a swap updates the timing graph, which the paths still use
   set drivers {}
@@ -325,8 +325,8 @@ proc ::eco_vt_swap_hold { block trigger setup_margin } {
 
 for { set round 1 } { $round <= 4 } { incr round } {
   set worst_hold [tcl::mathfunc::min {*}[lmap pair [dict values [eco_slacks]] { lindex $pair 1 }]]
-  if { $worst_hold >= $trigger } { break }
-  if { [eco_vt_swap_hold $block $trigger $setup_margin] == 0 } { break }
+  if { $worst_hold >= $hold_margin } { break }
+  if { [eco_vt_swap_hold $block $hold_margin $setup_margin] == 0 } { break }
 }
 
 set vt_swapped 0
