@@ -1,0 +1,146 @@
+==========================================================================
+Runs 64 to 67: flush pacing, partition core, top hold margin, make signoff
+==========================================================================
+
+A lane reset's flush could step the elastic buffer's read pointer on two
+consecutive core cycles, which breaks the one-Gray-step rule of the
+Specification, section 7, when ``rx_clkN`` runs slower than ``core_clk``.
+The flush was paced, the partition's core was widened for its
+utilization, and the top's hold margin was found to be the cause of its
+hold buffers. Runs 64 to 66 built the partition and tried the top's tree,
+and run 67 is ``make signoff`` of both levels from a clean checkout with an
+empty build folder.
+
+1 Flush pacing
+==============
+
+During a lane reset the reader finished the dword under way, whose last
+character stepped the read pointer, and the flush then discarded one entry
+in each following core cycle (``discard`` in
+``physalis_elastic_buffer.sv``). With ``rx_clkN`` 2,500 ppm slower than
+``core_clk``, which the elastic buffer is sized for, two ``core_clk``
+edges fall inside one ``rx_clkN`` cycle once in about 400 cycles. Where a
+flush met such a pair, the ``rx_clkN`` side sampled the pointer two Gray
+steps apart and ``gray_step_read_pointer`` stopped the simulation. Every
+value sampled was one that the pointer had held, so no data went wrong.
+
+Commit ``be5abc3`` lets the flush discard only where the pointer did not
+advance in the cycle before (one flop, ``advanced``). Any two steps are
+then two core cycles apart, 1,666 ps, which is more than one ``rx_clkN``
+cycle at any rate in the rated range.
+
+The bench test ``slow_rx_reset`` (commit ``453bb68``, at the end of the
+run ``resets``) links all four lanes at 12 Gb/s with ``rx_clkN`` at 0.8350825
+ns, finds the ``core_clk`` edge pairs from the clock edges, and drops
+``rx_rst_nN`` 5 and 6 cycles ahead of one, eight times a lane, stepping the
+``rx_clkN`` phase by 2 ps before each reset so that the pair meets every
+character of the dword. After each reset it checks the sync-lost and
+sync-regained events, then primitives and a frame through the scoreboard,
+and at the end each lane's counters, EVENTS and STATUS. On the elastic
+buffer before ``be5abc3``:
+
+.. code-block:: text
+
+   101395259 lane 0 reset 0, 5 cycles ahead of an edge pair, held 8 cycles
+   [101402000] %Error: physalis_elastic_buffer.sv:400: Assertion failed in
+     physalis_top_tb.dut.u_phy0.u_rx.u_elastic_buffer.gray_step_read_pointer: 'assert' failed.
+
+With ``be5abc3`` the bench passes at both levels (17 of 17 items at the
+partition, 21 of 21 at the top). The test adds about 29 us of simulated
+time and 4 to 10 s to the bench. Every port-level check also passed on the
+old RTL, so only the assertion sees the fault; the gate simulations and
+sign-off's mutants run without the assertions.
+
+2 Partition utilization
+=======================
+
+Runs 62 and 63 routed the partition at 58.2% of its 5,918 um2 core. Commit
+``83410f3`` moves the core's side edges 0.432 um out, to 2 sites from the
+outline, which keeps the track phase: 1,196 sites by 344 rows, 5,998.6 um2.
+The M5 strap offset grows by the same amount, so the supply pins that the
+top joins stay where they were in the outline.
+
+Run 64 built the partition in the working checkout at ``83410f3`` (8
+threads, beside the bench runs of the new test): 23,079 routed cells and
+3,451.1 um2 with taps, 57.5% of the new core, and no ECO needed (flow
+extraction: setup 46.2 ps at SS, hold 6.2 ps at FF). The route took 1,735 s.
+
+3 The top's hold buffers
+========================
+
+Runs 64 to 66 ran the top's tree on one placed top (run 64's, from the
+working checkout), each in a checkout of its own, with a database written
+before the top's own tree steps and one before its hold repair:
+
+====  =============================================  ==========  ==============  ============
+Run   Tree steps                                     Spread, ps  Hold endpoints  Hold buffers
+====  =============================================  ==========  ==============  ============
+64    as ``7845470`` (run 63's steps)                94.3        7,486           stopped
+65    run 57's steps (``8d83116``)                   93.9        7,486           8,623
+66    raised gates on buffers of their own           92.9        7,543           stopped
+====  =============================================  ==========  ==============  ============
+
+The spread is that of every ``core_clk`` sink at SS on placement
+parasitics (own flops, SRAM clock pins and each partition's latest flop,
+the stage's FLW-0997 line; run 65's is its own flops', read by a probe),
+and the hold endpoints and buffers are the repair's at the 25 ps margin.
+Runs 64 and 66 were stopped in that repair once the cause below was
+found. The tree
+builder's own result, before the top's steps, spread the own flops from
+397.8 to 517.2 ps (the gated intake flops of transmit lane 0 early, free
+flops on three leaves late), after 38 of its own delay buffers.
+
+On this placement the late-gate step moved 33 levels (run 62: 137) and its
+second pass none, so run 63's steps and run 57's gave the same spread. Run
+66 hangs each raised gate on a buffer at the place of the buffer that it
+passes, so that the net above gains one pin and not the wire to the gate.
+It gained 1.4 ps, and lost where one level sufficed, and was not kept.
+
+The hold endpoints were read on run 65's database before the repair, at
+25 ps (all scenes of the flow's single mode):
+
+.. code-block:: text
+
+   scan_clk:flop:SI      5686 worst -69.1
+   core_clk:flop:SI      5599 worst -19.5
+   scan_clk:flop:SE      1343 worst -93.4
+   core_clk:flop:D       1289 worst -51.5
+   core_clk:sram          446 worst -31.3
+
+A scan hop between two flops of one leaf reads about 16 ps at FF:
+
+.. code-block:: text
+
+     29.6  u_tx_lane2.gen_descriptor[0].entry_end[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      8.0  clock uncertainty
+      5.8  library hold time
+
+so the 25 ps margin of ``d3f1dbc`` buffered nearly every hop. Run 57's 501
+buffers were the exception: runs 51, 54, 56, 62 and 63 took 7,623 to
+10,408. The repair alone, run on run 64's database before its repair:
+
+=============  =============  ==============
+Hold margin    Endpoints      Hold buffers
+=============  =============  ==============
+12 ps          2,042          2,274
+15 ps          2,395          2,674
+=============  =============  ==============
+
+Commit ``1c2c385`` repairs hold at the top to 10 ps after the tree and at
+global routing. The routed top read hold at FF up to 14 ps below the global
+routing estimate in runs 48 and 50, so the routed top can fall under zero.
+
+4 Hold swaps in the ECO stage
+=============================
+
+In runs 62 and 63 the top's ECO stage added one buffer for a -6.1 ps hold
+miss at FF and its whole-top reroute then stalled on DRT-1231. Commit
+``7845470`` mends hold misses first by slower cells on the failing paths,
+one threshold voltage a step, each kept only where its setup slack stays
+above the level's setup margin. Like the setup swaps, these keep every
+wire, and where they close the level it is written with its routing as it
+stands. ``1c2c385`` has them aim at the ECO's hold margin. A trial on run
+64's routed partition with a trigger of 10 ps swapped one buffer from LVT
+to RVT and read hold at FF 8.3 ps against 6.2 ps; its first version
+stopped with a segmentation fault in ``sta::Path::vertex``, reading paths
+after a swap, and now names the drivers first.

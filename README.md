@@ -24,14 +24,16 @@ M9 supply mesh is left out. `runs/physalis_phy_routed.png` shows run
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in run 63, but five of the project's
-own targets are missed and `make signoff` did not end by itself. Run 63 is
-`make signoff` of commit `26a8056` from a clean checkout with an empty
-build folder (record `runs/run-63-receive-hold.rst`); later commits change
-only documents and the comments of `flow/physalis_top/port_buffers.tcl`.
-The RTL carries the repairs of commit `772df73` (a lane held in SP3 after
-link enable was toggled during OOB, loss marks that landed on events which
-came before the loss, and a duplicated FRAME_ONE word).
+The design is **not signed off**. The last layout of both levels, run 63
+(`make signoff` of commit `26a8056` from a clean checkout with an empty
+build folder, record `runs/run-63-receive-hold.rst`), gave SIGNOFF PASS at
+both levels, but five of the project's own targets were missed and its
+`make signoff` did not end by itself. The commits since then pace the
+elastic buffer's flush during a lane reset (`be5abc3`, with the bench test
+`slow_rx_reset`), widen the partition's core, repair the top's hold to
+10 ps and let the ECO stage mend hold by threshold-voltage swaps; they have
+not yet been laid out and signed off together (record
+`runs/run-64-flush-pacing.rst`). The figures below are run 63's.
 
 - `physalis_phy`: SIGNOFF PASS, 27 checks; setup 8.5 ps, hold 4.9 ps.
 - `physalis_top`: SIGNOFF PASS, 29 checks, on its routed database before
@@ -65,9 +67,9 @@ Its registers are those of release 1.2 (8-bit top counters, IDENTIFICATION
 | 1.1 | `2ae4ec8` | 28 | both levels signed off, and passed `signoff run --release` | `runs/run-28-release.rst` |
 | 1.2 | `092f77a` | 39 | both levels signed off | `runs/run-39-release.rst` |
 | 1.2 with repairs | `f42c5ee` | 54 | both levels signed off, every own script passed | `runs/run-48-repairs.rst` |
-| 1.2 with repairs and receive order | `8d83116` | 57 | both levels signed off; flat core_clk skew missed | `runs/run-55-receive-order.rst` |
-| 1.2 with the OOB and loss mark repairs | `f31a5e8` | 62 | partition signed off, utilization missed; top stopped in its ECO stage, and its pre-ECO sign-off fails shift hold | `runs/run-58-lane-faults.rst` |
-| 1.2 with the OOB, loss mark and receive hold repairs | `26a8056` | 63 | both levels signed off; partition utilization, flat core_clk skew and two release 1.2 flow limits missed; top ECO stage stopped | `runs/run-63-receive-hold.rst` |
+| 1.2 with repairs and receive order | `8d83116` | 57 | SIGNOFF PASS at both levels, but not signed off: flat core_clk skew missed | `runs/run-55-receive-order.rst` |
+| 1.2 with the OOB and loss mark repairs | `f31a5e8` | 62 | not signed off: partition SIGNOFF PASS, utilization missed; top stopped in its ECO stage, and its pre-ECO sign-off fails shift hold | `runs/run-58-lane-faults.rst` |
+| 1.2 with the OOB, loss mark and receive hold repairs | `26a8056` | 63 | SIGNOFF PASS at both levels, but not signed off: partition utilization, flat core_clk skew and three release 1.2 flow limits missed; top ECO stage stopped | `runs/run-63-receive-hold.rst` |
 | 1.3 (top counter ECO) | `9166bdf` | 47 | not signed off, not built | `runs/run-41-counter-eco.rst` |
 
 Each release's `make signoff` ran from a clean checkout with an empty build
@@ -81,8 +83,8 @@ comparable. `make handoff` was last run on release 1.2 (run 39,
 
 The table gives the specification's targets against the figures of run
 63, from `make signoff` of commit `26a8056`. The top's come from its
-routed database before the ECO stage, which `make signoff` signed off once
-that stage had stopped.
+routed database before the ECO stage, on which `make signoff` ran the
+top's sign-off once that stage had been stopped.
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
@@ -188,12 +190,12 @@ The top's flow closes timing with these steps beyond the stock flow
 
 ## What is open
 
-- Run 63 signs off both levels, but its partition misses utilization by
+- Run 63 gives SIGNOFF PASS at both levels, but its partition misses utilization by
   0.2 points (58.2%), and `make signoff` does not end by itself on this
   top: the ECO stage's whole-top reroute for one hold buffer stops on
   DRT-1231 and starts again with its violations not falling (runs 50, 62
   and 63). In run 63 it was stopped 60 minutes into the stage, and the
-  routed top before the ECO was signed off. `make handoff` has not been
+  routed top before the ECO went to sign-off. `make handoff` has not been
   run on the repaired design.
 - Flat core_clk skew: 140.5 ps at SS in run 63, 109.0 ps in run 57,
   against 100. The late-gate step raises late clock gates by hanging them
