@@ -93,6 +93,10 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 62    physalis_top  routed     3.5          0.0         -9.1       0         0      5,017        -        -
 63    physalis_phy  routed     8.5          0.0         4.9        0         0      3,417        23,045   58.2%
 63    physalis_top  routed     2.7          0.0         8.3        0         0      5,020        -        -
+64    physalis_phy  routed     -            -           -          0         0      -            -        57.5%
+64    physalis_top  tree       -            -           -          -         -      -            -        -
+65    physalis_top  tree       -            -           -          -         -      -            -        -
+66    physalis_top  tree       -            -           -          -         -      -            -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.
@@ -130,3 +134,4 @@ The records are kept beside this table:
 - ``run-55-receive-order.rst``: runs 55 to 57, receive words kept behind waiting events in the partition's staging FIFO, ``make signoff`` of both levels with SIGNOFF PASS at both and the flat core_clk skew missed (run 56), and a tree step for late clock gates with SIGNOFF PASS at both levels and the flat skew still missed (run 57)
 - ``run-58-lane-faults.rst``: runs 58 to 62, a lane held in SP3 after link enable toggled during OOB, loss marks behind waiting events and a duplicated FRAME_ONE, tree trials for the flat core_clk skew on run 57's placed top, the lane port buffers made BUFx4f, and ``make signoff`` of the repaired design, which signed off the partition but missed its utilization, and whose top's ECO stage was stopped in DRT-1231 restarts
 - ``run-63-receive-hold.rst``: run 63, the receive lane inputs' hold in mode shift at the top mended by a second lane port cell, and ``make signoff`` of both levels with SIGNOFF PASS at both, the top's ECO stage stopped in its reroute
+- ``run-64-flush-pacing.rst``: runs 64 to 67, the elastic buffer's flush paced during a lane reset, the partition core widened for its utilization, tree trials that found the top's 25 ps hold margin behind its hold buffers, hold swaps in the ECO stage, and ``make signoff`` of both levels
