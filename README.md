@@ -184,9 +184,12 @@ The top's flow closes timing with these steps beyond the stock flow
   `scan_clk`, except where functional inputs reach them, and hold the scan
   inputs 25 ps before the mean.
 - Global routing keeps off M2 and M3 where it can. Setup repair aims at
-  15 ps. Hold repair runs as its own pass to 25 ps after the tree and at
-  global routing, and may spend setup down to zero. The ECO stage swaps
-  threshold voltages up to 15 ps of setup and repairs hold to 5 ps.
+  15 ps. Hold repair runs as its own pass to 10 ps after the tree and at
+  global routing, and may spend setup down to zero. A scan hop between two
+  flops of one leaf holds about 16 ps at FF, so a higher margin buffers
+  nearly every hop. The ECO stage swaps threshold voltages up to 15 ps of
+  setup, then slows cells on failing hold paths one threshold voltage at a
+  time towards 5 ps, and only then adds hold buffers.
 
 ## What is open
 
@@ -368,7 +371,7 @@ The project needs these installed tools, which it does not build:
 | `make report LEVEL=...` | placed timing at the slow corner |
 | `make image` and `image-routed LEVEL=...` | a picture of the placed or the routed level, the partition's with its cells coloured by unit and a key |
 | `make measure` | flat timing, clock trees, lanes, area, IR sum, the port buffers behind the top's lane pins and the power split, on sign-off's netlists, extraction and power tables (`scripts/measure.mk`) |
-| `make eco LEVEL=...` | the timing ECO stage after the final stage: where a corner's hold slack from the flow's extraction is under 5 ps at the partition or under 0 at the top, its setup under the level's setup margin (0 at the partition, 15 ps at the top), or a clock pin's slew at SS over 68 ps, threshold-voltage swaps first (no wire changes, and the level is written as it stands where they close it), then hold buffers and sizing to a hold margin of 10 ps at the partition and 5 ps at the top, incremental routing, and the result in the level's place (`scripts/eco.mk`; `make -f scripts/eco.mk eco ECO_SPEF_DIR=build/signoff/LEVEL/parasitics` runs it alone on sign-off's parasitics into an `eco` variant) |
+| `make eco LEVEL=...` | the timing ECO stage after the final stage: where a corner's hold slack from the flow's extraction is under 5 ps at the partition or under 0 at the top, its setup under the level's setup margin (0 at the partition, 15 ps at the top), or a clock pin's slew at SS over 68 ps, threshold-voltage swaps first, faster cells for setup and slower ones for hold (no wire changes, and the level is written as it stands where they close it), then hold buffers and sizing to a hold margin of 10 ps at the partition and 5 ps at the top, incremental routing, and the result in the level's place (`scripts/eco.mk`; `make -f scripts/eco.mk eco ECO_SPEF_DIR=build/signoff/LEVEL/parasitics` runs it alone on sign-off's parasitics into an `eco` variant) |
 | `make handoff` | both levels' databases, GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone SDC per mode in `build/handoff`, each read back in a fresh session, with a manifest, the pin map and the lane table |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain |
 | `signoff run signoff/physalis_top.toml` | sign-off of a level (`physalis_phy` first) |
