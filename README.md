@@ -251,6 +251,14 @@ The top's flow closes timing with these steps beyond the stock flow
     waiting event on that event or on the next word, as it was written
     before the repair; `behind_loss_mark` and `deep_loss_mark` check the
     flag's place exactly.
+- The flush fault of `be5abc3` shows only in the elastic buffer's
+  assertion `gray_step_read_pointer`: on the RTL before it every check at
+  the ports of `slow_rx_reset` passed. Sign-off's gate simulations and
+  mutants run without the assertions, so a mutant that brings the double
+  step back (`advanced` stuck at 0) would survive a draw. The Specification
+  gives no minimum `rx_rst_nN` pulse width; a directed run with `rx_clkN`
+  2,500 ppm fast and resets held 8 cycles finished every flush before the
+  lane left reset, now that the flush steps at most every second cycle.
 - Two receive rules that the Specification, section 2.2, leaves unstated,
   found while writing `receive_rules`: a frame dword whose character 0 is a
   code violation with the 6b block of K28 or of K23.7, K27.7, K29.7 or
