@@ -144,3 +144,66 @@ stands. ``1c2c385`` has them aim at the ECO's hold margin. A trial on run
 to RVT and read hold at FF 8.3 ps against 6.2 ps; its first version
 stopped with a segmentation fault in ``sta::Path::vertex``, reading paths
 after a swap, and now names the drivers first.
+
+5 Run 67
+========
+
+Run 67 is ``make signoff`` of ``1c2c385`` from a clean checkout with an
+empty build folder, started at 02:59 on 15 cores. Local CI ran beside its
+partition from another clean clone of the same commit with an empty HOME
+and ended "ci: every step passed" in about 27 minutes.
+
+The partition's flow took 52 minutes (route 1,721 s), equalled run 64's
+flow figures and needed no ECO:
+
+.. code-block:: text
+
+   SIGNOFF PASS physalis_phy: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its setup is 7.5 ps (``tx_data[7]``, output, SS) and its hold 3.5 ps
+(``tx_rate[1]``, output, SS), with 22,749 cells at synthesis, coverage of
+98.2% of lines and 98.5% of branches, mutants 100% (control 95%) and 0.221%
+of static IR drop. Its scan shift (two chains of 2,148 flops) and both
+reset simulations passed.
+
+The top's stages:
+
+===============================================  =================  ==================
+Top, flow step                                   Run 63             Run 67
+===============================================  =================  ==================
+Tree                                             2,805 s            2,195 s
+Hold buffers at the tree                         10,408             1,927
+Hold buffers at global routing                   48                 259
+Global routing overflow                          0                  0
+Detailed routing, 10 threads                     3,195 s            5,663 s
+Flow's extraction: setup at SS, hold at SS, FF   2.7, 26.8, -6.1    29.0, 3.1, 4.2
+===============================================  =================  ==================
+
+The tree stage repeated run 64's tree to the last step (the spread of 94.3
+ps at FLW-0997), so the hold margin alone changed it. Detailed routing took
+8,057 violations after its first pass and 681 and 299 after the next two,
+and reached 0; why its first passes were slower than run 63's was not read.
+
+The ECO stage found no hold under zero and setup well above its margin, but
+one clock pin over its slew trigger:
+
+.. code-block:: text
+
+   before (flow extraction)     slow  setup     29.0 ps  hold      3.1 ps
+   before (flow extraction)     fast  setup    243.6 ps  hold      4.2 ps
+   Clock pin u_rx_lane2.gen_flow[0].u_clock_gate_count.u_icg/CLK: 129.7 ps at SS,
+     driver delaybuf_2_core_clk from BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL.
+   after threshold swaps        fast  setup    243.6 ps  hold      4.2 ps
+   2 cells added (2 buffers), 0 resized, 0 removed, 4 nets to route again.
+
+The gate is one that the late-gate step raised onto a tree buffer's net,
+which it had loaded with the other gates moved there (24 loads and 51.6 fF
+on run 65's database before its repair). The swap left the level open, so
+the stage went on to its hold repair to 5 ps, which buffered two SRAM
+address pins at 4.2 ps (the hold swaps found no cell to slow there), and
+to its detailed route of the whole top. That route began as in runs 62 and
+63, with violations where the ECO changed nothing (364 at 30% of its first
+pass), and it was stopped by hand 10 minutes in, at 06:46: a route of the
+whole top takes as long as run 67's own, 94 minutes, and the runs before
+never converged. ``make signoff`` went on with the routed top before the
+ECO.
