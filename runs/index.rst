@@ -97,6 +97,8 @@ Run   Level         Stage      WNS (ps)     TNS (ps)    WHS (ps)   Overflow  DRC
 64    physalis_top  tree       -            -           -          -         -      -            -        -
 65    physalis_top  tree       -            -           -          -         -      -            -        -
 66    physalis_top  tree       -            -           -          -         -      -            -        -
+67    physalis_phy  routed     7.5          0.0         3.5        0         0      3,421        22,749   57.5%
+67    physalis_top  routed     9.7          0.0         3.1        0         0      4,408        -        -
 ====  ============  =========  ===========  ==========  =========  ========  =====  ===========  =======  ===========
 
 The top's cells and area are its own logic, without the partitions and SRAMs.

@@ -207,3 +207,72 @@ pass), and it was stopped by hand 10 minutes in, at 06:46: a route of the
 whole top takes as long as run 67's own, 94 minutes, and the runs before
 never converged. ``make signoff`` went on with the routed top before the
 ECO.
+
+6 Sign-off of run 67
+====================
+
+.. code-block:: text
+
+   SIGNOFF PASS physalis_phy: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS physalis_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's sign-off ran on its routed database before the ECO stage. Its
+setup is 9.7 ps at SS on the lane output ``tx_data3[7]`` (29.0 ps on
+``u_rx_lane0.flow_read[1]`` to a clock gate's enable inside the top), its
+hold 3.1 ps at SS (``u_tx_lane2.write_pointer[8]`` to a transmit descriptor
+entry) and 4.4 ps at FF in both modes on a scan hop, and its slowest clock
+pin 39.3 ps at TT. The raised gate of section 5 passes the clock slew check
+at TT.
+
+Every one of the project's scripts passed:
+
+=====================================  ==========================================  =======
+Measurement                            Run 67                                      Verdict
+=====================================  ==========================================  =======
+Flat timing, func                      setup 23.7 ps (SS), 30.5 ps (FF); hold      pass
+                                       3.1 ps (SS), 4.4 ps (FF)
+Flat timing, shift                     setup 573.2 ps (SS); hold 5.9 ps (SS),      pass
+                                       4.4 ps (FF)
+core_clk, flat, SS                     357.1 to 506.7 ps, skew 98.7 ps             pass
+core_clk, flat, FF                     210.2 to 313.5 ps, skew 74.5 ps             pass
+core_clk, partition, SS                235.3 ps, skew 23.6 ps                      pass
+rx_clk and tx_clk, flat, SS            rx 118.4 ps, 4.2 ps; tx 99.3 ps, 3.0 ps     pass
+Receive spread per lane                at most 1.1 ps                              pass
+Transmit outputs against tx_clk        -11.1 to -4.9 ps                            pass
+Partition utilization                  57.5% of 5,998.6 um2                        pass
+SLVT share                             partition 15.2%, top 13.6%                  pass
+Static IR drop                         partition 0.221%, top 0.970%, sum 1.191%    pass
+Port buffers                           every port                                  pass
+=====================================  ==========================================  =======
+
+Scan shift (2 chains of 2,148 flops at the partition, 10 chains at the
+top) and both reset simulations passed. ``make signoff`` ended with
+"signoff: see the failures above", the stopped ECO stage being its one
+failure.
+
+Against run 63 and the targets:
+
+=============================================  ==============  ==============  ===========
+Figure                                         Run 63          Run 67          Target
+=============================================  ==============  ==============  ===========
+Partition utilization                          58.2%           57.5%           58%
+Flat core_clk skew, SS and FF                  140.5, 90.9 ps  98.7, 74.5 ps   100 ps
+Hold buffers at the top, tree and routing      10,456          2,186           2,400
+Flow's setup at SS before the ECO stage        2.7 ps          29.0 ps         10 ps
+Top sign-off setup                             2.7 ps          9.7 ps          8.2, 10 ps
+Flat shift-mode hold at FF                     8.3 ps          4.4 ps          5 ps
+Top detailed routing, 10 threads               3,195 s         5,663 s         1 h
+=============================================  ==============  ==============  ===========
+
+7 Not done
+==========
+
+- The ECO stage's whole-top reroute is not mended, so ``make signoff``
+  does not end by itself when the stage buffers anything; run 67's was
+  stopped by hand.
+- The flat shift-mode hold at FF (4.4 ps against release 1.2's 5 ps), the
+  top's sign-off setup against release 1.2's 10 ps (9.7 ps) and its
+  detailed routing time (5,663 s) are missed, each a row of
+  ``signoff/pending``.
+- ``make handoff`` was not run on run 67, since the run is not signed off.
+- The routed top's picture was not drawn again; the README shows run 63's.

@@ -24,37 +24,38 @@ M9 supply mesh is left out. `runs/physalis_phy_routed.png` shows run
 
 ## Status
 
-The design is **not signed off**. The last layout of both levels, run 63
-(`make signoff` of commit `26a8056` from a clean checkout with an empty
-build folder, record `runs/run-63-receive-hold.rst`), gave SIGNOFF PASS at
-both levels, but five of the project's own targets were missed and its
-`make signoff` did not end by itself. The commits since then pace the
-elastic buffer's flush during a lane reset (`be5abc3`, with the bench test
-`slow_rx_reset`), widen the partition's core, repair the top's hold to
-10 ps and let the ECO stage mend hold by threshold-voltage swaps; they have
-not yet been laid out and signed off together (record
-`runs/run-64-flush-pacing.rst`). The figures below are run 63's.
+The design is **not signed off**. Run 67 is `make signoff` of commit
+`1c2c385` from a clean checkout with an empty build folder (record
+`runs/run-64-flush-pacing.rst`). Both levels give SIGNOFF PASS, but its
+top's ECO stage was stopped by hand in its whole-top reroute, so
+`make signoff` did not run to its end by itself, and some of the project's
+own targets are missed (below). Later commits change only documents. The
+RTL carries the elastic buffer's paced flush (`be5abc3`, test
+`slow_rx_reset`) and the repairs of `772df73`.
 
-- `physalis_phy`: SIGNOFF PASS, 27 checks; setup 8.5 ps, hold 4.9 ps.
+- `physalis_phy`: SIGNOFF PASS, 27 checks; setup 7.5 ps, hold 3.5 ps, both
+  on transmit lane outputs at SS; 57.5% of its widened core.
 - `physalis_top`: SIGNOFF PASS, 29 checks, on its routed database before
-  the ECO stage; setup 2.7 ps at SS inside the top, hold 8.3 ps in mode
-  shift at FF on `rx_data0[0]`. Each receive lane input has a BUFx2 and a
-  BUFx4 at the top, which give that path its hold margin.
-- The top's ECO stage added one hold buffer and routed the whole top
-  again; that route stopped on DRT-1231 twice with its violations not
-  falling, and was stopped 60 minutes into the stage. `make signoff` then
-  went on, on the routed top before the ECO.
-- Missed: the partition's utilization (58.2% against 58%), the flat
-  core_clk skew (140.5 ps at SS against 100 ps), and release 1.2's limits
-  of 2,400 hold buffers at the top (10,456), 10 ps of sign-off setup at
-  the top (2.7 ps) and 10 ps of setup on the flow's extraction before the
-  ECO stage (2.7 ps). Every other own script passes: scan shift, the reset
-  simulations, flat timing, the lane report, port buffers, IR drop and the
-  SLVT share.
+  the ECO stage; setup 9.7 ps at SS on `tx_data3[7]` (29.0 ps inside the
+  top), hold 3.1 ps at SS. Its tree and global routing took 2,186 hold
+  buffers, and the flow's extraction read 29.0 ps of setup before the ECO.
+- The top's ECO stage was started by one clock pin at 129.7 ps of slew at
+  SS on the flow's extraction, added two hold buffers and routed the whole
+  top again; that route was stopped 10 minutes in, and `make signoff` went
+  on with the routed top before the ECO.
+- Missed: `make signoff` ending by itself (the ECO stage, above), and three
+  of release 1.2's limits for the top's flow: 10 ps of sign-off setup
+  (9.7 ps, on a lane output; the 8.2 ps of runs 51 and 54 is met), 5 ps of
+  flat shift-mode hold at FF (4.4 ps, a scan hop, which run 63 met at
+  8.3 ps) and one hour of detailed routing (5,663 s). Every one of the project's own
+  scripts passes: scan shift, both reset simulations, flat timing, the
+  flat core_clk skew (98.7 ps at SS, 74.5 ps at FF, SRAM clock pins
+  counted), the lane report, area and utilization, port buffers, IR drop
+  and the SLVT share.
 
-The targets table below gives run 63's figures, and a second table gives
+The targets table below gives run 67's figures, and a second table gives
 release 1.2's targets for the top's flow. `runs/index.rst` lists every
-run, and `runs/signoff.csv` holds run 63's recorded sign-off figures.
+run, and `runs/signoff.csv` holds run 67's recorded sign-off figures.
 
 The RTL is frozen at commit `51eedcf`. The Specification's RTL freeze
 section lists every later change with the report or test that asked for it.
@@ -70,6 +71,7 @@ Its registers are those of release 1.2 (8-bit top counters, IDENTIFICATION
 | 1.2 with repairs and receive order | `8d83116` | 57 | SIGNOFF PASS at both levels, but not signed off: flat core_clk skew missed | `runs/run-55-receive-order.rst` |
 | 1.2 with the OOB and loss mark repairs | `f31a5e8` | 62 | not signed off: partition SIGNOFF PASS, utilization missed; top stopped in its ECO stage, and its pre-ECO sign-off fails shift hold | `runs/run-58-lane-faults.rst` |
 | 1.2 with the OOB, loss mark and receive hold repairs | `26a8056` | 63 | SIGNOFF PASS at both levels, but not signed off: partition utilization, flat core_clk skew and three release 1.2 flow limits missed; top ECO stage stopped | `runs/run-63-receive-hold.rst` |
+| 1.2 with the repairs and the paced flush | `1c2c385` | 67 | SIGNOFF PASS at both levels, but not signed off: top ECO stage stopped in its reroute; release 1.2's 10 ps of sign-off setup and one hour of top routing missed | `runs/run-64-flush-pacing.rst` |
 | 1.3 (top counter ECO) | `9166bdf` | 47 | not signed off, not built | `runs/run-41-counter-eco.rst` |
 
 Each release's `make signoff` ran from a clean checkout with an empty build
@@ -82,51 +84,51 @@ comparable. `make handoff` was last run on release 1.2 (run 39,
 `runs/handoff-readback-run39-run39.txt`), not on the repaired design.
 
 The table gives the specification's targets against the figures of run
-63, from `make signoff` of commit `26a8056`. The top's come from its
+67, from `make signoff` of commit `1c2c385`. The top's come from its
 routed database before the ECO stage, on which `make signoff` ran the
 top's sign-off once that stage had been stopped.
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 63, sign-off `goals` |
-| Bench (twelve runs) | all pass | all pass, both levels | run 63, sign-off `bench` |
-| RTL line and branch coverage | 90% each | 98.2% and 98.5% (partition), 98.5% and 98.6% (top) | run 63, sign-off `coverage` |
-| Mutants caught, all modules and control logic | 85% and 70% | partition 100.0% and 95%; top 96.7% and 95% | run 63, sign-off `mutants` |
-| RTL against the routed netlist | equal | equal, both levels | run 63, sign-off `rtl` |
-| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 63, sign-off `gatesim` |
-| No control output unknown after reset | none | none, both levels | run 63, `make reset-sim` |
-| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,147 flops; top: all 10 chains | run 63, `make scan-shift` |
-| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 23,045 | run 63, sign-off `size` |
-| Top cells at synthesis, own logic | 28,000 ceiling | 24,728 | run 63, sign-off `size` |
-| Partition utilization | 58% | **missed**: 58.2% of 5,918 um2 routed (`signoff/pending`) | run 63, `make measure-area` |
-| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 63, `make measure-area` |
-| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 63, sign-off `goals` |
-| Channel between partitions | at most 10 um | 6.048 um | run 63, `make measure-area` |
-| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 8.5 ps, hold 4.9 ps | run 63, sign-off `slack` |
-| Setup and hold, both modes, SS and FF, top | no negative slack | setup 2.7 ps, hold 8.3 ps | run 63, sign-off `slack` |
-| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 51.2 ps | run 63, sign-off `clocks` |
-| Flat setup and hold across the hierarchy | no negative slack | func: setup 2.7 ps (SS), hold 23.6 ps (SS) and 8.3 ps (FF); shift: setup 528.8 ps (SS), hold 8.3 ps (FF) | run 63, `make measure-timing` |
-| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 234.0 ps, 21.9 ps at SS | run 63, `make measure-clocks` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | **missed**: 539.2 ps, 140.5 ps at SS; 319.6 ps, 90.9 ps at FF, SRAM clock pins counted (`signoff/pending`) | run 63, `make measure-clocks` |
-| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 118.8 ps, 4.0 ps; tx 98.2 ps, 1.3 ps at SS, every lane | run 63, `make measure-clocks` |
-| Receive spread per lane, SS and FF | at most 60 ps | at most 1.4 ps at the top pins, every lane | run 63, `make measure-lanes` |
-| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | -12.3 to -5.6 ps against tx_clk (every output ahead of it) at the top pins, every lane | run 63, `make measure-lanes` |
-| SLVT share of cells | at most 32% | 10.4% partition, 10.5% top | run 63, `make measure-area` |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.202%; top 0.972%; sum 1.174% | run 63, sign-off `ir`, `make measure-ir` |
-| Port buffers | a buffer at each port | both levels: all | run 63, sign-off `electrical`, `make measure-ports` |
-| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 63, sign-off `drc`, `lvs` |
+| Sustained payload, lowest lane and direction | at least 900 permille | 964 permille | run 67, sign-off `goals` |
+| Bench (twelve runs) | all pass | all pass, both levels | run 67, sign-off `bench` |
+| RTL line and branch coverage | 90% each | 98.2% and 98.5% (partition), 98.5% and 98.6% (top) | run 67, sign-off `coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | partition 100.0% and 95%; top 96.7% and 95% | run 67, sign-off `mutants` |
+| RTL against the routed netlist | equal | equal, both levels | run 67, sign-off `rtl` |
+| Gate simulation, synthesized and final netlists | all runs pass | all pass, both levels | run 67, sign-off `gatesim` |
+| No control output unknown after reset | none | none, both levels | run 67, `make reset-sim` |
+| Scan shift through every chain | every chain flushes | partition: 2 chains of 2,148 flops; top: all 10 chains | run 67, `make scan-shift` |
+| Partition cells at synthesis | 48,000 ceiling, 24,000 estimate | 22,749 | run 67, sign-off `size` |
+| Top cells at synthesis, own logic | 28,000 ceiling | 24,728 | run 67, sign-off `size` |
+| Partition utilization | 58% | 57.5% of 5,998.6 um2 routed | run 67, `make measure-area` |
+| Partition aspect (height / width) | about 1.5 | 1.47 (64.80 x 95.04 um) | run 67, `make measure-area` |
+| Outline goals | partition 6,250 um2, top 50,000 um2 | 6,158.6 um2; 48,800 um2 | run 67, sign-off `goals` |
+| Channel between partitions | at most 10 um | 6.048 um | run 67, `make measure-area` |
+| Setup and hold, both modes, SS and FF, partition | no negative slack | setup 7.5 ps, hold 3.5 ps | run 67, sign-off `slack` |
+| Setup and hold, both modes, SS and FF, top | no negative slack | setup 9.7 ps, hold 3.1 ps | run 67, sign-off `slack` |
+| Clock slew at TT | at most 60 ps | both levels pass; the top's slowest pin 39.3 ps | run 67, sign-off `clocks` |
+| Flat setup and hold across the hierarchy | no negative slack | func: setup 23.7 ps (SS), hold 3.1 ps (SS) and 4.4 ps (FF); shift: hold 5.9 ps (SS) and 4.4 ps (FF) | run 67, `make measure-timing` |
+| core_clk insertion and skew, partition's split | 250 ps, 40 ps | 235.3 ps, 23.6 ps at SS | run 67, `make measure-clocks` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 506.7 ps, 98.7 ps at SS; 313.5 ps, 74.5 ps at FF, SRAM clock pins counted | run 67, `make measure-clocks` |
+| rx_clk and tx_clk insertion and skew, flat | 350 ps, 80 ps | rx 118.4 ps, 4.2 ps; tx 99.3 ps, 3.0 ps at SS, every lane | run 67, `make measure-clocks` |
+| Receive spread per lane, SS and FF | at most 60 ps | at most 1.1 ps at the top pins, every lane | run 67, `make measure-lanes` |
+| Transmit outputs against tx_clk per lane, SS and FF | within 60 ps | -11.1 to -4.9 ps against tx_clk (every output ahead of it) at the top pins, every lane | run 67, `make measure-lanes` |
+| SLVT share of cells | at most 32% | 15.2% partition, 13.6% top | run 67, `make measure-area` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.221%; top 0.970%; sum 1.191% | run 67, sign-off `ir`, `make measure-ir` |
+| Port buffers | a buffer at each port | both levels: all | run 67, sign-off `electrical`, `make measure-ports` |
+| DRC and LVS | clean | both levels pass (markers only in rules that stock blocks break) | run 67, sign-off `drc`, `lvs` |
 
 Release 1.2 set further targets for the top's flow, which stand against the
-figures of run 63 (run 57's, before the repairs, in brackets):
+figures of run 67 (run 63's in brackets):
 
 | Target | Limit | Measured |
 |---|---|---|
-| Hold buffers at the top, tree and global routing | at most 2,400 | **missed**: 10,456, 10,408 after the tree and 48 at global routing (501) (`signoff/pending`) |
-| Setup at SS on the flow's extraction before the ECO stage | at least +10 ps | **missed**: 2.7 ps; 23.2 ps after the ECO stage's 18 threshold swaps, which were lost when its reroute was stopped (22.5 ps) (`signoff/pending`) |
-| Sign-off setup at the top | at least 10 ps | **missed**: 2.7 ps, `u_rx_lane0.spine_valid` to `u_rx_merge.merge_word[48]`; the lane outputs 10.5 ps, `tx_data0[4]` (7.6 ps) (`signoff/pending`) |
-| Slowest clock pin at TT, sign-off's figure | at most 55 ps | 51.2 ps (46.2 ps) |
-| Flat shift-mode hold at FF | at least 5 ps | 8.3 ps (8.1 ps) |
-| Detailed routing of the top, 10 threads | under one hour | 3,195 s (2,752 s) |
+| Hold buffers at the top, tree and global routing | at most 2,400 | 2,186: 1,927 after the tree and 259 at global routing (10,456) |
+| Setup at SS on the flow's extraction before the ECO stage | at least +10 ps | 29.0 ps (2.7 ps) |
+| Sign-off setup at the top | at least 10 ps | **missed**: 9.7 ps, the lane output `tx_data3[7]`; 29.0 ps inside the top (2.7 ps) (`signoff/pending`) |
+| Slowest clock pin at TT, sign-off's figure | at most 55 ps | 39.3 ps (51.2 ps) |
+| Flat shift-mode hold at FF | at least 5 ps | **missed**: 4.4 ps, a scan hop inside the top (8.3 ps) (`signoff/pending`) |
+| Detailed routing of the top, 10 threads | under one hour | **missed**: 5,663 s (3,195 s) (`signoff/pending`) |
 
 ## Release 1.3
 
@@ -193,33 +195,29 @@ The top's flow closes timing with these steps beyond the stock flow
 
 ## What is open
 
-- Run 63 gives SIGNOFF PASS at both levels, but its partition misses utilization by
-  0.2 points (58.2%), and `make signoff` does not end by itself on this
-  top: the ECO stage's whole-top reroute for one hold buffer stops on
-  DRT-1231 and starts again with its violations not falling (runs 50, 62
-  and 63). In run 63 it was stopped 60 minutes into the stage, and the
-  routed top before the ECO went to sign-off. `make handoff` has not been
-  run on the repaired design.
-- Flat core_clk skew: 140.5 ps at SS in run 63, 109.0 ps in run 57,
-  against 100. The late-gate step raises late clock gates by hanging them
-  on nets higher in the tree, which loads those nets and makes every sink
-  below them late. On the repaired design's placement its first pass moved
-  137 levels and left gate clock inputs at up to 399.2 ps of slew at SS on
-  placement parasitics (run 62), and the tree took 10,456 hold buffers
-  against release 1.2's 2,400. A bound of 68 ps on that slew kept the
-  spread lower on run 57's placement but left gated flops late and cost
-  7,837 hold buffers there. A remedy needs buffers of their own for raised
-  gates, or a tree builder that sees each gate's insertion; neither was
-  tried. The trials are in `runs/run-58-lane-faults.rst`, section 3.
-- Sign-off setup at the top is 2.7 ps at SS, on a path inside the top,
-  against release 1.2's 10 ps, and the flow's extraction reads the same
-  2.7 ps too before the ECO stage. The ECO stage's threshold swaps reach
-  23.2 ps there, but they are lost with its stopped reroute.
-- The receive inputs' hold in mode shift at FF at the top is 8.3 ps
-  (`rx_data0[0]`), on the lane port cells' delay alone, since the flow
-  does not time those inputs under `scan_clk` and cannot repair them
-  without unbalancing a lane. A later tree that clocks the partitions
-  later against the top's own flops takes it from that margin.
+- `make signoff` does not end by itself on this top while its ECO stage
+  finds anything to buffer: the stage's whole-top reroute does not
+  converge (runs 50, 62, 63 and 67). In run 67 the stage was started by
+  one clock pin at 129.7 ps of slew at SS on the flow's extraction
+  (`u_rx_lane2.gen_flow[0].u_clock_gate_count.u_icg/CLK`), added two hold
+  buffers at SRAM address pins and was stopped by hand 10 minutes into its
+  reroute; the routed top before the ECO went to sign-off. `make handoff`
+  has not been run on the repaired design.
+- The late-gate step raises late clock gates by hanging them on nets higher
+  in the tree, which loads those nets: in run 67 one raised gate's clock
+  input read 129.7 ps of slew at SS, on a net with 24 loads. A trial that
+  hangs each raised gate on a buffer of its own (run 66) gained 1.4 ps of
+  spread and was not kept.
+- Flat core_clk skew is 98.7 ps at SS in run 67, 1.3 ps inside the limit,
+  with the own flops from 408.0 to 506.7 ps; the tree's steps read 94.3 ps
+  on placement parasitics. Little margin is left for a changed placement.
+- Detailed routing of the top took 5,663 s on 10 threads in run 67, against
+  release 1.2's one hour (run 63: 3,195 s); the cause was not read.
+- The receive inputs' hold in mode shift at FF at the top rests on the lane
+  port cells' delay alone, since the flow does not time those inputs under
+  `scan_clk` and cannot repair them without unbalancing a lane. A later
+  tree that clocks the partitions later against the top's own flops takes
+  it from that margin.
 - Release 1.3 is not signed off and is not built (section "Release 1.3").
   Its RTL patch is written against release 1.2's RTL and does not carry
   the repairs. The ECO's record lists its open faults.
@@ -290,11 +288,9 @@ The top's flow closes timing with these steps beyond the stock flow
     down; `in_frame` set by a stale SOF type, which the top drives only
     with `txq_valid`; a wrong reset value of `line_rate`, which lasts one
     cycle after reset, before any read can see it.
-- Targets in `signoff/pending`: the flat core_clk skew, the partition's
-  utilization, the top's hold buffers and ECO reroute, and the top's setup
-  at sign-off and on the flow's extraction, all above. The top repairs hold to 25 ps after the tree and at global
-  routing, since its routed hold at FF stood 9.5 to 13.8 ps below the
-  global routing estimate in runs 48, 50 and 51.
+- Targets in `signoff/pending`: the top's ECO reroute, its sign-off setup
+  against release 1.2's 10 ps, its flat shift-mode hold at FF against 5 ps,
+  its detailed routing time, and release 1.3's two ECO rows, all above.
 - Known weaknesses of the top's flow: the SRAM clock window costs about 430
   more hold buffers on SRAM pins than run 37, since the SRAMs clock 9 to
   62 ps after their earliest write flops at FF. The early launch slew check
@@ -303,22 +299,21 @@ The top's flow closes timing with these steps beyond the stock flow
   gated branches' clocks from global routing to the routed top is not
   modelled. The hold-buffer class script counts a buffer that feeds both a
   D and the next chain's SI as a scan input.
-- Thin margins in run 63: partition hold 4.9 ps and setup 8.5 ps at
-  sign-off, both on the transmit lane outputs. The top's sign-off setup is
-  2.7 ps at SS inside the top and its hold 8.3 ps in mode shift at FF on
-  the receive inputs; its lane outputs read 10.5 ps of setup and 9.0 ps of
-  hold at SS. Flat hold at FF is 8.3 ps.
+- Thin margins in run 67: partition hold 3.5 ps and setup 7.5 ps at
+  sign-off, both on the transmit lane outputs. The top's sign-off hold is
+  3.1 ps at SS (`u_tx_lane2.write_pointer[8]` to a descriptor entry) and
+  4.4 ps at FF on a scan hop, in both modes; its lane outputs read 9.7 ps
+  of setup and 7.7 ps of hold at SS. Flat func hold is 3.1 ps at SS and
+  4.4 ps at FF. The flow repairs the top's hold to 10 ps on placement and
+  global routing parasitics, so the routed figures stand close to zero.
 - The top's timing ECO stage routes the whole top again when it adds
   buffers. In run 50 that route stopped twice on DRT-1231 (a pin without an
   access point, on the SE pin of a flop that the ECO did not touch), and
   each stop strips that net and starts the router's passes again, about 10
-  minutes each on this top. In runs 62 and 63 the stage found one hold
-  miss on the flow's extraction (`u_phy0/scan_in[1]`, -6.1 ps at FF) that
-  sign-off does not read, and its reroute stalled the same way; the
-  reroute is not mended. A version
-  that routes only the changed nets, with every other wire held, routed 34
-  hold buffers on the partition clean, but took as long as a full route
-  there and was not tried on the top, so it is not in the flow.
+  minutes each on this top; runs 62, 63 and 67 stalled the same way. A
+  version that routes only the changed nets, with every other wire held,
+  routed 34 hold buffers on the partition clean, but took as long as a full
+  route there and was not tried on the top, so it is not in the flow.
 - After run 27 the partition's views stage, run again in the same checkout,
   once wrote a slow-corner view without the `scan_clk` setup and hold arcs.
   The cause was not found and it has not come back. Since commit `34d2223`
@@ -331,9 +326,10 @@ The top's flow closes timing with these steps beyond the stock flow
   other flop's D. Sign-off's shift mode times them all and passes.
 - The hot-plug timer check of `test=limits` is a lower bound: it shows no
   expiry within 6 us of a 3.5 ms timeout.
-- The bench's twelve runs took 89 s at the partition and 74 s at the top
-  in run 63, on a machine shared with other runs, against the 40 s that sign-off advises for the
-  speed of its gate simulation and mutants.
+- The bench's twelve runs took 125 s at the partition in run 67 and 123 s
+  at the top in run 67's CI, on a machine shared with other runs, against
+  the 40 s that sign-off advises for the speed of its gate simulation and
+  mutants.
 - The receive order is stricter than the credit flow needs: flow-control
   primitives pass frame words but never an SOF or EOF (the specification's
   ordering section gives the reason). It costs the receive lanes about
