@@ -75,10 +75,10 @@ Its registers are those of release 1.2 (8-bit top counters, IDENTIFICATION
 | 1.3 (top counter ECO) | `9166bdf` | 47 | not signed off, not built | `runs/run-41-counter-eco.rst` |
 
 Each release's `make signoff` ran from a clean checkout with an empty build
-folder on 15 cores without a step run by hand, but for two in run 63: its
-partition stages were built by `make eco views LEVEL=physalis_phy` ahead
-of `make signoff`, from the same partition inputs, and its top's ECO stage
-was stopped in its reroute. Runs from run 34 on ran on a
+folder on 15 cores without a step run by hand, but for these: in run 63
+the partition stages were built by `make eco views LEVEL=physalis_phy`
+ahead of `make signoff`, from the same partition inputs, and in runs 63 and
+67 the top's ECO stage was stopped by hand in its reroute. Runs from run 34 on ran on a
 new machine of the same kind, so run times before and after it are not
 comparable. `make handoff` was last run on release 1.2 (run 39,
 `runs/handoff-readback-run39-run39.txt`), not on the repaired design.
@@ -266,7 +266,7 @@ The top's flow closes timing with these steps beyond the stock flow
   are not passed on, which the bench assumes. The test leaves those 6b
   blocks out.
 - Mutants. Sign-off's draw is caught 30 of 30 at the partition (control
-  19 of 20) and 29 of 30 at the top (19 of 20) in run 63. A second draw
+  19 of 20) and 29 of 30 at the top (19 of 20) in run 67. A second draw
   (`signoff run --only mutants --seed 2`), which sign-off does not run,
   was caught 28 of 30 at the top and 30 of 30 at the partition on the
   bench of commit `8f097ff`; it was not drawn again. The survivors, none
@@ -366,7 +366,7 @@ The project needs these installed tools, which it does not build:
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at sign-off, the reset simulation, the partition through placement with its constraint, floorplan and scan checks and the scan shift, and sign-off's early checks of both levels (about 21 minutes from a clean checkout on 15 cores) |
-| `make signoff` | both levels from the RTL to GDS with their ECO stage, the partition's views, `signoff run --record` at both levels (the partition's while the top is built), the scan shift and reset simulations beside them, and the project's own measurements (4 h 53 min on 15 cores in run 28; 2 h 05 min in run 39 on the new machine) |
+| `make signoff` | both levels from the RTL to GDS with their ECO stage, the partition's views, `signoff run --record` at both levels (the partition's while the top is built), the scan shift and reset simulations beside them, and the project's own measurements (4 h 53 min on 15 cores in run 28; 2 h 05 min in run 39 on the new machine; 5 h 21 min in run 67, with its top's ECO stage stopped) |
 | `make synth LEVEL=physalis_phy` | synthesis of a level (`physalis_phy` or `physalis_top`) |
 | `make place LEVEL=...` | floorplan, power grid, scan swap and stitch, placement |
 | `make cts`, `groute`, `route`, `final LEVEL=...` | clock tree with the lane groups and port budgets, global and detailed routing, fill, extraction and GDS |
