@@ -275,4 +275,4 @@ Top detailed routing, 10 threads               3,195 s         5,663 s         1
   detailed routing time (5,663 s) are missed, each a row of
   ``signoff/pending``.
 - ``make handoff`` was not run on run 67, since the run is not signed off.
-- The routed top's picture was not drawn again; the README shows run 63's.
+- The routed top's picture (``runs/physalis_top_routed.png``) is run 67's, before its ECO stage, drawn after the run.

@@ -14,7 +14,7 @@ that instantiates it.
 
 ![Routed top level](runs/physalis_top_routed.png)
 
-The picture shows the routed top level of run 63 (drawn from its final
+The picture shows the routed top level of run 67 (drawn from its final
 layout by `make image-routed`): the four partitions along the south edge
 with the lane port buffers in a band below them, each lane's two SRAMs
 around the lane's channel above its partition, and the stream logic in the
